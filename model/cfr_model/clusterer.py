@@ -1,0 +1,151 @@
+"""Peak clusterer, bit-exact."""
+
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from .tables import CENTRE
+
+WINDOW = 64
+ENTRIES = 4
+SPACING = 8
+BOUNDARY_START = WINDOW - SPACING + 1
+
+
+@dataclass(frozen=True)
+class Peak:
+    """One clusterer entry: composite index, magnitude, composite value, NCO phases."""
+
+    n: int
+    mag: int
+    re: int
+    im: int
+    th: tuple
+    position: int
+
+
+@dataclass
+class Cluster:
+    """A closed window with at least one entry, as the clusterer delivers it."""
+
+    pass_index: int
+    window: int
+    close_n: int
+    entries: list
+    threshold: int
+    lam: int
+    settings: object
+
+    @property
+    def close_time(self):
+        """Delivery time on the common composite time base of pass 1."""
+        return self.close_n if self.pass_index == 1 else self.close_n + 8 * 40
+
+
+def window_load_point(schedule):
+    """Composite index from which each schedule point may be loaded."""
+    return [0] + [8 * m + CENTRE for m in schedule.mark_samples()]
+
+
+class Clusterer:
+    """Streaming clusterer of one pass.
+
+    Feed it composite blocks in order with ``process``; it returns the clusters
+    that closed. ``trace`` collects ``(n, position, action, entry)`` for every
+    qualifying sample.
+    """
+
+    def __init__(self, pass_index, schedule, window_offset=None):
+        self.pass_index = pass_index
+        self.offset = (0 if pass_index == 1 else 32) if window_offset is None else window_offset
+        self.schedule = schedule
+        self.load_points = np.array(window_load_point(schedule), dtype=np.int64)
+        self.entries = [None] * ENTRIES
+        self.window = None
+        self.settings = None
+        self.boundary = None
+        self.trace = []
+
+    def _open(self, window, first_n):
+        self.window = window
+        index = int(np.searchsorted(self.load_points, first_n, side="right")) - 1
+        self.settings = self.schedule.points[index][1]
+
+    def _insert(self, n, position, peak):
+        if self.boundary is not None and position < self.boundary - (WINDOW - SPACING):
+            self.trace.append((n, position, "blocked", None))
+            return
+
+        # spacing first: a close entry is replaced only by a larger sample
+        for index, entry in enumerate(self.entries):
+            if entry is not None and position - entry.position < SPACING:
+                if peak.mag > entry.mag:
+                    self.entries[index] = peak
+                    self.trace.append((n, position, "replace_near", index))
+                else:
+                    self.trace.append((n, position, "drop_near", index))
+                return
+
+        for index, entry in enumerate(self.entries):
+            if entry is None:
+                self.entries[index] = peak
+                self.trace.append((n, position, "insert", index))
+                return
+
+        smallest = min(range(ENTRIES), key=lambda i: (self.entries[i].mag, i))
+        if peak.mag > self.entries[smallest].mag:
+            self.entries[smallest] = peak
+            self.trace.append((n, position, "replace_smallest", smallest))
+        else:
+            self.trace.append((n, position, "drop_full", smallest))
+
+    def _close(self, close_n):
+        kept = [entry for entry in self.entries if entry is not None]
+        self.boundary = None
+        for entry in kept:
+            if entry.position >= BOUNDARY_START:
+                self.boundary = entry.position
+        self.entries = [None] * ENTRIES
+        if not kept:
+            return None
+        return Cluster(pass_index=self.pass_index, window=self.window, close_n=close_n, entries=kept,
+                       threshold=self.settings.threshold(self.pass_index), lam=self.settings.lam,
+                       settings=self.settings)
+
+    def process(self, composite):
+        """Process a block of consecutive composites; return the closed clusters."""
+        closed = []
+        n = composite.n
+        if len(n) == 0:
+            return closed
+        windows = (n - self.offset) // WINDOW
+        boundaries = np.flatnonzero(np.diff(windows)) + 1
+        starts = np.concatenate(([0], boundaries))
+        stops = np.concatenate((boundaries, [len(n)]))
+        for start, stop in zip(starts, stops):
+            window = int(windows[start])
+            if window != self.window:
+                self._open(window, int(n[start]))
+            threshold = self.settings.threshold(self.pass_index)
+            if self.settings.enable:
+                qualifying = np.flatnonzero(composite.mag[start:stop] > threshold) + start
+                for i in qualifying:
+                    sample = int(n[i])
+                    position = (sample - self.offset) % WINDOW
+                    peak = Peak(n=sample, mag=int(composite.mag[i]), re=int(composite.re[i]),
+                                im=int(composite.im[i]), th=(int(composite.th[i, 0]), int(composite.th[i, 1])),
+                                position=position)
+                    self._insert(sample, position, peak)
+            last = int(n[stop - 1])
+            if (last - self.offset) % WINDOW == WINDOW - 1:
+                cluster = self._close(last)
+                if cluster is not None:
+                    closed.append(cluster)
+        return closed
+
+
+def cluster(composite, pass_index, schedule, window_offset=None):
+    """Cluster a whole composite stream of one pass; return (clusters, trace)."""
+    unit = Clusterer(pass_index, schedule, window_offset)
+    clusters = unit.process(composite)
+    return clusters, unit.trace
