@@ -1,0 +1,19 @@
+// Two-flop synchronizer
+
+module cfr_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage1;
+
+  // Each bit is synchronized alone, so a bus must be held stable or be one-hot in change.
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    q <= stage1;
+  end
+
+endmodule
