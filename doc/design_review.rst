@@ -1,0 +1,144 @@
+Greenstone-CFR design review
+============================
+
+The plan of Greenstone-CFR, which is its specification with the floorplan and
+clocking, was reviewed against the requirements before any design work. Each
+finding below was shown with a concrete failing case. The plan was corrected
+for every finding except where the table gives the reason for none.
+
+The last column names the check that covers the finding. Testbench runs are
+runs of ``tb/cfr_tb.sv`` with the named ``+test`` argument, model unit tests
+are in ``model/tests``, and ``ir``, ``slack`` and ``gatesim`` are checks of the
+sign-off command. An entry marked planned does not exist in the repository
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or why none
+     - covered by
+   * - R1
+     - The NCOs started at reset and stepped once per cycle. Pass two sees a
+       sample about 310 cycles after pass one, which moved the phase between
+       the two carriers by about 190 degrees, so pass two predicted peaks of
+       a composite that is never transmitted. After ``dsp_rst_n`` alone the
+       block and the upconverter stayed out of step for good.
+     - high
+     - The NCO phase belongs to the sample. At a marked sample each carrier's
+       phase equals its offset setting, and it steps by the frequency word on
+       every composite sample after that. Both passes see the same phase for
+       a sample, and the upconverter restarts its NCOs on the marked sample.
+     - model unit test that pass two's phase equals pass one's for every
+       sample (planned), ``+test=dsp_reset`` (planned), ``+test=strobe``
+       with a frequency change (planned)
+   * - R2
+     - A free entry was filled before the spacing was checked. One peak over
+       threshold on samples 20, 21 and 22 took three entries one sample
+       apart, corrected 0.079 of an excess of 0.10 and used three generators.
+     - high
+     - The spacing check comes first. A sample within eight of an entry
+       replaces it only when strictly larger, and is dropped otherwise.
+     - model unit test of the insertion rule (planned), ``+test=clusters``
+       with consecutive samples over threshold (planned)
+   * - R3
+     - A peak over threshold on samples 62 to 2 fell into two windows and got
+       two pulses, 1.6 times the correction needed and twice the generators.
+     - medium
+     - An entry of the previous window in its last seven samples blocks new
+       samples within eight of it. The flag is prepared a cycle ahead, outside
+       the insertion loop.
+     - ``+test=clusters`` with a peak across a window boundary (planned)
+   * - R4
+     - The pool dropped single peaks of a cluster that had been solved
+       jointly. With one generator free, the kept peak was over-corrected to
+       -0.02 and the dropped one grew from 0.10 to 0.122.
+     - medium
+     - The pool books a cluster at window close, largest peak first, before
+       the solver runs. Only booked peaks are solved, so every solved weight
+       is applied.
+     - ``+test=workload`` with the pool kept full and outputs compared with
+       the model (planned), ``+test=clusters`` with one free generator
+       (planned)
+   * - R5
+     - The strobe switched every unit in the same cycle, although pass two
+       works about 47 samples behind pass one. Shares and NCO words could
+       also change while the lag table, which is computed from them, stayed
+       old.
+     - medium
+     - The strobe marks a sample, the mark travels with it, and each unit
+       switches when the mark reaches it. Shares, NCO words, offsets and
+       tables change only with CFR off.
+     - ``+test=strobe`` with a threshold change in mid-traffic and a share
+       write with CFR on (planned)
+   * - R6
+     - Unwritten delay-line words (random in gate-level runs, unknown in
+       four-state runs) and interpolator taps without reset were predicted as
+       peaks. A pulse ran 15 samples into valid data, and unknown values
+       reached control outputs.
+     - high
+     - Every sample carries a valid bit that reset clears. A sample without
+       it enters the predictors as zero and can never qualify.
+     - ``gatesim`` from random starts (planned), four-state simulation with
+       no unknown control output after reset (planned),
+       ``+test=dsp_reset`` (planned)
+   * - R7
+     - A lag-table write granted two cycles after a disabling strobe met the
+       solver's reads for a cluster still in flight, and a kernel write
+       changed the taps of a pulse still to come.
+     - medium
+     - Tables are reached only while the block is idle, sampled in the cycle
+       of the SRAM access. A disabling strobe drains the pipeline, and
+       ``STATUS.IDLE`` can be read.
+     - ``+test=tables`` with a table write right after a disabling strobe
+       while a cluster is in flight, error response checked (planned)
+   * - R8
+     - An upstream restart moved the beat phase from 0 to 3. Every beat was
+       then dropped, and the branch sent zeros until the next reset.
+     - medium
+     - After four consecutive beats at one new phase and none at the old, the
+       block realigns, flushes and counts it. The latency is unchanged.
+     - ``+test=cadence`` with a phase shift in mid-traffic (planned)
+   * - R9
+     - The predictors need about 116 general 12-bit products per cycle,
+       20,000 to 45,000 cells, against 22,000 planned for both. The block
+       could land at 55,000 to 85,000 cells, which moves the outline, power
+       and clock tree.
+     - high
+     - The estimate is widened. The interpolator length is set from its
+       accuracy and its structure from the first synthesis. If the count is
+       still off after ``POOL_SIZE`` is set, the planned size, outline, power
+       and clock tree are derived again from the synthesized netlist.
+     - first synthesis record in ``runs/`` with cells by unit (planned)
+   * - R10
+     - ``POOL_SIZE`` moves only about 250 cells a generator, so choosing it
+       to reach 52,000 cells can halve the throughput for 2% of the area.
+     - medium
+     - None. The requirements accept 4 to 8 generators after trial synthesis,
+       and the plan sets the figure from the first count. Throughput is held
+       by the product of peak interval and pool size, at most 256 cycles.
+     - first synthesis record in ``runs/`` at ``POOL_SIZE`` 4 and 8
+       (planned), ``+test=workload`` figure ``peak_interval_cycles``
+       (planned)
+   * - R11
+     - With one feed point per bump on a 50 um pitch the static drop is
+       about 2.9% at 1.6 W/mm2, while this block is near 1.8 to 1.9 W/mm2.
+       The two kernel RAMs side by side make a spot of 5.7 W/mm2.
+     - medium
+     - Each bump is a 16 um pad fed on every M9 strap of its rail under it.
+       The kernel RAMs stand at least 20 um apart with the pool between them.
+     - ``ir`` at the first full sign-off run, on the workload's power
+       (planned)
+   * - R12
+     - The 250 ps of ``pclk`` uncertainty also applies to hold, which needs
+       about 1,000 hold buffers at the fast corner that were not budgeted.
+     - medium
+     - None for the uncertainty, because the requirements give one figure for
+       ``pclk``. The buffers are budgeted, and the bridge keeps the ``pclk``
+       domain small.
+     - ``slack``, hold at the fast corner in ``func`` and ``shift``
+       (planned), cell count of the ``pclk`` domain in the first synthesis
+       record in ``runs/`` (planned)

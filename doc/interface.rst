@@ -1,0 +1,417 @@
+Greenstone-CFR interface
+========================
+
+The block ``cfr`` takes two NR carriers from the channel filters, reduces the
+peaks of their sum and passes them on to the digital upconverter. Both carriers
+travel together in one 64-bit beat at 122.88 Msps on ``dsp_clk`` (983.04 MHz,
+eight cycles a sample). Settings, tables and counters are reached over APB on
+``pclk`` (125 MHz), which is asynchronous to ``dsp_clk``. A slot strobe tells
+the block when new settings apply. This document gives everything that can be
+seen at the ports. The function behind them is in *Greenstone-CFR
+specification*.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 8 10 52
+
+   * - port
+     - dir
+     - clock
+     - edge
+     - function
+   * - ``s_axis_tdata[63:0]``
+     - in
+     - dsp_clk
+     - west
+     - input beat, carrier 0 in bits 31:0 and carrier 1 in bits 63:32
+   * - ``s_axis_tvalid``
+     - in
+     - dsp_clk
+     - west
+     - a beat is present in this cycle
+   * - ``m_axis_tdata[63:0]``
+     - out
+     - dsp_clk
+     - east
+     - output beat, same layout as the input
+   * - ``m_axis_tvalid``
+     - out
+     - dsp_clk
+     - east
+     - an output beat is present in this cycle
+   * - ``slot_strobe``
+     - in
+     - dsp_clk
+     - north
+     - marks the next sample as the first of a slot and applies the staged settings
+   * - ``apb_paddr[11:0]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[31:0]``
+     - in
+     - pclk
+     - north
+     - APB3 request
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - pclk
+     - north
+     - APB3 response
+   * - ``dsp_clk``, ``pclk``
+     - in
+     -
+     - north
+     - clocks, asynchronous to each other
+   * - ``dsp_rst_n``, ``presetn``
+     - in
+     -
+     - north
+     - asynchronous resets, active low, one for each clock domain
+   * - ``scan_en``, ``scan_in[15:0]``
+     - in
+     - both
+     - south
+     - scan enable and chain inputs, chain 15 on pclk
+   * - ``scan_out[15:0]``
+     - out
+     - both
+     - south
+     - chain outputs, low until the chains are stitched
+
+Every sample is two's complement sc16. Carrier c occupies bits 32c+31 to 32c,
+with I in bits 32c+15 to 32c and Q in bits 32c+31 to 32c+16. The streams have
+no ``tready``, so the block can never hold a beat off.
+
+Carrier streams
+---------------
+
+The upstream filter sends one beat every eight ``dsp_clk`` cycles. The first
+beat accepted after reset sets the sample phase: the cycle in which it is
+sampled is phase 0, and every eighth cycle after it is phase 0 again. Each
+phase 0 produces exactly one sample for the datapath.
+
+- A beat at phase 0 becomes the sample.
+- A beat at any other phase is dropped and counted in ``CNT_CADENCE``.
+- A phase 0 without a beat produces a zero sample, which is also counted in
+  ``CNT_CADENCE``. From the first beat on, the block therefore never runs
+  short of samples.
+
+The output carries one beat for every sample, so ``m_axis_tvalid`` is high on
+exactly one cycle in eight once the first sample has come through. Each output
+beat leaves a fixed latency L after the input beat of the same sample. L is the
+same for every beat and is at most 640 cycles (80 samples, 651 ns). The
+specification derives it as 631 cycles, and the testbench reports the
+measured figure as ``FIGURE latency_cycles``. No input load, peak rate or
+setting changes L. Before the first accepted beat after a reset,
+``m_axis_tvalid`` is low.
+
+Realignment
+~~~~~~~~~~~
+
+If the upstream phase moves, the block follows it. A beat at a non-zero phase
+q starts a run. Every further beat at phase q, eight cycles after the previous
+one, lengthens the run, while a beat at phase 0 ends it and a beat at another
+non-zero phase starts a new run. The fourth beat of a run realigns the block:
+
+- The cycle in which that beat is sampled becomes phase 0, and the beat is
+  sample 0 of the new alignment.
+- The datapath of both passes is flushed, and samples still in flight are
+  lost.
+- ``CNT_REALIGN`` increments.
+- ``m_axis_tvalid`` stays low until sample 0 has passed through the latency L,
+  which is unchanged.
+- Registers, counters and both tables keep their contents, and
+  ``STATUS.LOCKED`` stays 1.
+
+The three earlier beats of the run were each dropped and counted as cadence
+events, and so was each phase 0 that they left without a beat. Sample 0 of the
+new alignment carries a mark, as it does after a reset, so every unit takes the
+committed settings again and each NCO restarts at its offset on that sample. No
+staged register is copied by this mark.
+
+Slot strobe
+-----------
+
+``slot_strobe`` high in a cycle marks the next sample that is produced at phase
+0, in that cycle or later. A strobe in the same cycle as an accepted beat
+marks that beat's sample. A strobe is accepted only when at least 128 samples
+(1024 cycles) have been produced since the previous accepted strobe, or since
+reset. Any other strobe is ignored, copies nothing and marks nothing.
+``STATUS.MARK_BUSY`` is 1 while a strobe would be ignored. Note that samples
+are only produced once the phase is locked, so ``MARK_BUSY`` stays 1 from reset
+until 128 samples after the first accepted beat.
+
+An accepted strobe copies the staged settings to the committed set in the
+cycle it is accepted. The marked sample then carries the change through both
+passes, and each unit switches when that sample reaches it (see *Greenstone-CFR
+specification*, section Settings and the mark).
+
+APB
+---
+
+The APB3 slave is in the ``pclk`` domain, and the register file is in the
+``dsp_clk`` domain. The bridge carries each transfer across with a four-phase
+request and acknowledge, so every transfer has wait states. Their number
+depends on the phase of the two clocks and is not part of the interface. A
+testbench must accept any number. A transfer completes after its effect in
+the ``dsp_clk`` domain has been performed, so a read after a write always
+returns the written value.
+
+Writes always cover the whole word, and ``apb_paddr[1:0]`` are ignored. An
+address that the register map does not list completes with ``apb_pslverr``
+high, read data 0 and no effect. Unused bits of a register read 0 and ignore
+writes.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 20 50
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x000
+     - ``CAP``
+     - read only
+     - [3:0] ``POOL_SIZE``, [15:8] taps per phase of the interpolator (12),
+       [23:16] kernel taps (32)
+   * - 0x004
+     - ``CTRL``
+     - staged
+     - [0] ``ENABLE``
+   * - 0x008
+     - ``STATUS``
+     - read only
+     - [0] ``IDLE``, [1] ``LOCKED``, [2] ``MARK_BUSY``
+   * - 0x00C
+     - ``SOLVER_WORST``
+     - read, write clears
+     - [7:0] worst solver latency in cycles
+   * - 0x010
+     - ``THRESH1``
+     - staged
+     - [15:0] pass 1 threshold, in units of the composite magnitude squared
+   * - 0x014
+     - ``THRESH2``
+     - staged
+     - [15:0] pass 2 threshold
+   * - 0x018
+     - ``LAMBDA``
+     - staged
+     - [13:0] regularization, unsigned, 2^12 = 1.0
+   * - 0x020
+     - ``FREQ0``
+     - staged, CFR off
+     - [23:0] NCO frequency word of carrier 0, cycles per composite sample in
+       units of 2^-24
+   * - 0x024
+     - ``FREQ1``
+     - staged, CFR off
+     - [23:0] NCO frequency word of carrier 1
+   * - 0x028
+     - ``OFFSET0``
+     - staged, CFR off
+     - [23:0] NCO phase of carrier 0 at a marked sample, in units of 2^-24 of
+       a cycle
+   * - 0x02C
+     - ``OFFSET1``
+     - staged, CFR off
+     - [23:0] NCO phase of carrier 1 at a marked sample
+   * - 0x030
+     - ``SHARE0``
+     - staged, CFR off
+     - [15:0] correction share of carrier 0, unsigned, 2^15 = 1.0
+   * - 0x034
+     - ``SHARE1``
+     - staged, CFR off
+     - [15:0] correction share of carrier 1
+   * - 0x040
+     - ``CNT_PEAKS1``
+     - read, write clears
+     - [15:0] pass 1 peaks booked on a generator
+   * - 0x044
+     - ``CNT_PEAKS2``
+     - read, write clears
+     - [15:0] pass 2 peaks booked on a generator
+   * - 0x048
+     - ``CNT_DROPPED``
+     - read, write clears
+     - [15:0] peaks of a delivered cluster that found no free generator
+   * - 0x04C
+     - ``CNT_CADENCE``
+     - read, write clears
+     - [15:0] beats dropped at a non-zero phase, plus zero samples inserted
+   * - 0x050
+     - ``CNT_REALIGN``
+     - read, write clears
+     - [15:0] realignments
+   * - 0x054
+     - ``CNT_SAT``
+     - read, write clears
+     - [15:0] output samples that saturated, counted per pass and carrier
+   * - 0x400 to 0x4FC
+     - ``LAG[0..63]``
+     - read and write, idle only
+     - [13:0] real and [27:14] imaginary part of lag l at 0x400 + 4l, signed,
+       2^12 = 1.0
+   * - 0x800 to 0xBFC
+     - ``KERNEL0[0..255]``
+     - read and write, idle only
+     - [15:0] I and [31:16] Q of carrier 0's kernel word phase x 32 + tap,
+       signed, 2^14 = 1.0
+   * - 0xC00 to 0xFFC
+     - ``KERNEL1[0..255]``
+     - read and write, idle only
+     - the same for carrier 1
+
+After ``dsp_rst_n`` every register reads 0 except two. ``CAP`` reads
+0x00200C00 plus ``POOL_SIZE`` (0x00200C08 with eight generators), and
+``STATUS`` reads 0x5 (``IDLE`` and ``MARK_BUSY``). The tables
+keep their contents through any reset and must be loaded once after power-up.
+
+Staged settings
+~~~~~~~~~~~~~~~
+
+A write to a staged register changes only its staged copy, and a read returns
+that staged copy. The committed copy, which the datapath uses, is not
+readable. At an accepted strobe ``CTRL``, ``THRESH1``, ``THRESH2`` and
+``LAMBDA`` are always copied. ``FREQ0`` to ``SHARE1`` are copied only if the
+committed ``ENABLE`` is 0 just before that strobe, and otherwise they stay
+staged until such a strobe. A strobe that turns CFR on from off therefore takes
+every register at once. A strobe that turns CFR off takes only ``CTRL`` and the
+thresholds, and new frequency words need a further strobe.
+
+Status and counters
+~~~~~~~~~~~~~~~~~~~
+
+``IDLE`` is 1 when both clusterers run their current window with CFR off and
+hold no peak, no cluster is being booked or solved, and no pulse generator
+holds a current or pending pulse. ``LOCKED`` is 1 from the first accepted beat
+after reset. ``MARK_BUSY`` is described under Slot strobe.
+
+``SOLVER_WORST`` holds the largest number of cycles from a cluster's delivery
+by its clusterer to the cycle in which its last weight is written, since reset
+or the last write to it. The specification bounds this at 40 cycles.
+
+Every counter is 16 bits wide and stops at 0xFFFF. Several events in one cycle
+add together (for example, four peaks of one cluster in ``CNT_PEAKS1``). A
+write of any value clears a counter, and a read leaves it unchanged. A write to
+``CAP`` or ``STATUS`` has no effect and completes without an error.
+
+Tables
+~~~~~~
+
+The lag table and both kernels can be read and written only while the block is
+idle. A table access is performed only if ``STATUS.IDLE`` is 1 in the cycle of
+the SRAM access, and otherwise completes with ``apb_pslverr`` high, read data 0
+and no effect. On a read, ``apb_pready`` comes with the SRAM's word. To change a
+table while CFR is on:
+
+1. Write 0 to ``CTRL.ENABLE`` and strobe.
+2. Poll ``STATUS.IDLE`` until it reads 1.
+3. Write the tables and any frequency words, offsets and shares.
+4. Write 1 to ``CTRL.ENABLE`` and strobe once ``STATUS.MARK_BUSY`` reads 0.
+
+``IDLE`` rises at most 102 samples after the sample that the disabling strobe
+marked. The specification derives this bound in section Throughput and
+draining.
+
+Where requests meet
+-------------------
+
+The outcome of each case below is fixed, and the testbench can check it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - APB table access against the reads of the solver and the pool
+     - They never meet. The pool and the solver read a table only for a
+       delivered cluster, which needs a clusterer with CFR on for a whole
+       window, and ``IDLE`` is 0 from the start of that window. An access
+       performed while ``IDLE`` is 1 is therefore alone on the SRAM.
+   * - table access while ``IDLE`` is 0
+     - ``apb_pslverr`` high, read data 0, no effect on the SRAM
+   * - staged write performed in the same ``dsp_clk`` cycle as an accepted
+       strobe
+     - The write is included in the copy.
+   * - staged write performed one cycle or more after an accepted strobe
+     - The write waits in the staged copy for the next accepted strobe.
+   * - strobe while ``MARK_BUSY`` is 1
+     - Ignored. Nothing is copied and no sample is marked.
+   * - write to ``FREQ0`` to ``SHARE1`` while the committed ``ENABLE`` is 1
+     - The staged copy changes and reads back. The committed copy is kept
+       until a strobe that finds the committed ``ENABLE`` at 0.
+   * - counter event and a clearing write in the same cycle
+     - The clear wins and the event is lost. The same holds for a new worst
+       figure in ``SOLVER_WORST``.
+   * - beat or strobe while the ``dsp_clk`` domain is in reset
+     - Ignored, not counted, and it does not set the phase.
+   * - beat or strobe in the first cycles after ``dsp_rst_n`` rises
+     - Call the ``dsp_clk`` edge at which ``dsp_rst_n`` is first sampled high
+       edge 0. A beat or strobe at edges 0 to 4 is ignored. From edge 5 on
+       they are accepted, and the first beat accepted sets the phase and
+       becomes sample 0.
+   * - beat in the four edges after ``dsp_rst_n`` falls
+     - The reset is synchronized first, so such a beat may still be accepted.
+       It is cleared with the rest of the datapath and never reaches the
+       output.
+   * - APB transfer while the ``dsp_clk`` domain is in reset, or before the
+       bridge has seen it leave reset
+     - ``apb_pslverr`` high, read data 0, no effect. Transfers whose setup
+       phase begins 5 ``pclk`` cycles or more after ``dsp_rst_n`` is sampled
+       high are served normally.
+   * - ``dsp_rst_n`` falls during an APB transfer
+     - The transfer completes with ``apb_pslverr`` high and read data 0. A table
+       write that was performed before the reset stands, because the SRAMs
+       are not reset.
+   * - APB transfer while the ``pclk`` side is in reset
+     - ``apb_pready`` is held low, so the transfer is not accepted. It waits
+       and is served once the bridge has left reset, 4 ``pclk`` edges after
+       ``presetn`` is sampled high.
+   * - ``presetn`` falls during an APB transfer
+     - The transfer is abandoned. Its effect in the ``dsp_clk`` domain stands
+       if it was already performed. The handshake recovers by itself, and the
+       next transfer is served normally.
+   * - strobe in the slot of a realigning beat
+     - The realigning beat becomes sample 0, which is marked in any case. The
+       strobe still copies the staged settings if it is accepted.
+   * - realignment while ``IDLE`` is 0
+     - Clusters, pulses and weights in flight are discarded. Each clusterer
+       keeps its window settings until the mark of sample 0 reaches it, so
+       ``IDLE`` stays 0 while CFR is on.
+
+Resets
+------
+
+Each reset input is asynchronous, is synchronized in its own domain and then
+acts as a synchronous reset. The internal reset starts 4 edges of its clock
+after the input is sampled low and ends 4 edges after it is sampled high, so
+the clock must run while the reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - reset
+     - cleared
+     - kept
+   * - ``dsp_rst_n`` alone
+     - datapath of both passes, phase lock, slot counter, staged and committed
+       registers, counters, ``SOLVER_WORST``. ``m_axis_tvalid`` is 0 until
+       sample 0 has passed the latency L.
+     - SRAM contents (tables and delay lines), the ``pclk`` side of the
+       bridge. The bridge answers every transfer with ``apb_pslverr`` until it
+       sees the reset end.
+   * - ``presetn`` alone
+     - the ``pclk`` side of the bridge. A transfer in flight is abandoned.
+     - the whole ``dsp_clk`` domain. Carrier traffic, settings, counters and
+       tables are not disturbed.
+
+Delay-line words written before a ``dsp_rst_n`` are never read as data,
+because every sample carries a valid bit that the reset clears.
