@@ -1,0 +1,699 @@
+Greenstone-CFR specification
+============================
+
+Greenstone-CFR reduces the crest factor of two 100 MHz NR carriers before they
+are upconverted. One instance sits in each transmit branch of the radio-unit
+SoC, eight in all, between the channel filters to the west and the digital
+upconverter to the east. It predicts the peaks of the two carriers' sum at
+eight times the carrier rate, groups them into clusters, solves for cancelling
+weights and subtracts weighted pulses from each carrier. It does this twice,
+and the second pass works on the output of the first. The block is hardened
+flat on ASAP7 as the level ``cfr`` with the top module ``cfr``. It holds about
+52,000 cells (an estimate until the first synthesis) and five SRAM macros.
+
+Everything that can be seen at the ports and registers is given in
+*Greenstone-CFR interface*. This document gives the function, the formats, the
+schedule and the physical plan.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - unit
+     - instances
+     - function
+   * - input stage
+     - ``u_input``
+     - beat capture, sample phase, slot counter, cadence and realignment,
+       slot strobe
+   * - predictor
+     - ``u_pred1``, ``u_pred2``
+     - 12-bit rounding, polyphase interpolation by eight, NCO rotation of each
+       carrier, sum and magnitude squared, one composite sample per cycle
+   * - clusterer
+     - ``u_clus1``, ``u_clus2``
+     - four-entry peak table per 64-sample window with a single-cycle
+       insertion loop
+   * - solver
+     - ``u_solver``, shared
+     - Gram matrix, normalization, Neumann series, per-carrier weights
+   * - pulse pool
+     - ``u_pool``, shared
+     - booking, ``POOL_SIZE`` generators, weighted kernel sums for both passes
+   * - delay line
+     - ``u_dl1``, ``u_dl2``
+     - fixed carrier delay in a 128x64 SRAM, subtraction of the correction
+   * - registers and bridge
+     - ``u_regs``, ``u_apb``
+     - settings, tables, counters, APB crossing
+
+Pass one predicts from the input stream and corrects the output of ``u_dl1``.
+Pass two predicts from that corrected stream and corrects the output of
+``u_dl2``, which drives ``m_axis``. The solver and the pool serve both passes.
+The kernels are held in ``u_krn0`` and ``u_krn1`` and the lag table in
+``u_lag``, all at the top level.
+
+Arithmetic
+~~~~~~~~~~
+
+``rne(v, k)`` is v / 2^k rounded to the nearest integer, ties to even.
+``satN(v)`` clamps v to [-2^(N-1), 2^(N-1) - 1] and ``satuN(v)`` to
+[0, 2^N - 1]. Every narrowing in the block is ``satN(rne(v, k))``, where k = 0
+means saturation alone. Sums and products that are not narrowed are exact.
+
+Time base
+---------
+
+The input stage owns the sample phase ``ph`` (0 to 7) and a 16-bit slot counter
+that wraps. The cycle in which an accepted beat is sampled has ``ph`` = 0, and
+the slot counter advances at every ``ph`` = 0. Slot u spans the eight cycles
+from one ``ph`` = 0 to the next.
+
+The sample index m counts the samples produced since the last reset or
+realignment, starting at 0. Input sample m belongs to slot m and is registered
+into pass one at ``ph`` = 1. Pass two numbers its samples the same way.
+Composite sample n = 8m + p, with p from 0 to 7, is the interpolated sample
+between carrier samples, and its composite time is tau = n - 48. Indices n
+are 16 bits wide and wrap.
+
+Every sample carries a valid bit. A beat or a zero fill sets it, and reset
+and realignment clear the history. Samples with m < 0 do not exist. They enter
+the predictors as zero, and the pool discards taps that fall on them.
+
+Predictor
+---------
+
+Each pass has its own predictor, which treats carrier c = 0 and 1 alike. I and
+Q are processed separately until the rotation.
+
+Input rounding and interpolation:
+
+::
+
+   x12(m)  = sat12(rne(x16(m), 4))
+   acc(n)  = sum over k = 0..11 of H[8k + p] * x12(m - k)     n = 8m + p
+   y(n)    = sat12(rne(acc(n), 11))
+
+H holds 96 signed 13-bit coefficients with 2^11 = 1.0. Phase p is the 12-tap
+least-squares filter that reproduces a delay of 6 - p/8 carrier samples over
+0.4 of the carrier rate (98.3 MHz), so phase 0 is a pure delay with H[48] =
+2048 and the prototype is symmetric about tap 48. y(n) therefore stands for the
+carrier at composite time tau = n - 48, a group delay of 48 composite samples.
+The model's table generator (``model/gen_tables.py``) designs H and writes the
+constants into ``rtl/cfr_tables_pkg.sv``. It reports a worst peak magnitude
+error of 0.042 dB over the largest 1% of samples of band-limited noise.
+
+NCO, one 24-bit phase per carrier:
+
+::
+
+   theta_c(tau) = 0                                        tau < 0
+   theta_c(tau) = OFFSET_c                                 tau = 0, or tau = 8 m_s
+   theta_c(tau) = (theta_c(tau - 1) + FREQ_c) mod 2^24     otherwise
+   th10         = theta_c(tau) >> 14
+
+Here m_s is a marked sample, at which ``FREQ_c`` and ``OFFSET_c`` are loaded
+together from the committed set. The phase thus belongs to the sample and not
+to the cycle, and both passes see the same phase for the same sample. The sine
+table holds ``SIN[i]`` = 2047 sin(2 pi i / 1024), rounded to the nearest
+integer with ties to even, for i = 0 to 256, and is completed by symmetry (``SIN[512 - i] = SIN[i]``, ``SIN[512 + i] = -SIN[i]``).
+``COS[i] = SIN[(i + 256) mod 1024]``.
+
+Rotation and composite:
+
+::
+
+   C = COS[th10], S = SIN[th10]
+   zr  = yr * C - yi * S
+   zi  = yr * S + yi * C
+   z12 = sat12(rne(z, 11))
+   s   = z12(carrier 0) + z12(carrier 1)          13 bits, exact
+   mag = satu16(rne(sr^2 + si^2, 10))
+
+For each composite sample the predictor delivers a valid bit, n, ``mag``, s,
+``th10`` of both carriers and the mark (1 at tau = 8 m_s). One LSB of ``mag``
+is 2^18 sc16 LSB squared, so a threshold amplitude of A sc16 LSB is written as
+``THRESH`` = A^2 / 2^18.
+
+Clusterer
+---------
+
+Each pass has a clusterer with windows of 64 composite samples. Pass one's
+windows start where n mod 64 = 0 and pass two's where n mod 64 = 32, so the
+position in the window is q = (n - W) mod 64 with W = 0 or 32. Pass two's first
+window after a reset or realignment is partial (n = 0 to 31). The window
+settings ``EN``, ``THR`` and ``LAMBDA`` are loaded at a window start (see
+Settings and the mark), and ``EN`` is 0 after reset.
+
+A composite sample qualifies when ``EN`` is 1, the sample is valid and
+``mag`` > ``THR``. Let b be the position of the entry of the previous window
+that lies at q >= 57, if there is one. A qualifying sample at q < b - 56 is
+dropped, because it lies within eight samples of that entry. This flag
+depends only on the position counter and b, and it is prepared a cycle ahead.
+
+The table holds four entries, each with a valid bit, ``mag``, s, n and both
+``th10``. A qualifying sample that is not blocked, with magnitude v at position
+q, is handled as follows:
+
+1. If a valid entry i lies within eight samples (q - q_i < 8), the sample
+   replaces it when v > mag_i and is dropped otherwise. At most one entry can
+   be that close.
+2. Otherwise, if an entry is free, the free entry with the lowest index takes
+   the sample.
+3. Otherwise the entry j with the smallest ``mag`` (lowest index on a tie) is
+   replaced when v > mag_j, and the sample is dropped if not.
+
+The decision and the write-back take one cycle, because the next sample can
+hit the same entry. This loop sets the clock. It is never pipelined and never
+carries a timing exception.
+
+After the sample at q = 63, a window with at least one valid entry delivers
+its cluster: the entries, their count, the pass and the window's ``THR`` and
+``LAMBDA``. The table is emptied and b is recorded for the next window. A
+window without an entry delivers nothing.
+
+Booking and the pulse pool
+--------------------------
+
+The pool keeps time by the slot counter. Pass one's corrected output of sample
+m is made in slot m + O1 and pass two's in slot m + O2, with O1 = 39 and O2 =
+78. Section Latency derives both.
+
+A peak at composite n of pass P lies on carrier sample M = floor(n/8) - 6 with
+kernel phase p = n mod 8. Its pulse covers samples M - 16 to M + 15, with tap
+t = sample - M + 16, and occupies slots S to S + 31, where S = M - 16 + O_P.
+
+Each delivered cluster is booked at once, clusters in the order of delivery:
+
+1. The entries are sorted by ``mag``, largest first, and the earlier sample
+   first on a tie.
+2. Each entry takes the lowest generator g whose last pulse ends before S, or
+   that has not been booked since reset or realignment. Its end becomes
+   E_g = S + 31.
+3. An entry that finds no generator is dropped and counted in
+   ``CNT_DROPPED``. Booked peaks are counted in ``CNT_PEAKS1`` or
+   ``CNT_PEAKS2``.
+4. The booked peaks go to the solver in booking order (i = 0 to K - 1), each
+   with its generator.
+
+Pass one's window w closes at composite time 64w + 63, and pass two's window w
+at 64w + 95 + 8 O1 = 64w + 407. The closes of the two passes never coincide,
+and with the later entry of pass two (below) their deliveries are 29 and 35
+cycles apart in turn.
+
+For each generator whose pulse covers slot u, with t = u - S:
+
+::
+
+   k_c          = KERNEL_c[32 p + t]                   sc16, 2^14 = 1.0
+   contribution = sat18(rne(w_c * k_c, 14))            complex product, exact
+   corr_P,c(u)  = sum of the contributions of pass P   21 bits, exact
+   out          = sat16(x - corr_P,c(u))               I and Q
+
+Here x is the delay line's sample m = u - O_P, and taps on samples m < 0 are
+discarded. ``CNT_SAT`` counts each pass, carrier and valid sample in which I or
+Q saturated, once.
+
+Generator g reads both kernel RAMs at ``ph`` = g of slot u - 1 for its tap of
+slot u, so the RAMs are read at most once a cycle and ``POOL_SIZE`` can never
+exceed eight. The correction for slot u is registered and stays stable from
+``ph`` = 4 of slot u to ``ph`` = 3 of slot u + 1. A generator keeps one current
+and one pending pulse, each with S, p, pass and weights. Booking completes
+before slot S - 2.
+
+Solver
+------
+
+The solver follows the regularized Gram matrix and the truncated Neumann-series
+inverse of *Design and Execution of an MMSE MIMO Detector for High-Speed
+Wireless Communication Using a Low-Complexity Neumann-Series*, sections III and
+IV. Here the matrix relates the peaks of one cluster through the pulse's lag
+response, and the vector is each peak's excess over the threshold. Rows i >= K
+of a cluster with K < 4 peaks are padding.
+
+Excess, in sc16 LSB:
+
+::
+
+   r8_i = min(255, floor(256 THR / mag_i))
+   e8_i = ELUT[r8_i],   ELUT[r] = floor(256 (1 - sqrt((2r + 1) / 512)) + 0.5)
+   a_i  = sat18(rne(s_i * e8_i, 4))            a_i = 0 for padding
+
+Gram matrix. Lag word l holds R(l), with Re in bits 13:0 and Im in bits 27:14
+(signed, 2^12 = 1.0), and R(-l) = conj(R(l)). For i != j < K, G_ij = R(n_i -
+n_j), where the lag is a 16-bit wrapping difference with magnitude at most 63.
+G_ii = Re R(0) + ``LAMBDA`` with no imaginary part. Padding rows and columns
+have G_ii = 4096 and zero elsewhere. Every cluster costs seven lag reads, R(0)
+and the six pairs, whatever K is.
+
+Normalization:
+
+::
+
+   g_i = sum over j of (|Re G_ij| + |Im G_ij|),   g = max over i of g_i
+   s   = clamp(floor(log2 g) - 12, 0, 7)          s = 0 when g < 4096
+   Re B_ij = sat18(rne((d_ij 2^(12+s) - Re G_ij) * 8, s))     d_ij = 1 if i = j
+   Im B_ij = sat18(rne(-Im G_ij * 8, s))                      2^15 = 1.0
+
+B is I - 2^-s G. Because g < 2^(13+s), every eigenvalue of 2^-s G lies below 2,
+so B has spectral radius below one whenever G is positive definite. With 14-bit
+lags and ``LAMBDA``, g < 2^17, so s never exceeds 4 and the clamp is never
+reached.
+
+Neumann series, three terms beyond the identity:
+
+::
+
+   v_0   = a
+   acc_i = a_i * 2^15 + sum over j of B_ij * v_(k-1),j        k = 1, 2, 3, 40 bits
+   v_k,i = sat18(rne(acc_i, 15))
+   w_i   = sat18(rne(v_3,i, s))
+
+Per-carrier weight, with C = ``COS[th10_c,i]`` and S = ``SIN[th10_c,i]``:
+
+::
+
+   u   = sat18(rne(w_i * SHARE_c, 15))
+   zr  = ur * C + ui * S
+   zi  = ui * C - ur * S
+   w_c,i = sat18(rne(z, 11))
+
+The rotation turns the weight back by the carrier's NCO phase at the peak.
+Clusters reach the solver 24 cycles apart or more, and every weight of a
+cluster must be in its generator within 40 cycles of the cluster's delivery (6
+for booking, 34 for the solver). A later weight is a design error. The
+requirement allows 96 cycles, but the latency budget below binds first.
+
+The lag table is loaded by software. R(l) is the composite response, l
+composite samples from a peak, to a unit weight at that peak. It depends on the
+kernels, the shares and the NCO frequency words, which is why all of them
+change only with CFR off.
+
+Delay lines
+-----------
+
+Each delay line is a 128x64 SRAM with one write and one read per slot at the
+address m mod 128. ``u_dl1`` writes input sample m in slot m and reads sample
+m - 39 in the same slot. ``u_dl2`` writes pass one's output sample m' in slot
+m' + 39 and reads sample m' - 39. Pass two's output of sample m thus appears in
+slot m + 78. The words hold only the carriers. The valid bit and the mark at
+each output are regenerated from sample counts, because the delay is fixed.
+Pass one's output of slot u leaves ``u_dl1`` by ``ph`` = 6 of slot u and is
+pass two's input sample in that slot.
+
+Settings and the mark
+---------------------
+
+An accepted strobe copies the staged settings to the committed set and marks
+sample m_s (*Greenstone-CFR interface*, section Slot strobe). The mark travels
+with the sample, and each unit switches when the mark reaches it:
+
+- The predictor of each pass loads ``FREQ`` and ``OFFSET`` at tau = 8 m_s.
+- The clusterer of each pass loads ``EN``, ``THR`` and ``LAMBDA`` at its first
+  window start n_w >= 8 m_s + 48. That window holds only composites computed
+  from the marked sample or later, so no window mixes two settings.
+- The solver reads the shares directly from the committed set, since they
+  change only with CFR off.
+
+Sample 0 after a reset or a realignment carries a mark as well, without a
+copy. Every unit then takes the committed set, and each NCO starts at its
+offset on sample 0.
+
+The last unit to switch is pass two's clusterer. Its window start lies at most
+8 m_s + 111 in pass two's numbering, and that composite leaves the predictor
+by slot m_s + 55. The strobe hold-off of 128 samples is longer, so every unit
+loads the set that its own strobe committed.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 16 46
+
+   * - instances
+     - macro
+     - size (um)
+     - use and accesses
+   * - ``u_dl1``, ``u_dl2``
+     - fakeram7_128x64
+     - 16.72 x 21.6
+     - carrier delay, one write and one read per slot
+   * - ``u_krn0``, ``u_krn1``
+     - fakeram7_256x32
+     - 8.36 x 42.0
+     - kernel of carrier 0 and 1, word 32 p + t, up to one read per cycle
+   * - ``u_lag``
+     - fakeram7_64x28
+     - 14.63 x 6.0
+     - lag table, seven reads per cluster
+
+All five are single-port, have a one-cycle read and sit behind wrappers. Their
+contents survive every reset. Their Liberty views are typical only, so timing
+through them carries a 10% derate, and every figure that depends on them is an
+estimate.
+
+Clocks and resets
+-----------------
+
+The datapath is clocked by ``dsp_clk`` alone. Work at the carrier rate is
+done with enables and with clock gates (the ``cfr_clock_gate`` wrapper around
+the kit's ICG cell) rather than with a divided clock. The only registers on
+``pclk`` are those of the bridge's APB side.
+The bridge crosses each transfer with a four-phase request and acknowledge,
+two synchronizer flops in each direction, while the address, write data,
+direction and read data are held stable.
+
+Each reset input passes through ``cfr_reset_sync`` in its own domain, two
+synchronizer flops and two distribution stages, and then acts as a synchronous
+reset. Datapath units also take a one-cycle ``flush`` at realignment, which
+clears the same state as the reset. The interface gives what each reset alone
+does at the ports.
+
+Latency
+-------
+
+A pass must delay its carriers long enough that the first tap of a pulse still
+lands before that sample leaves, for a peak seen at the earliest point of a
+window with every unit at its bound. The table counts the cycles from the start
+of the slot in which the peak's sample enters the pass to the start of the
+pulse's first slot, S.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - step
+     - pass one
+     - pass two
+   * - pulse lead, 16 carrier samples
+     - 128
+     - 128
+   * - predictor group delay, 48 composite samples
+     - 48
+     - 48
+   * - window, from a peak at q = 0 to q = 63
+     - 63
+     - 63
+   * - phase at which the sample enters the predictor
+     - 1
+     - 6
+   * - predictor pipeline, at most
+     - 10
+     - 10
+   * - clusterer, last sample to delivery, at most
+     - 2
+     - 2
+   * - booking and solver, delivery to last weight written, at most
+     - 40
+     - 40
+   * - weight register to the first product
+     - 1
+     - 1
+   * - first product of generator 0, at ``ph`` = 1 of slot S - 1
+     - 7
+     - 7
+   * - total
+     - 300
+     - 305
+   * - offset of the pass, 8 x 39 slots
+     - 312
+     - 312
+   * - margin
+     - 12
+     - 7
+
+Pass two enters at ``ph`` = 6, five cycles later in its slot than pass one,
+which is why its margin is smaller. With 40 slots for pass one the margin of
+pass two would be 8 x 38 - 305 = -1, so the first pass takes 39 and the second
+39 (O1 = 39, O2 = 78).
+
+The carrier latency follows. Pass two's output of sample m is made in slot
+m + 78 and leaves the subtraction by ``ph`` = 6, and one output register
+follows, so
+
+::
+
+   L = 8 x 78 + 7 = 631 cycles  (642 ns)
+
+against the limit of 640 cycles (80 samples). L is the same for every beat,
+because both delay lines read at a fixed slot and nothing in the carrier path
+waits for the peaks. The testbench measures it on every run.
+
+Throughput and draining
+-----------------------
+
+A pulse holds its generator for 32 slots, or 256 cycles, and a generator can
+take a new pulse in the slot after its last one ends. The pool therefore
+applies one peak per 256 / ``POOL_SIZE`` cycles when it is kept full: 32
+cycles with eight generators and 64 with four. The clusterers can offer up to
+eight peaks per 64 cycles, and the excess is dropped at booking and counted.
+
+After a disabling strobe that marks m_s, the last window with CFR on ends at n
+<= 8 m_s + 110 in each pass. Its peaks lie on samples M <= m_s + 7, so pass
+two's last pulse ends in slot M + 93 <= m_s + 100. ``STATUS.IDLE`` is 1 by slot
+m_s + 101, within 102 samples of the marked sample.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - unit
+     - cells (estimate)
+   * - two predictors
+     - 22,000 to 40,000
+   * - two clusterers
+     - 2,500
+   * - solver
+     - 14,000
+   * - pool, ``POOL_SIZE`` = 8
+     - 6,000
+   * - delay lines, input stage and subtraction
+     - 2,000
+   * - registers, bridge and counters
+     - 4,500
+   * - resets, clock gates, synchronizers, ``pclk`` hold buffers
+     - 1,500
+   * - total
+     - 52,500 to 70,500
+
+The estimate assumes about 10,000 flip-flops. A generator costs about 250 cells, so
+``POOL_SIZE`` is set within 4 to 8 after the first synthesis to bring the count
+nearest 52,000. If the count is still off, the outline, clock tree and power
+below are derived again from the synthesized netlist.
+
+Floorplan
+---------
+
+The core is a rectangle with an aspect of 1.4, long east to west, at 54%
+utilization with the macros counted. For N synthesized cells of mean area a:
+
+::
+
+   A_macro = 2 (16.72 x 21.6) + 2 (8.36 x 42.0) + 14.63 x 6.0 = 1,512 um2
+   A_core  = (N a + A_macro) / 0.54
+   W       = sqrt(1.4 A_core),   H = W / 1.4
+
+Until the first synthesis gives N and a, the outline is an estimate from N =
+52,000 and a = 0.15 um2 (10,000 flip-flops at 0.29 um2 with their scan
+multiplexers and the rest near 0.1 um2). That gives A_core = (7,800 + 1,512) /
+0.54 = 17,245 um2 and a core of 155.4 x 111.0 um, or 2,878 sites by 411 rows
+of 0.27 um. The figure is replaced by the synthesized count.
+
+Because the data crosses the block from west to east twice, pass one is
+placed in the west half, the shared solver and pool in the middle, and pass
+two in the east half.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 22 22
+
+   * - macro
+     - place
+     - orientation
+     - pins face
+   * - ``u_dl1``
+     - south-west corner
+     - MY
+     - east
+   * - ``u_krn0``
+     - middle of the south edge, west of the gap
+     - MY
+     - east
+   * - ``u_krn1``
+     - middle of the south edge, east of the gap
+     - R0
+     - west
+   * - ``u_dl2``
+     - south-east corner
+     - R0
+     - west
+   * - ``u_lag``
+     - middle of the north half, beside the solver
+     - R0 or MY
+     - the solver
+
+The macro pins all lie on one edge (M4), so the orientation decides which way
+they face. Each kernel RAM draws 2 mW over 351 um2 (5.7 W/mm2). The two stand at
+least 20 um apart with the pool's tap multipliers between them, so that their
+hot spots do not merge. On the estimated core they span x = 59.3 to 96.1 um and take 42 um,
+38%, of the height. Every macro keeps a halo of 2 um for its pin buffers and
+sits on the track grid in R0 or MY only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 14 36
+
+   * - edge
+     - pins
+     - count
+     - layers
+   * - west
+     - ``s_axis_*``, spread over the middle of the edge
+     - 65
+     - M4, M6
+   * - east
+     - ``m_axis_*``, spread over the middle of the edge
+     - 65
+     - M4, M6
+   * - north
+     - APB, ``slot_strobe``, clocks and resets, ``dsp_clk`` at the middle
+     - 86
+     - M5, M7
+   * - south
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 33
+     - M5, M7
+
+At a pitch of 1 um the carrier pins take 65 um of the 111 um edge. After the
+first placement the congestion map and the worst paths are used to check this
+floorplan, and it is changed where they show a need.
+
+Clock tree
+----------
+
+The ``dsp_clk`` tree starts at the pin in the middle of the north edge. Its
+insertion delay must stay at or below 350 ps and its skew at or below 80 ps at
+every corner. The neighbours' trees have the same insertion, so the carrier
+ports need no retiming. The registers on port paths are placed near their pins
+and must be clocked near the mean arrival, because the port budgets count from
+it. Inside the period of 1,017 ps this leaves 1,017 - 400 - 30 = 587 ps for an
+input path and 1,017 - 450 - 30 = 537 ps for an output path, before setup and
+the register's own offset from the mean.
+
+The tree has to be shallow and still reach all five macros. The farthest sink
+lies about 77 + 111 = 188 um from the pin. About 10,000 flip-flops at a fanout
+near 25 need about 400 leaf buffers and two levels above them, so the tree has
+four or five stages including the clock gates. At about 60 ps a stage at the
+slow corner, this is an estimate of 250 to 300 ps, inside the 350 ps target.
+Each clock gate is placed beside the registers it drives, which keeps the
+gated and the free branches of the tree balanced. The SRAM clock pins join the register tree. The clusterer's
+loop stays within a few leaf buffers, so its skew is small. The project
+measures insertion delay and skew with its own script after clock tree
+synthesis.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - mode
+     - clocks
+     - port delays
+   * - ``func``
+     - ``dsp_clk`` 1,017.25 ps with 30 ps setup and 8 ps hold uncertainty,
+       ``pclk`` 8 ns with 250 ps uncertainty
+     - carrier input 400 ps, carrier output 450 ps, ``slot_strobe`` 500 ps,
+       APB 4 ns
+   * - ``shift``
+     - both clocks 10 ns, same uncertainty
+     - every port 2 ns
+
+Setup and hold are signed off at SS (0.63 V, 100 C) and FF, with 5% OCV and
+extracted parasitics. LVT is the main threshold, and SLVT stays at or under 35%
+of cells. In ``func`` the scan ports carry no function, so ``scan_en`` is held
+low by case analysis and paths from ``scan_in`` or to ``scan_out`` are false
+paths, each with its reason. The reset inputs and the bridge's crossings are
+bounded by a maximum delay instead of a port budget. The clusterer's loop has
+no exception, and its worst setup slack is reported at both corners and must
+not be negative.
+
+The 250 ps of ``pclk`` uncertainty applies to hold as well, so the ``pclk``
+paths, the APB ports and the ``pclk`` scan chain need about 200 ps of hold
+delay at FF. About 1,000 hold buffers are budgeted for this.
+
+Power
+-----
+
+The rails of the standard-cell rows run on M1 and M2. The core grid is built
+from straps on M5, M6 and M7, and the SoC's own mesh crosses the block on M8
+and M9. Signal routing is limited to M1 to M7.
+
+For the analysis the grid is fed where the SoC's bumps would sit. Each rail
+has a bump every 50 um in both directions, with the second rail's bumps moved
+by half a pitch. A bump is modelled as a 16 um pad that feeds every M9 strap of
+its rail lying under it.
+Static IR drop must stay at or below 3% of the supply on each rail, at the
+workload's power. This is the block's own share. The drop in the SoC's bumps,
+package and mesh above the pads adds to it.
+
+The figures below are estimates until the sign-off check ``ir`` runs on the
+routed block with the workload's power.
+
+- Power density of about 1.85 W/mm2, with each 128x64 and 256x32 macro at 2 mW
+  and the 64x28 at 0.5 mW (8.5 mW for the macros), gives about 32 mW on the
+  17,245 um2 core.
+- At the typical supply of 0.7 V this is about 46 mA per rail, and the 3%
+  limit is 21 mV.
+- The core holds about seven bumps of each rail (17,245 / 2,500), so each
+  feeds about 6.6 mA into its 50 x 50 um cell. The resistance from a pad to
+  the farthest cell it feeds must therefore stay under about 3.2 ohm.
+
+Feeding each pad on every strap under it, instead of at one point, cuts the
+spreading resistance near the pad, which dominates this figure.
+
+Test
+----
+
+Every flip-flop is on a scan chain, and all resets are synchronous. The
+``dsp_clk`` flip-flops fill chains 0 to 14 and the ``pclk`` flip-flops chain
+15, which keeps each chain on one clock. The dsp chains are about 670 flip-flops long (an estimate from
+10,000 flip-flops). In mode ``shift``, ``scan_en`` is high and both clocks run
+at 100 MHz. Every clock gate takes ``scan_en`` on its test enable. The SRAMs
+are not in the chains.
+
+Verification
+------------
+
+The Python model in ``model/`` is bit-exact to the RTL and is written from
+this document. A floating-point path in the same model measures the peak
+reduction and the EVM. The self-checking testbench drives only the ports and
+reads its figures from the registers. It prints these lines:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - line
+     - run
+     - bound
+   * - ``FIGURE latency_cycles N``
+     - every run
+     - at most 640, the same for every beat
+   * - ``FIGURE pool_size N``
+     - every run
+     - 4 to 8, from ``CAP``
+   * - ``FIGURE solver_latency_cycles N``
+     - every run
+     - at most 96, from ``SOLVER_WORST``
+   * - ``FIGURE peak_interval_cycles X``
+     - workload
+     - at most 64, and at most 256 when multiplied by the pool size
