@@ -79,8 +79,8 @@ Ports
      - chain outputs, low until the chains are stitched
 
 Every sample is two's complement sc16. Carrier c occupies bits 32c+31 to 32c,
-with I in bits 32c+15 to 32c and Q in bits 32c+31 to 32c+16. The streams have
-no ``tready``, so the block can never hold a beat off.
+with I in bits 32c+15 to 32c and Q in bits 32c+31 to 32c+16. Neither stream
+has a ``tready``, so the block can never hold a beat off.
 
 Carrier streams
 ---------------

@@ -119,8 +119,10 @@ Here m_s is a marked sample, at which ``FREQ_c`` and ``OFFSET_c`` are loaded
 together from the committed set. The phase thus belongs to the sample and not
 to the cycle, and both passes see the same phase for the same sample. The sine
 table holds ``SIN[i]`` = 2047 sin(2 pi i / 1024), rounded to the nearest
-integer with ties to even, for i = 0 to 256, and is completed by symmetry (``SIN[512 - i] = SIN[i]``, ``SIN[512 + i] = -SIN[i]``).
-``COS[i] = SIN[(i + 256) mod 1024]``.
+integer with ties to even, for i = 0 to 256. The other three quadrants follow
+by symmetry: ``SIN[512 - i] = SIN[i]``, ``SIN[512 + i] = -SIN[i]`` and
+``SIN[1024 - i] = -SIN[i]``. The cosine is ``COS[i] = SIN[(i + 256) mod
+1024]``.
 
 Rotation and composite:
 
@@ -134,7 +136,8 @@ Rotation and composite:
    mag = satu16(rne(sr^2 + si^2, 10))
 
 For each composite sample the predictor delivers a valid bit, n, ``mag``, s,
-``th10`` of both carriers and the mark (1 at tau = 8 m_s). One LSB of ``mag``
+``th10`` of both carriers and the mark, which is 1 at tau = 8 m_s and at tau = 0
+after a reset or realignment. One LSB of ``mag``
 is 2^18 sc16 LSB squared, so a threshold amplitude of A sc16 LSB is written as
 ``THRESH`` = A^2 / 2^18.
 
@@ -313,8 +316,8 @@ with the sample, and each unit switches when the mark reaches it:
 
 - The predictor of each pass loads ``FREQ`` and ``OFFSET`` at tau = 8 m_s.
 - The clusterer of each pass loads ``EN``, ``THR`` and ``LAMBDA`` at its first
-  window start n_w >= 8 m_s + 48. That window holds only composites computed
-  from the marked sample or later, so no window mixes two settings.
+  window start n_w >= 8 m_s + 48. Every composite of that window and later
+  ones was rotated with the new NCO settings, so no window mixes two sets.
 - The solver reads the shares directly from the committed set, since they
   change only with CFR off.
 
@@ -376,11 +379,14 @@ does at the ports.
 Latency
 -------
 
-A pass must delay its carriers long enough that the first tap of a pulse still
-lands before that sample leaves, for a peak seen at the earliest point of a
-window with every unit at its bound. The table counts the cycles from the start
-of the slot in which the peak's sample enters the pass to the start of the
-pulse's first slot, S.
+Each pass delays its carriers by its own share of the offset, 8 x 39 cycles.
+That delay must let the first tap of a pulse reach its sample before the
+sample leaves the pass, even for a peak at the first position of a window with
+every unit at its bound. The pulse starts 16 samples before its peak, the
+predictor shows the peak 48 composite samples late, and the window closes 63
+composites after it. The weights must then be in place before generator 0
+multiplies its first tap, at ``ph`` = 1 of slot S - 1. The table adds these
+steps up.
 
 .. list-table::
    :header-rows: 1
@@ -419,7 +425,7 @@ pulse's first slot, S.
    * - total
      - 300
      - 305
-   * - offset of the pass, 8 x 39 slots
+   * - offset of the pass, 39 slots
      - 312
      - 312
    * - margin
@@ -483,10 +489,10 @@ Size
    * - total
      - 52,500 to 70,500
 
-The estimate assumes about 10,000 flip-flops. A generator costs about 250 cells, so
-``POOL_SIZE`` is set within 4 to 8 after the first synthesis to bring the count
-nearest 52,000. If the count is still off, the outline, clock tree and power
-below are derived again from the synthesized netlist.
+The estimate assumes about 10,000 flip-flops. A generator costs about 250
+cells, so ``POOL_SIZE`` is set within 4 to 8 after the first synthesis to bring
+the count nearest 52,000. If the count is still off, the outline, clock tree
+and power below are derived again from the synthesized netlist.
 
 Floorplan
 ---------
@@ -540,11 +546,11 @@ two in the east half.
      - the solver
 
 The macro pins all lie on one edge (M4), so the orientation decides which way
-they face. Each kernel RAM draws 2 mW over 351 um2 (5.7 W/mm2). The two stand at
-least 20 um apart with the pool's tap multipliers between them, so that their
-hot spots do not merge. On the estimated core they span x = 59.3 to 96.1 um and take 42 um,
-38%, of the height. Every macro keeps a halo of 2 um for its pin buffers and
-sits on the track grid in R0 or MY only.
+they face. Each kernel RAM draws 2 mW over 351 um2 (5.7 W/mm2). The two stand
+at least 20 um apart with the pool's tap multipliers between them, so that
+their hot spots do not merge. On the estimated core they span x = 59.3 to 96.1
+um and take 42 um, 38%, of the height. Every macro keeps a halo of 2 um for its
+pin buffers and sits on the track grid in R0 or MY only.
 
 .. list-table::
    :header-rows: 1
@@ -593,10 +599,10 @@ near 25 need about 400 leaf buffers and two levels above them, so the tree has
 four or five stages including the clock gates. At about 60 ps a stage at the
 slow corner, this is an estimate of 250 to 300 ps, inside the 350 ps target.
 Each clock gate is placed beside the registers it drives, which keeps the
-gated and the free branches of the tree balanced. The SRAM clock pins join the register tree. The clusterer's
-loop stays within a few leaf buffers, so its skew is small. The project
-measures insertion delay and skew with its own script after clock tree
-synthesis.
+gated and the free branches of the tree balanced. The SRAM clock pins join the
+register tree. The clusterer's loop stays within a few leaf buffers, so its
+skew is small. The sign-off command reports insertion delay and skew, and a
+short script of the project holds them to these targets (planned).
 
 Timing
 ------
@@ -641,6 +647,7 @@ For the analysis the grid is fed where the SoC's bumps would sit. Each rail
 has a bump every 50 um in both directions, with the second rail's bumps moved
 by half a pitch. A bump is modelled as a 16 um pad that feeds every M9 strap of
 its rail lying under it.
+
 Static IR drop must stay at or below 3% of the supply on each rail, at the
 workload's power. This is the block's own share. The drop in the SoC's bumps,
 package and mesh above the pads adds to it.
@@ -654,8 +661,8 @@ routed block with the workload's power.
 - At the typical supply of 0.7 V this is about 46 mA per rail, and the 3%
   limit is 21 mV.
 - The core holds about seven bumps of each rail (17,245 / 2,500), so each
-  feeds about 6.6 mA into its 50 x 50 um cell. The resistance from a pad to
-  the farthest cell it feeds must therefore stay under about 3.2 ohm.
+  feeds about 6.6 mA into its 50 x 50 um cell. The worst drop in a cell,
+  divided by the pad's current, must therefore stay under about 3.2 ohm.
 
 Feeding each pad on every strap under it, instead of at one point, cuts the
 spreading resistance near the pad, which dominates this figure.
@@ -665,10 +672,10 @@ Test
 
 Every flip-flop is on a scan chain, and all resets are synchronous. The
 ``dsp_clk`` flip-flops fill chains 0 to 14 and the ``pclk`` flip-flops chain
-15, which keeps each chain on one clock. The dsp chains are about 670 flip-flops long (an estimate from
-10,000 flip-flops). In mode ``shift``, ``scan_en`` is high and both clocks run
-at 100 MHz. Every clock gate takes ``scan_en`` on its test enable. The SRAMs
-are not in the chains.
+15, which keeps each chain on one clock. The ``dsp_clk`` chains are about 670
+flip-flops long (an estimate from 10,000 flip-flops). In mode ``shift``,
+``scan_en`` is high and both clocks run at 100 MHz. Every clock gate takes
+``scan_en`` on its test enable. The SRAMs are not in the chains.
 
 Verification
 ------------
