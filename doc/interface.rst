@@ -98,7 +98,8 @@ phase 0 produces exactly one sample for the datapath.
 
 The output carries one beat for every sample, so ``m_axis_tvalid`` is high on
 exactly one cycle in eight once the first sample has come through. Each output
-beat leaves a fixed latency L after the input beat of the same sample. L is the
+beat leaves a fixed latency L after the phase 0 cycle that produced its sample,
+which for a beat is the cycle in which the beat was sampled. L is the
 same for every beat and is at most 640 cycles (80 samples, 651 ns). The
 specification derives it as 631 cycles, and the testbench reports the
 measured figure as ``FIGURE latency_cycles``. No input load, peak rate or
@@ -109,9 +110,9 @@ Realignment
 ~~~~~~~~~~~
 
 If the upstream phase moves, the block follows it. A beat at a non-zero phase
-q starts a run. Every further beat at phase q, eight cycles after the previous
-one, lengthens the run, while a beat at phase 0 ends it and a beat at another
-non-zero phase starts a new run. The fourth beat of a run realigns the block:
+q starts a run. Every further beat at phase q lengthens the run, even after a
+missing beat, while a beat at phase 0 ends it and a beat at another non-zero
+phase starts a new run. The fourth beat of a run realigns the block:
 
 - The cycle in which that beat is sampled becomes phase 0, and the beat is
   sample 0 of the new alignment.
@@ -134,9 +135,11 @@ Slot strobe
 
 ``slot_strobe`` high in a cycle marks the next sample that is produced at phase
 0, in that cycle or later. A strobe in the same cycle as an accepted beat
-marks that beat's sample. A strobe is accepted only when at least 128 samples
-(1024 cycles) have been produced since the previous accepted strobe, or since
-reset. Any other strobe is ignored, copies nothing and marks nothing.
+marks that beat's sample. A strobe is accepted only if the sample it would
+mark comes at least 128 samples (1024 cycles) after the sample marked by the
+previous accepted strobe. The first strobe after reset is accepted only if it
+would mark sample 128 or later. The count of samples runs on through a
+realignment. Any other strobe is ignored, copies nothing and marks nothing.
 ``STATUS.MARK_BUSY`` is 1 while a strobe would be ignored. Note that samples
 are only produced once the phase is locked, so ``MARK_BUSY`` stays 1 from reset
 until 128 samples after the first accepted beat.
@@ -193,7 +196,8 @@ Register map
    * - 0x010
      - ``THRESH1``
      - staged
-     - [15:0] pass 1 threshold, in units of the composite magnitude squared
+     - [15:0] pass 1 threshold, compared with the predictor's magnitude
+       squared ``mag``
    * - 0x014
      - ``THRESH2``
      - staged
@@ -269,8 +273,8 @@ Register map
 
 After ``dsp_rst_n`` every register reads 0 except two. ``CAP`` reads
 0x00200C00 plus ``POOL_SIZE`` (0x00200C08 with eight generators), and
-``STATUS`` reads 0x5 (``IDLE`` and ``MARK_BUSY``). The tables
-keep their contents through any reset and must be loaded once after power-up.
+``STATUS`` reads 0x5 (``IDLE`` and ``MARK_BUSY``). The tables keep their
+contents through any reset and must be loaded once after power-up.
 
 Staged settings
 ~~~~~~~~~~~~~~~
@@ -281,8 +285,8 @@ readable. At an accepted strobe ``CTRL``, ``THRESH1``, ``THRESH2`` and
 ``LAMBDA`` are always copied. ``FREQ0`` to ``SHARE1`` are copied only if the
 committed ``ENABLE`` is 0 just before that strobe, and otherwise they stay
 staged until such a strobe. A strobe that turns CFR on from off therefore takes
-every register at once. A strobe that turns CFR off takes only ``CTRL`` and the
-thresholds, and new frequency words need a further strobe.
+every register at once. A strobe that turns CFR off takes only ``CTRL``, the
+thresholds and ``LAMBDA``, and new frequency words need a further strobe.
 
 Status and counters
 ~~~~~~~~~~~~~~~~~~~
