@@ -1,0 +1,667 @@
+#!/usr/bin/env python3
+"""Greenstone-CFR testbench cases."""
+
+import argparse
+import math
+import sys
+from dataclasses import dataclass, field, replace
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+from cfr_model.settings import Settings, pack_beats, pack_kernel_word, pack_lag  # noqa: E402
+from cfr_model.top import run as run_model  # noqa: E402
+
+# Record kinds and flags, as the testbench reads them
+OP_HEADER, OP_BEAT, OP_STROBE, OP_DSP_RESET, OP_APB_RESET, OP_APB, OP_APB_IDLE, OP_END = range(8)
+APB_WRITE, APB_SLVERR, APB_CHECK, APB_EITHER, APB_SOLVER, APB_FIRST, APB_LAST, APB_POOL = (1 << bit for bit in range(8))
+BEAT_REALIGN = 1
+
+# Register map
+CAP, CTRL, STATUS, SOLVER_WORST = 0x000, 0x004, 0x008, 0x00C
+THRESH1, THRESH2, LAMBDA = 0x010, 0x014, 0x018
+FREQ0, FREQ1, OFFSET0, OFFSET1, SHARE0, SHARE1 = 0x020, 0x024, 0x028, 0x02C, 0x030, 0x034
+CNT_PEAKS1, CNT_PEAKS2, CNT_DROPPED, CNT_CADENCE, CNT_REALIGN, CNT_SAT = 0x040, 0x044, 0x048, 0x04C, 0x050, 0x054
+LAG_BASE, KERNEL0_BASE, KERNEL1_BASE = 0x400, 0x800, 0xC00
+
+STAGED = {CTRL: 0x1, THRESH1: 0xFFFF, THRESH2: 0xFFFF, LAMBDA: 0x3FFF, FREQ0: 0xFFFFFF, FREQ1: 0xFFFFFF,
+          OFFSET0: 0xFFFFFF, OFFSET1: 0xFFFFFF, SHARE0: 0xFFFF, SHARE1: 0xFFFF}
+COUNTERS = {CNT_PEAKS1: "peaks1", CNT_PEAKS2: "peaks2", CNT_DROPPED: "dropped", CNT_CADENCE: "cadence",
+            CNT_REALIGN: "realign", CNT_SAT: "sat"}
+
+# Block timing that the cases rely on
+SAMPLE_CYCLES = 8
+RESET_IGNORED_EDGES = 5
+HOLD_OFF = 128
+APB_CYCLES = 64
+APB_SAMPLE = 40
+EVENT_MARGIN = 32
+O1, O2 = 40, 78
+
+# Carrier plan: two 100 MHz carriers 100 MHz apart, NCO words on the composite rate
+COMPOSITE_RATE_MHZ = 983.04
+CARRIER_OFFSET_MHZ = (-50.0, 50.0)
+
+
+def nco_word(offset_mhz):
+    return round(offset_mhz / COMPOSITE_RATE_MHZ * (1 << 24)) & 0xFFFFFF
+
+
+FREQ_WORDS = tuple(nco_word(f) for f in CARRIER_OFFSET_MHZ)
+
+
+# Tables
+
+def pulse_shape(t, band=0.81, span=16.0):
+    """Band-limited pulse in carrier samples, Hann-windowed over +-span."""
+    window = np.where(np.abs(t) < span, 0.5 + 0.5 * np.cos(np.pi * t / span), 0.0)
+    return band * np.sinc(band * t) * window
+
+
+def kernel_words(scale):
+    """One carrier's 8 x 32 kernel, centred on tap 16 plus the phase's eighth of a sample."""
+    words = []
+    for phase in range(8):
+        t = np.arange(32) - 16 - phase / 8.0
+        taps = np.round(pulse_shape(t) / pulse_shape(np.array([0.0]))[0] * scale * (1 << 14)).astype(int)
+        words += [pack_kernel_word(int(v), 0) for v in taps]
+    return words
+
+
+def lag_words(rotation=0.004):
+    """Autocorrelation of the pulse on the composite grid, R(0) = 1.0, with a slow rotation."""
+    grid = pulse_shape(np.arange(-16 * 8, 16 * 8) / 8.0)
+    energy = float(np.dot(grid, grid))
+    words = []
+    for lag in range(64):
+        value = float(np.dot(grid[lag:], grid[:len(grid) - lag])) / energy
+        angle = 2 * math.pi * rotation * lag
+        re = round(value * math.cos(angle) * 4096)
+        im = round(value * math.sin(angle) * 4096)
+        words.append(pack_lag(re, im))
+    return words
+
+
+KERNELS = (kernel_words(0.95), kernel_words(0.90))
+LAGS = lag_words()
+
+
+# Signals
+
+def noise(count, rms, seed, band=0.8):
+    """Two band-limited complex noise carriers, shape (count, 2, 2)."""
+    rng = np.random.default_rng(seed)
+    out = np.zeros((count, 2, 2), dtype=np.int64)
+    size = 1 << max(8, (count - 1).bit_length())
+    for carrier in range(2):
+        spectrum = np.fft.fft(rng.standard_normal(size) + 1j * rng.standard_normal(size))
+        freqs = np.fft.fftfreq(size)
+        spectrum[np.abs(freqs) > band / 2] = 0
+        signal = np.fft.ifft(spectrum)[:count]
+        signal *= rms / np.sqrt(np.mean(np.abs(signal) ** 2))
+        out[:, carrier, 0] = np.round(signal.real)
+        out[:, carrier, 1] = np.round(signal.imag)
+    return np.clip(out, -32768, 32767)
+
+
+def tone_burst(samples, start, length, amplitude, carrier=0, step=0.25, decay=0.93, phase=0.0):
+    """Add a decaying complex tone to one carrier from sample start."""
+    for k in range(length):
+        if 0 <= start + k < len(samples):
+            value = amplitude * decay ** k * np.exp(2j * np.pi * (step * k + phase))
+            samples[start + k, carrier, 0] += round(value.real)
+            samples[start + k, carrier, 1] += round(value.imag)
+    np.clip(samples, -32768, 32767, out=samples)
+
+
+# Case builder
+
+@dataclass
+class Access:
+    cycle: int
+    address: int
+    write: bool
+    data: int = 0
+    expect: object = None
+    slverr: bool = False
+    either: bool = False
+    flags: int = 0
+
+
+@dataclass
+class Segment:
+    start_cycle: int
+    initial: Settings
+    samples: list = field(default_factory=list)
+    marks: list = field(default_factory=list)
+    end_cycle: int = None
+    end_kind: str = None
+    result: object = None
+
+
+class Case:
+    """A run's stimulus on a cycle time line, and what the block must answer."""
+
+    def __init__(self, name, pool_size):
+        self.name = name
+        self.pool_size = pool_size
+        self.beats = {}
+        self.realign_beats = set()
+        self.strobes = {}
+        self.dsp_levels = []
+        self.apb_levels = []
+        self.accesses = []
+        self.idle_checks = []
+        self.end = None
+        self.staged = dict.fromkeys(STAGED, 0)
+        self.tables = {}
+        self.dsp_in_reset = True
+        self.apb_time = 0
+        self.apb_free = 0
+        self.alternative = None
+        self.log = []
+
+    # Stimulus
+
+    def stream(self, first_cycle, samples, period=SAMPLE_CYCLES):
+        words = pack_beats(samples)
+        for index, word in enumerate(words):
+            self.beats[first_cycle + period * index] = word
+        return first_cycle + period * len(words)
+
+    def beat(self, cycle, word):
+        self.beats[cycle] = word
+
+    def strobe(self, cycle, check=True):
+        if check:
+            if self.apb_free >= cycle - 1:
+                raise ValueError(f"{self.name}: accesses run past the strobe at cycle {cycle}")
+            self.idle_checks.append(cycle - 1)
+        self.strobes[cycle] = (self.staged_settings(), self.staged_settings())
+
+    def dsp_reset(self, cycle, level):
+        self.dsp_levels.append((cycle, level))
+        self.dsp_in_reset = level == 0
+        if level == 0:
+            self.staged = dict.fromkeys(STAGED, 0)
+
+    def apb_reset(self, cycle, level):
+        self.apb_levels.append((cycle, level))
+
+    def at(self, cycle):
+        """Let the next accesses start no earlier than cycle."""
+        self.apb_time = max(self.apb_time, cycle)
+        return self.apb_time
+
+    def _access(self, access):
+        access.cycle = max(access.cycle, self.apb_time)
+        access.start = max(access.cycle, self.apb_free)
+        access.finish = access.start + APB_CYCLES
+        self.apb_free = access.finish
+        self.accesses.append(access)
+        self.apb_time = access.cycle
+        return access
+
+    def idle_after(self):
+        """The cycle by which every access so far should have completed."""
+        return self.apb_free
+
+    def write(self, address, value, slverr=None, either=False, cycle=0):
+        if slverr is None:
+            slverr = self.dsp_in_reset or self._error_address(address)
+        if not slverr and address in STAGED:
+            self.staged[address] = value & STAGED[address]
+        if not slverr and address >= LAG_BASE:
+            self.tables[address] = value
+        return self._access(Access(cycle, address, True, value, None, slverr, either))
+
+    def read(self, address, expect=None, slverr=None, either=False, flags=0, cycle=0):
+        if slverr is None:
+            slverr = self.dsp_in_reset or self._error_address(address)
+        if expect is None and address in STAGED:
+            expect = self.staged[address]
+        if expect is None and address >= LAG_BASE:
+            expect = self.tables.get(address)
+        if slverr:
+            expect = 0
+        return self._access(Access(cycle, address, False, 0, expect, slverr, either, flags))
+
+    def _error_address(self, address):
+        known = {CAP, CTRL, STATUS, SOLVER_WORST, *STAGED, *COUNTERS}
+        return not (address in known or LAG_BASE <= address < LAG_BASE + 0x100 or address >= KERNEL0_BASE) or address % 4 != 0
+
+    def settle(self, cycle):
+        """Check that every access so far has completed by cycle."""
+        self.idle_checks.append(cycle)
+
+    def load_tables(self, lags=None, kernels=None):
+        lags = LAGS if lags is None else lags
+        kernels = KERNELS if kernels is None else kernels
+        for index, word in enumerate(lags):
+            self.write(LAG_BASE + 4 * index, word)
+        for carrier, base in enumerate((KERNEL0_BASE, KERNEL1_BASE)):
+            for index, word in enumerate(kernels[carrier]):
+                self.write(base + 4 * index, word)
+        self.lags = list(lags)
+        self.kernels = [list(k) for k in kernels]
+
+    def settings(self, enable, threshold1, threshold2=0xFFFF, lam=400, freq=FREQ_WORDS, offset=(0, 0),
+                 share=(0x6000, 0x6000)):
+        self.write(THRESH1, threshold1)
+        self.write(THRESH2, threshold2)
+        self.write(LAMBDA, lam)
+        self.write(FREQ0, freq[0])
+        self.write(FREQ1, freq[1])
+        self.write(OFFSET0, offset[0])
+        self.write(OFFSET1, offset[1])
+        self.write(SHARE0, share[0])
+        self.write(SHARE1, share[1])
+        self.write(CTRL, enable)
+
+    def staged_settings(self):
+        s = self.staged
+        return Settings(enable=s[CTRL], threshold1=s[THRESH1], threshold2=s[THRESH2], lam=s[LAMBDA],
+                        freq=(s[FREQ0], s[FREQ1]), offset=(s[OFFSET0], s[OFFSET1]), share=(s[SHARE0], s[SHARE1]))
+
+    def finish(self, cycle):
+        self.end = cycle
+
+    def note(self, text):
+        self.log.append(text)
+
+
+# Input stage rules
+
+def emulate(case, which=0):
+    """Apply the input stage's cycle rules; return the segments and the counted events."""
+    levels = sorted(case.dsp_levels)
+    segments = []
+    events = []
+    committed = Settings()
+    segment = None
+    level = 0
+    level_index = 0
+    released = None
+    lock = None
+    produced = 0
+    last_mark = 0
+    pending_strobe = None
+    candidate = None
+    run_length = 0
+    last_cycle = case.end
+
+    def close(cycle, kind):
+        nonlocal segment
+        if segment is not None:
+            segment.end_cycle = cycle
+            segment.end_kind = kind
+            segments.append(segment)
+        segment = None
+
+    for cycle in range(last_cycle + 1):
+        while level_index < len(levels) and levels[level_index][0] <= cycle:
+            level = levels[level_index][1]
+            level_index += 1
+        if level == 0:
+            if released is not None or segment is not None:
+                close(cycle, "reset")
+                events.append((cycle, "reset", 0))
+            released = None
+            lock = None
+            committed = Settings()
+            produced = 0
+            last_mark = 0
+            pending_strobe = None
+            candidate = None
+            run_length = 0
+            continue
+        if released is None:
+            released = cycle
+        if cycle - released < RESET_IGNORED_EDGES:
+            continue
+
+        beat = case.beats.get(cycle)
+        if cycle in case.strobes and pending_strobe is None:
+            pending_strobe = (cycle, case.strobes[cycle][which])
+
+        if lock is None:
+            if beat is None:
+                continue
+            lock = cycle
+            segment = Segment(start_cycle=cycle, initial=committed)
+        phase = (cycle - lock) % SAMPLE_CYCLES
+
+        if phase != 0 and beat is not None:
+            if candidate == phase:
+                run_length += 1
+            else:
+                candidate, run_length = phase, 1
+            if run_length == 4:
+                if cycle not in case.realign_beats:
+                    raise ValueError(f"{case.name}: beat at cycle {cycle} realigns but is not marked")
+                close(cycle, "realign")
+                events.append((cycle, "realign", 1))
+                lock = cycle
+                candidate, run_length = None, 0
+                segment = Segment(start_cycle=cycle, initial=committed)
+                phase = 0
+            else:
+                events.append((cycle, "cadence", 1))
+                continue
+        elif cycle in case.realign_beats:
+            raise ValueError(f"{case.name}: beat at cycle {cycle} is marked but does not realign")
+
+        if phase != 0:
+            continue
+        if beat is None:
+            events.append((cycle, "cadence", 1))
+            word = 0
+        else:
+            word = beat
+            if cycle != lock:
+                candidate, run_length = None, 0
+        m = len(segment.samples)
+        segment.samples.append((cycle, word))
+        produced += 1
+        if pending_strobe is not None:
+            strobe_cycle, staged = pending_strobe
+            pending_strobe = None
+            if produced - 1 - last_mark >= HOLD_OFF:
+                segment.marks.append((m, staged))
+                case.note(f"strobe at cycle {strobe_cycle} marks sample {m} of the segment from cycle {segment.start_cycle}")
+                last_mark = produced - 1
+                committed = commit_settings(committed, staged)
+            else:
+                case.note(f"strobe at cycle {strobe_cycle} falls in the hold-off and is ignored")
+    close(last_cycle + 1, "end")
+    return segments, events
+
+
+def commit_settings(committed, staged):
+    from cfr_model.settings import commit
+    return commit(committed, staged)
+
+
+# Model and expected results
+
+def solve_case(case, which=0):
+    segments, events = emulate(case, which)
+    expected = []
+    for segment in segments:
+        if not segment.samples:
+            continue
+        words = [word for _, word in segment.samples]
+        result = run_model(words, segment.initial, segment.marks, case.lags, case.kernels, case.pool_size)
+        segment.result = result
+        outputs = pack_beats(result.pass2)
+        for (cycle, _), word in zip(segment.samples, outputs):
+            expected.append((cycle, word))
+        events += segment_events(segment, result)
+    events += [(access.cycle, "clear " + COUNTERS[access.address], 0) for access in case.accesses
+               if access.write and access.address in COUNTERS and not access.slverr]
+    events.sort(key=lambda item: item[0])
+    return segments, events, expected
+
+
+def segment_events(segment, result):
+    """Estimated cycles of the events that the block counts.
+
+    Events near a realignment may or may not happen before the flush, so they are kept as
+    ambiguous and a counter read that would include one is refused.
+    """
+    start = segment.start_cycle
+    found = []
+    for record in result.records:
+        when = start + record.cluster.close_time + 20
+        if record.booked:
+            found.append((when, f"peaks{record.cluster.pass_index}", len(record.booked)))
+        if record.dropped:
+            found.append((when, "dropped", len(record.dropped)))
+    for m, flags in enumerate(result.saturated1):
+        if flags.any():
+            found.append((start + SAMPLE_CYCLES * (m + O1) + 6, "sat", int(flags.sum())))
+    for m, flags in enumerate(result.saturated2):
+        if flags.any():
+            found.append((start + SAMPLE_CYCLES * (m + O2) + 6, "sat", int(flags.sum())))
+    kept = []
+    for when, name, amount in found:
+        if when < segment.end_cycle - EVENT_MARGIN:
+            kept.append((when, name, amount))
+        elif segment.end_kind == "realign" and when < segment.end_cycle + EVENT_MARGIN:
+            kept.append((when, "unsure " + name, amount))
+    return kept
+
+
+def counter_values(case, events):
+    """Fill in the expected value of every counter read, refusing reads that timing could move."""
+    for access in case.accesses:
+        if access.address not in COUNTERS or access.slverr:
+            continue
+        name = COUNTERS[access.address]
+        low, high = access.cycle - EVENT_MARGIN, access.start + APB_SAMPLE + EVENT_MARGIN
+        for when, what, _ in events:
+            if what in (name, "unsure " + name, "reset") and low <= when <= high:
+                raise ValueError(f"{case.name}: {name} access at cycle {access.cycle} meets a {what} event at cycle {when}")
+        if access.write:
+            continue
+        total = 0
+        unsure = False
+        for when, what, amount in events:
+            if when >= access.cycle:
+                break
+            if what in ("reset", "clear " + name):
+                total, unsure = 0, False
+            elif what == name:
+                total += amount
+            elif what == "unsure " + name:
+                unsure = True
+        if unsure:
+            raise ValueError(f"{case.name}: {name} read at cycle {access.cycle} counts events cut by a realignment")
+        if access.expect is None:
+            access.expect = min(total, 0xFFFF)
+
+
+# Files
+
+HEADER = "// Generated by tests/gen_cases.py from the reference model; do not edit.\n"
+
+
+def record(cycle, kind, flags=0, argument=0, data=0):
+    return (cycle << 128) | (kind << 120) | (flags << 104) | (argument << 64) | data
+
+
+def write_case(case, folder, segments, expected, alternative=None):
+    records = []
+    for cycle, word in case.beats.items():
+        records.append((cycle, 1, record(cycle, OP_BEAT, BEAT_REALIGN if cycle in case.realign_beats else 0, 0, word)))
+    for cycle in case.strobes:
+        records.append((cycle, 1, record(cycle, OP_STROBE)))
+    for cycle, level in case.dsp_levels:
+        records.append((cycle, 0, record(cycle, OP_DSP_RESET, 0, level)))
+    for cycle, level in case.apb_levels:
+        records.append((cycle, 0, record(cycle, OP_APB_RESET, 0, level)))
+    for order, access in enumerate(case.accesses):
+        flags = access.flags
+        flags |= APB_WRITE if access.write else 0
+        flags |= APB_SLVERR if access.slverr else 0
+        flags |= APB_EITHER if access.either else 0
+        expect = access.expect
+        if not access.write and expect is not None:
+            flags |= APB_CHECK
+        data = ((expect or 0) << 32) | (access.data & 0xFFFFFFFF)
+        records.append((access.cycle, 2, record(access.cycle, OP_APB, flags, access.address, data)))
+    for cycle in case.idle_checks:
+        records.append((cycle, 3, record(cycle, OP_APB_IDLE)))
+    records.append((case.end, 4, record(case.end, OP_END)))
+    records.sort(key=lambda item: (item[0], item[1]))
+    header = record(len(records), OP_HEADER, 1 if alternative else 0, len(expected), case.pool_size)
+
+    folder.mkdir(parents=True, exist_ok=True)
+    with open(folder / "ops.hex", "w") as out:
+        out.write(HEADER)
+        out.write(f"{header:040x}\n")
+        for _, _, word in records:
+            out.write(f"{word:040x}\n")
+    for name, items in (("expected.hex", expected), ("alternative.hex", alternative)):
+        path = folder / name
+        if items is None:
+            if path.exists():
+                path.unlink()
+            continue
+        with open(path, "w") as out:
+            out.write(HEADER)
+            for cycle, word in items:
+                out.write(f"{(cycle << 64) | word:024x}\n")
+    with open(folder / "notes.txt", "w") as out:
+        out.write(HEADER.replace("// ", ""))
+        for line in case.log:
+            out.write(line + "\n")
+        for segment in segments:
+            counters = segment.result.counters if segment.result else {}
+            out.write(f"segment from cycle {segment.start_cycle} to {segment.end_cycle}: {len(segment.samples)} samples, "
+                      f"{len(segment.marks)} marks, {counters}\n")
+
+
+# Runs
+
+FIRST_BEAT = 200
+CAP_WORD = (32 << 16) | (12 << 8)
+
+
+def sample_cycle(k):
+    return FIRST_BEAT + SAMPLE_CYCLES * k
+
+
+def sample_at(cycle):
+    """Index of the first sample at or after cycle, on the starting alignment."""
+    return max(0, -(-(cycle - FIRST_BEAT) // SAMPLE_CYCLES))
+
+
+def start(case, tables=True):
+    case.apb_reset(20, 1)
+    case.dsp_reset(20, 1)
+    case.at(120)
+    case.read(CAP, expect=CAP_WORD | case.pool_size, flags=APB_POOL)
+    if tables:
+        case.load_tables()
+    else:
+        case.lags = list(LAGS)
+        case.kernels = [list(k) for k in KERNELS]
+
+
+def closing_reads(case, cycle):
+    case.at(cycle)
+    for address in (CNT_PEAKS1, CNT_PEAKS2, CNT_DROPPED, CNT_CADENCE, CNT_REALIGN, CNT_SAT):
+        case.read(address)
+    case.read(SOLVER_WORST, flags=APB_SOLVER)
+    case.read(CAP, expect=CAP_WORD | case.pool_size, flags=APB_POOL)
+    return case.idle_after()
+
+
+def strobe_after_accesses(case, earliest_sample=0):
+    k = max(sample_at(case.idle_after() + 16), earliest_sample)
+    case.strobe(sample_cycle(k))
+    return k
+
+
+def burst_train(samples, first, count, amplitude, length=8, decay=0.85, every=8, seed=0):
+    rng = np.random.default_rng(seed)
+    for index in range(count):
+        tone_burst(samples, first + every * index, length, amplitude, decay=decay, phase=rng.random())
+
+
+def workload(pool_size):
+    """Noise-like carriers with a decaying peak burst in every pass-1 window."""
+    case = Case("workload", pool_size)
+    start(case)
+    case.settings(1, threshold1=176, threshold2=0xFFFF, lam=300)
+    enable = strobe_after_accesses(case, HOLD_OFF)
+
+    # Bursts start at sample 3 of a window, so each window keeps four peaks at
+    # consecutive samples, largest first, and the pool books them back to back.
+    first = (enable + 16) // 8 * 8 + 3
+    bursts = 200
+    total = first + 8 * bursts + 200
+    samples = noise(total, 250, seed=11)
+    burst_train(samples, first, bursts, 24000, length=5, decay=0.7, seed=12)
+    case.stream(FIRST_BEAT, samples)
+
+    # Read the peak counters twice, 16 booking periods apart, in a gap between bookings
+    case.peak_reads = (sample_cycle(first + 8 * 60), 16 * 256)
+    case.reads_at_gap = True
+    end = closing_reads(case, sample_cycle(total - 40))
+    case.finish(max(end, sample_cycle(total - 1)) + 8)
+    return case
+
+
+def place_peak_reads(case, events):
+    """Put the two peak-count reads of the workload in the middle of a gap between bookings."""
+    around, distance = case.peak_reads
+    bookings = sorted(when for when, what, _ in events if what.startswith("peaks"))
+    best = None
+    for before, after in zip(bookings, bookings[1:]):
+        if before >= around and after - before > 2 * EVENT_MARGIN + APB_SAMPLE + 8:
+            best = (before + after - APB_SAMPLE) // 2
+            break
+    if best is None:
+        raise ValueError("workload: no gap between bookings for the counter reads")
+    return best, best + distance
+
+
+def cycle_of_sample(segment, m):
+    return segment.start_cycle + SAMPLE_CYCLES * m
+
+
+RUNS = {"workload": workload}
+
+
+def build(name, pool_size):
+    case = RUNS[name](pool_size)
+    segments, events, expected = solve_case(case)
+    if getattr(case, "peak_reads", None):
+        first, second = place_peak_reads(case, events)
+        reads = []
+        for cycle, flag in ((first, APB_FIRST), (second, APB_LAST)):
+            for address in (CNT_PEAKS1, CNT_PEAKS2):
+                reads.append(Access(cycle, address, False, flags=flag))
+        insert_accesses(case, reads)
+    counter_values(case, events)
+    alternative = None
+    if case.alternative:
+        _, _, alternative = solve_case(case, 1)
+    return case, segments, expected, alternative
+
+
+def insert_accesses(case, extra):
+    """Add accesses at their cycles into the time-ordered list and plan them again."""
+    merged = sorted(case.accesses + extra, key=lambda access: access.cycle)
+    free = 0
+    for access in merged:
+        access.start = max(access.cycle, free)
+        access.finish = access.start + APB_CYCLES
+        free = access.finish
+    case.accesses = merged
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--pool-size", type=int, default=8)
+    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    args = parser.parse_args()
+    for name in args.runs:
+        print(f"gen_cases: building {name}", flush=True)
+        case, segments, expected, alternative = build(name, args.pool_size)
+        write_case(case, args.out / name, segments, expected, alternative)
+        counts = [segment.result.counters for segment in segments if segment.result]
+        print(f"gen_cases: {name}: {len(case.accesses)} accesses, {len(expected)} output samples, "
+              f"{case.end} cycles, counters {counts}", flush=True)
+        for line in case.log:
+            print(f"gen_cases: {name}: {line}")
+
+
+if __name__ == "__main__":
+    main()
