@@ -25,22 +25,40 @@ module cfr_predictor
 );
 
     localparam int TAPS = TAPS_PER_PHASE;
+    localparam int SLOTS = TAPS / 2;
     localparam int DIGITS = 7;
     localparam int CHANNELS = 4;
     localparam int MARK_DELAY = 6;
 
-    typedef logic [TAPS-1:0][DIGITS-1:0][7:0] select_t;
+    typedef logic [SLOTS-1:0][DIGITS-1:0][7:0] select_t;
 
-    // Coefficient of tap k in phase p
-    function automatic logic signed [12:0] coefficient(int k, int p);
-        return H[PHASES * k + p];
+    // Tap k of phase p
+    function automatic int tap(int k, int p);
+        return int'(H[PHASES * k + p]);
+    endfunction
+
+    // Coefficient of one slot in the job of cycle q. Phases p and 8 - p share
+    // mirrored taps, so each pair is found from the sum (odd q) and the
+    // difference (even q) of the folded samples; q = 7 gives phase 4 doubled.
+    function automatic int job_coefficient(int slot, int q);
+        int pair;
+        pair = (q + 1) / 2;
+        if (q == 0) begin
+            return 0;
+        end else if (q == 7) begin
+            return 2 * tap(slot, 4);
+        end else if (q % 2 == 1) begin
+            return tap(slot, pair) + tap(TAPS - 1 - slot, pair);
+        end else begin
+            return tap(slot, pair) - tap(TAPS - 1 - slot, pair);
+        end
     endfunction
 
     // Radix-4 Booth digit d of a coefficient as {negative, two, one}
-    function automatic logic [2:0] booth_digit(logic signed [12:0] value, int d);
-        logic [14:0] extended;
+    function automatic logic [2:0] booth_digit(logic [14:0] value, int d);
+        logic [15:0] extended;
         logic [2:0]  triple;
-        extended = {value[12], value, 1'b0};
+        extended = {value[14:0], 1'b0};
         triple = extended[2*d +: 3];
         case (triple)
             3'b001, 3'b010: return 3'b001;
@@ -51,21 +69,21 @@ module cfr_predictor
         endcase
     endfunction
 
-    // Phase masks of one Booth select line for every tap and digit
+    // Cycle masks of one Booth select line for every slot and digit
     function automatic select_t booth_select(logic [1:0] line);
         select_t masks;
-        for (int k = 0; k < TAPS; k++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
             for (int d = 0; d < DIGITS; d++) begin
-                for (int p = 0; p < PHASES; p++) begin
-                    masks[k][d][p] = booth_digit(coefficient(k, p), d)[line];
+                for (int q = 0; q < PHASES; q++) begin
+                    masks[slot][d][q] = booth_digit(15'(job_coefficient(slot, q)), d)[line];
                 end
             end
         end
         return masks;
     endfunction
 
-    // Accumulator width from the largest phase gain
-    function automatic int accumulator_bits();
+    // Engine width from the largest phase gain, with one bit for the doubling
+    function automatic int engine_bits();
         int largest;
         int bits;
         largest = 0;
@@ -73,37 +91,56 @@ module cfr_predictor
             int gain;
             gain = 0;
             for (int k = 0; k < TAPS; k++) begin
-                gain += (coefficient(k, p) < 0) ? -int'(coefficient(k, p)) : int'(coefficient(k, p));
+                gain += (tap(k, p) < 0) ? -tap(k, p) : tap(k, p);
             end
             largest = (gain > largest) ? gain : largest;
         end
         bits = 1;
-        while ((1 << (bits - 1)) <= largest * 2048 + 1024) begin
+        while ((1 << (bits - 1)) <= 2 * 2048 * largest + 2048) begin
             bits++;
         end
         return bits;
     endfunction
 
-    localparam select_t SELECT_ONE = booth_select(0);
-    localparam select_t SELECT_TWO = booth_select(1);
-    localparam select_t SELECT_NEGATIVE = booth_select(2);
-    localparam int ACC_BITS = accumulator_bits();
-
-    // Sum of the sign-bit offsets of every used row and the rounding half
-    function automatic logic [ACC_BITS-1:0] row_constant();
-        logic [ACC_BITS-1:0] total;
-        total = ACC_BITS'(1024);
+    // The folding needs a mirror-symmetric prototype whose phase 0 is a pure delay
+    function automatic logic table_fits();
+        logic fits;
+        fits = tap(TAPS / 2, 0) == 2048;
+        for (int j = 1; j < PHASES * TAPS; j++) begin
+            fits &= tap(j / PHASES, j % PHASES) == tap((PHASES * TAPS - j) / PHASES, (PHASES * TAPS - j) % PHASES);
+        end
         for (int k = 0; k < TAPS; k++) begin
+            fits &= k == TAPS / 2 || tap(k, 0) == 0;
+        end
+        for (int slot = 0; slot < SLOTS; slot++) begin
+            for (int q = 0; q < PHASES; q++) begin
+                fits &= job_coefficient(slot, q) >= -8192 && job_coefficient(slot, q) < 8192;
+            end
+        end
+        return fits;
+    endfunction
+
+    localparam select_t SELECT_ONE = booth_select(2'd0);
+    localparam select_t SELECT_TWO = booth_select(2'd1);
+    localparam select_t SELECT_NEGATIVE = booth_select(2'd2);
+    localparam int ENGINE_BITS = engine_bits();
+    localparam logic TABLE_FITS = table_fits();
+
+    // Sum of the sign-bit offsets of every used row
+    function automatic logic [ENGINE_BITS-1:0] row_constant();
+        logic [ENGINE_BITS-1:0] total;
+        total = '0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
             for (int d = 0; d < DIGITS; d++) begin
-                if ((SELECT_ONE[k][d] | SELECT_TWO[k][d]) != 8'd0) begin
-                    total -= ACC_BITS'(64'd1 << (13 + 2 * d));
+                if ((SELECT_ONE[slot][d] | SELECT_TWO[slot][d]) != 8'd0) begin
+                    total -= ENGINE_BITS'(64'd1 << (14 + 2 * d));
                 end
             end
         end
         return total;
     endfunction
 
-    localparam logic [ACC_BITS-1:0] ROW_CONSTANT = row_constant();
+    localparam logic [ENGINE_BITS-1:0] ROW_CONSTANT = row_constant();
 
     typedef logic [255:0][10:0] octant_t;
 
@@ -152,7 +189,7 @@ module cfr_predictor
         end
     end
 
-    // Sample presence, marks and phase
+    // Sample presence, marks and cycle
     logic [TAPS-1:0]     present;
     logic [MARK_DELAY:0] marks;
     logic [2:0]          phase;
@@ -175,90 +212,125 @@ module cfr_predictor
         end
     end
 
-    // Booth selects, shared by the four channels
-    logic [TAPS-1:0][DIGITS-1:0] select_one;
-    logic [TAPS-1:0][DIGITS-1:0] select_two;
-    logic [TAPS-1:0][DIGITS-1:0] select_negative;
+    assert property (@(posedge clk) disable iff (clear) TABLE_FITS);
+    assert property (@(posedge clk) disable iff (clear) x_tick && present[0] |-> phase == 3'd7);
 
-    always_comb begin
-        for (int k = 0; k < TAPS; k++) begin
-            for (int d = 0; d < DIGITS; d++) begin
-                select_one[k][d] = SELECT_ONE[k][d][phase] && present[k];
-                select_two[k][d] = SELECT_TWO[k][d][phase] && present[k];
-                select_negative[k][d] = SELECT_NEGATIVE[k][d][phase] && present[k];
+    // Fold the history for the next job
+    logic signed [12:0] folded [SLOTS][CHANNELS];
+    logic               fold_difference;
+
+    assign fold_difference = phase == 3'd1 || phase == 3'd3 || phase == 3'd5;
+
+    always_ff @(posedge clk) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+            for (int ch = 0; ch < CHANNELS; ch++) begin
+                logic signed [11:0] mirror;
+                mirror = present[TAPS-1-slot] ? history[TAPS-1-slot][ch] : 12'sd0;
+                if (fold_difference) begin
+                    folded[slot][ch] <= 13'(history[slot][ch]) - 13'(mirror);
+                end else begin
+                    folded[slot][ch] <= 13'(history[slot][ch]) + 13'(mirror);
+                end
             end
         end
     end
 
-    // Interpolate all four channels
-    logic [ACC_BITS-1:0] accumulator [CHANNELS];
+    // Booth selects, shared by the four channels
+    logic [SLOTS-1:0][DIGITS-1:0] select_one;
+    logic [SLOTS-1:0][DIGITS-1:0] select_two;
+    logic [SLOTS-1:0][DIGITS-1:0] select_negative;
+
+    always_comb begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+            for (int d = 0; d < DIGITS; d++) begin
+                select_one[slot][d] = SELECT_ONE[slot][d][phase] && present[slot];
+                select_two[slot][d] = SELECT_TWO[slot][d][phase] && present[slot];
+                select_negative[slot][d] = SELECT_NEGATIVE[slot][d][phase] && present[slot];
+            end
+        end
+    end
+
+    // Run one job on all four channels. A difference job also adds the sum
+    // job before it, and both give twice the accumulator plus the rounding half.
+    logic                   add_sum;
+    logic                   add_half;
+    logic [ENGINE_BITS-1:0] engine [CHANNELS];
+    logic [ENGINE_BITS-1:0] pair_sum [CHANNELS];
+    logic [ENGINE_BITS-1:0] pair_total [CHANNELS];
+
+    assign add_sum = phase == 3'd2 || phase == 3'd4 || phase == 3'd6;
+    assign add_half = add_sum || phase == 3'd7;
 
     always_comb begin
         for (int ch = 0; ch < CHANNELS; ch++) begin
-            accumulator[ch] = ROW_CONSTANT;
-            for (int k = 0; k < TAPS; k++) begin
+            engine[ch] = ROW_CONSTANT;
+            engine[ch] += pair_sum[ch] & {ENGINE_BITS{add_sum}};
+            engine[ch] += ENGINE_BITS'(add_half) << 11;
+            for (int slot = 0; slot < SLOTS; slot++) begin
                 for (int d = 0; d < DIGITS; d++) begin
-                    if ((SELECT_ONE[k][d] | SELECT_TWO[k][d]) != 8'd0) begin
-                        logic [12:0] partial;
-                        logic [13:0] row;
-                        partial = ({13{select_one[k][d]}} & 13'(history[k][ch]))
-                                | ({13{select_two[k][d]}} & {history[k][ch], 1'b0});
-                        row = {partial[12], partial} ^ {14{select_negative[k][d]}};
-                        accumulator[ch] += ACC_BITS'({!row[13], row[12:0]}) << (2 * d);
-                        accumulator[ch] += ACC_BITS'(select_negative[k][d]) << (2 * d);
+                    if ((SELECT_ONE[slot][d] | SELECT_TWO[slot][d]) != 8'd0) begin
+                        logic [13:0] partial;
+                        logic [14:0] row;
+                        partial = ({14{select_one[slot][d]}} & 14'(folded[slot][ch]))
+                                | ({14{select_two[slot][d]}} & {folded[slot][ch], 1'b0});
+                        row = {partial[13], partial} ^ {15{select_negative[slot][d]}};
+                        engine[ch] += ENGINE_BITS'({!row[14], row[13:0]}) << (2 * d);
+                        engine[ch] += ENGINE_BITS'(select_negative[slot][d]) << (2 * d);
                     end
                 end
             end
         end
     end
 
-    // Stage 2: round the interpolator, look up the rotation
-    logic                      s2_valid;
-    logic                      s2_mark;
-    logic [ACC_BITS-1:0]       s2_accumulator [CHANNELS];
-    logic [1:0][23:0]          s2_theta;
-    logic [1:0][23:0]          nco_freq;
-
-    logic nco_on;
-    logic nco_load;
-    logic nco_mark;
-
-    assign nco_on = present[MARK_DELAY];
-    assign nco_mark = phase == 3'd0 && marks[MARK_DELAY];
-    assign nco_load = phase == 3'd0 && present[MARK_DELAY] && (!present[MARK_DELAY+1] || marks[MARK_DELAY]);
-
     always_ff @(posedge clk) begin
-        if (clear) begin
-            s2_valid <= 1'b0;
-            s2_mark <= 1'b0;
+        if (phase == 3'd1 || phase == 3'd3 || phase == 3'd5) begin
+            pair_sum <= engine;
+        end
+        pair_total <= engine;
+    end
+
+    // Round both phases of a pair
+    logic signed [11:0] low_phase [CHANNELS];
+    logic signed [11:0] high_phase [CHANNELS];
+
+    function automatic logic signed [11:0] round_engine(logic [ENGINE_BITS-1:0] value);
+        logic signed [ENGINE_BITS-13:0] whole;
+        whole = signed'(value[ENGINE_BITS-1:12]);
+        whole[0] = whole[0] && value[11:0] != 12'd0;
+        if (whole > 2047) begin
+            return 12'sd2047;
+        end else if (whole < -2048) begin
+            return -12'sd2048;
         end else begin
-            s2_valid <= present[0];
-            s2_mark <= nco_mark;
+            return 12'(whole);
+        end
+    endfunction
+
+    always_comb begin
+        for (int ch = 0; ch < CHANNELS; ch++) begin
+            logic [ENGINE_BITS-1:0] difference;
+            difference = {pair_sum[ch][ENGINE_BITS-2:0], 1'b0} - pair_total[ch] + ENGINE_BITS'(4096);
+            low_phase[ch] = round_engine(pair_total[ch]);
+            high_phase[ch] = round_engine(difference);
         end
     end
 
-    always_ff @(posedge clk) begin
-        s2_accumulator <= accumulator;
-    end
+    // Hold each phase until its turn
+    logic signed [11:0] held_low [CHANNELS];
+    logic signed [11:0] held_high [3][CHANNELS];
 
-    // Step each carrier's NCO by one composite sample
     always_ff @(posedge clk) begin
-        for (int c = 0; c < 2; c++) begin
-            if (clear || !nco_on) begin
-                s2_theta[c] <= '0;
-            end else if (nco_load) begin
-                s2_theta[c] <= offset[c];
-            end else begin
-                s2_theta[c] <= s2_theta[c] + nco_freq[c];
-            end
+        if (phase == 3'd3 || phase == 3'd5) begin
+            held_low <= low_phase;
         end
-    end
-
-    always_ff @(posedge clk) begin
-        if (clear) begin
-            nco_freq <= '0;
-        end else if (nco_load) begin
-            nco_freq <= freq;
+        if (phase == 3'd3) begin
+            held_high[2] <= high_phase;
+        end
+        if (phase == 3'd5) begin
+            held_high[1] <= high_phase;
+        end
+        if (phase == 3'd7) begin
+            held_high[0] <= high_phase;
         end
     end
 
@@ -266,23 +338,61 @@ module cfr_predictor
 
     always_comb begin
         for (int ch = 0; ch < CHANNELS; ch++) begin
-            logic signed [ACC_BITS-12:0] whole;
-            logic                        tie;
-            whole = signed'(s2_accumulator[ch][ACC_BITS-1:11]);
-            tie = s2_accumulator[ch][10:0] == 11'd0;
-            whole[0] = whole[0] && !tie;
-            if (whole > 2047) begin
-                interpolated[ch] = 12'sd2047;
-            end else if (whole < -2048) begin
-                interpolated[ch] = -12'sd2048;
-            end else begin
-                interpolated[ch] = 12'(whole);
+            case (phase)
+                3'd4:          interpolated[ch] = present[TAPS/2] ? history[TAPS/2][ch] : 12'sd0;
+                3'd5, 3'd6:    interpolated[ch] = held_low[ch];
+                3'd7, 3'd0:    interpolated[ch] = low_phase[ch];
+                3'd1:          interpolated[ch] = held_high[0][ch];
+                3'd2:          interpolated[ch] = held_high[1][ch];
+                default:       interpolated[ch] = held_high[2][ch];
+            endcase
+        end
+    end
+
+    // Step each carrier's NCO one cycle ahead of the composite it serves. A
+    // flush loads the committed offset, which stands until tau = 0.
+    logic             nco_active;
+    logic [1:0][23:0] nco_theta;
+    logic [1:0][23:0] nco_freq;
+    logic             emit_valid;
+    logic             emit_mark;
+    logic             sample_start;
+
+    assign sample_start = phase == 3'd3 && present[0];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            nco_theta <= '0;
+            nco_freq <= '0;
+        end else if (flush) begin
+            nco_theta <= offset;
+            nco_freq <= freq;
+        end else if (sample_start && present[MARK_DELAY] && marks[MARK_DELAY]) begin
+            nco_theta <= offset;
+            nco_freq <= freq;
+        end else if (nco_active) begin
+            for (int c = 0; c < 2; c++) begin
+                nco_theta[c] <= nco_theta[c] + nco_freq[c];
             end
         end
     end
 
+    always_ff @(posedge clk) begin
+        if (clear) begin
+            nco_active <= 1'b0;
+            emit_valid <= 1'b0;
+            emit_mark <= 1'b0;
+        end else begin
+            if (sample_start) begin
+                nco_active <= present[MARK_DELAY];
+                emit_valid <= 1'b1;
+            end
+            emit_mark <= sample_start && marks[MARK_DELAY];
+        end
+    end
+
     // Fold each phase to one octant of the sine table
-    logic [1:0][9:0]  s2_angle;
+    logic [1:0][9:0]  angle;
     logic [1:0][10:0] sine;
     logic [1:0][10:0] cosine;
 
@@ -292,8 +402,8 @@ module cfr_predictor
             logic [7:0]  index;
             logic [10:0] low;
             logic [10:0] high;
-            s2_angle[c] = s2_theta[c][23:14];
-            fraction = s2_angle[c][7:0];
+            angle[c] = nco_active ? nco_theta[c][23:14] : 10'd0;
+            fraction = angle[c][7:0];
             index = fraction[7] ? 8'd0 - fraction : fraction;
             low = SINE_OCTANT[index];
             high = COSINE_OCTANT[index];
@@ -316,8 +426,8 @@ module cfr_predictor
             s3_valid <= 1'b0;
             s3_mark <= 1'b0;
         end else begin
-            s3_valid <= s2_valid;
-            s3_mark <= s2_mark;
+            s3_valid <= emit_valid;
+            s3_mark <= emit_mark;
         end
     end
 
@@ -326,9 +436,9 @@ module cfr_predictor
         s3_sine <= sine;
         s3_cosine <= cosine;
         for (int c = 0; c < 2; c++) begin
-            s3_quadrant[c] <= s2_angle[c][9:8];
+            s3_quadrant[c] <= angle[c][9:8];
         end
-        s3_angle <= s2_angle;
+        s3_angle <= angle;
     end
 
     // The table value is j^q (cos + j sin) of the octant. Rotate by j^q with
