@@ -4,6 +4,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
+from .pool import SLOT_OFFSET
 from .tables import CENTRE
 
 WINDOW = 64
@@ -39,7 +40,7 @@ class Cluster:
     @property
     def close_time(self):
         """Delivery time on the common composite time base of pass 1."""
-        return self.close_n if self.pass_index == 1 else self.close_n + 8 * 40
+        return self.close_n if self.pass_index == 1 else self.close_n + 8 * SLOT_OFFSET[1]
 
 
 def window_load_point(schedule):

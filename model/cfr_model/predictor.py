@@ -9,6 +9,9 @@ from .tables import CENTRE, COS_ARRAY, H_ARRAY, PHASES, SIN_ARRAY, TAPS_PER_PHAS
 
 NCO_MASK = (1 << 24) - 1
 
+# row j multiplies sample m - 11 + j
+_POLYPHASE = H_ARRAY.reshape(TAPS_PER_PHASE, PHASES)[::-1].copy()
+
 
 @dataclass
 class Composite:
@@ -45,22 +48,18 @@ def round_input(samples):
     return narrow(np.asarray(samples, dtype=np.int64), 4, 12)
 
 
-def interpolate(x12, start, stop):
-    """Interpolate 12-bit samples by eight for samples start..stop-1.
+def interpolate(x12, first):
+    """Interpolate 12-bit samples by eight.
 
-    Returns shape (stop - start, 8, 2, 2): [m, p, carrier, I/Q], the 12-bit
+    ``x12`` holds samples first-11 .. stop-1 (rows before sample 0 omitted).
+    Returns shape (stop - first, 8, 2, 2): [m, p, carrier, I/Q], the 12-bit
     value of composite n = 8m + p. Samples before 0 enter as zero.
     """
-    count = stop - start
     history = TAPS_PER_PHASE - 1
-    padded = np.zeros((count + history, 2, 2), dtype=np.int64)
-    low = max(start - history, 0)
-    padded[low - (start - history):] = x12[low:stop]
-    accumulator = np.zeros((count, PHASES, 2, 2), dtype=np.int64)
-    for k in range(TAPS_PER_PHASE):
-        delayed = padded[history - k:history - k + count]
-        for p in range(PHASES):
-            accumulator[:, p] += H_ARRAY[PHASES * k + p] * delayed
+    missing = max(history - first, 0)
+    padded = np.concatenate([np.zeros((missing, 2, 2), dtype=np.int64), x12])
+    windows = np.lib.stride_tricks.sliding_window_view(padded, TAPS_PER_PHASE, axis=0)
+    accumulator = np.einsum("mcij,jp->mpci", windows, _POLYPHASE)
     return narrow(accumulator, 11, 12)
 
 
@@ -89,8 +88,8 @@ def predict(samples, schedule, start=0, stop=None):
     """
     samples = np.asarray(samples, dtype=np.int64)
     stop = len(samples) if stop is None else stop
-    x12 = round_input(samples[:stop])
-    y = interpolate(x12, start, stop).reshape(-1, 2, 2)
+    x12 = round_input(samples[max(start - TAPS_PER_PHASE + 1, 0):stop])
+    y = interpolate(x12, start).reshape(-1, 2, 2)
     n = np.arange(8 * start, 8 * stop, dtype=np.int64)
 
     # rotate each carrier to its offset
