@@ -21,6 +21,14 @@ module cfr_input (
   output logic        realign_event
 );
 
+  // Accept beats and strobes from the fifth edge after the reset input is
+  // sampled high, one edge after the rest of the domain leaves reset.
+  logic accepting;
+
+  always_ff @(posedge clk) begin
+    accepting <= rst_n;
+  end
+
   // Port registers
   logic [63:0] beat_data;
   logic        beat_valid;
@@ -31,7 +39,7 @@ module cfr_input (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !accepting) begin
       beat_valid <= 1'b0;
       strobe_seen <= 1'b0;
     end else begin
@@ -86,7 +94,7 @@ module cfr_input (
   logic realign_now;
 
   assign realign_armed = locked && (run_next == 2'd3) && (candidate_next == ph + 3'd1);
-  assign lock_now = s_axis_tvalid && !locked;
+  assign lock_now = s_axis_tvalid && accepting && !locked;
   assign realign_now = s_axis_tvalid && realign_armed;
 
   always_ff @(posedge clk) begin

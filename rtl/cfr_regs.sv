@@ -10,7 +10,10 @@ module cfr_regs
   input  logic             scan_en,
 
   input  logic             bus_req,
+  // Bits 1:0 select a byte and are not read
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]      bus_addr,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic             bus_write,
   input  logic [31:0]      bus_wdata,
   output logic             bus_ack,
@@ -66,8 +69,8 @@ module cfr_regs
   output logic [27:0]      lag_ram_wdata
 );
 
-  // Decode the request
-  logic aligned;
+  // Decode the word address, the byte offset is ignored
+  logic [11:2] word;
   logic hit_cap;
   logic hit_ctrl;
   logic hit_status;
@@ -93,29 +96,29 @@ module cfr_regs
   logic hit_register;
   logic hit_table;
 
-  assign aligned = (bus_addr[1:0] == 2'b00);
-  assign hit_cap = (bus_addr == ADDR_CAP);
-  assign hit_ctrl = (bus_addr == ADDR_CTRL);
-  assign hit_status = (bus_addr == ADDR_STATUS);
-  assign hit_worst = (bus_addr == ADDR_SOLVER_WORST);
-  assign hit_thresh1 = (bus_addr == ADDR_THRESH1);
-  assign hit_thresh2 = (bus_addr == ADDR_THRESH2);
-  assign hit_lambda = (bus_addr == ADDR_LAMBDA);
-  assign hit_freq0 = (bus_addr == ADDR_FREQ0);
-  assign hit_freq1 = (bus_addr == ADDR_FREQ1);
-  assign hit_offset0 = (bus_addr == ADDR_OFFSET0);
-  assign hit_offset1 = (bus_addr == ADDR_OFFSET1);
-  assign hit_share0 = (bus_addr == ADDR_SHARE0);
-  assign hit_share1 = (bus_addr == ADDR_SHARE1);
-  assign hit_peaks1 = (bus_addr == ADDR_CNT_PEAKS1);
-  assign hit_peaks2 = (bus_addr == ADDR_CNT_PEAKS2);
-  assign hit_dropped = (bus_addr == ADDR_CNT_DROPPED);
-  assign hit_cadence = (bus_addr == ADDR_CNT_CADENCE);
-  assign hit_realign = (bus_addr == ADDR_CNT_REALIGN);
-  assign hit_sat = (bus_addr == ADDR_CNT_SAT);
-  assign hit_lag = aligned && (bus_addr[11:8] == PAGE_LAG);
-  assign hit_kernel0 = aligned && (bus_addr[11:10] == BANK_KERNEL0);
-  assign hit_kernel1 = aligned && (bus_addr[11:10] == BANK_KERNEL1);
+  assign word = bus_addr[11:2];
+  assign hit_cap = (word == ADDR_CAP[11:2]);
+  assign hit_ctrl = (word == ADDR_CTRL[11:2]);
+  assign hit_status = (word == ADDR_STATUS[11:2]);
+  assign hit_worst = (word == ADDR_SOLVER_WORST[11:2]);
+  assign hit_thresh1 = (word == ADDR_THRESH1[11:2]);
+  assign hit_thresh2 = (word == ADDR_THRESH2[11:2]);
+  assign hit_lambda = (word == ADDR_LAMBDA[11:2]);
+  assign hit_freq0 = (word == ADDR_FREQ0[11:2]);
+  assign hit_freq1 = (word == ADDR_FREQ1[11:2]);
+  assign hit_offset0 = (word == ADDR_OFFSET0[11:2]);
+  assign hit_offset1 = (word == ADDR_OFFSET1[11:2]);
+  assign hit_share0 = (word == ADDR_SHARE0[11:2]);
+  assign hit_share1 = (word == ADDR_SHARE1[11:2]);
+  assign hit_peaks1 = (word == ADDR_CNT_PEAKS1[11:2]);
+  assign hit_peaks2 = (word == ADDR_CNT_PEAKS2[11:2]);
+  assign hit_dropped = (word == ADDR_CNT_DROPPED[11:2]);
+  assign hit_cadence = (word == ADDR_CNT_CADENCE[11:2]);
+  assign hit_realign = (word == ADDR_CNT_REALIGN[11:2]);
+  assign hit_sat = (word == ADDR_CNT_SAT[11:2]);
+  assign hit_lag = (bus_addr[11:8] == PAGE_LAG);
+  assign hit_kernel0 = (bus_addr[11:10] == BANK_KERNEL0);
+  assign hit_kernel1 = (bus_addr[11:10] == BANK_KERNEL1);
   assign hit_table = hit_lag || hit_kernel0 || hit_kernel1;
   assign hit_register = hit_cap || hit_ctrl || hit_status || hit_worst || hit_thresh1 || hit_thresh2
                         || hit_lambda || hit_freq0 || hit_freq1 || hit_offset0 || hit_offset1
