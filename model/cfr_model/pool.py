@@ -7,7 +7,7 @@ import numpy as np
 from .fixed import narrow, sat
 from .settings import unpack_kernel
 
-SLOT_OFFSET = {1: 40, 2: 78}
+SLOT_OFFSET = {1: 39, 2: 78}
 PULSE_LENGTH = 32
 PULSE_LEAD = 16
 PEAK_DELAY = 6

@@ -108,6 +108,7 @@ def predict(samples, schedule, start=0, stop=None):
     im = z[:, 0, 1] + z[:, 1, 1]
     mag = satu(rne(re * re + im * im, 10), 16)
 
-    marks = np.array([8 * m + CENTRE for m in schedule.mark_samples()], dtype=np.int64)
+    # sample 0 of a segment carries a mark as well
+    marks = np.array([8 * m + CENTRE for m, _ in schedule.points], dtype=np.int64)
     mark = np.isin(n, marks)
     return Composite(n=n, mag=mag, re=re, im=im, th=th10, mark=mark, y=y, z=z)

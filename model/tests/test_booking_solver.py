@@ -2,8 +2,9 @@
 
 import numpy as np
 
-from cfr_model import (COS, ELUT, SIN, BookedPeak, Booking, Cluster, Peak, Pulse, Settings, exact_weights,
-                       make_kernel, make_lag_table, pool_output, pulse_contribution, rne, sat, solve, unpack_lag)
+from cfr_model import (COS, ELUT, SIN, SLOT_OFFSET, BookedPeak, Booking, Cluster, Peak, Pulse, Settings,
+                       exact_weights, make_kernel, make_lag_table, pool_output, pulse_contribution, rne, sat, solve,
+                       unpack_lag)
 from cfr_model.pool import kernel_arrays
 from cfr_model.solver import neumann, normalize
 
@@ -54,13 +55,13 @@ def test_booking_order_and_generator_reuse():
     assert [(b.peak.n, b.generator) for b in booked] == [(240, 0), (200, 1)]
     assert [p.n for p in dropped] == [216]
     first = booked[1]
-    assert (first.sample, first.phase, first.start) == (200 // 8 - 6, 0, 200 // 8 - 6 - 16 + 40)
+    assert (first.sample, first.phase, first.start) == (200 // 8 - 6, 0, 200 // 8 - 6 - 16 + SLOT_OFFSET[1])
 
     # a generator is free only when its pulse ended before the new start
     end = booking.last_end[1]
-    busy = make_cluster([peak(8 * (end - 40 + 16 + 6), 1200)])
+    busy = make_cluster([peak(8 * (end - SLOT_OFFSET[1] + 16 + 6), 1200)])
     assert booking.book(busy)[0] == []
-    free = make_cluster([peak(8 * (end - 40 + 16 + 6 + 1), 1200)])
+    free = make_cluster([peak(8 * (end - SLOT_OFFSET[1] + 16 + 6 + 1), 1200)])
     assert [b.generator for b in booking.book(free)[0]] == [1]
 
 

@@ -3,7 +3,7 @@
 import numpy as np
 from conftest import composite_from, enabled_schedule
 
-from cfr_model import Clusterer, Schedule, Settings, cluster
+from cfr_model import SLOT_OFFSET, Clusterer, Schedule, Settings, cluster
 
 
 def run_pass(peaks, length=256, pass_index=1, threshold=100):
@@ -61,7 +61,7 @@ def test_pass_two_windows_are_offset():
     clusters, _ = run_pass({5: 150, 30: 150, 33: 150, 40: 150, 100: 150}, pass_index=2)
     assert [(c.window, c.close_n, [e.n for e in c.entries]) for c in clusters] == [
         (-1, 31, [5, 30]), (0, 95, [40]), (1, 159, [100])]
-    assert clusters[0].close_time == 31 + 320
+    assert clusters[0].close_time == 31 + 8 * SLOT_OFFSET[1]
 
 
 def test_settings_switch_at_the_first_window_after_the_mark():

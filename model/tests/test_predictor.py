@@ -71,7 +71,7 @@ def test_nco_loads_at_marks_and_blocks_agree():
     rng = np.random.default_rng(5)
     samples = rng.integers(-20000, 20000, (60, 2, 2))
     whole = predict(samples, schedule)
-    assert np.flatnonzero(whole.mark).tolist() == [8 * 10 + 48]
+    assert np.flatnonzero(whole.mark).tolist() == [48, 8 * 10 + 48]
     parts = [predict(samples, schedule, low, min(low + 8, 60)) for low in range(0, 60, 8)]
     for name in ("mag", "re", "im", "th", "mark"):
         assert np.array_equal(np.concatenate([getattr(p, name) for p in parts]), getattr(whole, name))

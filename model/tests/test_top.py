@@ -17,7 +17,7 @@ def test_both_passes_see_the_same_nco_phase(scenario):
     assert np.array_equal(first.n, second.n)
     assert np.array_equal(first.th, second.th)
     assert np.array_equal(np.flatnonzero(first.mark), np.flatnonzero(second.mark))
-    assert np.flatnonzero(first.mark).tolist() == [8 * 200 + 48, 8 * 2000 + 48]
+    assert np.flatnonzero(first.mark).tolist() == [48, 8 * 200 + 48, 8 * 2000 + 48]
     assert first.th[8 * 2000 + 48].tolist() == [0x123456 >> 14, 0xFEDCBA >> 14]
 
 
