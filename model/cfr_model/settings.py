@@ -89,12 +89,13 @@ class Schedule:
 
 def unpack_beats(words):
     """Split 64-bit beats into an int64 array of shape (N, 2, 2): [m, carrier, I/Q]."""
-    words = np.asarray(words, dtype=np.uint64)
+    words = [int(w) for w in words]
     out = np.zeros((len(words), 2, 2), dtype=np.int64)
     for carrier in range(2):
         for part in range(2):
-            shift = np.uint64(32 * carrier + 16 * part)
-            out[:, carrier, part] = to_signed((words >> shift).astype(np.int64) & 0xFFFF, 16)
+            shift = 32 * carrier + 16 * part
+            field = np.array([(w >> shift) & 0xFFFF for w in words], dtype=np.int64)
+            out[:, carrier, part] = to_signed(field, 16)
     return out
 
 

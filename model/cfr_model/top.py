@@ -48,10 +48,11 @@ class RunResult:
 
 
 def _as_samples(samples):
-    samples = np.asarray(samples)
-    if samples.ndim == 1:
-        return unpack_beats(samples)
-    return samples.astype(np.int64).reshape(-1, 2, 2)
+    if isinstance(samples, np.ndarray) and samples.ndim == 3:
+        return samples.astype(np.int64)
+    if isinstance(samples, np.ndarray) and samples.ndim == 2:
+        return samples.astype(np.int64).reshape(-1, 2, 2)
+    return unpack_beats(samples)
 
 
 def run(samples, initial, marks, lag_table, kernels, pool_size=8):

@@ -38,6 +38,8 @@ def test_word_formats_round_trip():
     assert words[0] & 0xFFFF == samples[0, 0, 0] & 0xFFFF
     assert (words[0] >> 48) & 0xFFFF == samples[0, 1, 1] & 0xFFFF
     assert np.array_equal(unpack_beats(words), samples)
+    assert unpack_beats([(1 << 64) - 1, 5, 1 << 63]).tolist() == [
+        [[-1, -1], [-1, -1]], [[5, 0], [0, 0]], [[0, 0], [0, -32768]]]
 
     re, im = unpack_lag([pack_lag(-8192, 8191), pack_lag(4096, -1)] + [0] * 62)
     assert re[:2].tolist() == [-8192, 4096] and im[:2].tolist() == [8191, -1]

@@ -114,3 +114,21 @@ def test_thirty_thousand_samples_run_quickly():
     elapsed = time.time() - start
     print(f"30000 samples in {elapsed:.1f} s, {result.counters}")
     assert elapsed < 60
+
+
+def test_lag_table_matches_the_corrected_composite(scenario):
+    result = scenario["result"]
+    threshold = scenario["stimulus"].threshold
+    records = [r for r in result.records if r.cluster.pass_index == 1 and r.booked and not r.dropped]
+    ratios = {1: [], 2: []}
+    for record in records:
+        own = [b.peak.n for b in record.booked]
+        others = [b.peak.n for r in records if r is not record for b in r.booked]
+        isolated = all(abs(n - other) > 136 for n in own for other in others)
+        if isolated and len(own) in ratios:
+            ratios[len(own)] += [result.composite2.mag[n] / threshold for n in own]
+    for size, values in ratios.items():
+        print(f"clusters of {size}: {len(values)} peaks, corrected magnitude over threshold "
+              f"median {np.median(values):.3f}")
+        assert len(values) > 5
+        assert 0.97 < np.median(values) < 1.06
