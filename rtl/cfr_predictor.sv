@@ -8,6 +8,7 @@ module cfr_predictor
     input  logic                     clk,
     input  logic                     rst_n,
     input  logic                     flush,
+    input  logic                     scan_en,
 
     input  logic                     x_tick,
     input  logic [63:0]              x_data,
@@ -179,13 +180,19 @@ module cfr_predictor
 
     // Sample history
     logic signed [11:0] history [TAPS][CHANNELS];
+    logic               history_clk;
 
-    always_ff @(posedge clk) begin
-        if (x_tick) begin
-            history[0] <= rounded;
-            for (int k = 1; k < TAPS; k++) begin
-                history[k] <= history[k-1];
-            end
+    cfr_clock_gate u_history_gate (
+        .clk         (clk),
+        .enable      (x_tick),
+        .test_enable (scan_en),
+        .gated_clk   (history_clk)
+    );
+
+    always_ff @(posedge history_clk) begin
+        history[0] <= rounded;
+        for (int k = 1; k < TAPS; k++) begin
+            history[k] <= history[k-1];
         end
     end
 
@@ -212,8 +219,13 @@ module cfr_predictor
         end
     end
 
-    assert property (@(posedge clk) disable iff (clear) TABLE_FITS);
-    assert property (@(posedge clk) disable iff (clear) x_tick && present[0] |-> phase == 3'd7);
+    // Check the prototype and the tick cadence
+    always_ff @(posedge clk) begin
+        if (!clear) begin
+            assert (TABLE_FITS);
+            assert (!(x_tick && present[0]) || phase == 3'd7);
+        end
+    end
 
     // Fold the history for the next job
     logic signed [12:0] folded [SLOTS][CHANNELS];
@@ -282,10 +294,20 @@ module cfr_predictor
         end
     end
 
+    logic sum_clk;
+
+    cfr_clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (phase == 3'd1 || phase == 3'd3 || phase == 3'd5),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
+        pair_sum <= engine;
+    end
+
     always_ff @(posedge clk) begin
-        if (phase == 3'd1 || phase == 3'd3 || phase == 3'd5) begin
-            pair_sum <= engine;
-        end
         pair_total <= engine;
     end
 
@@ -317,21 +339,56 @@ module cfr_predictor
 
     // Hold each phase until its turn
     logic signed [11:0] held_low [CHANNELS];
-    logic signed [11:0] held_high [3][CHANNELS];
+    logic signed [11:0] held_fifth [CHANNELS];
+    logic signed [11:0] held_sixth [CHANNELS];
+    logic signed [11:0] held_seventh [CHANNELS];
+    logic               low_clk;
+    logic               fifth_clk;
+    logic               sixth_clk;
+    logic               seventh_clk;
 
-    always_ff @(posedge clk) begin
-        if (phase == 3'd3 || phase == 3'd5) begin
-            held_low <= low_phase;
-        end
-        if (phase == 3'd3) begin
-            held_high[2] <= high_phase;
-        end
-        if (phase == 3'd5) begin
-            held_high[1] <= high_phase;
-        end
-        if (phase == 3'd7) begin
-            held_high[0] <= high_phase;
-        end
+    cfr_clock_gate u_low_gate (
+        .clk         (clk),
+        .enable      (phase == 3'd3 || phase == 3'd5),
+        .test_enable (scan_en),
+        .gated_clk   (low_clk)
+    );
+
+    cfr_clock_gate u_fifth_gate (
+        .clk         (clk),
+        .enable      (phase == 3'd7),
+        .test_enable (scan_en),
+        .gated_clk   (fifth_clk)
+    );
+
+    cfr_clock_gate u_sixth_gate (
+        .clk         (clk),
+        .enable      (phase == 3'd5),
+        .test_enable (scan_en),
+        .gated_clk   (sixth_clk)
+    );
+
+    cfr_clock_gate u_seventh_gate (
+        .clk         (clk),
+        .enable      (phase == 3'd3),
+        .test_enable (scan_en),
+        .gated_clk   (seventh_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+        held_low <= low_phase;
+    end
+
+    always_ff @(posedge fifth_clk) begin
+        held_fifth <= high_phase;
+    end
+
+    always_ff @(posedge sixth_clk) begin
+        held_sixth <= high_phase;
+    end
+
+    always_ff @(posedge seventh_clk) begin
+        held_seventh <= high_phase;
     end
 
     logic signed [11:0] interpolated [CHANNELS];
@@ -342,9 +399,9 @@ module cfr_predictor
                 3'd4:          interpolated[ch] = present[TAPS/2] ? history[TAPS/2][ch] : 12'sd0;
                 3'd5, 3'd6:    interpolated[ch] = held_low[ch];
                 3'd7, 3'd0:    interpolated[ch] = low_phase[ch];
-                3'd1:          interpolated[ch] = held_high[0][ch];
-                3'd2:          interpolated[ch] = held_high[1][ch];
-                default:       interpolated[ch] = held_high[2][ch];
+                3'd1:          interpolated[ch] = held_fifth[ch];
+                3'd2:          interpolated[ch] = held_sixth[ch];
+                default:       interpolated[ch] = held_seventh[ch];
             endcase
         end
     end
@@ -358,18 +415,32 @@ module cfr_predictor
     logic             emit_mark;
     logic             sample_start;
 
+    logic             nco_load;
+    logic             freq_clk;
+
     assign sample_start = phase == 3'd3 && present[0];
+    assign nco_load = sample_start && present[MARK_DELAY] && marks[MARK_DELAY];
+
+    cfr_clock_gate u_freq_gate (
+        .clk         (clk),
+        .enable      (!rst_n || flush || nco_load),
+        .test_enable (scan_en),
+        .gated_clk   (freq_clk)
+    );
+
+    always_ff @(posedge freq_clk) begin
+        if (!rst_n) begin
+            nco_freq <= '0;
+        end else begin
+            nco_freq <= freq;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             nco_theta <= '0;
-            nco_freq <= '0;
-        end else if (flush) begin
+        end else if (flush || nco_load) begin
             nco_theta <= offset;
-            nco_freq <= freq;
-        end else if (sample_start && present[MARK_DELAY] && marks[MARK_DELAY]) begin
-            nco_theta <= offset;
-            nco_freq <= freq;
         end else if (nco_active) begin
             for (int c = 0; c < 2; c++) begin
                 nco_theta[c] <= nco_theta[c] + nco_freq[c];
@@ -387,7 +458,7 @@ module cfr_predictor
                 nco_active <= present[MARK_DELAY];
                 emit_valid <= 1'b1;
             end
-            emit_mark <= sample_start && marks[MARK_DELAY];
+            emit_mark <= sample_start && present[MARK_DELAY] && (marks[MARK_DELAY] || !present[MARK_DELAY+1]);
         end
     end
 
@@ -412,38 +483,39 @@ module cfr_predictor
         end
     end
 
-    // Stage 3: rotate each carrier
-    logic                      s3_valid;
-    logic                      s3_mark;
-    logic signed [11:0]        s3_y [CHANNELS];
-    logic [1:0][10:0]          s3_sine;
-    logic [1:0][10:0]          s3_cosine;
-    logic [1:0][1:0]           s3_quadrant;
-    logic [1:0][9:0]           s3_angle;
+    // Rotate each carrier
+    logic                      rotate_valid;
+    logic                      rotate_mark;
+    logic signed [11:0]        rotate_y [CHANNELS];
+    logic [1:0][10:0]          rotate_sine;
+    logic [1:0][10:0]          rotate_cosine;
+    logic [1:0][1:0]           rotate_quadrant;
+    logic [1:0][9:0]           rotate_angle;
 
     always_ff @(posedge clk) begin
         if (clear) begin
-            s3_valid <= 1'b0;
-            s3_mark <= 1'b0;
+            rotate_valid <= 1'b0;
+            rotate_mark <= 1'b0;
         end else begin
-            s3_valid <= emit_valid;
-            s3_mark <= emit_mark;
+            rotate_valid <= emit_valid;
+            rotate_mark <= emit_mark;
         end
     end
 
     always_ff @(posedge clk) begin
-        s3_y <= interpolated;
-        s3_sine <= sine;
-        s3_cosine <= cosine;
+        rotate_y <= interpolated;
+        rotate_sine <= sine;
+        rotate_cosine <= cosine;
         for (int c = 0; c < 2; c++) begin
-            s3_quadrant[c] <= angle[c][9:8];
+            rotate_quadrant[c] <= angle[c][9:8];
         end
-        s3_angle <= angle;
+        rotate_angle <= angle;
     end
 
-    // The table value is j^q (cos + j sin) of the octant. Rotate by j^q with
-    // inverted operands and add the missing one times the multiplier back as
-    // an extra row, so that no negation sits ahead of the products.
+    // The table entry of quadrant q is j^q times its first-quadrant value, so
+    // the operands are rotated by j^q instead. A negated operand is inverted
+    // and the missing one times the multiplier is added back as an extra row,
+    // which keeps every negation out of the path ahead of the products.
     logic [23:0] rotated_re [2];
     logic [23:0] rotated_im [2];
 
@@ -458,50 +530,50 @@ module cfr_predictor
             logic signed [11:0] second_im;
             logic signed [12:0] cosine_value;
             logic signed [12:0] sine_value;
-            first = s3_quadrant[c][0] ? s3_y[2*c+1] : s3_y[2*c];
-            second = s3_quadrant[c][0] ? s3_y[2*c] : s3_y[2*c+1];
-            negate_first = s3_quadrant[c][1] ^ s3_quadrant[c][0];
-            negate_second_re = !s3_quadrant[c][1];
+            first = rotate_quadrant[c][0] ? rotate_y[2*c+1] : rotate_y[2*c];
+            second = rotate_quadrant[c][0] ? rotate_y[2*c] : rotate_y[2*c+1];
+            negate_first = rotate_quadrant[c][1] ^ rotate_quadrant[c][0];
+            negate_second_re = !rotate_quadrant[c][1];
             first_in = first ^ {12{negate_first}};
             second_re = second ^ {12{negate_second_re}};
             second_im = second ^ {12{!negate_second_re}};
-            cosine_value = signed'({2'b00, s3_cosine[c]});
-            sine_value = signed'({2'b00, s3_sine[c]});
+            cosine_value = signed'({2'b00, rotate_cosine[c]});
+            sine_value = signed'({2'b00, rotate_sine[c]});
             rotated_re[c] = 24'(first_in * cosine_value)
                           + 24'(second_re * sine_value)
-                          + 24'({13{negate_first}} & 13'(s3_cosine[c]))
-                          + 24'({13{negate_second_re}} & 13'(s3_sine[c]))
+                          + 24'({13{negate_first}} & 13'(rotate_cosine[c]))
+                          + 24'({13{negate_second_re}} & 13'(rotate_sine[c]))
                           + 24'd1024;
             rotated_im[c] = 24'(first_in * sine_value)
                           + 24'(second_im * cosine_value)
-                          + 24'({13{negate_first}} & 13'(s3_sine[c]))
-                          + 24'({13{!negate_second_re}} & 13'(s3_cosine[c]))
+                          + 24'({13{negate_first}} & 13'(rotate_sine[c]))
+                          + 24'({13{!negate_second_re}} & 13'(rotate_cosine[c]))
                           + 24'd1024;
         end
     end
 
-    // Stage 4: round each carrier, sum the carriers
-    logic                      s4_valid;
-    logic                      s4_mark;
-    logic [23:0]               s4_rotated [CHANNELS];
-    logic [1:0][9:0]           s4_angle;
+    // Round each carrier and sum the carriers
+    logic                      carrier_valid;
+    logic                      carrier_mark;
+    logic [23:0]               rotated [CHANNELS];
+    logic [1:0][9:0]           carrier_angle;
 
     always_ff @(posedge clk) begin
         if (clear) begin
-            s4_valid <= 1'b0;
-            s4_mark <= 1'b0;
+            carrier_valid <= 1'b0;
+            carrier_mark <= 1'b0;
         end else begin
-            s4_valid <= s3_valid;
-            s4_mark <= s3_mark;
+            carrier_valid <= rotate_valid;
+            carrier_mark <= rotate_mark;
         end
     end
 
     always_ff @(posedge clk) begin
         for (int c = 0; c < 2; c++) begin
-            s4_rotated[2*c] <= rotated_re[c];
-            s4_rotated[2*c+1] <= rotated_im[c];
+            rotated[2*c] <= rotated_re[c];
+            rotated[2*c+1] <= rotated_im[c];
         end
-        s4_angle <= s3_angle;
+        carrier_angle <= rotate_angle;
     end
 
     logic signed [11:0] carrier [CHANNELS];
@@ -512,8 +584,8 @@ module cfr_predictor
         for (int ch = 0; ch < CHANNELS; ch++) begin
             logic signed [12:0] whole;
             logic               tie;
-            whole = signed'(s4_rotated[ch][23:11]);
-            tie = s4_rotated[ch][10:0] == 11'd0;
+            whole = signed'(rotated[ch][23:11]);
+            tie = rotated[ch][10:0] == 11'd0;
             whole[0] = whole[0] && !tie;
             if (whole > 2047) begin
                 carrier[ch] = 12'sd2047;
@@ -527,27 +599,27 @@ module cfr_predictor
         sum_im = 13'(carrier[1]) + 13'(carrier[3]);
     end
 
-    // Stage 5: magnitude squared
-    logic                      s5_valid;
-    logic                      s5_mark;
-    logic signed [12:0]        s5_re;
-    logic signed [12:0]        s5_im;
-    logic [1:0][9:0]           s5_angle;
+    // Magnitude squared
+    logic                      composite_valid;
+    logic                      composite_mark;
+    logic signed [12:0]        composite_re;
+    logic signed [12:0]        composite_im;
+    logic [1:0][9:0]           composite_angle;
 
     always_ff @(posedge clk) begin
         if (clear) begin
-            s5_valid <= 1'b0;
-            s5_mark <= 1'b0;
+            composite_valid <= 1'b0;
+            composite_mark <= 1'b0;
         end else begin
-            s5_valid <= s4_valid;
-            s5_mark <= s4_mark;
+            composite_valid <= carrier_valid;
+            composite_mark <= carrier_mark;
         end
     end
 
     always_ff @(posedge clk) begin
-        s5_re <= sum_re;
-        s5_im <= sum_im;
-        s5_angle <= s4_angle;
+        composite_re <= sum_re;
+        composite_im <= sum_im;
+        composite_angle <= carrier_angle;
     end
 
     // The largest square sum is 2^25, so the 16-bit result never saturates.
@@ -556,7 +628,7 @@ module cfr_predictor
 
     always_comb begin
         logic tie;
-        power = 26'(s5_re * s5_re) + 26'(s5_im * s5_im) + 26'd512;
+        power = 26'(composite_re * composite_re) + 26'(composite_im * composite_im) + 26'd512;
         tie = power[9:0] == 10'd0;
         magnitude = {power[25:11], power[10] && !tie};
     end
@@ -568,9 +640,9 @@ module cfr_predictor
             c_mark <= 1'b0;
             c_index <= '1;
         end else begin
-            c_valid <= s5_valid;
-            c_mark <= s5_mark;
-            if (s5_valid) begin
+            c_valid <= composite_valid;
+            c_mark <= composite_mark;
+            if (composite_valid) begin
                 c_index <= c_index + 16'd1;
             end
         end
@@ -578,9 +650,9 @@ module cfr_predictor
 
     always_ff @(posedge clk) begin
         c_mag <= magnitude;
-        c_re <= s5_re;
-        c_im <= s5_im;
-        c_th <= s5_angle;
+        c_re <= composite_re;
+        c_im <= composite_im;
+        c_th <= composite_angle;
     end
 
 endmodule
