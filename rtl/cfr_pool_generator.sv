@@ -1,0 +1,131 @@
+// Pulse generator descriptors
+
+module cfr_pool_generator (
+    input  logic                     clk,
+    input  logic                     rst_n,
+    input  logic                     flush,
+
+    input  logic                     book,
+    input  logic [15:0]              book_start,
+    input  logic [2:0]               book_phase,
+    input  logic                     book_pass,
+
+    input  logic                     weight_write,
+    input  logic signed [1:0][17:0]  weight_write_re,
+    input  logic signed [1:0][17:0]  weight_write_im,
+
+    input  logic                     evaluate,
+    input  logic [15:0]              evaluate_slot,
+
+    output logic                     tap_hit,
+    output logic [7:0]               tap_address,
+    output logic                     tap_pass,
+    output logic                     tap_first,
+    output logic signed [1:0][17:0]  weight_re,
+    output logic signed [1:0][17:0]  weight_im,
+    output logic                     weight_loaded,
+    output logic [15:0]              last_end,
+    output logic                     active
+);
+
+    // Two descriptors, one running and one booked behind it
+    logic [1:0]                    descriptor_valid;
+    logic [1:0][15:0]              descriptor_start;
+    logic [1:0][2:0]               descriptor_phase;
+    logic [1:0]                    descriptor_pass;
+    logic [1:0]                    descriptor_loaded;
+    logic signed [1:0][1:0][17:0]  descriptor_re;
+    logic signed [1:0][1:0][17:0]  descriptor_im;
+    logic                          newest;
+    logic                          selected;
+
+    // Find the descriptor that covers the evaluated slot
+    logic [1:0]       covers;
+    logic [1:0][15:0] tap;
+    logic             hit_select;
+    logic [4:0]       hit_tap;
+
+    always_comb begin
+        for (int d = 0; d < 2; d++) begin
+            tap[d] = evaluate_slot - descriptor_start[d];
+            covers[d] = descriptor_valid[d] && tap[d][15:5] == '0;
+        end
+    end
+
+    assign hit_select = covers[1];
+    assign hit_tap = tap[hit_select][4:0];
+    assign tap_hit = evaluate && |covers;
+    assign tap_address = {descriptor_phase[hit_select], hit_tap};
+    assign tap_pass = descriptor_pass[hit_select];
+    assign tap_first = hit_tap == 5'd0;
+
+    // Book into the free descriptor
+    logic target;
+    assign target = descriptor_valid[0];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || flush) begin
+            descriptor_valid <= '0;
+            descriptor_loaded <= '0;
+            newest <= 1'b0;
+            selected <= 1'b0;
+        end else begin
+            for (int d = 0; d < 2; d++) begin
+                if (book && target == 1'(d)) begin
+                    descriptor_valid[d] <= 1'b1;
+                    descriptor_loaded[d] <= 1'b0;
+                end else begin
+                    if (tap_hit && hit_select == 1'(d) && hit_tap == 5'd31) begin
+                        descriptor_valid[d] <= 1'b0;
+                    end
+                    if (weight_write && newest == 1'(d)) begin
+                        descriptor_loaded[d] <= 1'b1;
+                    end
+                end
+            end
+            if (book) begin
+                newest <= target;
+            end
+            if (evaluate) begin
+                selected <= hit_select;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int d = 0; d < 2; d++) begin
+            if (book && target == 1'(d)) begin
+                descriptor_start[d] <= book_start;
+                descriptor_phase[d] <= book_phase;
+                descriptor_pass[d] <= book_pass;
+            end
+            if (weight_write && newest == 1'(d)) begin
+                descriptor_re[d] <= weight_write_re;
+                descriptor_im[d] <= weight_write_im;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || flush) begin
+            last_end <= '0;
+        end else if (book) begin
+            last_end <= book_start + 16'd31;
+        end
+    end
+
+    // Hold the weights of the descriptor that was read
+    assign weight_re = descriptor_re[selected];
+    assign weight_im = descriptor_im[selected];
+    assign weight_loaded = descriptor_loaded[selected];
+    assign active = |descriptor_valid;
+
+    // Book only a generator with at most one pulse in hand
+    always_ff @(posedge clk) begin
+        if (rst_n && !flush && book) begin
+            assert (!(&descriptor_valid))
+                else $error("generator booked with two pulses in hand");
+        end
+    end
+
+endmodule
