@@ -95,6 +95,7 @@ module cfr
   cfr_predictor #(.PASS(1)) u_pred1 (
     .clk     (dsp_clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .flush   (flush),
     .x_tick  (smp_tick),
     .x_data  (smp_data),
@@ -192,6 +193,7 @@ module cfr
   cfr_predictor #(.PASS(2)) u_pred2 (
     .clk     (dsp_clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .flush   (flush),
     .x_tick  (pass1_sample),
     .x_data  (pass1_data),

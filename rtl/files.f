@@ -10,6 +10,7 @@ rtl/cfr_input.sv
 rtl/cfr_delay_line.sv
 rtl/cfr_predictor.sv
 rtl/cfr_clusterer.sv
+rtl/cfr_pool_tap.sv
 rtl/cfr_pool_generator.sv
 rtl/cfr_pool.sv
 rtl/cfr_complex_mac.sv
