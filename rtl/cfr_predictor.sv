@@ -483,14 +483,41 @@ module cfr_predictor
         end
     end
 
+    // Rotate the operands by the quadrant ahead of the products. The table
+    // entry of quadrant q is j^q times its first-quadrant value, so the samples
+    // are swapped and negated instead. A negated operand is inverted here and
+    // the missing one times the multiplier is added back as an extra row.
+    logic [1:0][11:0]        operand_first;
+    logic [1:0][11:0]        operand_second;
+    logic [1:0]              negate_first;
+    logic [1:0]              negate_second;
+
+    always_comb begin
+        for (int c = 0; c < 2; c++) begin
+            logic [1:0] quadrant;
+            quadrant = angle[c][9:8];
+            negate_first[c] = quadrant[1] ^ quadrant[0];
+            negate_second[c] = !quadrant[1];
+            if (quadrant[0]) begin
+                operand_first[c] = interpolated[2*c+1] ^ {12{negate_first[c]}};
+                operand_second[c] = interpolated[2*c] ^ {12{negate_second[c]}};
+            end else begin
+                operand_first[c] = interpolated[2*c] ^ {12{negate_first[c]}};
+                operand_second[c] = interpolated[2*c+1] ^ {12{negate_second[c]}};
+            end
+        end
+    end
+
     // Rotate each carrier
-    logic                      rotate_valid;
-    logic                      rotate_mark;
-    logic signed [11:0]        rotate_y [CHANNELS];
-    logic [1:0][10:0]          rotate_sine;
-    logic [1:0][10:0]          rotate_cosine;
-    logic [1:0][1:0]           rotate_quadrant;
-    logic [1:0][9:0]           rotate_angle;
+    logic                    rotate_valid;
+    logic                    rotate_mark;
+    logic [1:0][11:0]        rotate_first;
+    logic [1:0][11:0]        rotate_second;
+    logic [1:0]              rotate_negate_first;
+    logic [1:0]              rotate_negate_second;
+    logic [1:0][10:0]        rotate_sine;
+    logic [1:0][10:0]        rotate_cosine;
+    logic [1:0][9:0]         rotate_angle;
 
     always_ff @(posedge clk) begin
         if (clear) begin
@@ -503,51 +530,36 @@ module cfr_predictor
     end
 
     always_ff @(posedge clk) begin
-        rotate_y <= interpolated;
+        rotate_first <= operand_first;
+        rotate_second <= operand_second;
+        rotate_negate_first <= negate_first;
+        rotate_negate_second <= negate_second;
         rotate_sine <= sine;
         rotate_cosine <= cosine;
-        for (int c = 0; c < 2; c++) begin
-            rotate_quadrant[c] <= angle[c][9:8];
-        end
         rotate_angle <= angle;
     end
 
-    // The table entry of quadrant q is j^q times its first-quadrant value, so
-    // the operands are rotated by j^q instead. A negated operand is inverted
-    // and the missing one times the multiplier is added back as an extra row,
-    // which keeps every negation out of the path ahead of the products.
+    // The imaginary part takes the second operand with the opposite sign.
     logic [23:0] rotated_re [2];
     logic [23:0] rotated_im [2];
 
     always_comb begin
         for (int c = 0; c < 2; c++) begin
-            logic signed [11:0] first;
-            logic signed [11:0] second;
-            logic               negate_first;
-            logic               negate_second_re;
-            logic signed [11:0] first_in;
-            logic signed [11:0] second_re;
             logic signed [11:0] second_im;
             logic signed [12:0] cosine_value;
             logic signed [12:0] sine_value;
-            first = rotate_quadrant[c][0] ? rotate_y[2*c+1] : rotate_y[2*c];
-            second = rotate_quadrant[c][0] ? rotate_y[2*c] : rotate_y[2*c+1];
-            negate_first = rotate_quadrant[c][1] ^ rotate_quadrant[c][0];
-            negate_second_re = !rotate_quadrant[c][1];
-            first_in = first ^ {12{negate_first}};
-            second_re = second ^ {12{negate_second_re}};
-            second_im = second ^ {12{!negate_second_re}};
+            second_im = ~rotate_second[c];
             cosine_value = signed'({2'b00, rotate_cosine[c]});
             sine_value = signed'({2'b00, rotate_sine[c]});
-            rotated_re[c] = 24'(first_in * cosine_value)
-                          + 24'(second_re * sine_value)
-                          + 24'({13{negate_first}} & 13'(rotate_cosine[c]))
-                          + 24'({13{negate_second_re}} & 13'(rotate_sine[c]))
+            rotated_re[c] = 24'(signed'(rotate_first[c]) * cosine_value)
+                          + 24'(signed'(rotate_second[c]) * sine_value)
+                          + 24'({13{rotate_negate_first[c]}} & 13'(rotate_cosine[c]))
+                          + 24'({13{rotate_negate_second[c]}} & 13'(rotate_sine[c]))
                           + 24'd1024;
-            rotated_im[c] = 24'(first_in * sine_value)
+            rotated_im[c] = 24'(signed'(rotate_first[c]) * sine_value)
                           + 24'(second_im * cosine_value)
-                          + 24'({13{negate_first}} & 13'(rotate_sine[c]))
-                          + 24'({13{!negate_second_re}} & 13'(rotate_cosine[c]))
+                          + 24'({13{rotate_negate_first[c]}} & 13'(rotate_sine[c]))
+                          + 24'({13{!rotate_negate_second[c]}} & 13'(rotate_cosine[c]))
                           + 24'd1024;
         end
     end
