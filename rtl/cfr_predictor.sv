@@ -40,7 +40,8 @@ module cfr_predictor
 
     // Coefficient of one slot in the job of cycle q. Phases p and 8 - p share
     // mirrored taps, so each pair is found from the sum (odd q) and the
-    // difference (even q) of the folded samples; q = 7 gives phase 4 doubled.
+    // difference (even q) of the folded samples. The job at q = 7 gives phase
+    // 4, doubled to match the pairs.
     function automatic int job_coefficient(int slot, int q);
         int pair;
         pair = (q + 1) / 2;
