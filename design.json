@@ -13,7 +13,12 @@
     "rtl/cfr_delay_line.sv",
     "rtl/cfr_predictor.sv",
     "rtl/cfr_clusterer.sv",
+    "rtl/cfr_pool_tap.sv",
+    "rtl/cfr_pool_generator.sv",
     "rtl/cfr_pool.sv",
+    "rtl/cfr_complex_mac.sv",
+    "rtl/cfr_solver_excess.sv",
+    "rtl/cfr_solver_sine.sv",
     "rtl/cfr_solver.sv",
     "rtl/cfr_regs.sv",
     "rtl/cfr_apb.sv",
@@ -53,9 +58,16 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 6,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=dsp_reset",
+      "+test=apb_reset",
+      "+test=strobe",
+      "+test=tables",
+      "+test=cadence",
+      "+test=fullscale",
+      "+test=clusters"
     ]
   },
   "spec": "doc/specification.rst",
@@ -67,7 +79,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/settings.mk",
+    "config": null,
     "sdc": [
       "constraints/func.sdc",
       "constraints/shift.sdc"

@@ -291,9 +291,10 @@ module cfr_tb;
   // Finish the run
   task automatic finish_run();
     int left;
+    // Leave out samples still inside the block at the end
     left = 0;
     for (int i = head; i < sample_count; i++)
-      if (sample_state[i] == REQUIRED)
+      if (sample_state[i] == REQUIRED && latency >= 0 && int'(expected[i][95:64]) + latency < cycle)
         left++;
     if (left > 0)
       fail($sformatf("%0d expected output samples never came, the first is sample %0d", left, head));

@@ -145,9 +145,10 @@ class Segment:
 class Case:
     """A run's stimulus on a cycle time line, and what the block must answer."""
 
-    def __init__(self, name, pool_size):
+    def __init__(self, name, pool_size, phases=range(8)):
         self.name = name
         self.pool_size = pool_size
+        self.phases = set(phases)
         self.beats = {}
         self.realign_beats = set()
         self.strobes = {}
@@ -238,13 +239,15 @@ class Case:
         self.idle_checks.append(cycle)
 
     def load_tables(self, lags=None, kernels=None):
+        """Write the lag table and the kernel phases that the case's pulses use."""
         lags = LAGS if lags is None else lags
         kernels = KERNELS if kernels is None else kernels
         for index, word in enumerate(lags):
             self.write(LAG_BASE + 4 * index, word)
         for carrier, base in enumerate((KERNEL0_BASE, KERNEL1_BASE)):
             for index, word in enumerate(kernels[carrier]):
-                self.write(base + 4 * index, word)
+                if index // 32 in self.phases:
+                    self.write(base + 4 * index, word)
         self.lags = list(lags)
         self.kernels = [list(k) for k in kernels]
 
@@ -573,9 +576,8 @@ def burst_train(samples, first, count, amplitude, length=8, decay=0.85, every=8,
         tone_burst(samples, first + every * index, length, amplitude, decay=decay, phase=rng.random())
 
 
-def workload(pool_size):
+def workload(case):
     """Noise-like carriers with a decaying peak burst in every pass-1 window."""
-    case = Case("workload", pool_size)
     start(case)
     case.settings(1, threshold1=176, threshold2=0xFFFF, lam=300)
     enable = strobe_after_accesses(case, HOLD_OFF)
@@ -597,6 +599,319 @@ def workload(pool_size):
     return case
 
 
+def retime(case, first_cycle, samples, period=SAMPLE_CYCLES):
+    """Replace the beats from first_cycle on with a new stream."""
+    for cycle in [cycle for cycle in case.beats if cycle >= first_cycle]:
+        del case.beats[cycle]
+    return case.stream(first_cycle, samples, period)
+
+
+def dsp_reset(case):
+    """dsp_rst_n alone in mid-traffic, then new NCO words at the first strobe after it."""
+    start(case)
+    case.settings(1, threshold1=300, threshold2=320, lam=400, offset=(0x100000, 0x200000))
+    enable = strobe_after_accesses(case, HOLD_OFF)
+    samples = noise(enable + 400, 3000, seed=21)
+    case.stream(FIRST_BEAT, samples)
+
+    # Assert the reset between two beats, with an access during it
+    low = sample_cycle(enable + 300) + 3
+    case.dsp_reset(low, 0)
+    case.at(low + 16)
+    case.write(THRESH1, 0x1234)
+    case.read(CTRL)
+    high = low + 400
+    case.dsp_reset(high, 1)
+
+    # Beats at edges 0 and 4 are ignored, the beat at edge 5 locks the phase
+    after = noise(1000, 3000, seed=22)
+    tone_burst(after, 300, 5, 20000)
+    retime(case, high, after[:0])
+    case.beat(high, 0x1111_2222_3333_4444)
+    case.beat(high + 4, 0x5555_6666_7777_8888)
+    tail = 140
+    after[-tail:] = noise(tail, 250, seed=23)
+    case.stream(high + 5, after)
+
+    # Access in the first pclk cycle after the reset, then the new settings
+    case.at(high)
+    case.read(THRESH1, either=True)
+    case.read(CAP, expect=CAP_WORD | case.pool_size, flags=APB_POOL)
+    case.write(THRESH1, 0x0100)
+    case.read(THRESH1)
+    freq = (nco_word(-41.3), nco_word(47.9))
+    case.settings(1, threshold1=280, threshold2=300, lam=350, freq=freq, offset=(0x345678, 0xABCDEF))
+    case.strobe(high + 5 + SAMPLE_CYCLES * (HOLD_OFF + 8))
+    end = closing_reads(case, high + 5 + SAMPLE_CYCLES * (1000 - 60))
+    case.finish(max(end, high + 5 + SAMPLE_CYCLES * 999) + 8)
+    return case
+
+
+def apb_reset(case):
+    """presetn alone in mid-traffic, with a transfer in flight and one right after it."""
+    start(case)
+    case.settings(1, threshold1=300, threshold2=320, lam=400, offset=(0x040000, 0x0C0000))
+    enable = strobe_after_accesses(case, HOLD_OFF)
+    total = enable + 700
+    samples = noise(total, 3000, seed=31)
+    samples[-140:] = noise(140, 250, seed=32)
+    case.stream(FIRST_BEAT, samples)
+
+    low = sample_cycle(enable + 300) + 5
+    case.at(low - 12)
+    case.read(LAMBDA)
+    case.apb_reset(low, 0)
+    high = low + 120
+    case.apb_reset(high, 1)
+    case.at(high)
+    case.read(THRESH1)
+    case.write(LAMBDA, 0x0777)
+    case.read(LAMBDA)
+    case.read(CTRL)
+    end = closing_reads(case, sample_cycle(total - 60))
+    case.finish(max(end, sample_cycle(total - 1)) + 8)
+    return case
+
+
+def strobe_run(case):
+    """Threshold changes at strobes, a strobe against a staged write, a strobe in the hold-off, shares with CFR on."""
+    start(case)
+    case.settings(1, threshold1=300, threshold2=320, lam=400, offset=(0x080000, 0x180000))
+    mark = strobe_after_accesses(case, HOLD_OFF)
+    total = mark + 6 * 170 + 200
+    samples = noise(total, 3000, seed=41)
+    samples[-140:] = noise(140, 250, seed=42)
+    case.stream(FIRST_BEAT, samples)
+
+    # Change both thresholds at a strobe mid-traffic
+    case.at(sample_cycle(mark + 20))
+    case.write(THRESH1, 260)
+    case.write(THRESH2, 280)
+    mark += 170
+    case.strobe(sample_cycle(mark) - 3)
+
+    # Strobe while a staged write crosses the bridge: the block may take either value
+    mark += 170
+    before = case.staged_settings()
+    case.at(sample_cycle(mark) - 24)
+    case.write(THRESH1, 340)
+    cycle = sample_cycle(mark)
+    case.strobes[cycle] = (case.staged_settings(), before)
+    case.alternative = True
+    case.at(cycle + 8)
+    case.read(THRESH1)
+
+    # A strobe in the hold-off is ignored
+    case.write(THRESH2, 200)
+    case.strobe(sample_cycle(mark + 50) + 2)
+    case.at(sample_cycle(mark + 60))
+    case.read(STATUS, expect=0x6)
+
+    # Share written with CFR on waits for a strobe that finds CFR off
+    case.at(sample_cycle(mark + 140))
+    case.read(STATUS, expect=0x2)
+    case.write(SHARE0, 0x3000)
+    case.write(FREQ1, nco_word(44.0))
+    mark += 170
+    case.strobe(sample_cycle(mark))
+    case.at(sample_cycle(mark + 10))
+    case.read(SHARE0)
+    case.write(CTRL, 0)
+    mark += 170
+    case.strobe(sample_cycle(mark))
+    case.at(sample_cycle(mark + 10))
+    case.write(CTRL, 1)
+    mark += 170
+    case.strobe(sample_cycle(mark) + 1)
+    end = closing_reads(case, sample_cycle(total - 60))
+    case.finish(max(end, sample_cycle(total - 1)) + 8)
+    return case
+
+
+def tables(case):
+    """Table accesses while busy, right after a disabling strobe, and once idle."""
+    start(case)
+    case.settings(1, threshold1=300, threshold2=320, lam=400)
+    mark = strobe_after_accesses(case, HOLD_OFF)
+    total = mark + 700
+    samples = noise(total, 3000, seed=51)
+    samples[-140:] = noise(140, 250, seed=52)
+    case.stream(FIRST_BEAT, samples)
+
+    # Busy: every table access fails and changes nothing
+    case.at(sample_cycle(mark + 100))
+    case.read(LAG_BASE + 4 * 5, slverr=True)
+    case.write(LAG_BASE + 4 * 5, 0x0ABCDEF, slverr=True)
+    case.write(KERNEL1_BASE + 4 * 17, 0x12345678, slverr=True)
+    case.read(KERNEL0_BASE + 4 * 40, slverr=True)
+
+    # Disabling strobe with a cluster in flight, and accesses right after it
+    case.write(CTRL, 0)
+    mark += 200
+    tone_burst(samples, mark - 6, 5, 22000)
+    case.stream(FIRST_BEAT, samples)
+    cycle = sample_cycle(mark)
+    case.strobe(cycle)
+    case.at(cycle + 1)
+    case.write(LAG_BASE + 4 * 7, 0x0123456, slverr=True)
+    case.read(KERNEL0_BASE, slverr=True)
+    case.write(KERNEL0_BASE, 0x7FFF7FFF, slverr=True)
+
+    # Idle: accesses succeed and read back
+    case.at(sample_cycle(mark + 200))
+    case.read(STATUS, expect=0x3)
+    for address, value in ((LAG_BASE + 4 * 5, 0x0ABCDEF), (KERNEL0_BASE + 4 * 40, 0x8001_7FFF),
+                           (KERNEL1_BASE + 4 * 17, 0x1234_5678), (LAG_BASE + 4 * 63, 0xFFFFFFF)):
+        original = case.tables.get(address)
+        case.read(address)
+        case.write(address, value)
+        case.read(address)
+        if original is not None:
+            case.write(address, original)
+            case.read(address)
+    case.read(0x500, slverr=True)
+    case.write(0x060, 0x1, slverr=True)
+    case.read(0x03C, slverr=True)
+    case.write(CTRL, 1)
+    case.strobe(sample_cycle(max(mark + HOLD_OFF + 8, sample_at(case.idle_after() + 16))))
+    end = closing_reads(case, sample_cycle(total - 60))
+    case.finish(max(end, sample_cycle(total - 1)) + 8)
+    return case
+
+
+def cadence(case):
+    """Dropped and missing beats, a run that a phase 0 beat ends, and a realignment."""
+    start(case)
+    case.settings(1, threshold1=300, threshold2=320, lam=400)
+    mark = strobe_after_accesses(case, HOLD_OFF)
+    total = mark + 900
+    samples = noise(total, 3000, seed=61)
+    quiet = noise(total, 250, seed=62)
+    samples[mark + 250:mark + 560] = quiet[mark + 250:mark + 560]
+    samples[-140:] = quiet[-140:]
+    case.stream(FIRST_BEAT, samples)
+
+    # Dropped beats at phases 3 and 5, and two missing beats
+    k = mark + 300
+    case.beat(sample_cycle(k) + 3, 0xDEAD_BEEF_0000_0001)
+    case.beat(sample_cycle(k) + 5, 0xDEAD_BEEF_0000_0002)
+    del case.beats[sample_cycle(k + 4)]
+    del case.beats[sample_cycle(k + 9)]
+
+    # Three beats at phase 2, a phase 0 beat, three more at phase 2: no realignment
+    k = mark + 320
+    for index in list(range(3)) + list(range(4, 7)):
+        word = case.beats.pop(sample_cycle(k + index))
+        case.beat(sample_cycle(k + index) + 2, word)
+
+    # Counters at a quiet point, then clear the cadence count
+    case.at(sample_cycle(mark + 360))
+    case.read(CNT_CADENCE)
+    case.read(CNT_REALIGN)
+    case.write(CNT_CADENCE, 0)
+
+    # Phase moves to 5, with one beat missing in the run, then the stream stays there
+    k = mark + 400
+    shifted = sample_cycle(k) + 5
+    for cycle in [cycle for cycle in case.beats if cycle >= sample_cycle(k)]:
+        del case.beats[cycle]
+    for index in range(total - k):
+        if index != 2:
+            case.beat(shifted + SAMPLE_CYCLES * index, pack_beats(samples[k + index:k + index + 1])[0])
+    case.realign_beats.add(shifted + SAMPLE_CYCLES * 4)
+    realigned = shifted + SAMPLE_CYCLES * 4
+
+    case.at(realigned + SAMPLE_CYCLES * 100)
+    case.read(CNT_REALIGN)
+    case.read(CNT_CADENCE)
+    case.read(STATUS, expect=0x2)
+    for address in (CNT_PEAKS1, CNT_PEAKS2, CNT_DROPPED, CNT_SAT):
+        case.write(address, 0)
+    end = closing_reads(case, shifted + SAMPLE_CYCLES * (total - k - 60))
+    case.finish(max(end, shifted + SAMPLE_CYCLES * (total - k - 1)) + 8)
+    return case
+
+
+def fullscale(case):
+    """Full-scale and clipping inputs on both carriers, with saturating corrections."""
+    start(case)
+    case.settings(1, threshold1=1500, threshold2=1500, lam=200, share=(0x7FFF, 0x7FFF))
+    mark = strobe_after_accesses(case, HOLD_OFF)
+    total = mark + 700
+    samples = noise(total, 250, seed=71)
+    rng = np.random.default_rng(72)
+    k = mark + 20
+    samples[k:k + 100] = rng.integers(-32768, 32768, size=(100, 2, 2))
+    k += 150
+    square = np.where((np.arange(100) // 3) % 2 == 0, 32767, -32768)
+    samples[k:k + 100, :, 0] = square[:, None]
+    samples[k:k + 100, :, 1] = -square[:, None] - 1
+    k += 150
+    angle = 2 * np.pi * 0.11 * np.arange(100)
+    samples[k:k + 100, 0, 0] = np.clip(np.round(40000 * np.cos(angle)), -32768, 32767)
+    samples[k:k + 100, 0, 1] = np.clip(np.round(40000 * np.sin(angle)), -32768, 32767)
+    samples[k:k + 100, 1, 0] = -32768
+    samples[k:k + 100, 1, 1] = 32767
+    case.stream(FIRST_BEAT, samples)
+    end = closing_reads(case, sample_cycle(total - 60))
+    case.finish(max(end, sample_cycle(total - 1)) + 8)
+    return case
+
+
+def clusters(case):
+    """Consecutive samples over threshold, a peak across a window boundary, one free generator."""
+    start(case)
+    case.settings(1, threshold1=600, threshold2=0xFFFF, lam=400)
+    mark = strobe_after_accesses(case, HOLD_OFF)
+    total = mark + 500
+    samples = noise(total, 250, seed=81)
+
+    # One peak wide enough to cross the threshold on several consecutive composites
+    k = (mark + 20) // 8 * 8 + 5
+    tone_burst(samples, k, 1, 16000)
+    case.wide_peak = k
+
+    # A peak whose composite maximum falls on the first sample of a pass 1 window
+    k = (mark + 60) // 8 * 8 + 10
+    tone_burst(samples, k, 1, 20000)
+    case.boundary_peak = k
+
+    # Two full windows, then a third while only one generator is free
+    k = (mark + 120) // 8 * 8 + 3
+    tone_burst(samples, k, 5, 30000, decay=0.8)
+    tone_burst(samples, k + 8, 5, 30000, decay=0.75)
+    tone_burst(samples, k + 16, 3, 30000, decay=0.6)
+    case.one_free = k + 16
+    samples[-140:] = noise(140, 250, seed=82)
+    case.stream(FIRST_BEAT, samples)
+    end = closing_reads(case, sample_cycle(total - 60))
+    case.finish(max(end, sample_cycle(total - 1)) + 8)
+    case.check = check_clusters
+    return case
+
+
+def check_clusters(case, segments):
+    """Make sure that the model saw each directed case as intended."""
+    records = [record for record in segments[0].result.records if record.cluster.pass_index == 1]
+
+    def near(sample):
+        return [record for record in records if any(abs(entry.n // 8 - 6 - sample) <= 1 for entry in record.cluster.entries)]
+
+    wide = near(case.wide_peak)
+    if len(wide) != 1 or len(wide[0].cluster.entries) != 1:
+        raise ValueError("clusters: the wide peak did not give exactly one entry")
+    boundary = near(case.boundary_peak)
+    if len(boundary) != 1 or boundary[0].cluster.entries[0].position < 57:
+        raise ValueError("clusters: the boundary peak did not end a window")
+    following = [record for record in records if record.cluster.window == boundary[0].cluster.window + 1]
+    if following:
+        raise ValueError("clusters: the window after the boundary peak booked a second pulse")
+    single = near(case.one_free)
+    if not single or len(single[0].booked) != 1 or not single[0].dropped:
+        raise ValueError("clusters: the last window did not meet exactly one free generator")
+    case.note("clusters: wide peak, boundary peak and one free generator seen as intended")
+
+
 def place_peak_reads(case, events):
     """Put the two peak-count reads of the workload in the middle of a gap between bookings."""
     around, distance = case.peak_reads
@@ -615,12 +930,26 @@ def cycle_of_sample(segment, m):
     return segment.start_cycle + SAMPLE_CYCLES * m
 
 
-RUNS = {"workload": workload}
+RUNS = {"workload": workload, "dsp_reset": dsp_reset, "apb_reset": apb_reset, "strobe": strobe_run,
+        "tables": tables, "cadence": cadence, "fullscale": fullscale, "clusters": clusters}
+
+
+def used_phases(segments):
+    return {item.phase for segment in segments if segment.result
+            for record in segment.result.records for item in record.booked}
 
 
 def build(name, pool_size):
-    case = RUNS[name](pool_size)
+    # Load only the kernel phases that pulses read, when the shorter load leaves them the same
+    case = RUNS[name](Case(name, pool_size))
     segments, events, expected = solve_case(case)
+    phases = used_phases(segments)
+    if phases and len(phases) < 8:
+        shorter = RUNS[name](Case(name, pool_size, phases))
+        results = solve_case(shorter)
+        if used_phases(results[0]) <= phases:
+            case, (segments, events, expected) = shorter, results
+            case.note(f"kernel phases loaded: {sorted(phases)}")
     if getattr(case, "peak_reads", None):
         first, second = place_peak_reads(case, events)
         reads = []
@@ -628,6 +957,8 @@ def build(name, pool_size):
             for address in (CNT_PEAKS1, CNT_PEAKS2):
                 reads.append(Access(cycle, address, False, flags=flag))
         insert_accesses(case, reads)
+    if getattr(case, "check", None):
+        case.check(case, segments)
     counter_values(case, events)
     alternative = None
     if case.alternative:
