@@ -299,25 +299,38 @@ module cfr_pool #(
         end
     end
 
+    // The solver takes the peaks in the bk_valid cycle, while the capture registers
+    // still hold them, so only the order is registered here.
+    logic [3:0][1:0] booked_entry;
+
     always_ff @(posedge clk) begin
         if (chosen_valid) begin
             logic [1:0] position;
             position = '0;
-            bk_pass <= capture_pass;
-            bk_age <= BOOKING_AGE;
-            bk_threshold <= capture_threshold;
-            bk_lambda <= capture_lambda;
+            booked_entry <= '0;
+            bk_gen <= '0;
             for (int k = 0; k < ENTRIES; k++) begin
                 if (chosen[k]) begin
-                    bk_mag[position] <= capture_mag[chosen_entry[k]];
-                    bk_re[position] <= capture_re[chosen_entry[k]];
-                    bk_im[position] <= capture_im[chosen_entry[k]];
-                    bk_index[position] <= capture_index[chosen_entry[k]];
-                    bk_th[position] <= capture_th[chosen_entry[k]];
+                    booked_entry[position] <= chosen_entry[k];
                     bk_gen[position] <= chosen_generator[k];
                     position = position + 2'd1;
                 end
             end
+        end
+    end
+
+    assign bk_pass = capture_pass;
+    assign bk_age = BOOKING_AGE;
+    assign bk_threshold = capture_threshold;
+    assign bk_lambda = capture_lambda;
+
+    always_comb begin
+        for (int j = 0; j < ENTRIES; j++) begin
+            bk_mag[j] = capture_mag[booked_entry[j]];
+            bk_re[j] = capture_re[booked_entry[j]];
+            bk_im[j] = capture_im[booked_entry[j]];
+            bk_index[j] = capture_index[booked_entry[j]];
+            bk_th[j] = capture_th[booked_entry[j]];
         end
     end
 
