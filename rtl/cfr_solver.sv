@@ -4,6 +4,7 @@ module cfr_solver (
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    flush,
+  input  logic                    scan_en,
 
   input  logic                    bk_valid,
   input  logic [2:0]              bk_count,
@@ -34,16 +35,16 @@ module cfr_solver (
 );
 
   // Schedule in cycles after bk_valid. The series runs three passes of five
-  // cycles (four rows and the final sum), and the weight stages then borrow
+  // cycles (four rows and the last row's sum), then the weight stages borrow
   // the same multipliers.
   localparam int READ_LAST = 6;
   localparam int DIAGONAL = 2;
   localparam int PAIRS = 3;
+  localparam int LOOKUP = 5;
   localparam int SCALE = 9;
   localparam int SERIES = 10;
   localparam int PASS = 5;
   localparam int COPY = 11;
-  localparam int LOOKUP = 12;
   localparam int WEIGHT = 23;
   localparam int SHARE = 24;
   localparam int UNIT = 25;
@@ -63,6 +64,11 @@ module cfr_solver (
   localparam int PAIR_COLUMN [6] = '{1, 2, 3, 2, 3, 3};
   localparam int SLOT_PAIR [4][3] = '{'{0, 1, 2}, '{3, 4, 0}, '{5, 1, 3}, '{2, 4, 5}};
   localparam bit SLOT_LOWER [4][3] = '{'{0, 0, 0}, '{0, 0, 1}, '{0, 1, 1}, '{1, 1, 1}};
+
+  // Each pass starts on the row that the previous pass summed last. That row
+  // reaches the vector through the diagonal multiplier, which needs no
+  // re + im sum, so the sum stays off the path from the row adder.
+  localparam int FIRST_ROW [3] = '{2, 1, 0};
 
   // Round half to even by a fixed shift
   function automatic logic signed [ROUND_BITS-1:0] round_even(
@@ -90,7 +96,7 @@ module cfr_solver (
     mask = (20'd1 << shift) - 20'd1;
     biased = value + $signed((mask >> 1) + 20'(shift != 3'd0));
     result = biased >>> shift;
-    if (shift != 0 && (biased & mask) == 0) begin
+    if (shift != 3'd0 && (biased & mask) == 0) begin
       result[0] = 1'b0;
     end
     return result;
@@ -150,22 +156,27 @@ module cfr_solver (
   logic [16:0]          row_sum [4];
   logic [3:0]           row_add;
 
-  // Normalization
-  logic [2:0]           shift_now;
+  // Normalization and the B row of the next products
   logic [2:0]           shift_new;
   logic [2:0]           shift;
+  logic [2:0]           shift_now;
   logic [3:0]           scale_row_select;
   logic [1:0]           scale_row;
   logic signed [17:0]   scale_re [3];
   logic signed [17:0]   scale_im [3];
   logic signed [17:0]   scale_diagonal;
 
-  // Operands of the product slots: B row (or weight factors) and vector
+  // Slot operands: x is a B entry or a weight factor, y a vector entry
   logic signed [17:0]   operand_re [3];
-  logic signed [17:0]   operand_im [3];
+  logic signed [18:0]   operand_sum [3];
+  logic signed [18:0]   operand_difference [3];
   logic signed [17:0]   operand_diagonal;
   logic signed [17:0]   vector_re [4];
   logic signed [17:0]   vector_im [4];
+  logic signed [18:0]   vector_sum [1:3];
+  logic signed [17:0]   vector_next_re [4];
+  logic signed [17:0]   vector_next_im [4];
+  logic                 vector_load;
 
   // Excess vector
   logic                 excess_valid;
@@ -187,7 +198,7 @@ module cfr_solver (
   // Series sums
   logic [3:0]           sum_row_select;
   logic [1:0]           sum_row;
-  logic                 sum_reload;
+  logic [1:0]           reload;
   logic signed [17:0]   sum_re;
   logic signed [17:0]   sum_im;
   logic signed [17:0]   next_re [4];
@@ -198,12 +209,18 @@ module cfr_solver (
   logic signed [17:0]   weight_re;
   logic signed [17:0]   weight_im;
   logic [1:0]           unit_peak;
+  logic signed [17:0]   unit_re [2];
+  logic signed [17:0]   unit_im [2];
   logic [1:0]           final_peak;
   logic                 final_active;
+  logic                 lookup_active;
   logic [3:0]           lookup_step;
   logic signed [11:0]   lookup_value;
   logic signed [11:0]   cosine [4][2];
   logic signed [11:0]   minus_sine [4][2];
+  logic [2:0]           out_count;
+  logic [3:0][2:0]      out_generator;
+  logic [3:0]           out_age;
 
   // A cluster with no booked peak needs no solve
   assign start = bk_valid && bk_count != 3'd0;
@@ -220,24 +237,31 @@ module cfr_solver (
   assign busy = bk_valid || |step;
 
   // Capture the cluster
-  always_ff @(posedge clk) begin
-    if (start) begin
-      for (int p = 0; p < 6; p++) begin
-        logic [6:0] difference;
-        difference = bk_index[PAIR_ROW[p]][6:0] - bk_index[PAIR_COLUMN[p]][6:0];
-        lag_conjugate[p] <= difference[6];
-        lag_distance[p] <= difference[6] ? 6'(-difference) : difference[5:0];
-        pair_valid[p] <= 3'(PAIR_COLUMN[p]) < bk_count;
-      end
-      for (int i = 0; i < 4; i++) begin
-        row_valid[i] <= 3'(i) < bk_count;
-      end
-      lambda <= bk_lambda;
-      count <= bk_count;
-      phase <= bk_th;
-      generator <= bk_gen;
-      age <= bk_age;
+  logic capture_clk;
+
+  cfr_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    for (int p = 0; p < 6; p++) begin
+      logic [6:0] difference;
+      difference = bk_index[PAIR_ROW[p]][6:0] - bk_index[PAIR_COLUMN[p]][6:0];
+      lag_conjugate[p] <= difference[6];
+      lag_distance[p] <= difference[6] ? 6'(-difference) : difference[5:0];
+      pair_valid[p] <= 3'(PAIR_COLUMN[p]) < bk_count;
     end
+    for (int i = 0; i < 4; i++) begin
+      row_valid[i] <= 3'(i) < bk_count;
+    end
+    lambda <= bk_lambda;
+    count <= bk_count;
+    phase <= bk_th;
+    generator <= bk_gen;
+    age <= bk_age;
   end
 
   // Read R(0), then the six pairs
@@ -272,27 +296,61 @@ module cfr_solver (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (at[DIAGONAL]) begin
-      gram_diagonal <= diagonal_sum;
-      gram_row_valid <= row_valid;
-      for (int i = 0; i < 4; i++) begin
+  logic diagonal_clk;
+  logic row_sum_clk;
+
+  cfr_clock_gate u_diagonal_gate (
+    .clk         (clk),
+    .enable      (at[DIAGONAL]),
+    .test_enable (scan_en),
+    .gated_clk   (diagonal_clk)
+  );
+
+  cfr_clock_gate u_row_sum_gate (
+    .clk         (clk),
+    .enable      (|at[PAIRS + 5:DIAGONAL]),
+    .test_enable (scan_en),
+    .gated_clk   (row_sum_clk)
+  );
+
+  always_ff @(posedge diagonal_clk) begin
+    gram_diagonal <= diagonal_sum;
+    gram_row_valid <= row_valid;
+  end
+
+  always_ff @(posedge row_sum_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (at[DIAGONAL]) begin
         row_sum[i] <= row_valid[i] ? 17'(magnitude(diagonal_sum)) : 17'd4096;
-      end
-    end else if (|at[PAIRS + 5:PAIRS]) begin
-      for (int i = 0; i < 4; i++) begin
-        if (row_add[i]) begin
-          row_sum[i] <= row_sum[i] + 17'(entry_size);
-        end
+      end else if (row_add[i]) begin
+        row_sum[i] <= row_sum[i] + 17'(entry_size);
       end
     end
-    for (int p = 0; p < 6; p++) begin
-      if (at[PAIRS + p]) begin
-        gram_re[p] <= pair_valid[p] ? lag_real : '0;
-        gram_im[p] <= pair_valid[p] ? lag_imag : '0;
-        gram_conjugate[p] <= pair_valid[p] && lag_conjugate[p];
-      end
+  end
+
+  for (genvar p = 0; p < 6; p++) begin : g_pair
+    logic pair_clk;
+
+    cfr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (at[PAIRS + p]),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk)
+    );
+
+    logic signed [13:0] entry_re;
+    logic signed [13:0] entry_im;
+    logic               entry_conjugate;
+
+    always_ff @(posedge pair_clk) begin
+      entry_re <= pair_valid[p] ? lag_real : '0;
+      entry_im <= pair_valid[p] ? lag_imag : '0;
+      entry_conjugate <= pair_valid[p] && lag_conjugate[p];
     end
+
+    assign gram_re[p] = entry_re;
+    assign gram_im[p] = entry_im;
+    assign gram_conjugate[p] = entry_conjugate;
   end
 
   // Pick the shift from the largest row sum
@@ -324,16 +382,24 @@ module cfr_solver (
   assign shift_now = at[SCALE] ? shift_new : shift;
 
   // Form one row of B a cycle ahead of its products
-  for (genvar i = 0; i < 4; i++) begin : g_scale_row
-    assign scale_row_select[i] = at[SCALE + i] || at[SCALE + PASS + i] || at[SCALE + 2 * PASS + i];
+  always_comb begin
+    scale_row_select = '0;
+    for (int k = 0; k < 3; k++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (at[SCALE + PASS * k + j]) begin
+          scale_row_select[(FIRST_ROW[k] + j) % 4] = 1'b1;
+        end
+      end
+    end
   end
+
   assign scale_row = encode(scale_row_select);
 
   always_comb begin
     logic signed [15:0] entry;
     for (int m = 0; m < 3; m++) begin
       logic [2:0] pair;
-      logic conjugate;
+      logic       conjugate;
       pair = 3'(SLOT_PAIR[scale_row][m]);
       conjugate = gram_conjugate[pair] ^ SLOT_LOWER[scale_row][m];
       scale_re[m] = saturate(ROUND_BITS'(round_scale(-20'(gram_re[pair]) * 20'sd8, shift_now)));
@@ -343,26 +409,64 @@ module cfr_solver (
     scale_diagonal = saturate(ROUND_BITS'(32768) + ROUND_BITS'(round_scale(-20'(entry) * 20'sd8, shift_now)));
   end
 
-  // Load the slot operands: B rows, then the shares, then the rotations
+  // Load the x operands: B rows, then the shares, then the rotations
+  logic rotation_operand_clk;
+  logic share_operand_clk;
+
   assign unit_peak = encode(at[UNIT + 3:UNIT]);
 
-  always_ff @(posedge clk) begin
-    if (|scale_row_select) begin
-      operand_re <= scale_re;
-      operand_im <= scale_im;
-      operand_diagonal <= scale_diagonal;
-    end
-    if (at[SHARE - 1]) begin
-      operand_re[2] <= 18'(share[0]);
-      operand_im[2] <= '0;
-      operand_diagonal <= 18'(share[1]);
-    end
-    if (|at[UNIT + 3:UNIT]) begin
-      for (int c = 0; c < 2; c++) begin
-        operand_re[c] <= 18'(cosine[unit_peak][c]);
-        operand_im[c] <= 18'(minus_sine[unit_peak][c]);
+  cfr_clock_gate u_rotation_operand_gate (
+    .clk         (clk),
+    .enable      (|scale_row_select || |at[UNIT + 3:UNIT]),
+    .test_enable (scan_en),
+    .gated_clk   (rotation_operand_clk)
+  );
+
+  cfr_clock_gate u_share_operand_gate (
+    .clk         (clk),
+    .enable      (|scale_row_select || at[SHARE - 1]),
+    .test_enable (scan_en),
+    .gated_clk   (share_operand_clk)
+  );
+
+  for (genvar m = 0; m < 3; m++) begin : g_operand
+    logic signed [17:0] entry_re;
+    logic signed [18:0] entry_sum;
+    logic signed [18:0] entry_difference;
+
+    if (m < 2) begin : g_rotation
+      always_ff @(posedge rotation_operand_clk) begin
+        if (|scale_row_select) begin
+          entry_re <= scale_re[m];
+          entry_sum <= 19'(scale_re[m]) + 19'(scale_im[m]);
+          entry_difference <= 19'(scale_im[m]) - 19'(scale_re[m]);
+        end else begin
+          entry_re <= 18'(cosine[unit_peak][m]);
+          entry_sum <= 19'(cosine[unit_peak][m]) + 19'(minus_sine[unit_peak][m]);
+          entry_difference <= 19'(minus_sine[unit_peak][m]) - 19'(cosine[unit_peak][m]);
+        end
+      end
+    end else begin : g_share
+      always_ff @(posedge share_operand_clk) begin
+        if (|scale_row_select) begin
+          entry_re <= scale_re[m];
+          entry_sum <= 19'(scale_re[m]) + 19'(scale_im[m]);
+          entry_difference <= 19'(scale_im[m]) - 19'(scale_re[m]);
+        end else begin
+          entry_re <= 18'(share[0]);
+          entry_sum <= 19'(share[0]);
+          entry_difference <= -19'(share[0]);
+        end
       end
     end
+
+    assign operand_re[m] = entry_re;
+    assign operand_sum[m] = entry_sum;
+    assign operand_difference[m] = entry_difference;
+  end
+
+  always_ff @(posedge share_operand_clk) begin
+    operand_diagonal <= |scale_row_select ? scale_diagonal : 18'(share[1]);
   end
 
   // Excess vector
@@ -370,6 +474,7 @@ module cfr_solver (
     .clk       (clk),
     .rst_n     (rst_n),
     .flush     (flush),
+    .scan_en   (scan_en),
     .start     (start),
     .count     (bk_count),
     .threshold (bk_threshold),
@@ -382,47 +487,84 @@ module cfr_solver (
     .a_im      (excess_im)
   );
 
-  always_ff @(posedge clk) begin
-    if (excess_valid) begin
-      a_re[excess_index] <= excess_re;
-      a_im[excess_index] <= excess_im;
+  for (genvar i = 0; i < 4; i++) begin : g_excess
+    logic excess_clk;
+
+    cfr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (excess_valid && excess_index == 2'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (excess_clk)
+    );
+
+    logic signed [17:0] entry_re;
+    logic signed [17:0] entry_im;
+
+    always_ff @(posedge excess_clk) begin
+      entry_re <= excess_re;
+      entry_im <= excess_im;
     end
+
+    assign a_re[i] = entry_re;
+    assign a_im[i] = entry_im;
   end
 
   // Products: slot m takes column (i + 1 + m) mod 4 and the diagonal
-  // multiplier takes column i, so the vector turns by one entry a row
-  assign series_product = |at[SERIES + 3:SERIES] || |at[SERIES + PASS + 3:SERIES + PASS] ||
-                          |at[SERIES + 2 * PASS + 3:SERIES + 2 * PASS];
+  // multiplier column i, so the vector turns by one entry a row
+  always_comb begin
+    series_product = 1'b0;
+    for (int k = 0; k < 3; k++) begin
+      series_product = series_product || |at[SERIES + PASS * k + 3 -: 4];
+    end
+  end
+
   assign share_product = |at[SHARE + 3:SHARE];
   assign rotate_product = |at[ROTATE + 3:ROTATE];
 
   for (genvar m = 0; m < 3; m++) begin : g_slot
     cfr_complex_mac u_mac (
-      .clk    (clk),
-      .enable (series_product || (m < 2 ? rotate_product : share_product)),
-      .x_re   (operand_re[m]),
-      .x_im   (operand_im[m]),
-      .y_re   (vector_re[m + 1]),
-      .y_im   (vector_im[m + 1]),
-      .p_re   (product_re[m]),
-      .p_im   (product_im[m])
+      .clk          (clk),
+      .scan_en      (scan_en),
+      .enable       (series_product || (m < 2 ? rotate_product : share_product)),
+      .x_re         (operand_re[m]),
+      .x_sum        (operand_sum[m]),
+      .x_difference (operand_difference[m]),
+      .y_re         (vector_re[m + 1]),
+      .y_im         (vector_im[m + 1]),
+      .y_sum        (vector_sum[m + 1]),
+      .p_re         (product_re[m]),
+      .p_im         (product_im[m])
     );
   end
 
-  always_ff @(posedge clk) begin
-    if (series_product || share_product) begin
-      diagonal_re <= operand_diagonal * vector_re[0];
-      diagonal_im <= operand_diagonal * vector_im[0];
-    end
+  logic diagonal_product_clk;
+
+  cfr_clock_gate u_diagonal_product_gate (
+    .clk         (clk),
+    .enable      (series_product || share_product),
+    .test_enable (scan_en),
+    .gated_clk   (diagonal_product_clk)
+  );
+
+  always_ff @(posedge diagonal_product_clk) begin
+    diagonal_re <= operand_diagonal * vector_re[0];
+    diagonal_im <= operand_diagonal * vector_im[0];
   end
 
   // Sum one row: v = a + B v, 2^15 = 1.0
-  for (genvar i = 0; i < 4; i++) begin : g_sum_row
-    assign sum_row_select[i] = at[SERIES + 1 + i] || at[SERIES + 1 + PASS + i] ||
-                               at[SERIES + 1 + 2 * PASS + i];
+  always_comb begin
+    sum_row_select = '0;
+    for (int k = 0; k < 3; k++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (at[SERIES + 1 + PASS * k + j]) begin
+          sum_row_select[(FIRST_ROW[k] + j) % 4] = 1'b1;
+        end
+      end
+    end
   end
+
   assign sum_row = encode(sum_row_select);
-  assign sum_reload = at[SERIES + 4] || at[SERIES + 4 + PASS];
+  assign reload = {at[SERIES + 4 + PASS], at[SERIES + 4]};
 
   always_comb begin
     logic signed [ROUND_BITS-1:0] total_re;
@@ -435,11 +577,26 @@ module cfr_solver (
     sum_im = saturate(round_even(total_im, 15));
   end
 
-  always_ff @(posedge clk) begin
-    if (|sum_row_select) begin
-      next_re[sum_row] <= sum_re;
-      next_im[sum_row] <= sum_im;
+  for (genvar i = 0; i < 4; i++) begin : g_next
+    logic next_clk;
+
+    cfr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (sum_row_select[i]),
+      .test_enable (scan_en),
+      .gated_clk   (next_clk)
+    );
+
+    logic signed [17:0] entry_re;
+    logic signed [17:0] entry_im;
+
+    always_ff @(posedge next_clk) begin
+      entry_re <= sum_re;
+      entry_im <= sum_im;
     end
+
+    assign next_re[i] = entry_re;
+    assign next_im[i] = entry_im;
   end
 
   // Scale the last term back by 2^-s
@@ -447,60 +604,80 @@ module cfr_solver (
   assign weight_re = saturate(ROUND_BITS'(round_scale(20'(next_re[weight_peak]), shift)));
   assign weight_im = saturate(ROUND_BITS'(round_scale(20'(next_im[weight_peak]), shift)));
 
-  // Load the vector: excess, then each new term, then the weight stages
-  always_ff @(posedge clk) begin
+  // Share the weight between the carriers, 2^15 = 1.0
+  always_comb begin
+    unit_re[0] = saturate(round_even(ROUND_BITS'(product_re[2]), 15));
+    unit_im[0] = saturate(round_even(ROUND_BITS'(product_im[2]), 15));
+    unit_re[1] = saturate(round_even(ROUND_BITS'(diagonal_re), 15));
+    unit_im[1] = saturate(round_even(ROUND_BITS'(diagonal_im), 15));
+  end
+
+  // Load the vector: excess, each new term, then the weight stages
+  always_comb begin
+    vector_load = 1'b0;
+    vector_next_re = vector_re;
+    vector_next_im = vector_im;
     if (series_product) begin
+      vector_load = 1'b1;
       for (int k = 0; k < 4; k++) begin
-        vector_re[k] <= vector_re[(k + 1) % 4];
-        vector_im[k] <= vector_im[(k + 1) % 4];
+        vector_next_re[k] = vector_re[(k + 1) % 4];
+        vector_next_im[k] = vector_im[(k + 1) % 4];
       end
     end
     if (at[SCALE]) begin
-      for (int k = 0; k < 3; k++) begin
-        vector_re[k] <= a_re[k];
-        vector_im[k] <= a_im[k];
+      vector_load = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        vector_next_re[k] = a_re[(FIRST_ROW[0] + k) % 4];
+        vector_next_im[k] = a_im[(FIRST_ROW[0] + k) % 4];
       end
-      vector_re[3] <= excess_re;
-      vector_im[3] <= excess_im;
     end
-    if (sum_reload) begin
-      for (int k = 0; k < 3; k++) begin
-        vector_re[k] <= next_re[k];
-        vector_im[k] <= next_im[k];
+    for (int k = 0; k < 2; k++) begin
+      if (reload[k]) begin
+        vector_load = 1'b1;
+        vector_next_re[0] = sum_re;
+        vector_next_im[0] = sum_im;
+        for (int j = 1; j < 4; j++) begin
+          vector_next_re[j] = next_re[(FIRST_ROW[k + 1] + j) % 4];
+          vector_next_im[j] = next_im[(FIRST_ROW[k + 1] + j) % 4];
+        end
       end
-      vector_re[3] <= sum_re;
-      vector_im[3] <= sum_im;
     end
     if (|at[WEIGHT + 3:WEIGHT]) begin
-      vector_re[0] <= weight_re;
-      vector_im[0] <= weight_im;
-      vector_re[3] <= weight_re;
-      vector_im[3] <= weight_im;
+      vector_load = 1'b1;
+      vector_next_re[0] = weight_re;
+      vector_next_im[0] = weight_im;
+      vector_next_re[3] = weight_re;
+      vector_next_im[3] = weight_im;
     end
     if (|at[UNIT + 3:UNIT]) begin
-      vector_re[1] <= saturate(round_even(ROUND_BITS'(product_re[2]), 15));
-      vector_im[1] <= saturate(round_even(ROUND_BITS'(product_im[2]), 15));
-      vector_re[2] <= saturate(round_even(ROUND_BITS'(diagonal_re), 15));
-      vector_im[2] <= saturate(round_even(ROUND_BITS'(diagonal_im), 15));
+      vector_load = 1'b1;
+      for (int c = 0; c < 2; c++) begin
+        vector_next_re[c + 1] = unit_re[c];
+        vector_next_im[c + 1] = unit_im[c];
+      end
     end
   end
 
-  // Hold the peaks' phases and generators past the next cluster's capture
-  logic [2:0]           out_count;
-  logic [3:0][1:0][9:0] out_phase;
-  logic [3:0][2:0]      out_generator;
-  logic [3:0]           out_age;
+  logic vector_clk;
 
-  always_ff @(posedge clk) begin
-    if (at[COPY]) begin
-      out_count <= count;
-      out_phase <= phase;
-      out_generator <= generator;
-      out_age <= age;
+  cfr_clock_gate u_vector_gate (
+    .clk         (clk),
+    .enable      (vector_load),
+    .test_enable (scan_en),
+    .gated_clk   (vector_clk)
+  );
+
+  // Entry 0 feeds only the diagonal multiplier and keeps no sum
+  always_ff @(posedge vector_clk) begin
+    vector_re <= vector_next_re;
+    vector_im <= vector_next_im;
+    for (int k = 1; k < 4; k++) begin
+      vector_sum[k] <= 19'(vector_next_re[k]) + 19'(vector_next_im[k]);
     end
   end
 
-  // Look up cosine and minus sine, one value a cycle
+  // Look up cosine and minus sine, one value a cycle, before the next
+  // cluster overwrites the phases
   always_comb begin
     lookup_step = '0;
     for (int n = 0; n < 16; n++) begin
@@ -510,32 +687,70 @@ module cfr_solver (
     end
   end
 
+  assign lookup_active = |at[LOOKUP + 15:LOOKUP];
+
   cfr_solver_sine u_sine (
-    .angle (out_phase[lookup_step[3:2]][lookup_step[1]]),
+    .angle (phase[lookup_step[3:2]][lookup_step[1]]),
     .sine  (lookup_step[0]),
     .value (lookup_value)
   );
 
-  always_ff @(posedge clk) begin
-    if (|at[LOOKUP + 15:LOOKUP]) begin
-      if (lookup_step[0]) begin
-        minus_sine[lookup_step[3:2]][lookup_step[1]] <= lookup_value;
-      end else begin
-        cosine[lookup_step[3:2]][lookup_step[1]] <= lookup_value;
-      end
+  for (genvar n = 0; n < 16; n++) begin : g_lookup
+    logic lookup_clk;
+
+    cfr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (lookup_active && lookup_step == 4'(n)),
+      .test_enable (scan_en),
+      .gated_clk   (lookup_clk)
+    );
+
+    logic signed [11:0] entry;
+
+    always_ff @(posedge lookup_clk) begin
+      entry <= lookup_value;
+    end
+
+    if (n % 2 == 0) begin : g_cosine
+      assign cosine[n / 4][(n / 2) % 2] = entry;
+    end else begin : g_sine
+      assign minus_sine[n / 4][(n / 2) % 2] = entry;
     end
   end
 
+  // Hold the generators past the next cluster's capture
+  logic out_clk;
+
+  cfr_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (at[COPY]),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_count <= count;
+    out_generator <= generator;
+    out_age <= age;
+  end
+
   // Round the rotated weights and hand one generator a cycle to the pool
+  logic weight_clk;
+
   assign final_peak = encode(at[FINAL + 3:FINAL]);
   assign final_active = |at[FINAL + 3:FINAL];
 
-  always_ff @(posedge clk) begin
-    if (final_active) begin
-      for (int c = 0; c < 2; c++) begin
-        w_re[c] <= saturate(round_even(ROUND_BITS'(product_re[c]), 11));
-        w_im[c] <= saturate(round_even(ROUND_BITS'(product_im[c]), 11));
-      end
+  cfr_clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      (final_active),
+    .test_enable (scan_en),
+    .gated_clk   (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
+    for (int c = 0; c < 2; c++) begin
+      w_re[c] <= saturate(round_even(ROUND_BITS'(product_re[c]), 11));
+      w_im[c] <= saturate(round_even(ROUND_BITS'(product_im[c]), 11));
     end
   end
 
@@ -561,7 +776,7 @@ module cfr_solver (
   always_ff @(posedge clk) begin
     if (rst_n && !flush) begin
       assert (!(start && |step[MIN_SPACING-1:1]))
-        else $error("cluster %0d cycles after the previous one", MIN_SPACING);
+        else $error("cluster less than %0d cycles after the previous one", MIN_SPACING);
       assert (!(bk_valid && bk_count > 3'd4))
         else $error("cluster of %0d peaks", bk_count);
       assert (!(solve_done && solve_cycles > 8'd40))

@@ -4,6 +4,7 @@ module cfr_solver_excess (
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    flush,
+  input  logic                    scan_en,
 
   input  logic                    start,
   input  logic [2:0]              count,
@@ -21,7 +22,7 @@ module cfr_solver_excess (
   import cfr_tables_pkg::ELUT;
 
   localparam int DIVIDE_STEPS = 4;
-  localparam int LAST_STEP = DIVIDE_STEPS + 4;
+  localparam int LAST_STEP = DIVIDE_STEPS + 3;
 
   logic [LAST_STEP:1]      step;
   logic [LAST_STEP:0]      at;
@@ -49,33 +50,54 @@ module cfr_solver_excess (
     end
   end
 
-  // Two quotient bits per cycle of 256 * threshold / mag
-  always_ff @(posedge clk) begin
+  // Capture the peaks
+  logic capture_clk;
+  logic divide_clk;
+
+  cfr_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  cfr_clock_gate u_divide_gate (
+    .clk         (clk),
+    .enable      (|at[DIVIDE_STEPS-1:0]),
+    .test_enable (scan_en),
+    .gated_clk   (divide_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     for (int i = 0; i < 4; i++) begin
-      if (start) begin
-        divisor[i] <= mag[i];
-        remainder[i] <= threshold;
-        quotient[i] <= '0;
-        above[i] <= threshold >= mag[i];
-        row_valid[i] <= 3'(i) < count;
-        peak_re[i] <= $signed(sample_re[i]);
-        peak_im[i] <= $signed(sample_im[i]);
-      end else if (|at[DIVIDE_STEPS:1]) begin
-        logic [16:0] partial;
-        logic [15:0] rest;
-        logic [1:0]  bits;
-        rest = remainder[i];
-        for (int k = 1; k >= 0; k--) begin
-          partial = {rest, 1'b0};
-          bits[k] = partial >= {1'b0, divisor[i]};
-          if (bits[k]) begin
-            partial = partial - {1'b0, divisor[i]};
-          end
-          rest = partial[15:0];
+      divisor[i] <= mag[i];
+      above[i] <= threshold >= mag[i];
+      row_valid[i] <= 3'(i) < count;
+      peak_re[i] <= $signed(sample_re[i]);
+      peak_im[i] <= $signed(sample_im[i]);
+    end
+  end
+
+  // Two quotient bits per cycle of 256 * threshold / mag, the first two
+  // straight from the booking bus
+  always_ff @(posedge divide_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      logic [16:0] partial;
+      logic [15:0] rest;
+      logic [15:0] by;
+      logic [1:0]  bits;
+      rest = start ? threshold : remainder[i];
+      by = start ? mag[i] : divisor[i];
+      for (int k = 1; k >= 0; k--) begin
+        partial = {rest, 1'b0};
+        bits[k] = partial >= {1'b0, by};
+        if (bits[k]) begin
+          partial = partial - {1'b0, by};
         end
-        remainder[i] <= rest;
-        quotient[i] <= {quotient[i][5:0], bits};
+        rest = partial[15:0];
       end
+      remainder[i] <= rest;
+      quotient[i] <= {quotient[i][5:0], bits};
     end
   end
 
@@ -83,7 +105,7 @@ module cfr_solver_excess (
   always_comb begin
     lookup_index = '0;
     for (int i = 0; i < 4; i++) begin
-      if (at[DIVIDE_STEPS + 1 + i]) begin
+      if (at[DIVIDE_STEPS + i]) begin
         lookup_index = 2'(i);
       end
     end
@@ -95,7 +117,7 @@ module cfr_solver_excess (
     if (!rst_n || flush) begin
       fraction_valid <= 1'b0;
     end else begin
-      fraction_valid <= |at[DIVIDE_STEPS + 4:DIVIDE_STEPS + 1];
+      fraction_valid <= |at[DIVIDE_STEPS + 3:DIVIDE_STEPS];
     end
   end
 
