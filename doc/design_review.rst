@@ -7,10 +7,11 @@ finding below was shown with a concrete failing case. The plan was corrected
 for every finding except where the table gives the reason for none.
 
 The last column names the check that covers the finding. Testbench runs are
-runs of ``tb/cfr_tb.sv`` with the named ``+test`` argument, model unit tests
-are in ``model/tests``, and ``ir``, ``slack`` and ``gatesim`` are checks of the
-sign-off command. An entry marked planned does not exist in the repository
-yet.
+runs of ``tb/cfr_tb.sv`` with the named ``+test`` argument, and model unit
+tests are in ``model/tests``. ``ir``, ``slack`` and ``gatesim`` are checks of
+the sign-off command, and an entry marked not run yet waits for the first
+sign-off run that reaches it. An entry marked planned does not exist in the
+repository yet.
 
 .. list-table::
    :header-rows: 1
@@ -32,9 +33,9 @@ yet.
        phase equals its offset setting, and it steps by the frequency word on
        every composite sample after that. Both passes see the same phase for
        a sample, and the upconverter restarts its NCOs on the marked sample.
-     - model unit test that pass two's phase equals pass one's for every
-       sample (planned), ``+test=dsp_reset`` (planned), ``+test=strobe``
-       with a frequency change (planned)
+     - ``test_both_passes_see_the_same_nco_phase`` in
+       ``model/tests/test_top.py``, ``+test=dsp_reset`` (``dsp_rst_n`` alone
+       in mid-traffic, new NCO words at the first strobe after it)
    * - R2
      - A free entry was filled before the spacing was checked. One peak over
        threshold on samples 20, 21 and 22 took three entries one sample
@@ -42,8 +43,9 @@ yet.
      - high
      - The spacing check comes first. A sample within eight of an entry
        replaces it only when strictly larger, and is dropped otherwise.
-     - model unit test of the insertion rule (planned), ``+test=clusters``
-       with consecutive samples over threshold (planned)
+     - ``test_consecutive_samples_take_one_entry`` in
+       ``model/tests/test_clusterer.py``, ``+test=clusters`` (a peak over
+       threshold on consecutive composites)
    * - R3
      - A peak over threshold on samples 62 to 2 fell into two windows and got
        two pulses, 1.6 times the correction needed and twice the generators.
@@ -51,7 +53,9 @@ yet.
      - An entry of the previous window in its last seven samples blocks new
        samples within eight of it. The flag is prepared a cycle ahead, outside
        the insertion loop.
-     - ``+test=clusters`` with a peak across a window boundary (planned)
+     - ``test_peak_across_a_window_boundary_gets_one_entry`` in
+       ``model/tests/test_clusterer.py``, ``+test=clusters`` (a peak on the
+       first sample of a window)
    * - R4
      - The pool dropped single peaks of a cluster that had been solved
        jointly. With one generator free, the kept peak was over-corrected to
@@ -60,9 +64,10 @@ yet.
      - The pool books a cluster at window close, largest peak first, before
        the solver runs. Only booked peaks are solved, so every solved weight
        is applied.
-     - ``+test=workload`` with the pool kept full and outputs compared with
-       the model (planned), ``+test=clusters`` with one free generator
-       (planned)
+     - ``+test=workload`` (pool kept full, outputs compared with the model),
+       ``+test=clusters`` (one free generator),
+       ``test_one_free_generator_books_and_solves_the_largest_alone`` in
+       ``model/tests/test_booking_solver.py``
    * - R5
      - The strobe switched every unit in the same cycle, although pass two
        works about 47 samples behind pass one. Shares and NCO words could
@@ -72,8 +77,9 @@ yet.
      - The strobe marks a sample, the mark travels with it, and each unit
        switches when the mark reaches it. Shares, NCO words, offsets and
        tables change only with CFR off.
-     - ``+test=strobe`` with a threshold change in mid-traffic and a share
-       write with CFR on (planned)
+     - ``+test=strobe`` (threshold changes in mid-traffic, a share write with
+       CFR on), ``test_settings_switch_at_the_first_window_after_the_mark`` in
+       ``model/tests/test_clusterer.py``
    * - R6
      - Unwritten delay-line words (random in gate-level runs, unknown in
        four-state runs) and interpolator taps without reset were predicted as
@@ -82,9 +88,9 @@ yet.
      - high
      - Every sample carries a valid bit that reset clears. A sample without
        it enters the predictors as zero and can never qualify.
-     - ``gatesim`` from random starts (planned), four-state simulation with
-       no unknown control output after reset (planned),
-       ``+test=dsp_reset`` (planned)
+     - ``gatesim`` from random starts (not run yet), four-state simulation
+       with no unknown control output after reset (planned),
+       ``+test=dsp_reset``
    * - R7
      - A lag-table write granted two cycles after a disabling strobe met the
        solver's reads for a cluster still in flight, and a kernel write
@@ -93,15 +99,15 @@ yet.
      - Tables are reached only while the block is idle, sampled in the cycle
        of the SRAM access. A disabling strobe drains the pipeline, and
        ``STATUS.IDLE`` can be read.
-     - ``+test=tables`` with a table write right after a disabling strobe
-       while a cluster is in flight, error response checked (planned)
+     - ``+test=tables`` (accesses right after a disabling strobe with a
+       cluster in flight, error responses checked)
    * - R8
      - An upstream restart moved the beat phase from 0 to 3. Every beat was
        then dropped, and the branch sent zeros until the next reset.
      - medium
      - After four consecutive beats at one new phase and none at the old, the
        block realigns, flushes and counts it. The latency is unchanged.
-     - ``+test=cadence`` with a phase shift in mid-traffic (planned)
+     - ``+test=cadence`` (the phase moves in mid-traffic)
    * - R9
      - The predictors need about 116 general 12-bit products per cycle,
        20,000 to 45,000 cells, against 22,000 planned for both. The block
@@ -122,7 +128,6 @@ yet.
        by the product of peak interval and pool size, at most 256 cycles.
      - first synthesis record in ``runs/`` at ``POOL_SIZE`` 4 and 8
        (planned), ``+test=workload`` figure ``peak_interval_cycles``
-       (planned)
    * - R11
      - With one feed point per bump on a 50 um pitch the static drop is
        about 2.9% at 1.6 W/mm2, while this block is near 1.8 to 1.9 W/mm2.
@@ -130,8 +135,8 @@ yet.
      - medium
      - Each bump is a 16 um pad fed on every M9 strap of its rail under it.
        The kernel RAMs stand at least 20 um apart with the pool between them.
-     - ``ir`` at the first full sign-off run, on the workload's power
-       (planned)
+     - ``ir`` at the first full sign-off run, on the workload's power (not
+       run yet)
    * - R12
      - The 250 ps of ``pclk`` uncertainty also applies to hold, which needs
        about 1,000 hold buffers at the fast corner that were not budgeted.
@@ -139,6 +144,6 @@ yet.
      - None for the uncertainty, because the requirements give one figure for
        ``pclk``. The buffers are budgeted, and the bridge keeps the ``pclk``
        domain small.
-     - ``slack``, hold at the fast corner in ``func`` and ``shift``
-       (planned), cell count of the ``pclk`` domain in the first synthesis
-       record in ``runs/`` (planned)
+     - ``slack``, hold at the fast corner in ``func`` and ``shift`` (not run
+       yet), cell count of the ``pclk`` domain in the first synthesis record
+       in ``runs/`` (planned)

@@ -125,10 +125,9 @@ phase starts a new run. The fourth beat of a run realigns the block:
   ``STATUS.LOCKED`` stays 1.
 
 The three earlier beats of the run were each dropped and counted as cadence
-events, and so was each phase 0 that they left without a beat. Sample 0 of the
-new alignment carries a mark, as it does after a reset, so every unit takes the
-committed settings again and each NCO restarts at its offset on that sample. No
-staged register is copied by this mark.
+events, and so was each phase 0 that they left without a beat. As after a
+reset, every unit starts the new alignment from the committed settings, and
+each NCO restarts at its offset on sample 0. No staged register is copied.
 
 Slot strobe
 -----------
@@ -346,6 +345,10 @@ The outcome of each case below is fixed, and the testbench can check it.
      - The write is included in the copy.
    * - staged write performed one cycle or more after an accepted strobe
      - The write waits in the staged copy for the next accepted strobe.
+   * - APB write still crossing the bridge when a strobe is accepted
+     - The order is free. The strobe takes the old or the new value, depending
+       on the cycle in which the write is performed, and a later strobe takes
+       the new one in either case.
    * - strobe while ``MARK_BUSY`` is 1
      - Ignored. Nothing is copied and no sample is marked.
    * - write to ``FREQ0`` to ``SHARE1`` while the committed ``ENABLE`` is 1
@@ -383,12 +386,13 @@ The outcome of each case below is fixed, and the testbench can check it.
        if it was already performed. The handshake recovers by itself, and the
        next transfer is served normally.
    * - strobe in the slot of a realigning beat
-     - The realigning beat becomes sample 0, which is marked in any case. The
-       strobe still copies the staged settings if it is accepted.
+     - If accepted, the strobe copies the staged settings and marks sample 0 of
+       the new alignment. The units start from the set committed before the
+       strobe and switch at its mark, as for any mark.
    * - realignment while ``IDLE`` is 0
      - Clusters, pulses and weights in flight are discarded. Each clusterer
-       keeps its window settings until the mark of sample 0 reaches it, so
-       ``IDLE`` stays 0 while CFR is on.
+       takes the committed settings for its first window, so ``IDLE`` stays 0
+       while CFR is on.
 
 Resets
 ------

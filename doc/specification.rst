@@ -136,10 +136,9 @@ Rotation and composite:
    mag = satu16(rne(sr^2 + si^2, 10))
 
 For each composite sample the predictor delivers a valid bit, n, ``mag``, s,
-``th10`` of both carriers and the mark, which is 1 at tau = 8 m_s and at tau = 0
-after a reset or realignment. One LSB of ``mag``
-is 2^18 sc16 LSB squared, so a threshold amplitude of A sc16 LSB is written as
-``THRESH`` = A^2 / 2^18.
+``th10`` of both carriers and the mark, which is 1 at tau = 8 m_s. One LSB of
+``mag`` is 2^18 sc16 LSB squared, so a threshold amplitude of A sc16 LSB is
+written as ``THRESH`` = A^2 / 2^18.
 
 Clusterer
 ---------
@@ -321,9 +320,12 @@ with the sample, and each unit switches when the mark reaches it:
 - The solver reads the shares directly from the committed set, since they
   change only with CFR off.
 
-Sample 0 after a reset or a realignment carries a mark as well, without a
-copy. Every unit then takes the committed set, and each NCO starts at its
-offset on sample 0.
+After a reset or a realignment every unit starts from the committed set,
+without a copy. Each predictor loads ``FREQ`` and ``OFFSET`` at tau = 0, so
+each NCO starts at its offset on sample 0, and each clusterer loads ``EN``,
+``THR`` and ``LAMBDA`` for its first window (n = 0). A strobe that marks sample
+0 of a new alignment then acts as any other mark, on top of the set committed
+before it.
 
 The last unit to switch is pass two's clusterer. Its window start lies at most
 8 m_s + 111 in pass two's numbering, and that composite leaves the predictor
