@@ -543,16 +543,19 @@ two in the east half.
      - R0
      - west
    * - ``u_lag``
-     - middle of the north half, beside the solver
-     - R0 or MY
-     - the solver
+     - middle of the north half, east of the solver
+     - R0
+     - west, to the solver
 
 The macro pins all lie on one edge (M4), so the orientation decides which way
 they face. Each kernel RAM draws 2 mW over 351 um2 (5.7 W/mm2). The two stand
-at least 20 um apart with the pool's tap multipliers between them, so that
-their hot spots do not merge. On the estimated core they span x = 59.3 to 96.1
-um and take 42 um, 38%, of the height. Every macro keeps a halo of 2 um for its
-pin buffers and sits on the track grid in R0 or MY only.
+at least 20 um apart, 21.6 um (80 rows) in the floorplan, with the pool's tap
+multipliers between them, so that their hot spots do not merge. On the
+estimated core they span x = 58.5 to 96.9 um and take 42 um, 38%, of the
+height. Every macro keeps a halo of 2.16 um (eight rows) on each side. On its
+pin side a further 6.48 um is kept free of ordinary cells, so that the pin
+buffers can sit next to the 64 or 32 data pins. Macros sit on the track grid in
+R0 or MY only. The core keeps a margin of 2.16 um to the die edge.
 
 .. list-table::
    :header-rows: 1
@@ -579,9 +582,9 @@ pin buffers and sits on the track grid in R0 or MY only.
      - 33
      - M5, M7
 
-At a pitch of 1 um the carrier pins take 65 um of the 111 um edge. After the
-first placement the congestion map and the worst paths are used to check this
-floorplan, and it is changed where they show a need.
+At a pitch of 0.864 um the carrier pins take 56 um of the 111 um edge. After
+the first placement the congestion map and the worst paths are used to check
+this floorplan, and it is changed where they show a need.
 
 Clock tree
 ----------
