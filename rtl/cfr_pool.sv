@@ -345,9 +345,13 @@ module cfr_pool #(
     logic signed [GENERATORS-1:0][1:0][17:0] generator_im;
     logic [GENERATORS-1:0]               generator_loaded;
 
-    // Generator 0 is evaluated at ph 7, a slot ahead of the others
-    assign evaluate_last = ph == 3'd7;
-    assign evaluate_slot = slot + (evaluate_last ? 16'd2 : 16'd1);
+    // Register the slot that the next cycle evaluates
+    // Generator 0 is evaluated at ph 7 for the slot after next, the others for the next slot.
+    assign evaluate_last = ph == 3'd6 || ph == 3'd7;
+
+    always_ff @(posedge clk) begin
+        evaluate_slot <= slot + (evaluate_last ? 16'd2 : 16'd1);
+    end
 
     for (genvar g = 0; g < GENERATORS; g++) begin : gen_generator
         if (g < POOL_SIZE) begin : gen_used
