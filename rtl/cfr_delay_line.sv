@@ -1,7 +1,7 @@
 // Carrier delay line with correction
 
 module cfr_delay_line #(
-  parameter int DELAY = 40,
+  parameter int DELAY = 39,
   parameter int INPUT_OFFSET = 0
 ) (
   input  logic             clk,

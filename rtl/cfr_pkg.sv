@@ -9,7 +9,7 @@ package cfr_pkg;
   localparam int WINDOW_OFFSET2 = 32;
 
   // Slots from a sample to its corrected output, per pass
-  localparam int SLOT_OFFSET1 = 40;
+  localparam int SLOT_OFFSET1 = 39;
   localparam int SLOT_OFFSET2 = 78;
   localparam int DELAY1 = SLOT_OFFSET1;
   localparam int DELAY2 = SLOT_OFFSET2 - SLOT_OFFSET1;
