@@ -3,7 +3,7 @@
 module cfr
   import cfr_pkg::*;
 #(
-  parameter int POOL_SIZE = 8
+  parameter int POOL_SIZE = 4
 ) (
   input  logic        dsp_clk,
   input  logic        dsp_rst_n,

@@ -876,12 +876,16 @@ def clusters(case):
     tone_burst(samples, k, 1, 20000)
     case.boundary_peak = k
 
-    # Two full windows, then a third while only one generator is free
+    # Fill all generators but one, then a window of several peaks
     k = (mark + 120) // 8 * 8 + 3
-    tone_burst(samples, k, 5, 30000, decay=0.8)
-    tone_burst(samples, k + 8, 5, 30000, decay=0.75)
-    tone_burst(samples, k + 16, 3, 30000, decay=0.6)
-    case.one_free = k + 16
+    if case.pool_size == 8:
+        tone_burst(samples, k, 5, 30000, decay=0.8)
+        tone_burst(samples, k + 8, 5, 30000, decay=0.75)
+        case.one_free = k + 16
+    else:
+        tone_burst(samples, k, 3, 30000, decay=0.8)
+        case.one_free = k + 8
+    tone_burst(samples, case.one_free, 3, 30000, decay=0.6)
     samples[-140:] = noise(140, 250, seed=82)
     case.stream(FIRST_BEAT, samples)
     end = closing_reads(case, sample_cycle(total - 60))
@@ -979,7 +983,7 @@ def insert_accesses(case, extra):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--pool-size", type=int, default=8)
+    parser.add_argument("--pool-size", type=int, default=4)
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     args = parser.parse_args()
