@@ -45,10 +45,6 @@ set_output_delay {*}$apb_outside -max 4000 $apb_out
 set_output_delay {*}$apb_outside -min 0 $apb_out
 
 # Scan ports
-# The scan ports carry no function in this mode, so they get the shift budget only to keep every port timed.
+# The scan ports carry no function in this mode and the chains are not stitched yet, so they keep the shift budget only to leave no port untimed.
 set_input_delay {*}$dsp_outside 2000 [get_ports {scan_in[*]}]
 set_output_delay {*}$dsp_outside 2000 [get_ports {scan_out[*]}]
-
-# Cut every path from scan_in and to scan_out, because with scan_en low the chains hold no functional data.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]

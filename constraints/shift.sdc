@@ -8,6 +8,7 @@ set_clock_uncertainty -hold 8 [get_clocks dsp_clk]
 set_clock_uncertainty 250 [get_clocks pclk]
 
 # Scan on
+# Hold scan_en high, so that every scan flop shifts and every clock gate stays open.
 set_case_analysis 1 [get_ports scan_en]
 
 # Drive, load and derates

@@ -1,0 +1,120 @@
+# Greenstone-CFR build
+
+BUILD_DIR = build
+export CFR_BUILD_DIR = $(BUILD_DIR)
+
+include flow/settings/kit.mk
+include flow/settings/synth.mk
+include flow/settings/floorplan.mk
+include flow/settings/power_grid.mk
+include flow/settings/place.mk
+include tools/tools.mk
+include tools/eqcheck.mk
+
+SYNTH_DIR = $(BUILD_DIR)/synth
+export CFR_SYNTH_DIR = $(SYNTH_DIR)
+RTL_FILES = $(shell sed -e 's://.*::' -e 's:#.*::' -e '/^ *+/d' $(CFR_RTL_LIST) 2>/dev/null)
+SDC_FILES = $(wildcard constraints/*.sdc)
+KIT_INPUTS = flow/settings/kit.mk tools/tools.mk $(SDC_FILES)
+LAYOUT_INPUTS = $(KIT_INPUTS) flow/common.tcl
+
+.PHONY: all synth floorplan power_grid scan global_place place clean FORCE
+all: place
+
+# Stage digests
+# A stage runs again only when the digest of its inputs changes, so a rebuilt stage with the same
+# result does not restart the stages after it.
+$(BUILD_DIR)/%/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAGE_INPUTS_$*) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+
+STAGE_INPUTS_synth = $(CFR_RTL_LIST) $(RTL_FILES) $(SYNTH_SCRIPT) flow/synth_report.tcl flow/settings/synth.mk $(KIT_INPUTS)
+STAGE_INPUTS_floorplan = $(SYNTH_DIR)/$(CFR_TOP).v flow/floorplan.tcl flow/settings/floorplan.mk $(LAYOUT_INPUTS)
+STAGE_INPUTS_power_grid = $(BUILD_DIR)/floorplan/$(CFR_TOP).odb flow/power_grid.tcl flow/settings/power_grid.mk $(LAYOUT_INPUTS)
+STAGE_INPUTS_scan = $(BUILD_DIR)/power_grid/$(CFR_TOP).odb flow/scan_swap.tcl $(LAYOUT_INPUTS)
+STAGE_INPUTS_global_place = $(BUILD_DIR)/scan/$(CFR_TOP).odb flow/global_place.tcl flow/settings/place.mk $(LAYOUT_INPUTS)
+STAGE_INPUTS_place = $(BUILD_DIR)/global_place/$(CFR_TOP).odb flow/detail_place.tcl flow/settings/place.mk $(LAYOUT_INPUTS)
+
+# Each digest needs the stage before it built
+$(BUILD_DIR)/floorplan/inputs.sha256: $(SYNTH_DIR)/$(CFR_TOP).v
+$(BUILD_DIR)/power_grid/inputs.sha256: $(BUILD_DIR)/floorplan/$(CFR_TOP).odb
+$(BUILD_DIR)/scan/inputs.sha256: $(BUILD_DIR)/power_grid/$(CFR_TOP).odb
+$(BUILD_DIR)/global_place/inputs.sha256: $(BUILD_DIR)/scan/$(CFR_TOP).odb
+$(BUILD_DIR)/place/inputs.sha256: $(BUILD_DIR)/global_place/$(CFR_TOP).odb
+
+# Synthesis
+synth: $(SYNTH_DIR)/$(CFR_TOP).v
+$(SYNTH_DIR)/$(CFR_TOP).v: $(SYNTH_DIR)/inputs.sha256
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(PNR_RUN) -log $(SYNTH_DIR)/report.log flow/synth_report.tcl
+
+# Floorplan, power grid and scan flops
+floorplan: $(BUILD_DIR)/floorplan/$(CFR_TOP).odb
+$(BUILD_DIR)/floorplan/$(CFR_TOP).odb: $(BUILD_DIR)/floorplan/inputs.sha256
+	$(PNR_RUN) -log $(BUILD_DIR)/floorplan/floorplan.log flow/floorplan.tcl
+
+power_grid: $(BUILD_DIR)/power_grid/$(CFR_TOP).odb
+$(BUILD_DIR)/power_grid/$(CFR_TOP).odb: $(BUILD_DIR)/power_grid/inputs.sha256
+	$(PNR_RUN) -log $(BUILD_DIR)/power_grid/power_grid.log flow/power_grid.tcl
+
+scan: $(BUILD_DIR)/scan/$(CFR_TOP).odb
+$(BUILD_DIR)/scan/$(CFR_TOP).odb: $(BUILD_DIR)/scan/inputs.sha256
+	$(PNR_RUN) -log $(BUILD_DIR)/scan/scan.log flow/scan_swap.tcl
+
+# Placement
+global_place: $(BUILD_DIR)/global_place/$(CFR_TOP).odb
+$(BUILD_DIR)/global_place/$(CFR_TOP).odb: $(BUILD_DIR)/global_place/inputs.sha256
+	$(PNR_RUN) -log $(BUILD_DIR)/global_place/global_place.log flow/global_place.tcl
+
+place: $(BUILD_DIR)/place/$(CFR_TOP).odb
+$(BUILD_DIR)/place/$(CFR_TOP).odb: $(BUILD_DIR)/place/inputs.sha256
+	$(PNR_RUN) -log $(BUILD_DIR)/place/place.log flow/detail_place.tcl
+
+clean:
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/power_grid $(BUILD_DIR)/scan $(BUILD_DIR)/global_place $(BUILD_DIR)/place
+
+# Checks of the placed design
+PLACED_DEF = $(BUILD_DIR)/place/$(CFR_TOP).def
+CHECKED_DEF = $(PLACED_DEF)
+SETTINGS_FILES = $(wildcard flow/settings/*.mk)
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings $(SETTINGS_FILES) \
+	--lef $(CFR_MACRO_LEFS) $(CFR_CELL_LEFS) --synth-area $$(awk '/^cell_area_um2/ {print $$2}' $(SYNTH_DIR)/cells_by_unit.rpt)
+
+.PHONY: check-floorplan test-check-floorplan loop-slack test-loop-slack picture
+check-floorplan: $(CHECKED_DEF)
+	$(FLOORPLAN_CHECK) $(CHECKED_DEF)
+
+# Show that the floorplan check fails on a floorplan that breaks every rule
+test-check-floorplan:
+	@if python3 scripts/check_floorplan.py --settings $(SETTINGS_FILES) --lef $(CFR_MACRO_LEFS) $(CFR_CELL_LEFS) \
+		tests/cases/bad_floorplan.def; then echo "The floorplan check passed a bad floorplan"; exit 1; \
+	else echo "The floorplan check failed on the bad floorplan, as it must"; fi
+
+loop-slack: $(BUILD_DIR)/place/$(CFR_TOP).odb
+	$(PNR_RUN) -log $(BUILD_DIR)/place/loop_slack.log scripts/loop_slack.tcl
+
+# Show that the loop check fails on a multicycle path into the table
+test-loop-slack: $(BUILD_DIR)/place/$(CFR_TOP).odb
+	@if CFR_LOOP_SDC="$(CFR_SDC) tests/cases/loop_exception.sdc" \
+		$(PNR_RUN) -log $(BUILD_DIR)/place/loop_slack_test.log scripts/loop_slack.tcl; then echo "The loop check passed an exception on the loop"; exit 1; \
+	else echo "The loop check failed on the exception, as it must"; fi
+
+# Placed picture
+picture: doc/images/cfr_placed.png
+doc/images/cfr_placed.png: $(PLACED_DEF) flow/picture.tcl
+	@mkdir -p $(@D)
+	CFR_PICTURE_DEF=$(PLACED_DEF) CFR_PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
+# Continuous integration
+# Synthesis through global placement stops on an unconstrained endpoint, a constraint that matches nothing,
+# a misplaced macro or an open supply pin; the floorplan, sign-off's early checks and equivalence follow.
+.PHONY: ci-flow early
+ci-flow: global_place
+	$(MAKE) check-floorplan CHECKED_DEF=$(BUILD_DIR)/global_place/$(CFR_TOP).def
+	$(MAKE) test-check-floorplan
+	$(MAKE) early
+	$(MAKE) eqcheck
+
+early: $(BUILD_DIR)/global_place/$(CFR_TOP).def
+	signoff run signoff/$(CFR_TOP).toml --early $(BUILD_DIR)/global_place/$(CFR_TOP).def

@@ -1,0 +1,106 @@
+# Shared steps of the layout scripts
+
+proc read_kit {} {
+    read_lef $::env(CFR_TECH_LEF)
+    foreach lef [concat $::env(CFR_CELL_LEFS) $::env(CFR_MACRO_LEFS)] {
+        read_lef $lef
+    }
+    foreach lib [concat $::env(CFR_SLOW_LIBS) $::env(CFR_MACRO_LIBS)] {
+        read_liberty $lib
+    }
+}
+
+proc read_stage {stage} {
+    read_kit
+    read_db [stage_file $stage odb]
+    read_sdc $::env(CFR_SDC)
+    source $::env(CFR_RC_FILE)
+}
+
+proc stage_file {stage suffix} {
+    return [file join $::env(CFR_BUILD_DIR) $stage $::env(CFR_TOP).$suffix]
+}
+
+proc write_stage {stage} {
+    file mkdir [file join $::env(CFR_BUILD_DIR) $stage]
+    write_db [stage_file $stage odb]
+}
+
+proc microns {value} {
+    return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command compare_names $found]
+}
+
+proc compare_names {first second} {
+    return [string compare [$first getName] [$second getName]]
+}
+
+proc check_constraints {} {
+    sta::with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks }
+    set faults 0
+    foreach line [split $text "\n"] {
+        if {[string trim $line] ne ""} {
+            puts "Constraint: $line"
+            incr faults
+        }
+    }
+    if {$faults > 0} {
+        puts "Error: the timing checks report unconstrained or unclocked objects"
+        exit 1
+    }
+    puts "Constraints: every endpoint is constrained"
+}
+
+proc check_supplies {} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ne "POWER" && $type ne "GROUND"} continue
+            if {[$iterm getNet] eq "NULL"} {
+                puts "Error: supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+                incr open
+            }
+        }
+    }
+    if {$open > 0} {
+        exit 1
+    }
+    puts "Supplies: every supply pin is connected"
+}
+
+proc apply_dont_use {} {
+    set_dont_use $::env(CFR_LAYOUT_DONT_USE)
+}
+
+proc report_stage {stage} {
+    set dir [file join $::env(CFR_BUILD_DIR) $stage]
+    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $dir/setup.rpt
+    report_checks -path_delay min -group_path_count 5 -digits 1 > $dir/hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/electrical.rpt
+    set summary [open $dir/summary.rpt w]
+    puts $summary [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
+    puts $summary [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
+    puts $summary [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
+    puts $summary [format "cell_area_um2 %.1f" [expr {[rsz::design_area] * 1e12}]]
+    puts $summary [format "utilization_pct %.1f" [expr {100.0 * [rsz::utilization]}]]
+    puts $summary "instances [llength [[ord::get_db_block] getInsts]]"
+    close $summary
+    puts [read_file $dir/summary.rpt]
+}
+
+proc read_file {path} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    return $text
+}

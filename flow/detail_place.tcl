@@ -1,0 +1,22 @@
+# Detailed placement
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage global_place
+apply_dont_use
+set_routing_layers -signal $env(CFR_SIGNAL_LAYERS)
+
+# Repair setup with the placed wires
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $env(CFR_SETUP_MARGIN)
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+write_stage place
+write_def [stage_file place def]
+write_verilog [stage_file place v]
+report_stage place

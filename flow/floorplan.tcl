@@ -1,0 +1,158 @@
+# Floorplan
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_kit
+read_verilog [file join $env(CFR_BUILD_DIR) synth $env(CFR_TOP).v]
+link_design $env(CFR_TOP)
+read_sdc $env(CFR_SDC)
+source $env(CFR_RC_FILE)
+
+set block [ord::get_db_block]
+set grid_x 0.432
+set grid_y 2.16
+
+# Size the core from the synthesized area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / pow([[ord::get_db_tech] getDbUnitsPerMicron], 2)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area $env(CFR_CORE_AREA)
+if {$core_area eq ""} {
+    set core_area [expr {($cell_area + $macro_area) * 100.0 / $env(CFR_UTILIZATION)}]
+}
+set core_height [expr {$grid_y * round(sqrt($core_area / $env(CFR_ASPECT)) / $grid_y)}]
+set core_width [expr {$grid_x * round($core_height * $env(CFR_ASPECT) / $grid_x)}]
+set margin $env(CFR_CORE_MARGIN)
+puts [format "Cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+    -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
+source $env(CFR_TRACKS_FILE)
+
+# Place the macros
+# Every fakeram has its pins on its west edge, so MY turns them east and R0 keeps them west.
+set core_left $margin
+set core_right [expr {$margin + $core_width}]
+set core_bottom $margin
+set core_top [expr {$margin + $core_height}]
+set middle_x [expr {$margin + $core_width / 2}]
+
+proc snap {value step} {
+    return [expr {$step * round($value / $step)}]
+}
+
+proc place_on_grid {inst x y orientation} {
+    global grid_x grid_y
+    set x [snap $x $grid_x]
+    set y [snap $y $grid_y]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    puts [format "Macro %s (%s) at %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orientation]
+}
+
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+# Delay lines in the south corners, pins towards the middle
+lassign [instances_of fakeram7_128x64] delay_first delay_second
+lassign [macro_size $delay_first] width height
+place_on_grid $delay_first $core_left $core_bottom MY
+place_on_grid $delay_second [expr {$core_right - $width}] $core_bottom R0
+
+# Kernels at the middle of the south edge, pins facing each other across the pool
+lassign [instances_of fakeram7_256x32] kernel_first kernel_second
+lassign [macro_size $kernel_first] width height
+set gap $env(CFR_KERNEL_GAP)
+place_on_grid $kernel_first [expr {$middle_x - $gap / 2 - $width}] $core_bottom MY
+place_on_grid $kernel_second [expr {$middle_x + $gap / 2}] $core_bottom R0
+
+# Lag table in the middle of the north half, pins facing the solver to its west
+lassign [instances_of fakeram7_64x28] lag
+lassign [macro_size $lag] width height
+place_on_grid $lag [expr {$middle_x - $width / 2}] [expr {$core_bottom + 0.75 * $core_height - $height / 2}] R0
+
+# Keep buffer room on the pin side of every macro
+# A soft blockage keeps the placer's cells out of the pin side, while repair can still put its buffers there.
+set pin_halo $env(CFR_MACRO_PIN_HALO)
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x1 [$box xMin]
+    set x2 [$box xMax]
+    if {[$inst getOrient] eq "MY"} {
+        set blockage [odb::dbBlockage_create $block $x2 [$box yMin] [expr {$x2 + [microns $pin_halo]}] [$box yMax]]
+    } else {
+        set blockage [odb::dbBlockage_create $block [expr {$x1 - [microns $pin_halo]}] [$box yMin] $x1 [$box yMax]]
+    }
+    $blockage setSoft
+}
+
+# Place taps and cut the rows around the macros
+set halo $env(CFR_MACRO_HALO)
+tapcell -distance $env(CFR_TAP_DISTANCE) -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $halo -halo_width_y $halo
+
+# Place the pins
+# Carriers enter over the middle of the west edge and leave over the middle of the east edge, on M4 and M6.
+# Control, clocks and resets sit on the north edge on M5 and M7, with dsp_clk at its middle, and scan on the south edge.
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+set pitch $env(CFR_PIN_PITCH)
+
+proc port_names {patterns} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend names [$bterm getName]
+                break
+            }
+        }
+    }
+    return [lsort -dictionary $names]
+}
+
+proc place_row {names edge centre layers} {
+    global pitch die_width die_height
+    set count [llength $names]
+    set first [expr {$centre - ($count - 1) * $pitch / 2.0}]
+    set index 0
+    foreach name $names {
+        set along [expr {$first + $index * $pitch}]
+        set layer [lindex $layers [expr {$index % [llength $layers]}]]
+        switch $edge {
+            west  { set location [list 0 $along] }
+            east  { set location [list $die_width $along] }
+            north { set location [list $along $die_height] }
+            south { set location [list $along 0] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        incr index
+    }
+}
+
+place_row [port_names {s_axis_*}] west [expr {$die_height / 2}] {M4 M6}
+place_row [port_names {m_axis_*}] east [expr {$die_height / 2}] {M4 M6}
+
+set north_west [concat [port_names {apb_*}] [port_names {pclk presetn}]]
+set north_east [port_names {dsp_rst_n slot_strobe}]
+set centre [expr {$die_width / 2}]
+place_row [list dsp_clk] north $centre {M5}
+place_row $north_west north [expr {$centre - $pitch * ([llength $north_west] + 1) / 2.0}] {M5 M7}
+place_row $north_east north [expr {$centre + $pitch * ([llength $north_east] + 1) / 2.0}] {M5 M7}
+place_row [port_names {scan_*}] south $centre {M5 M7}
+
+write_stage floorplan
+report_design_area
