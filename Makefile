@@ -78,17 +78,17 @@ clean:
 PLACED_DEF = $(BUILD_DIR)/place/$(CFR_TOP).def
 CHECKED_DEF = $(PLACED_DEF)
 SETTINGS_FILES = $(wildcard flow/settings/*.mk)
-FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings $(SETTINGS_FILES) \
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py $(CHECKED_DEF) --settings $(SETTINGS_FILES) \
 	--lef $(CFR_MACRO_LEFS) $(CFR_CELL_LEFS) --synth-area $$(awk '/^cell_area_um2/ {print $$2}' $(SYNTH_DIR)/cells_by_unit.rpt)
 
 .PHONY: check-floorplan test-check-floorplan loop-slack test-loop-slack picture
 check-floorplan: $(CHECKED_DEF)
-	$(FLOORPLAN_CHECK) $(CHECKED_DEF)
+	$(FLOORPLAN_CHECK)
 
 # Show that the floorplan check fails on a floorplan that breaks every rule
 test-check-floorplan:
-	@if python3 scripts/check_floorplan.py --settings $(SETTINGS_FILES) --lef $(CFR_MACRO_LEFS) $(CFR_CELL_LEFS) \
-		tests/cases/bad_floorplan.def; then echo "The floorplan check passed a bad floorplan"; exit 1; \
+	@if python3 scripts/check_floorplan.py tests/cases/bad_floorplan.def --settings $(SETTINGS_FILES) \
+		--lef $(CFR_MACRO_LEFS) $(CFR_CELL_LEFS); then echo "The floorplan check passed a bad floorplan"; exit 1; \
 	else echo "The floorplan check failed on the bad floorplan, as it must"; fi
 
 loop-slack: $(BUILD_DIR)/place/$(CFR_TOP).odb

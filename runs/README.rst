@@ -1,0 +1,19 @@
+Runs
+====
+
+Each row is one run of the flow on the full design, from synthesis to the stage it
+reached. Setup figures are at SS with 5% OCV and the clock uncertainty, under ideal
+clocks until the clock tree is built; figures on paths through the SRAMs rest on their
+typical-only views and are estimates. A run that decided something has its own record.
+
+=====  ==========  ===================  =========  ============  =========  ========  =====  ============  ==================
+Run    RTL         Stage reached        WNS (ps)   TNS (ps)      Hold (ps)  Overflow  DRC    Area (um2)    Record
+=====  ==========  ===================  =========  ============  =========  ========  =====  ============  ==================
+1      pool not    detailed placement   +13.5      0             -222.7     0.099     n/a    13,859        r01_first_placement
+       committed
+2      3e2b3a1     detailed placement   +12.4      0             -222.7     0.100     n/a    13,044        r02_pool_four
+=====  ==========  ===================  =========  ============  =========  ========  =====  ============  ==================
+
+Hold is reported before the clock tree and is repaired after it. No run has been routed,
+so no DRC count exists yet. Area is the standard-cell area after placement, macros
+excluded.
