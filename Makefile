@@ -118,3 +118,11 @@ ci-flow: global_place
 
 early: $(BUILD_DIR)/global_place/$(CFR_TOP).def
 	signoff run signoff/$(CFR_TOP).toml --early $(BUILD_DIR)/global_place/$(CFR_TOP).def
+
+# Four-state check, and its failure on a broken copy of the RTL
+.PHONY: xcheck xcheck-bad
+xcheck:
+	scripts/xcheck
+
+xcheck-bad:
+	scripts/xcheck --bad
