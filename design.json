@@ -67,7 +67,8 @@
       "+test=tables",
       "+test=cadence",
       "+test=fullscale",
-      "+test=clusters"
+      "+test=clusters",
+      "+test=realign"
     ]
   },
   "spec": "doc/specification.rst",

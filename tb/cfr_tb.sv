@@ -23,15 +23,23 @@ module cfr_tb;
   localparam int APB_FIRST  = 5;
   localparam int APB_LAST   = 6;
   localparam int APB_POOL   = 7;
+  localparam int APB_WAIT   = 8;
 
   // Flag bit of a beat record
   localparam int BEAT_REALIGN = 0;
 
-  localparam int MAX_OPS     = 40000;
-  localparam int MAX_SAMPLES = 16384;
-  localparam int FLUSH_GRACE = 8;
-  localparam int MAX_ERRORS  = 5;
-  localparam int PREADY_LIMIT = 2000;
+  localparam int MAX_OPS            = 40000;
+  localparam int MAX_SAMPLES        = 16384;
+  localparam int MAX_ERRORS         = 5;
+  localparam int PREADY_LIMIT       = 2000;
+  localparam int BRIDGE_RESET_EDGES = 4;
+
+  // Output beats due this many cycles after a flush may still leave
+  // A realigning beat sampled at edge R cannot stop the output register loaded at that same
+  // edge, but m_axis_tvalid must stay low from edge R + 1 on. The synchronized reset gives
+  // no such edge, so it keeps a wider grace.
+  localparam int RESET_GRACE   = 8;
+  localparam int REALIGN_GRACE = 1;
 
   localparam logic [1:0] REQUIRED = 2'd0;
   localparam logic [1:0] OPTIONAL = 2'd1;
@@ -119,6 +127,8 @@ module cfr_tb;
   bit    apb_busy = 1'b0;
   bit    apb_access = 1'b0;
   bit    apb_in_reset = 1'b1;
+  logic [BRIDGE_RESET_EDGES+1:0] presetn_sampled = '0;
+  int    pclk_edges = 0;
   int    apb_wait = 0;
   int    apb_transfers = 0;
 
@@ -215,14 +225,14 @@ module cfr_tb;
   end
 
   // Open a flush window
-  // Samples already inside the block when its datapath is cleared never leave it. The one
-  // sample that may be in the output register then is optional.
-  task automatic flush_at(int flush_cycle, string reason);
+  // Samples already inside the block when its datapath is cleared never leave it. Those due
+  // within the grace after the flush may still be in the output register and are optional.
+  task automatic flush_at(int flush_cycle, int grace, string reason);
     int index;
     index = head;
     while (index < sample_count && int'(expected[index][95:64]) < flush_cycle) begin
       if (sample_state[index] == REQUIRED) begin
-        if (latency >= 0 && int'(expected[index][95:64]) + latency <= flush_cycle + FLUSH_GRACE)
+        if (latency >= 0 && int'(expected[index][95:64]) + latency <= flush_cycle + grace)
           sample_state[index] = OPTIONAL;
         else
           sample_state[index] = DROPPED;
@@ -306,8 +316,11 @@ module cfr_tb;
       fail("SOLVER_WORST was never read");
     if (has_alternative)
       $display("cfr_tb: outputs followed the %s outcome", main_failed ? "second" : "first");
-    if (errors > 0)
+    // Stop here on an error, because $finish takes effect only at the end of the time step
+    if (errors > 0) begin
       stop_failed();
+      return;
+    end
 
     $display("cfr_tb: %0d output beats checked", outputs_seen);
     $display("FIGURE latency_cycles %0d", latency);
@@ -323,8 +336,10 @@ module cfr_tb;
         $display("FIGURE peak_interval_cycles %0.3f",
                  real'(peaks_last_cycle - peaks_first_cycle) / real'(peaks_last - peaks_first));
     end
-    if (errors > 0)
+    if (errors > 0) begin
       stop_failed();
+      return;
+    end
     finished = 1'b1;
     $display("BENCH PASS");
     $finish;
@@ -343,7 +358,7 @@ module cfr_tb;
       else
         reset_low_cycles = 0;
       if (reset_low_cycles == 1)
-        flush_at(cycle, "dsp reset");
+        flush_at(cycle, RESET_GRACE, "dsp reset");
 
       if (errors > 0 && cycle - first_error_cycle > 2000)
         stop_failed();
@@ -369,7 +384,7 @@ module cfr_tb;
             s_axis_tvalid <= 1'b1;
             s_axis_tdata <= op_data(index);
             if (op_flags(index)[BEAT_REALIGN])
-              flush_at(cycle + 1, "realignment");
+              flush_at(cycle + 1, REALIGN_GRACE, "realignment");
           end
           OP_STROBE: begin
             slot_strobe <= 1'b1;
@@ -438,6 +453,14 @@ module cfr_tb;
   endtask
 
   always @(posedge pclk) begin
+    // Check that pready stays low while the bridge is in reset
+    // The bridge acts at each edge on presetn as sampled four edges earlier, and pready seen
+    // now was registered one edge ago. The first edges, before reset has acted, are left out.
+    pclk_edges++;
+    presetn_sampled = {presetn_sampled[BRIDGE_RESET_EDGES:0], presetn};
+    if (!finished && pclk_edges > BRIDGE_RESET_EDGES + 1 && !presetn_sampled[BRIDGE_RESET_EDGES+1] && apb_pready)
+      fail("apb_pready high while the bridge is in reset");
+
     // Apply presetn records that are due
     while (reset_next <= op_count && op_kind(reset_next) != OP_APB_RESET)
       reset_next++;
@@ -459,7 +482,10 @@ module cfr_tb;
     end
 
     // Step the transfer
-    if (finished || apb_in_reset) begin
+    // Only a transfer marked to wait for the bridge may start while presetn is low.
+    while (apb_next <= op_count && op_kind(apb_next) != OP_APB)
+      apb_next++;
+    if (finished || (apb_in_reset && !apb_busy && !(apb_next <= op_count && op_flags(apb_next)[APB_WAIT]))) begin
       // Held in reset
     end else if (apb_access) begin
       apb_wait++;
@@ -479,8 +505,6 @@ module cfr_tb;
       apb_access = 1'b1;
       apb_wait = 0;
     end else begin
-      while (apb_next <= op_count && op_kind(apb_next) != OP_APB)
-        apb_next++;
       if (apb_next <= op_count && op_cycle(apb_next) <= cycle) begin
         apb_paddr <= op_arg(apb_next)[11:0];
         apb_pwrite <= op_flags(apb_next)[APB_WRITE];

@@ -12,12 +12,16 @@ import numpy as np
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
-from cfr_model.settings import Settings, pack_beats, pack_kernel_word, pack_lag  # noqa: E402
+from cfr_model.clusterer import Clusterer  # noqa: E402
+from cfr_model.predictor import predict  # noqa: E402
+from cfr_model.settings import Schedule, Settings, pack_beats, pack_kernel_word, pack_lag  # noqa: E402
+from cfr_model.tables import ELUT  # noqa: E402
 from cfr_model.top import run as run_model  # noqa: E402
 
 # Record kinds and flags, as the testbench reads them
 OP_HEADER, OP_BEAT, OP_STROBE, OP_DSP_RESET, OP_APB_RESET, OP_APB, OP_APB_IDLE, OP_END = range(8)
-APB_WRITE, APB_SLVERR, APB_CHECK, APB_EITHER, APB_SOLVER, APB_FIRST, APB_LAST, APB_POOL = (1 << bit for bit in range(8))
+APB_WRITE, APB_SLVERR, APB_CHECK, APB_EITHER, APB_SOLVER, APB_FIRST, APB_LAST, APB_POOL, APB_WAIT = (
+    1 << bit for bit in range(9))
 BEAT_REALIGN = 1
 
 # Register map
@@ -34,8 +38,11 @@ COUNTERS = {CNT_PEAKS1: "peaks1", CNT_PEAKS2: "peaks2", CNT_DROPPED: "dropped", 
 
 # Block timing that the cases rely on
 SAMPLE_CYCLES = 8
+PCLK_CYCLES = 8
 RESET_IGNORED_EDGES = 5
 HOLD_OFF = 128
+STRONG_LAMBDA = 12800
+REALIGN_OFFSETS = tuple(offset for offset in range(1, 16) if offset % SAMPLE_CYCLES)
 APB_CYCLES = 64
 APB_SAMPLE = 40
 EVENT_MARGIN = 32
@@ -210,14 +217,14 @@ class Case:
         """The cycle by which every access so far should have completed."""
         return self.apb_free
 
-    def write(self, address, value, slverr=None, either=False, cycle=0):
+    def write(self, address, value, slverr=None, either=False, cycle=0, flags=0):
         if slverr is None:
             slverr = self.dsp_in_reset or self._error_address(address)
         if not slverr and address in STAGED:
             self.staged[address] = value & STAGED[address]
         if not slverr and address >= LAG_BASE:
             self.tables[address] = value
-        return self._access(Access(cycle, address, True, value, None, slverr, either))
+        return self._access(Access(cycle, address, True, value, None, slverr, either, flags))
 
     def read(self, address, expect=None, slverr=None, either=False, flags=0, cycle=0):
         if slverr is None:
@@ -648,7 +655,7 @@ def dsp_reset(case):
 
 
 def apb_reset(case):
-    """presetn alone in mid-traffic, with a transfer in flight and one right after it."""
+    """presetn alone in mid-traffic, with a transfer in flight, one right after it and one that waits for it."""
     start(case)
     case.settings(1, threshold1=300, threshold2=320, lam=400, offset=(0x040000, 0x0C0000))
     enable = strobe_after_accesses(case, HOLD_OFF)
@@ -668,6 +675,18 @@ def apb_reset(case):
     case.write(LAMBDA, 0x0777)
     case.read(LAMBDA)
     case.read(CTRL)
+
+    # A write started while presetn is low waits until the bridge leaves reset
+    low = sample_cycle(enable + 450) + 5
+    case.apb_reset(low, 0)
+    high = low + 60 * PCLK_CYCLES
+    case.apb_reset(high, 1)
+    case.at(low + 10 * PCLK_CYCLES)
+    case.write(LAMBDA, 0x0555, flags=APB_WAIT)
+    case.apb_free = max(case.apb_free, high + APB_CYCLES)
+    case.at(high)
+    case.read(LAMBDA)
+    case.read(THRESH1)
     end = closing_reads(case, sample_cycle(total - 60))
     case.finish(max(end, sample_cycle(total - 1)) + 8)
     return case
@@ -683,10 +702,12 @@ def strobe_run(case):
     samples[-140:] = noise(140, 250, seed=42)
     case.stream(FIRST_BEAT, samples)
 
-    # Change both thresholds at a strobe mid-traffic
+    # Change both thresholds at a strobe mid-traffic, and raise LAMBDA so that every Gram
+    # row sum reaches 2^14 and the solver normalizes by a shift of two
     case.at(sample_cycle(mark + 20))
     case.write(THRESH1, 260)
     case.write(THRESH2, 280)
+    case.write(LAMBDA, STRONG_LAMBDA)
     mark += 170
     case.strobe(sample_cycle(mark) - 3)
 
@@ -717,6 +738,7 @@ def strobe_run(case):
     case.at(sample_cycle(mark + 10))
     case.read(SHARE0)
     case.write(CTRL, 0)
+    case.write(LAMBDA, 400)
     mark += 170
     case.strobe(sample_cycle(mark))
     case.at(sample_cycle(mark + 10))
@@ -725,7 +747,17 @@ def strobe_run(case):
     case.strobe(sample_cycle(mark) + 1)
     end = closing_reads(case, sample_cycle(total - 60))
     case.finish(max(end, sample_cycle(total - 1)) + 8)
+    case.check = check_strobe
     return case
+
+
+def check_strobe(case, segments):
+    """Make sure that the large LAMBDA gave clusters of several peaks at a shift of two."""
+    shifted = [record for record in segments[0].result.records
+               if record.solution is not None and record.solution.s == 2 and record.solution.count >= 2]
+    if len(shifted) < 4:
+        raise ValueError(f"strobe: only {len(shifted)} clusters of several peaks at a shift of two")
+    case.note(f"strobe: {len(shifted)} clusters of several peaks solved at a shift of two")
 
 
 def tables(case):
@@ -832,6 +864,63 @@ def cadence(case):
     return case
 
 
+def realign_run(case, segment_cycle, samples, realign_cycle):
+    """Stream a segment's samples, then three beats at the new phase and the realigning fourth."""
+    words = pack_beats(samples)
+    run_start = realign_cycle - 3 * SAMPLE_CYCLES
+    index = 0
+    while segment_cycle + SAMPLE_CYCLES * index < run_start:
+        case.beat(segment_cycle + SAMPLE_CYCLES * index, words[index])
+        index += 1
+    for beat in range(4):
+        case.beat(run_start + SAMPLE_CYCLES * beat, words[index + beat])
+    case.realign_beats.add(realign_cycle)
+
+
+def realign(case):
+    """Realignments at every phase, each cutting a pass 1 cluster at a different cycle of its booking."""
+    start(case)
+    case.settings(1, threshold1=600, threshold2=0xFFFF, lam=400)
+    enable = strobe_after_accesses(case, HOLD_OFF)
+    rng = np.random.default_rng(92)
+
+    # The first segment runs until the settings are committed and in use
+    segment_cycle = FIRST_BEAT
+    first_peak = (enable + 16) // 8 * 8 + 3
+    for offset in REALIGN_OFFSETS:
+        length = first_peak + 24
+        samples = noise(length, 250, seed=int(rng.integers(1 << 30)))
+        tone_burst(samples, first_peak, 1, 20000, phase=rng.random())
+        realign_cycle = segment_cycle + SAMPLE_CYCLES * (first_peak + 14) + offset
+        realign_run(case, segment_cycle, samples, realign_cycle)
+        segment_cycle = realign_cycle
+        first_peak = 11
+
+    # Quiet last segment: no cut cluster may have been solved
+    total = 300
+    samples = noise(total, 250, seed=93)
+    case.stream(segment_cycle, samples)
+    case.at(segment_cycle + SAMPLE_CYCLES * 100)
+    case.write(CNT_PEAKS1, 0)
+    case.read(SOLVER_WORST, expect=0)
+    case.read(CNT_REALIGN, expect=len(REALIGN_OFFSETS))
+    end = closing_reads(case, segment_cycle + SAMPLE_CYCLES * (total - 60))
+    case.finish(max(end, segment_cycle + SAMPLE_CYCLES * (total - 1)) + 8)
+    case.check = check_realign
+    return case
+
+
+def check_realign(case, segments):
+    """Make sure that every realignment cut a booked cluster and the last segment had none."""
+    for segment in segments[:-1]:
+        booked = [record for record in segment.result.records if record.booked]
+        if segment.end_kind != "realign" or len(booked) != 1:
+            raise ValueError(f"realign: the segment from cycle {segment.start_cycle} did not end on one booked cluster")
+    if segments[-1].result.records:
+        raise ValueError("realign: the last segment delivered a cluster")
+    case.note(f"realign: {len(segments) - 1} realignments, each after one booked cluster")
+
+
 def fullscale(case):
     """Full-scale and clipping inputs on both carriers, with saturating corrections."""
     start(case)
@@ -859,11 +948,12 @@ def fullscale(case):
 
 
 def clusters(case):
-    """Consecutive samples over threshold, a peak across a window boundary, one free generator."""
+    """Consecutive samples over threshold, a peak across a window boundary, one free generator, four-peak clusters."""
+    threshold = 600
     start(case)
-    case.settings(1, threshold1=600, threshold2=0xFFFF, lam=400)
+    case.settings(1, threshold1=threshold, threshold2=0xFFFF, lam=400)
     mark = strobe_after_accesses(case, HOLD_OFF)
-    total = mark + 500
+    total = mark + 700
     samples = noise(total, 250, seed=81)
 
     # One peak wide enough to cross the threshold on several consecutive composites
@@ -886,12 +976,48 @@ def clusters(case):
         tone_burst(samples, k, 3, 30000, decay=0.8)
         case.one_free = k + 8
     tone_burst(samples, case.one_free, 3, 30000, decay=0.6)
+
+    # Four-peak clusters on a free pool, each with one peak whose magnitude has bit 1 clear
+    # where that bit changes the excess ratio, for every row of the solver in turn
+    schedule = Schedule.from_marks(Settings(), [(mark, case.strobes[sample_cycle(mark)][0])])
+    case.four_peaks = []
+    for index in range(8):
+        k = (mark + 200 + 48 * index) // 8 * 8 + 3
+        row = index % 4
+        for amplitude in range(22000, 26000, 23):
+            trial = samples.copy()
+            tone_burst(trial, k, 6, amplitude, decay=0.92)
+            found = pass1_clusters(trial, schedule, k)
+            if len(found) == 1 and len(found[0].entries) == 4:
+                order = sorted(found[0].entries, key=lambda peak: (-peak.mag, peak.n))
+                if ratio_needs_bit1(threshold, order[row].mag):
+                    samples[:] = trial
+                    case.four_peaks.append((k, row))
+                    break
+        else:
+            raise ValueError(f"clusters: no four-peak burst found for row {row}")
     samples[-140:] = noise(140, 250, seed=82)
     case.stream(FIRST_BEAT, samples)
     end = closing_reads(case, sample_cycle(total - 60))
     case.finish(max(end, sample_cycle(total - 1)) + 8)
     case.check = check_clusters
     return case
+
+
+def pass1_clusters(samples, schedule, k):
+    """Pass 1 clusters of the windows around a burst that starts at sample k."""
+    first = (k - 16) // 8 * 8
+    return Clusterer(1, schedule).process(predict(samples, schedule, first, first + 48))
+
+
+def excess_ratio(threshold, mag):
+    return min(255, (256 * threshold) // mag)
+
+
+def ratio_needs_bit1(threshold, mag):
+    """True when mag has bit 1 clear and setting it would change the excess fraction."""
+    other = excess_ratio(threshold, mag | 2)
+    return not mag & 2 and ELUT[other] != ELUT[excess_ratio(threshold, mag)]
 
 
 def check_clusters(case, segments):
@@ -913,7 +1039,11 @@ def check_clusters(case, segments):
     single = near(case.one_free)
     if not single or len(single[0].booked) != 1 or not single[0].dropped:
         raise ValueError("clusters: the last window did not meet exactly one free generator")
-    case.note("clusters: wide peak, boundary peak and one free generator seen as intended")
+    for k, row in case.four_peaks:
+        found = [record for record in near(k) if len(record.booked) == 4]
+        if len(found) != 1 or not ratio_needs_bit1(found[0].cluster.threshold, found[0].booked[row].peak.mag):
+            raise ValueError(f"clusters: the burst at sample {k} did not give row {row} the intended magnitude")
+    case.note("clusters: wide peak, boundary peak, one free generator and four-peak clusters seen as intended")
 
 
 def place_peak_reads(case, events):
@@ -935,7 +1065,7 @@ def cycle_of_sample(segment, m):
 
 
 RUNS = {"workload": workload, "dsp_reset": dsp_reset, "apb_reset": apb_reset, "strobe": strobe_run,
-        "tables": tables, "cadence": cadence, "fullscale": fullscale, "clusters": clusters}
+        "tables": tables, "cadence": cadence, "fullscale": fullscale, "clusters": clusters, "realign": realign}
 
 
 def used_phases(segments):
