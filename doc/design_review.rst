@@ -88,9 +88,9 @@ repository yet.
      - high
      - Every sample carries a valid bit that reset clears. A sample without
        it enters the predictors as zero and can never qualify.
-     - ``gatesim`` from random starts (not run yet), four-state simulation
-       with no unknown control output after reset (planned),
-       ``+test=dsp_reset``
+     - ``gatesim`` from random starts (not run yet), ``scripts/xcheck``
+       (four-state simulation from unknown SRAM contents, no unknown control
+       output after reset), ``+test=dsp_reset``
    * - R7
      - A lag-table write granted two cycles after a disabling strobe met the
        solver's reads for a cluster still in flight, and a kernel write
@@ -107,7 +107,8 @@ repository yet.
      - medium
      - After four consecutive beats at one new phase and none at the old, the
        block realigns, flushes and counts it. The latency is unchanged.
-     - ``+test=cadence`` (the phase moves in mid-traffic)
+     - ``+test=cadence`` (the phase moves in mid-traffic), ``+test=realign``
+       (a realignment at every phase, each cutting a cluster in booking)
    * - R9
      - The predictors need about 116 general 12-bit products per cycle,
        20,000 to 45,000 cells, against 22,000 planned for both. The block
