@@ -74,6 +74,23 @@ of it at SS, and +605.9 ps and +577.7 ps at FF, with no exception on it.
 ``make test-loop-slack`` fails, as it must, once ``tests/cases/loop_exception.sdc``
 puts a multicycle path on the table.
 
+Early sign-off
+--------------
+
+``signoff run --early`` on the global placement DEF, with ``func`` and ``shift`` listed
+as ``[[mode]]`` entries, first failed its exceptions check:
+
+.. code-block:: text
+
+   fail reasons: 1 of 14 exceptions have no reason ...: set_case_analysis at constraints/shift.sdc:11
+   fail paths: 2 of 14 exceptions match no path in any mode: set_false_path at constraints/func.sdc:53,
+   set_false_path at constraints/func.sdc:54
+
+The two false paths cut ``scan_in`` and ``scan_out`` in ``func``, but the chains are not
+stitched yet, so no path starts or ends there. They were dropped until stitching, and
+shift's case analysis got its reason. The second early run gave SIGNOFF PARTIAL with lock,
+placement, exceptions, constrained and sdc passed (39,976 timed endpoints, 12 exceptions).
+
 Before and after
 ----------------
 
