@@ -104,6 +104,20 @@ Placed WNS at SS       +13.5 ps   +12.4 ps
 Loop slack at SS       +156.2 ps  +199.7 ps
 =====================  =========  =========
 
+Equivalence
+-----------
+
+``make eqcheck`` on the global placement netlist, with ``scan_en`` held at 0 and no reset
+named, ended without an answer after its 1,200 s budget, which counts as a failure:
+
+.. code-block:: text
+
+   diagnosis: suspect: u_apb.apb_prdata[0]$_DFFE_PP_ (SDFHx1_ASAP7_75t_R) net at its data
+   diagnosis: no trace: runs made paired registers differ, but no port showed it; 3840 registers of the golden stayed unknown
+   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset, ...
+
+The next attempt names both resets in the job. Equivalence is open until then.
+
 Not checked
 -----------
 
