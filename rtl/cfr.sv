@@ -364,6 +364,7 @@ module cfr
     .clk          (dsp_clk),
     .rst_n        (rst_n),
     .flush        (flush),
+    .scan_en      (scan_en),
     .bk_valid     (bk_valid),
     .bk_count     (bk_count),
     .bk_pass      (bk_pass),
