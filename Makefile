@@ -18,7 +18,7 @@ SDC_FILES = $(wildcard constraints/*.sdc)
 KIT_INPUTS = flow/settings/kit.mk tools/tools.mk $(SDC_FILES)
 LAYOUT_INPUTS = $(KIT_INPUTS) flow/common.tcl
 
-.PHONY: all synth floorplan power_grid scan global_place place clean FORCE
+.PHONY: all synth floorplan power_grid scan global_place scan_stitch place clean FORCE
 all: place
 
 # Stage digests
@@ -34,14 +34,16 @@ STAGE_INPUTS_floorplan = $(SYNTH_DIR)/$(CFR_TOP).v flow/floorplan.tcl flow/setti
 STAGE_INPUTS_power_grid = $(BUILD_DIR)/floorplan/$(CFR_TOP).odb flow/power_grid.tcl flow/settings/power_grid.mk $(LAYOUT_INPUTS)
 STAGE_INPUTS_scan = $(BUILD_DIR)/power_grid/$(CFR_TOP).odb flow/scan_swap.tcl $(LAYOUT_INPUTS)
 STAGE_INPUTS_global_place = $(BUILD_DIR)/scan/$(CFR_TOP).odb flow/global_place.tcl flow/settings/place.mk $(LAYOUT_INPUTS)
-STAGE_INPUTS_place = $(BUILD_DIR)/global_place/$(CFR_TOP).odb flow/detail_place.tcl flow/settings/place.mk $(LAYOUT_INPUTS)
+STAGE_INPUTS_scan_stitch = $(BUILD_DIR)/global_place/$(CFR_TOP).odb flow/scan_stitch.tcl $(LAYOUT_INPUTS)
+STAGE_INPUTS_place = $(BUILD_DIR)/scan_stitch/$(CFR_TOP).odb flow/detail_place.tcl flow/settings/place.mk $(LAYOUT_INPUTS)
 
 # Each digest needs the stage before it built
 $(BUILD_DIR)/floorplan/inputs.sha256: $(SYNTH_DIR)/$(CFR_TOP).v
 $(BUILD_DIR)/power_grid/inputs.sha256: $(BUILD_DIR)/floorplan/$(CFR_TOP).odb
 $(BUILD_DIR)/scan/inputs.sha256: $(BUILD_DIR)/power_grid/$(CFR_TOP).odb
 $(BUILD_DIR)/global_place/inputs.sha256: $(BUILD_DIR)/scan/$(CFR_TOP).odb
-$(BUILD_DIR)/place/inputs.sha256: $(BUILD_DIR)/global_place/$(CFR_TOP).odb
+$(BUILD_DIR)/scan_stitch/inputs.sha256: $(BUILD_DIR)/global_place/$(CFR_TOP).odb
+$(BUILD_DIR)/place/inputs.sha256: $(BUILD_DIR)/scan_stitch/$(CFR_TOP).odb
 
 # Synthesis
 synth: $(SYNTH_DIR)/$(CFR_TOP).v
@@ -67,12 +69,17 @@ global_place: $(BUILD_DIR)/global_place/$(CFR_TOP).odb
 $(BUILD_DIR)/global_place/$(CFR_TOP).odb: $(BUILD_DIR)/global_place/inputs.sha256
 	$(PNR_RUN) -log $(BUILD_DIR)/global_place/global_place.log flow/global_place.tcl
 
+# Scan chains, stitched by location after the first placement
+scan_stitch: $(BUILD_DIR)/scan_stitch/$(CFR_TOP).odb
+$(BUILD_DIR)/scan_stitch/$(CFR_TOP).odb: $(BUILD_DIR)/scan_stitch/inputs.sha256
+	$(PNR_RUN) -log $(BUILD_DIR)/scan_stitch/scan_stitch.log flow/scan_stitch.tcl
+
 place: $(BUILD_DIR)/place/$(CFR_TOP).odb
 $(BUILD_DIR)/place/$(CFR_TOP).odb: $(BUILD_DIR)/place/inputs.sha256
 	$(PNR_RUN) -log $(BUILD_DIR)/place/place.log flow/detail_place.tcl
 
 clean:
-	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/power_grid $(BUILD_DIR)/scan $(BUILD_DIR)/global_place $(BUILD_DIR)/place
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/power_grid $(BUILD_DIR)/scan $(BUILD_DIR)/global_place $(BUILD_DIR)/scan_stitch $(BUILD_DIR)/place
 
 # Checks of the placed design
 PLACED_DEF = $(BUILD_DIR)/place/$(CFR_TOP).def

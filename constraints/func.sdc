@@ -45,6 +45,10 @@ set_output_delay {*}$apb_outside -max 4000 $apb_out
 set_output_delay {*}$apb_outside -min 0 $apb_out
 
 # Scan ports
-# The scan ports carry no function in this mode and the chains are not stitched yet, so they keep the shift budget only to leave no port untimed.
+# The scan ports carry no function in this mode, so they keep the shift budget only to leave no port untimed.
 set_input_delay {*}$dsp_outside 2000 [get_ports {scan_in[*]}]
 set_output_delay {*}$dsp_outside 2000 [get_ports {scan_out[*]}]
+
+# Cut the paths into each chain's first flop and out of its last, because with scan_en low the chains carry no functional data. Shift mode times them.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
