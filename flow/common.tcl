@@ -104,3 +104,61 @@ proc read_file {path} {
     close $handle
     return $text
 }
+
+proc read_corners {stage {clock_tree_built 0}} {
+    read_lef $::env(CFR_TECH_LEF)
+    foreach lef [concat $::env(CFR_CELL_LEFS) $::env(CFR_MACRO_LEFS)] {
+        read_lef $lef
+    }
+    foreach lib [concat $::env(CFR_SLOW_LIBS) $::env(CFR_FAST_LIBS) $::env(CFR_MACRO_LIBS)] {
+        read_liberty $lib
+    }
+    read_db [stage_file $stage odb]
+
+    # Time both modes at both corners
+    # The SRAMs have a typical view only, which serves both corners under the wider derate of the SDC.
+    set_mode func
+    set_mode shift
+    foreach mode {func shift} {
+        define_scene ${mode}_ss -mode $mode -liberty [concat $::env(CFR_SLOW_LIBS) $::env(CFR_MACRO_LIBS)]
+        define_scene ${mode}_ff -mode $mode -liberty [concat $::env(CFR_FAST_LIBS) $::env(CFR_MACRO_LIBS)]
+    }
+    set ::clock_tree_built $clock_tree_built
+    read_modes
+    source $::env(CFR_RC_FILE)
+}
+
+proc read_modes {} {
+    read_sdc -mode func $::env(CFR_SDC)
+    read_sdc -mode shift $::env(CFR_SHIFT_SDC)
+}
+
+proc report_corners {stage {name corners}} {
+    set dir [file join $::env(CFR_BUILD_DIR) $stage]
+    set summary [open $dir/$name.rpt w]
+    puts $summary [format "%-10s %10s %12s %10s %12s" scene setup_wns setup_tns hold_wns hold_tns]
+    foreach scene {func_ss func_ff shift_ss shift_ff} {
+        puts $summary [format "%-10s %10.1f %12.1f %10.1f %12.1f" $scene \
+            [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+            [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+    }
+    set cells 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour]} continue
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+        incr cells
+        if {$flavour eq "SL"} {
+            incr slvt
+        }
+    }
+    puts $summary [format "slvt_pct %.1f of %d cells" [expr {100.0 * $slvt / $cells}] $cells]
+    close $summary
+    puts [read_file $dir/$name.rpt]
+    foreach scene {func_ss func_ff} {
+        report_checks -path_delay max -scenes $scene -group_path_count 10 -fields {slew cap fanout} -digits 1 > $dir/setup_$scene.rpt
+        report_checks -path_delay min -scenes $scene -group_path_count 10 -digits 1 > $dir/hold_$scene.rpt
+    }
+    report_checks -path_delay min -scenes shift_ff -group_path_count 5 -digits 1 > $dir/hold_shift_ff.rpt
+}

@@ -23,4 +23,5 @@ export CFR_TRACKS_FILE = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Constraints
 export CFR_SDC = constraints/func.sdc
+export CFR_SHIFT_SDC = constraints/shift.sdc
 export CFR_SDC_HELPER_DIR = /opt/signoff
