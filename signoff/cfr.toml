@@ -1,6 +1,20 @@
 include = "signoff/cfr.limits.toml"
 design = "design.json"
 
+[files]
+synth = "build/synth/cfr.v"
+def = "build/place/cfr.def"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Memories
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
@@ -12,3 +26,32 @@ model = ["tb/models/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after the first placement; the RTL ties scan_out low"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.ack", "u_apb.alive"]
+reason = "four-phase handshake of the APB bridge: request into dsp_clk, acknowledge and the dsp_clk domain's alive flag into pclk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.held_addr", "u_apb.held_write", "u_apb.held_wdata"]
+reason = "held in pclk from the request's rise until its acknowledge; loaded into dsp_clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.answer_rdata", "u_apb.answer_slverr"]
+reason = "held in dsp_clk from the acknowledge's rise until the next request; loaded into pclk only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["dsp_rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets are asynchronous pins, each synchronized in its own domain before it is distributed"
