@@ -144,3 +144,14 @@ xcheck:
 
 xcheck-bad:
 	scripts/xcheck --bad
+
+# Test command
+# Runs the model's tests, the sign-off checks that need only the sources, and the flow through global
+# placement with its checks. Any failure stops it.
+.PHONY: ci
+ci:
+	python3 -m pytest model/tests -q
+	signoff run signoff/$(CFR_TOP).toml --only lock,design,bench,mutants
+	$(MAKE) ci-flow
+	$(MAKE) xcheck
+	$(MAKE) xcheck-bad
