@@ -118,6 +118,16 @@ test-loop-slack: $(BUILD_DIR)/place/$(CFR_TOP).odb
 		$(PNR_RUN) -log $(BUILD_DIR)/place/loop_slack_test.log scripts/loop_slack.tcl; then echo "The loop check passed an exception on the loop"; exit 1; \
 	else echo "The loop check failed on the exception, as it must"; fi
 
+# Show that the scan stitch stops on a clock gate whose test enable is cut from scan_en
+.PHONY: test-scan-stitch
+SCAN_TEST_DIR = $(BUILD_DIR)/scan_test
+test-scan-stitch: $(BUILD_DIR)/global_place/$(CFR_TOP).odb
+	@mkdir -p $(SCAN_TEST_DIR)
+	CFR_SOURCE_DIR=$(BUILD_DIR) CFR_BUILD_DIR=$(SCAN_TEST_DIR) $(PNR_RUN) -log $(SCAN_TEST_DIR)/bad_input.log tests/cases/bad_scan_enable.tcl
+	@if CFR_BUILD_DIR=$(SCAN_TEST_DIR) $(PNR_RUN) -log $(SCAN_TEST_DIR)/scan_stitch.log flow/scan_stitch.tcl > /dev/null; then \
+		echo "The scan stitch passed a clock gate cut from scan_en"; exit 1; \
+	else grep "^Error" $(SCAN_TEST_DIR)/scan_stitch.log; echo "The scan stitch failed on the cut scan enable, as it must"; fi
+
 # Placed picture
 picture: doc/images/cfr_placed.png
 doc/images/cfr_placed.png: $(PLACED_DEF) flow/picture.tcl
