@@ -172,7 +172,7 @@ xcheck-bad:
 .PHONY: ci
 ci:
 	python3 -m pytest model/tests -q
-	signoff run signoff/$(CFR_TOP).toml --only lock,design,bench,mutants
+	signoff run signoff/$(CFR_TOP).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow
 	$(MAKE) xcheck
 	$(MAKE) xcheck-bad
