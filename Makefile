@@ -20,7 +20,7 @@ SDC_FILES = $(wildcard constraints/*.sdc)
 KIT_INPUTS = flow/settings/kit.mk tools/tools.mk $(SDC_FILES)
 LAYOUT_INPUTS = $(KIT_INPUTS) flow/common.tcl
 
-.PHONY: all synth floorplan power_grid scan global_place scan_stitch place cts global_route clean FORCE
+.PHONY: all synth floorplan power_grid scan global_place scan_stitch place cts global_route detail_route clean FORCE
 all: place
 
 # Stage digests
@@ -40,6 +40,7 @@ STAGE_INPUTS_scan_stitch = $(BUILD_DIR)/global_place/$(CFR_TOP).odb flow/scan_st
 STAGE_INPUTS_place = $(BUILD_DIR)/scan_stitch/$(CFR_TOP).odb flow/detail_place.tcl flow/settings/place.mk $(LAYOUT_INPUTS)
 STAGE_INPUTS_cts = $(BUILD_DIR)/place/$(CFR_TOP).odb flow/cts.tcl flow/settings/cts.mk flow/settings/place.mk $(LAYOUT_INPUTS)
 STAGE_INPUTS_global_route = $(BUILD_DIR)/cts/$(CFR_TOP).odb flow/global_route.tcl flow/settings/route.mk flow/settings/cts.mk flow/settings/place.mk $(LAYOUT_INPUTS)
+STAGE_INPUTS_detail_route = $(BUILD_DIR)/global_route/$(CFR_TOP).odb flow/detail_route.tcl flow/settings/route.mk $(LAYOUT_INPUTS)
 
 # Each digest needs the stage before it built
 $(BUILD_DIR)/floorplan/inputs.sha256: $(SYNTH_DIR)/$(CFR_TOP).v
@@ -50,6 +51,7 @@ $(BUILD_DIR)/scan_stitch/inputs.sha256: $(BUILD_DIR)/global_place/$(CFR_TOP).odb
 $(BUILD_DIR)/place/inputs.sha256: $(BUILD_DIR)/scan_stitch/$(CFR_TOP).odb
 $(BUILD_DIR)/cts/inputs.sha256: $(BUILD_DIR)/place/$(CFR_TOP).odb
 $(BUILD_DIR)/global_route/inputs.sha256: $(BUILD_DIR)/cts/$(CFR_TOP).odb
+$(BUILD_DIR)/detail_route/inputs.sha256: $(BUILD_DIR)/global_route/$(CFR_TOP).odb
 
 # Synthesis
 synth: $(SYNTH_DIR)/$(CFR_TOP).v
@@ -89,19 +91,20 @@ cts: $(BUILD_DIR)/cts/$(CFR_TOP).odb
 $(BUILD_DIR)/cts/$(CFR_TOP).odb: $(BUILD_DIR)/cts/inputs.sha256
 	$(PNR_RUN) -log $(BUILD_DIR)/cts/cts.log flow/cts.tcl
 
-# Global route
+# Routing
 global_route: $(BUILD_DIR)/global_route/$(CFR_TOP).odb
 $(BUILD_DIR)/global_route/$(CFR_TOP).odb: $(BUILD_DIR)/global_route/inputs.sha256
 	$(PNR_RUN) -log $(BUILD_DIR)/global_route/global_route.log flow/global_route.tcl
 
 detail_route: $(BUILD_DIR)/detail_route/$(CFR_TOP).odb
-$(BUILD_DIR)/detail_route/$(CFR_TOP).odb: 	$(PNR_RUN) -log $(BUILD_DIR)/detail_route/detail_route.log flow/detail_route.tcl
+$(BUILD_DIR)/detail_route/$(CFR_TOP).odb: $(BUILD_DIR)/detail_route/inputs.sha256
+	$(PNR_RUN) -log $(BUILD_DIR)/detail_route/detail_route.log flow/detail_route.tcl
 
 # Stages after placement run on a fixed thread count
-$(BUILD_DIR)/cts/$(CFR_TOP).odb $(BUILD_DIR)/global_route/$(CFR_TOP).odb: CFR_THREADS = $(CFR_ROUTE_THREADS)
+$(BUILD_DIR)/cts/$(CFR_TOP).odb $(BUILD_DIR)/global_route/$(CFR_TOP).odb $(BUILD_DIR)/detail_route/$(CFR_TOP).odb: CFR_THREADS = $(CFR_ROUTE_THREADS)
 
 clean:
-	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/power_grid $(BUILD_DIR)/scan $(BUILD_DIR)/global_place $(BUILD_DIR)/scan_stitch $(BUILD_DIR)/place $(BUILD_DIR)/cts $(BUILD_DIR)/global_route
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/power_grid $(BUILD_DIR)/scan $(BUILD_DIR)/global_place $(BUILD_DIR)/scan_stitch $(BUILD_DIR)/place $(BUILD_DIR)/cts $(BUILD_DIR)/global_route $(BUILD_DIR)/detail_route
 
 # Checks of the placed design
 PLACED_DEF = $(BUILD_DIR)/place/$(CFR_TOP).def

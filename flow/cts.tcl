@@ -141,42 +141,6 @@ read_modes
 estimate_parasitics -placement
 
 # Measure insertion delay and skew at the registers
-# Each pin's latency is the middle of its early and late arrival of the rising edge.
-proc clock_arrival {pin clock scene} {
-    sta::with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-        return ""
-    }
-    return [expr {($early + $late) / 2}]
-}
-
-proc report_clock_tree {file} {
-    set report [open $file w]
-    puts $report [format "%-9s %-8s %6s %8s %8s %8s %8s" scene clock sinks min_ps max_ps mean_ps skew_ps]
-    foreach scene {func_ss func_ff} {
-        foreach clock {dsp_clk pclk} {
-            set times {}
-            foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-                set time [clock_arrival $pin $clock $scene]
-                if {$time ne ""} {
-                    lappend times $time
-                }
-            }
-            if {[llength $times] == 0} continue
-            set low [tcl::mathfunc::min {*}$times]
-            set high [tcl::mathfunc::max {*}$times]
-            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-            puts $report [format "%-9s %-8s %6d %8.1f %8.1f %8.1f %8.1f" $scene $clock [llength $times] $low $high $mean [expr {$high - $low}]]
-        }
-        foreach inst [[ord::get_db_block] getInsts] {
-            if {![[$inst getMaster] isBlock]} continue
-            set time [clock_arrival [get_pins [$inst getName]/clk] dsp_clk $scene]
-            puts $report [format "%-9s %-8s   SRAM %s at %.1f ps" $scene dsp_clk [$inst getName] $time]
-        }
-    }
-    close $report
-    puts [read_file $file]
-}
 report_clock_tree [file join $env(CFR_BUILD_DIR) cts clocks_before_repair.rpt]
 
 # Repair setup, then hold at both corners

@@ -7,3 +7,6 @@ export CFR_RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Detailed routing runs on a fixed thread count, so its result does not depend on the machine.
 CFR_ROUTE_THREADS = 8
+
+# Hold margin of the repair on extracted wires
+export CFR_ROUTED_HOLD_MARGIN = 5
