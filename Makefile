@@ -10,6 +10,7 @@ include flow/settings/power_grid.mk
 include flow/settings/place.mk
 include flow/settings/cts.mk
 include flow/settings/route.mk
+include flow/settings/finish.mk
 include tools/tools.mk
 include tools/eqcheck.mk
 
@@ -20,7 +21,7 @@ SDC_FILES = $(wildcard constraints/*.sdc)
 KIT_INPUTS = flow/settings/kit.mk tools/tools.mk $(SDC_FILES)
 LAYOUT_INPUTS = $(KIT_INPUTS) flow/common.tcl
 
-.PHONY: all synth floorplan power_grid scan global_place scan_stitch place cts global_route detail_route clean FORCE
+.PHONY: all synth floorplan power_grid scan global_place scan_stitch place cts global_route detail_route finish clean FORCE
 all: place
 
 # Stage digests
@@ -41,6 +42,7 @@ STAGE_INPUTS_place = $(BUILD_DIR)/scan_stitch/$(CFR_TOP).odb flow/detail_place.t
 STAGE_INPUTS_cts = $(BUILD_DIR)/place/$(CFR_TOP).odb flow/cts.tcl flow/settings/cts.mk flow/settings/place.mk $(LAYOUT_INPUTS)
 STAGE_INPUTS_global_route = $(BUILD_DIR)/cts/$(CFR_TOP).odb flow/global_route.tcl flow/settings/route.mk flow/settings/cts.mk flow/settings/place.mk $(LAYOUT_INPUTS)
 STAGE_INPUTS_detail_route = $(BUILD_DIR)/global_route/$(CFR_TOP).odb flow/detail_route.tcl flow/settings/route.mk $(LAYOUT_INPUTS)
+STAGE_INPUTS_finish = $(BUILD_DIR)/detail_route/$(CFR_TOP).odb flow/finish.tcl flow/merge_gds.py flow/settings/finish.mk $(LAYOUT_INPUTS)
 
 # Each digest needs the stage before it built
 $(BUILD_DIR)/floorplan/inputs.sha256: $(SYNTH_DIR)/$(CFR_TOP).v
@@ -52,6 +54,7 @@ $(BUILD_DIR)/place/inputs.sha256: $(BUILD_DIR)/scan_stitch/$(CFR_TOP).odb
 $(BUILD_DIR)/cts/inputs.sha256: $(BUILD_DIR)/place/$(CFR_TOP).odb
 $(BUILD_DIR)/global_route/inputs.sha256: $(BUILD_DIR)/cts/$(CFR_TOP).odb
 $(BUILD_DIR)/detail_route/inputs.sha256: $(BUILD_DIR)/global_route/$(CFR_TOP).odb
+$(BUILD_DIR)/finish/inputs.sha256: $(BUILD_DIR)/detail_route/$(CFR_TOP).odb
 
 # Synthesis
 synth: $(SYNTH_DIR)/$(CFR_TOP).v
@@ -100,11 +103,21 @@ detail_route: $(BUILD_DIR)/detail_route/$(CFR_TOP).odb
 $(BUILD_DIR)/detail_route/$(CFR_TOP).odb: $(BUILD_DIR)/detail_route/inputs.sha256
 	$(PNR_RUN) -log $(BUILD_DIR)/detail_route/detail_route.log flow/detail_route.tcl
 
+# Fill, final database and GDS
+finish: $(BUILD_DIR)/finish/$(CFR_TOP).gds
+$(BUILD_DIR)/finish/$(CFR_TOP).odb: $(BUILD_DIR)/finish/inputs.sha256
+	$(PNR_RUN) -log $(BUILD_DIR)/finish/finish.log flow/finish.tcl
+
+$(BUILD_DIR)/finish/$(CFR_TOP).gds: $(BUILD_DIR)/finish/$(CFR_TOP).odb
+	$(PYTHON_EXE) flow/merge_gds.py --def $(BUILD_DIR)/finish/$(CFR_TOP).def --tech $(CFR_KLAYOUT_TECH) \
+		--lef $(CFR_TECH_LEF) $(CFR_CELL_LEFS) $(CFR_MACRO_LEFS) --gds $(CFR_CELL_GDS) --top $(CFR_TOP) --out $@
+
 # Stages after placement run on a fixed thread count
-$(BUILD_DIR)/cts/$(CFR_TOP).odb $(BUILD_DIR)/global_route/$(CFR_TOP).odb $(BUILD_DIR)/detail_route/$(CFR_TOP).odb: CFR_THREADS = $(CFR_ROUTE_THREADS)
+$(BUILD_DIR)/cts/$(CFR_TOP).odb $(BUILD_DIR)/global_route/$(CFR_TOP).odb $(BUILD_DIR)/detail_route/$(CFR_TOP).odb \
+	$(BUILD_DIR)/finish/$(CFR_TOP).odb: CFR_THREADS = $(CFR_ROUTE_THREADS)
 
 clean:
-	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/power_grid $(BUILD_DIR)/scan $(BUILD_DIR)/global_place $(BUILD_DIR)/scan_stitch $(BUILD_DIR)/place $(BUILD_DIR)/cts $(BUILD_DIR)/global_route $(BUILD_DIR)/detail_route
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/power_grid $(BUILD_DIR)/scan $(BUILD_DIR)/global_place $(BUILD_DIR)/scan_stitch $(BUILD_DIR)/place $(BUILD_DIR)/cts $(BUILD_DIR)/global_route $(BUILD_DIR)/detail_route $(BUILD_DIR)/finish
 
 # Checks of the placed design
 PLACED_DEF = $(BUILD_DIR)/place/$(CFR_TOP).def
@@ -113,7 +126,7 @@ SETTINGS_FILES = $(wildcard flow/settings/*.mk)
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py $(CHECKED_DEF) --settings $(SETTINGS_FILES) \
 	--lef $(CFR_MACRO_LEFS) $(CFR_CELL_LEFS) --synth-area $$(awk '/^cell_area_um2/ {print $$2}' $(SYNTH_DIR)/cells_by_unit.rpt)
 
-.PHONY: check-floorplan test-check-floorplan loop-slack test-loop-slack picture
+.PHONY: check-floorplan test-check-floorplan loop-slack test-loop-slack picture routed-picture
 check-floorplan: $(CHECKED_DEF)
 	$(FLOORPLAN_CHECK)
 
@@ -147,6 +160,13 @@ picture: doc/images/cfr_placed.png
 doc/images/cfr_placed.png: $(PLACED_DEF) flow/picture.tcl
 	@mkdir -p $(@D)
 	CFR_PICTURE_DEF=$(PLACED_DEF) CFR_PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
+# Routed picture
+ROUTED_DEF = $(BUILD_DIR)/finish/$(CFR_TOP).def
+routed-picture: doc/images/cfr_routed.png
+doc/images/cfr_routed.png: $(ROUTED_DEF) flow/picture.tcl
+	@mkdir -p $(@D)
+	CFR_PICTURE_DEF=$(ROUTED_DEF) CFR_PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
 # Continuous integration
 # Synthesis through global placement stops on an unconstrained endpoint, a constraint that matches nothing,
