@@ -12,8 +12,11 @@ Run    RTL         Stage reached        WNS (ps)   TNS (ps)      Hold (ps)  Over
 1      pool not    detailed placement   +13.5      0             -222.7     0.099     n/a    13,859        r01_first_placement
        committed
 2      3e2b3a1     detailed placement   +12.4      0             -222.7     0.100     n/a    13,044        r02_pool_four
+3      dd7d859     GDS, not signed off  +16.8      0             +9.9       0         0      13,571        r03_first_route
 =====  ==========  ===================  =========  ============  =========  ========  =====  ============  ==================
 
-Hold is reported before the clock tree and is repaired after it. No run has been routed,
-so no DRC count exists yet. Area is the standard-cell area after placement, macros
-excluded.
+Runs 1 and 2 report hold before the clock tree, which repairs it. From run 3 on, hold is
+the worst over both modes at SS and FF on the routed, extracted layout, overflow is that
+of the last global route and DRC is the router's violation count. Sign-off's DRC is
+listed in the record once it has run. Area is the standard-cell area at the last stage
+reached, macros and fillers excluded.
