@@ -20,3 +20,7 @@ the worst over both modes at SS and FF on the routed, extracted layout, overflow
 of the last global route and DRC is the router's violation count. Sign-off's DRC is
 listed in the record once it has run. Area is the standard-cell area at the last stage
 reached, macros and fillers excluded.
+
+Run 4 ran no stage of the flow and has no row. It proved the placed netlist of run 3
+equivalent to the RTL in 401 s, from a reset of both domains, and its record is
+r04_equivalence.
