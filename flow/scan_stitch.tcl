@@ -110,6 +110,31 @@ proc nearest_order {insts start} {
     return $order
 }
 
+# Follow each synchronizer's first stage by its own second stage
+# The first stage then drives only the flop that resolves it, in shift as in function, wherever the second stage was placed.
+proc pair_synchronizers {chains} {
+    set block [ord::get_db_block]
+    foreach chain $chains {
+        foreach flop $chain {
+            if {![is_first_stage $flop]} continue
+            set name [$flop getName]
+            set second [$block findInst [string map {.stage1 .q} $name]]
+            if {$second eq "NULL"} {
+                error "no second stage found for $name"
+            }
+            set chains [lmap members $chains {
+                set at [lsearch -exact [lmap member $members {$member getName}] [$second getName]]
+                expr {$at < 0 ? $members : [lreplace $members $at $at]}
+            }]
+            set chains [lmap members $chains {
+                set at [lsearch -exact [lmap member $members {$member getName}] $name]
+                expr {$at < 0 ? $members : [linsert $members [expr {$at + 1}] $second]}
+            }]
+        }
+    }
+    return $chains
+}
+
 # Move a synchronizer's first stage off the end of a chain
 proc fix_chain_end {order} {
     set last [expr {[llength $order] - 1}]
@@ -144,12 +169,13 @@ for {set chain 0} {$chain < $dsp_chains} {incr chain} {
     set first [expr {$chain * $count / $dsp_chains}]
     set last [expr {($chain + 1) * $count / $dsp_chains - 1}]
     set members [lmap item [lrange $dsp_flops $first $last] {lindex $item 0}]
-    lappend chains [fix_chain_end [u_order $members]]
+    lappend chains [u_order $members]
 }
-lappend chains [fix_chain_end [nearest_order [dict get $flops pclk] [port_centre {scan_in[15]}]]]
+lappend chains [nearest_order [dict get $flops pclk] [port_centre {scan_in[15]}]]
+set chains [lmap order [pair_synchronizers $chains] {fix_chain_end $order}]
 
 # Take the tie off each scan output
-# The RTL ties scan_out low through one tie cell and a buffer a port, so each buffer is kept and moved onto its chain.
+# The RTL ties scan_out low through one tie cell and one buffer for each port, and each buffer is moved onto its chain.
 set ties {}
 set output_buffers {}
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -173,7 +199,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
 file mkdir [file join $env(CFR_BUILD_DIR) scan_stitch]
 set chain_file [open [file join $env(CFR_BUILD_DIR) scan_stitch chains.txt] w]
 puts $chain_file "# Every scan flop is an SDFH, whose only output is QN, so each stage loads the complement of the stage before it."
-puts $chain_file "# Flops are listed from scan_in to scan_out; a chain of N flops shifts out each bit inverted N times."
+puts $chain_file "# Flops are listed from scan_in to scan_out. A chain of N flops shifts out each bit inverted N times."
 for {set chain 0} {$chain < 16} {incr chain} {
     set order [lindex $chains $chain]
     set clock [expr {$chain < $dsp_chains ? "dsp_clk" : "pclk"}]
@@ -194,7 +220,7 @@ close $chain_file
 
 # Remove the ties left without loads
 dict for {name tie} $ties {
-    set net [[lindex [$tie getITerms] [lsearch -exact [lmap iterm [$tie getITerms] {[$iterm getMTerm] getName}] L]] getNet]
+    set net [[$tie findITerm L] getNet]
     set loads 0
     if {$net ne "NULL"} {
         set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
@@ -305,7 +331,8 @@ while {1} {
     foreach group $groups {
         set name "scan_en_tree_${level}_$index"
         set buffer [odb::dbInst_create $block [expr {$level == 0 ? $leaf_master : $branch_master}] $name]
-        set net [odb::dbNet_create $block $name]
+        # Give the net its own name, because a netlist cannot hold a cell and a wire of one name
+        set net [odb::dbNet_create $block "${name}_net"]
         set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
         set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
         $buffer setOrient R0
