@@ -13,6 +13,7 @@ Run    RTL         Stage reached        WNS (ps)   TNS (ps)      Hold (ps)  Over
        committed
 2      3e2b3a1     detailed placement   +12.4      0             -222.7     0.100     n/a    13,044        r02_pool_four
 3      dd7d859     GDS, not signed off  +16.8      0             +9.9       0         0      13,571        r03_first_route
+5      dd7d859     GDS, not signed off  +29.9      0             +8.8       0         0      13,645        r05_scan_crossings
 =====  ==========  ===================  =========  ============  =========  ========  =====  ============  ==================
 
 Runs 1 and 2 report hold before the clock tree, which repairs it. From run 3 on, hold is

@@ -1,0 +1,93 @@
+Run 5: early checks on the stitched chains
+==========================================
+
+Run 5 repeats run 3 on the same RTL (commit dd7d859) after two faults that sign-off's
+early checks found in the stitched chains. Run 3 had not run those checks.
+
+Cuts on the scan ports
+----------------------
+
+The early checks that CI runs read the global placement, which is taken before the
+chains are stitched. With ``func``'s false paths on the scan ports restored, they
+failed there, as in run 2:
+
+.. code-block:: text
+
+   FAIL  exceptions   2 of 3 items passed, 353 s
+           fail paths: 2 of 14 exceptions match no path in any mode: set_false_path at
+           constraints/func.sdc:53, set_false_path at constraints/func.sdc:54
+
+Both cuts match paths only once the chains exist. CI now builds through scan stitching
+and runs the early checks on the stitched placement (``build/scan_stitch/cfr.def``),
+where the exceptions passed. It also runs ``make test-scan-stitch``.
+
+A crossing into chain 15
+------------------------
+
+On the stitched placement the early checks failed on a crossing:
+
+.. code-block:: text
+
+   FAIL  constrained  18 of 19 items passed, 310 s
+           fail crossings/func: dsp_clk to pclk: no bound on the paths to
+           u_apb.u_reset_sync.u_sync.stage1$_DFF_P_/SI
+
+``func`` gave every scan input its budget on ``dsp_clk``, so ``scan_in[15]``, which feeds
+the ``pclk`` chain, made a ``dsp_clk`` path into a ``pclk`` flop. Its false path cut the
+path but is no bound. ``scan_in[15]`` and ``scan_out[15]`` now count from ``pclk`` in
+``func``, as they do in ``shift``, so the path no longer crosses.
+
+The flop that chain 15 starts on is the first stage of the APB reset synchronizer, and
+in run 3 two other first stages fed an unrelated flop's scan input. The stitch now puts
+each synchronizer's second stage right behind its first stage in the chain, wherever the
+second stage was placed, so a first stage drives only the flop that resolves it. This
+moved one flop from chain 7 to chain 8 (646 and 648 flops).
+
+Results
+-------
+
+==========================  =============  =============
+Figure                      Run 3          Run 5
+==========================  =============  =============
+Setup WNS, SS, routed       +16.8 ps       +29.9 ps
+Setup WNS, FF, routed       +332.1 ps      +335.9 ps
+Hold WNS, SS, routed        +19.8 ps       +21.8 ps
+Hold WNS, FF, routed        +9.9 ps        +8.8 ps
+TNS, setup and hold         0              0
+dsp_clk insertion, SS       193.7 ps       201.1 ps
+dsp_clk skew, SS            17.9 ps        23.4 ps
+dsp_clk insertion, FF       124.6 ps       128.5 ps
+dsp_clk skew, FF            16.8 ps        19.2 ps
+pclk insertion, SS / FF     62.3 / 37.7    65.3 / 39.1
+pclk skew, SS / FF          4.3 / 5.5      2.3 / 2.4
+Global route overflow       0              0
+Router violations           0              0
+Cell area                   13,571 um2     13,645 um2
+Utilization                 61.8%          62.1%
+SLVT share                  27.1%          26.3%
+==========================  =============  =============
+
+Clock figures are those of the routed layout with the flow's own extraction
+(``build/detail_route/clocks.rpt``), and the SRAM pins lie within the register spread
+at both corners. Hold repair added 4,280 buffers after the clock tree, 1,010 after global
+routing and 201 after detailed routing, most of them on ``pclk`` paths, whose 250 ps
+uncertainty holds for hold too, and on the scan inputs of the chains. The two runs differ
+by more than the change, because the new constraints also reach synthesis and placement.
+
+Not checked
+-----------
+
+Sign-off's whole run, with its extraction, DRC, LVS and IR drop, was not run on the
+routed layout, and no scan shift simulation has been run on the chains.
+
+Early checks
+------------
+
+``signoff run --early`` on the stitched placement of run 5 passed every check it runs:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 324 s
+   PASS  constrained  19 of 19 items passed, 324 s
+   PASS  sdc          21 of 21 items passed, 325 s
+   SIGNOFF PARTIAL cfr (not signed off): 5 passed
