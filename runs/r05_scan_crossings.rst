@@ -74,11 +74,34 @@ routing and 201 after detailed routing, most of them on ``pclk`` paths, whose 25
 uncertainty holds for hold too, and on the scan inputs of the chains. The two runs differ
 by more than the change, because the new constraints also reach synthesis and placement.
 
+The worst routed endpoint of each unit, read from the routed database with its SPEF in
+a session of its own:
+
+============  ===========  ===========  ===========  ==========================================
+Unit          Setup, SS    Setup, FF    Hold, FF     Worst setup endpoint at SS
+============  ===========  ===========  ===========  ==========================================
+u_pred2       +29.9 ps     +432.6 ps    +8.8 ps      ``pair_total[3][17]`` (pair sum)
+u_solver      +30.2 ps     +335.9 ps    +9.7 ps      ``diagonal_im[28]``
+u_pool        +32.4 ps     +461.4 ps    +9.9 ps      ``gen_carrier[0].u_tap.part_im_high[21]``
+u_pred1       +34.1 ps     +427.2 ps    +10.3 ps     ``pair_total[2][24]`` (pair sum)
+u_dl2         +83.7 ps     +368.1 ps    +13.4 ps     ``sat_add[1]``
+u_dl1         +119.3 ps    +382.3 ps    +12.1 ps     ``sat_add[1]``
+u_lag         +152.8 ps    +556.0 ps    +21.4 ps     SRAM ``addr_in[5]`` (estimate)
+u_regs        +161.5 ps    +546.8 ps    +14.0 ps     ``share[13]``
+u_clus1       +166.6 ps    +556.6 ps    +12.2 ps     ``boundary_position[3]``
+u_input       +184.0 ps    +375.7 ps    +10.6 ps     ``slot[9]``
+u_clus2       +185.1 ps    +562.6 ps    +13.5 ps     ``entry_above_sample[1]``
+u_apb         +364.5 ps    +693.7 ps    +14.0 ps     ``answer_rdata[20]``
+============  ===========  ===========  ===========  ==========================================
+
+The clusterer loop read +185.1 ps into the table at SS and +601.2 ps at FF in the same
+session, with propagated clocks and extracted wires.
+
 Not checked
 -----------
 
 Sign-off's whole run, with its extraction, DRC, LVS and IR drop, was not run on the
-routed layout, and no scan shift simulation has been run on the chains.
+routed layout, and no scan shift simulation has been run on the chains of this run.
 
 Early checks
 ------------
