@@ -6,12 +6,12 @@ clocking, was reviewed against the requirements before any design work. Each
 finding below was shown with a concrete failing case. The plan was corrected
 for every finding except where the table gives the reason for none.
 
-The last column names the check that covers the finding. Testbench runs are
-runs of ``tb/cfr_tb.sv`` with the named ``+test`` argument, and model unit
-tests are in ``model/tests``. ``ir``, ``slack`` and ``gatesim`` are checks of
-the sign-off command, and an entry marked not run yet waits for the first
-sign-off run that reaches it. An entry marked planned does not exist in the
-repository yet.
+The last column names what covers the finding. Testbench runs are runs of
+``tb/cfr_tb.sv`` with the named ``+test`` argument, and all nine pass on the
+RTL of runs 3 and 5. Model unit tests are in ``model/tests``, and run records
+are in ``runs/``. ``ir``, ``slack`` and ``gatesim`` are checks of the sign-off
+command that only the whole sign-off run makes, and that run has no record
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -88,9 +88,9 @@ repository yet.
      - high
      - Every sample carries a valid bit that reset clears. A sample without
        it enters the predictors as zero and can never qualify.
-     - ``gatesim`` from random starts (not run yet), ``scripts/xcheck``
-       (four-state simulation from unknown SRAM contents, no unknown control
-       output after reset), ``+test=dsp_reset``
+     - ``scripts/xcheck`` (four-state simulation from unknown SRAM
+       contents, no unknown control output after reset), ``+test=dsp_reset``,
+       ``gatesim`` from random starts in the whole sign-off run
    * - R7
      - A lag-table write granted two cycles after a disabling strobe met the
        solver's reads for a cluster still in flight, and a kernel write
@@ -115,36 +115,40 @@ repository yet.
        could land at 55,000 to 85,000 cells, which moves the outline, power
        and clock tree.
      - high
-     - The estimate is widened. The interpolator length is set from its
-       accuracy and its structure from the first synthesis. If the count is
-       still off after ``POOL_SIZE`` is set, the planned size, outline, power
-       and clock tree are derived again from the synthesized netlist.
-     - first synthesis record in ``runs/`` with cells by unit (planned)
+     - The interpolator length is set from its accuracy. Synthesis counted
+       80,691 cells with eight generators (run 1) and 75,969 with four (run
+       2), 46% over the plan. The specification's size, outline and power are
+       derived again from the netlist of run 2, and its clock tree figures are
+       those of the routed layout of run 5.
+     - records of runs 1 and 2 (cells by unit), the frozen core of 21,973 um2
+       in the floorplan settings, record of run 5 (routed clock tree)
    * - R10
      - ``POOL_SIZE`` moves only about 250 cells a generator, so choosing it
        to reach 52,000 cells can halve the throughput for 2% of the area.
      - medium
-     - None. The requirements accept 4 to 8 generators after trial synthesis,
-       and the plan sets the figure from the first count. Throughput is held
-       by the product of peak interval and pool size, at most 256 cycles.
-     - first synthesis record in ``runs/`` at ``POOL_SIZE`` 4 and 8
-       (planned), ``+test=workload`` figure ``peak_interval_cycles``
+     - None. The requirements accept 4 to 8 generators after trial synthesis.
+       ``POOL_SIZE`` is 4, the setting nearest the planned count, and
+       throughput is held by the product of peak interval and pool size, at
+       most 256 cycles.
+     - records of runs 1 and 2 (``POOL_SIZE`` 8 and 4), ``+test=workload``
+       figure ``peak_interval_cycles`` (64, or 256 with four generators)
    * - R11
      - With one feed point per bump on a 50 um pitch the static drop is
        about 2.9% at 1.6 W/mm2, while this block is near 1.8 to 1.9 W/mm2.
        The two kernel RAMs side by side make a spot of 5.7 W/mm2.
      - medium
      - Each bump is a 16 um pad fed on every M9 strap of its rail under it.
-       The kernel RAMs stand at least 20 um apart with the pool between them.
-     - ``ir`` at the first full sign-off run, on the workload's power (not
-       run yet)
+       The kernel RAMs stand 21.6 um apart with the pool between them.
+     - ``ir`` in the whole sign-off run, on the workload's power
    * - R12
      - The 250 ps of ``pclk`` uncertainty also applies to hold, which needs
        about 1,000 hold buffers at the fast corner that were not budgeted.
      - medium
      - None for the uncertainty, because the requirements give one figure for
-       ``pclk``. The buffers are budgeted, and the bridge keeps the ``pclk``
-       domain small.
-     - ``slack``, hold at the fast corner in ``func`` and ``shift`` (not run
-       yet), cell count of the ``pclk`` domain in the first synthesis record
-       in ``runs/`` (planned)
+       ``pclk``. The bridge keeps the ``pclk`` domain to 86 flip-flops (run
+       3). Hold repair added 5,491 buffers in run 5, most of them on ``pclk``
+       paths and scan inputs, and the routed layout stays at 62.1%
+       utilization.
+     - ``slack`` in the whole sign-off run (hold at the fast corner in
+       ``func`` and ``shift``), record of run 5 (routed hold +8.8 ps at FF in
+       both modes)

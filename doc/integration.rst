@@ -22,7 +22,9 @@ frequencies.
 
 The upconverter must set each carrier's phase to ``OFFSET_c`` at the output
 beat of the marked sample, which leaves ``m_axis`` L = 631 cycles after the
-input beat of that sample. If you drive ``slot_strobe`` in the same cycle as a
+input beat of that sample. The specification derives this latency, and the
+testbench measures 631 cycles for every beat in each of its nine runs, so the
+restart offset is a constant. If you drive ``slot_strobe`` in the same cycle as a
 beat, that beat is the marked sample, and the restart falls exactly 631 cycles
 after the strobe. A strobe between beats marks the next beat instead. The
 upconverter's own interpolation delay is added on its side.
@@ -71,15 +73,36 @@ Clocks
      - what the SoC provides
    * - ``dsp_clk``
      - 983.04 MHz
-     - neighbours whose trees reach their registers with the same 350 ps
-       insertion delay as the block's own tree, which is held to 350 ps
-       insertion and 80 ps skew at every corner
+     - an edge at the block's pin that is balanced with the neighbours'
+       registers, as below
    * - ``pclk``
      - 125 MHz
      - any phase, asynchronous to ``dsp_clk``
 
 Both clocks must run while their resets are asserted. In scan shift both run
 at 100 MHz.
+
+The neighbours are assumed to reach their registers 350 ps after their clock
+pins, which is also the specification's limit for the block. The block's
+routed tree is shorter.
+The table compares the routed ``dsp_clk`` tree of run 5, with the flow's own
+extraction, against that 350 ps.
+
+======  ==========  ========  ===========================
+Corner  Insertion   Skew      Earlier than 350 ps by
+======  ==========  ========  ===========================
+SS      201.1 ps    23.4 ps   148.9 ps
+FF      128.5 ps    19.2 ps   221.5 ps
+======  ==========  ========  ===========================
+
+You should balance the block's ``dsp_clk`` pin in the SoC's tree with these
+insertion delays, so that the block's registers and the neighbours' are
+clocked together. If the pin is balanced as a 350 ps sink instead, the block's
+edge comes early by the difference. The channel filter then loses that much of
+its 400 ps input budget, and the upconverter's capture registers need that
+much more hold margin on ``m_axis``. These figures rest on the flow's own
+extraction, and sign-off's figures replace them once the whole sign-off run
+has been made.
 
 Resets
 ------
@@ -97,9 +120,9 @@ Port budgets
 ------------
 
 The budgets below are the delays that the SoC may use outside the block. They
-count from the mean arrival of the clock at the block's registers. Because the
-neighbours' trees have the same insertion delay, the launch and capture edges
-meet at the ports and no retiming stage is needed.
+count from the mean arrival of the clock at the block's registers. Once the
+block's ``dsp_clk`` pin is balanced as section Clocks gives, the launch and
+capture edges meet at the ports and no retiming stage is needed.
 
 .. list-table::
    :header-rows: 1
@@ -142,20 +165,23 @@ Power
 
 The block expects the SoC to feed each rail through bumps every 50 um in both
 directions, with the two rails offset by 25 um. Each bump is a 16 um pad that
-connects to every M9 strap of its rail beneath it. The SoC's mesh crosses the
-block on M8 and M9, and the block routes signals on M1 to M7 only. The block
+connects to every M9 strap of its rail beneath it. M8 and M9 belong to the
+SoC's mesh. The block draws its straps on them every 10.8 um, out to the die
+edge, and routes signals on M2 to M7 only. The block
 keeps its static IR drop at or below 3% of the supply on each rail, from the
 pads down. The drop in the bumps, the package and the mesh above the pads is
 the SoC's and adds to it.
 
-One block draws about 32 mW at the workload's activity, an estimate from a
-density of 1.85 W/mm2 on the estimated 17,245 um2 core, so eight draw about
-0.26 W. The routed block's power figure replaces this estimate.
+One block draws about 41 mW, an estimate from a density of 1.85 W/mm2 on its
+21,973 um2 core (run 2), so eight draw about 0.33 W. The figure stays an
+estimate until sign-off's power check has run on the routed block with the
+workload's activity.
 
 What the SoC must provide
 -------------------------
 
-- ``dsp_clk`` and ``pclk`` as above, both running through reset.
+- ``dsp_clk`` and ``pclk`` as above, both running through reset, with the
+  block's ``dsp_clk`` pin balanced for its measured insertion delay.
 - Input beats every eight cycles, at one constant phase. A beat at another
   phase is dropped, and four in a row at a new phase realign the block.
 - A slot strobe with at least 1024 cycles between strobes, driven in the same

@@ -76,7 +76,7 @@ Ports
      - out
      - both
      - south
-     - chain outputs, low until the chains are stitched
+     - chain outputs, stitched after placement and tied low in the RTL
 
 Every sample is two's complement sc16. Carrier c occupies bits 32c+31 to 32c,
 with I in bits 32c+15 to 32c and Q in bits 32c+31 to 32c+16. Neither stream
@@ -101,9 +101,9 @@ exactly one cycle in eight once the first sample has come through. Each output
 beat leaves a fixed latency L after the phase 0 cycle that produced its sample,
 which for a beat is the cycle in which the beat was sampled. L is the
 same for every beat and is at most 640 cycles (80 samples, 651 ns). The
-specification derives it as 631 cycles, and the testbench reports the
-measured figure as ``FIGURE latency_cycles``. No input load, peak rate or
-setting changes L. Before the first accepted beat after a reset,
+specification derives it as 631 cycles, and the testbench reads exactly that
+in every run (``FIGURE latency_cycles``). No input load, peak rate or setting
+changes L. Before the first accepted beat after a reset,
 ``m_axis_tvalid`` is low.
 
 Realignment
@@ -271,9 +271,10 @@ Register map
      - the same for carrier 1
 
 After ``dsp_rst_n`` every register reads 0 except two. ``CAP`` reads
-0x00200C00 plus ``POOL_SIZE`` (0x00200C08 with eight generators), and
-``STATUS`` reads 0x5 (``IDLE`` and ``MARK_BUSY``). The tables keep their
-contents through any reset and must be loaded once after power-up.
+0x00200C00 plus ``POOL_SIZE``, which is 0x00200C04 with the four generators
+of this design, and ``STATUS`` reads 0x5 (``IDLE`` and ``MARK_BUSY``). The
+tables keep their contents through any reset and must be loaded once after
+power-up.
 
 Staged settings
 ~~~~~~~~~~~~~~~

@@ -8,12 +8,14 @@ upconverter to the east. It predicts the peaks of the two carriers' sum at
 eight times the carrier rate, groups them into clusters, solves for cancelling
 weights and subtracts weighted pulses from each carrier. It does this twice,
 and the second pass works on the output of the first. The block is hardened
-flat on ASAP7 as the level ``cfr`` with the top module ``cfr``. It holds about
-52,000 cells (an estimate until the first synthesis) and five SRAM macros.
+flat on ASAP7 as the level ``cfr`` with the top module ``cfr``. Synthesis maps
+it to 75,969 cells with four pulse generators (run 2), and it holds five SRAM
+macros.
 
 Everything that can be seen at the ports and registers is given in
 *Greenstone-CFR interface*. This document gives the function, the formats, the
-schedule and the physical plan.
+schedule and the physical design. Run numbers refer to the run table and
+records in ``runs/``, and every figure named after a run was measured there.
 
 Data flow
 ---------
@@ -449,16 +451,18 @@ follows, so
 
 against the limit of 640 cycles (80 samples). L is the same for every beat,
 because both delay lines read at a fixed slot and nothing in the carrier path
-waits for the peaks. The testbench measures it on every run.
+waits for the peaks. The testbench measures it in every run (section
+Verification).
 
 Throughput and draining
 -----------------------
 
 A pulse holds its generator for 32 slots, or 256 cycles, and a generator can
 take a new pulse in the slot after its last one ends. The pool therefore
-applies one peak per 256 / ``POOL_SIZE`` cycles when it is kept full: 32
-cycles with eight generators and 64 with four. The clusterers can offer up to
-eight peaks per 64 cycles, and the excess is dropped at booking and counted.
+applies one peak per 256 / ``POOL_SIZE`` cycles when it is kept full. With
+``POOL_SIZE`` at 4 (section Size) this is one peak per 64 cycles, which the
+workload run of the testbench measures. The clusterers can offer up to eight
+peaks per 64 cycles, and the excess is dropped at booking and counted.
 
 After a disabling strobe that marks m_s, the last window with CFR on ends at n
 <= 8 m_s + 110 in each pass. Its peaks lie on samples M <= m_s + 7, so pass
@@ -468,51 +472,66 @@ m_s + 101, within 102 samples of the marked sample.
 Size
 ----
 
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
+The first synthesis (run 1) took the complete RTL with eight generators, and
+run 2 repeated it with four. The predictors, the solver and the pool hold
+about nine tenths of the cells.
 
-   * - unit
-     - cells (estimate)
-   * - two predictors
-     - 22,000 to 40,000
-   * - two clusterers
-     - 2,500
-   * - solver
-     - 14,000
-   * - pool, ``POOL_SIZE`` = 8
-     - 6,000
-   * - delay lines, input stage and subtraction
-     - 2,000
-   * - registers, bridge and counters
-     - 4,500
-   * - resets, clock gates, synchronizers, ``pclk`` hold buffers
-     - 1,500
-   * - total
-     - 52,500 to 70,500
+==============  ===================  ===================
+Unit            Run 1, eight         Run 2, four
+                generators           generators
+==============  ===================  ===================
+``u_solver``    18,655               20,637
+``u_pred1``     16,954               16,460
+``u_pred2``     16,954               16,460
+``u_pool``      20,155               14,733
+``u_regs``      1,888                1,848
+``u_clus1``     1,299                1,333
+``u_clus2``     1,301                1,316
+top level       1,406                1,106
+``u_dl1``       610                  600
+``u_dl2``       543                  547
+``u_apb``       439                  443
+``u_input``     441                  440
+others          46                   46
+total           80,691               75,969
+registers       10,946               9,791
+==============  ===================  ===================
 
-The estimate assumes about 10,000 flip-flops. A generator costs about 250
-cells, so ``POOL_SIZE`` is set within 4 to 8 after the first synthesis to bring
-the count nearest 52,000. If the count is still off, the outline, clock tree
-and power below are derived again from the synthesized netlist.
+The plan expected about 52,000 cells and 10,000 flip-flops. Four generators
+instead of eight took 5,422 cells out of the pool, about 1,360 a generator
+rather than the 250 that the plan assumed. Four is the setting nearest 52,000,
+so ``POOL_SIZE`` defaults to 4 in ``rtl/cfr.sv``. The count still stands 46%
+over the plan, because the predictors and the solver are larger than planned.
+The outline, the clock tree and the power below are therefore derived from the
+netlist of run 2 or measured on the routed layout.
+
+Run 3 took the RTL in which the solver's clock gates take ``scan_en`` (commit
+dd7d859), which every later run keeps. Its synthesis gave 75,747 cells and the
+same 9,791 registers (9,705 on ``dsp_clk`` and 86 on ``pclk``), with 61 clock
+gates.
 
 Floorplan
 ---------
 
 The core is a rectangle with an aspect of 1.4, long east to west, at 54%
-utilization with the macros counted. For N synthesized cells of mean area a:
+utilization with the macros counted. It is sized from the netlist of run 2,
+and the floorplan settings freeze the result as a core area, so a later
+netlist does not move the outline.
 
 ::
 
+   A_cell  = 10,424 um2      75,969 cells by their LEF outlines
    A_macro = 2 (16.72 x 21.6) + 2 (8.36 x 42.0) + 14.63 x 6.0 = 1,512 um2
-   A_core  = (N a + A_macro) / 0.54
-   W       = sqrt(1.4 A_core),   H = W / 1.4
+   A_core  = (A_cell + A_macro) / 0.54 = 22,104 um2
+   H       = sqrt(A_core / 1.4) = 125.65 um,  rounded to 58 x 2.16 = 125.280 um
+   W       = 1.4 H = 175.39 um,               rounded to 406 x 0.432 = 175.392 um
 
-Until the first synthesis gives N and a, the outline is an estimate from N =
-52,000 and a = 0.15 um2 (10,000 flip-flops at 0.29 um2 with their scan
-multiplexers and the rest near 0.1 um2). That gives A_core = (7,800 + 1,512) /
-0.54 = 17,245 um2 and a core of 155.4 x 111.0 um, or 2,878 sites by 411 rows
-of 0.27 um. The figure is replaced by the synthesized count.
+The height is rounded to a multiple of eight rows and the width to the
+0.432 um grid on which the macros are also placed. The core is thus 175.392 x 125.280 um (21,973 um2,
+3,248 sites by 464 rows), 54.3% full at synthesis. With a margin of 2.16 um on
+each side the die is 179.712 x 129.600 um. After placement, the clock tree and
+hold repair, the routed layout of run 5 stands at 62.1%, below the 70% that the
+floorplan check allows for that growth.
 
 Because the data crosses the block from west to east twice, pass one is
 placed in the west half, the shared solver and pool in the middle, and pass
@@ -549,13 +568,13 @@ two in the east half.
 
 The macro pins all lie on one edge (M4), so the orientation decides which way
 they face. Each kernel RAM draws 2 mW over 351 um2 (5.7 W/mm2). The two stand
-at least 20 um apart, 21.6 um (80 rows) in the floorplan, with the pool's tap
-multipliers between them, so that their hot spots do not merge. On the
-estimated core they span x = 58.5 to 96.9 um and take 42 um, 38%, of the
-height. Every macro keeps a halo of 2.16 um (eight rows) on each side. On its
-pin side a further 6.48 um is kept free of ordinary cells, so that the pin
-buffers can sit next to the 64 or 32 data pins. Macros sit on the track grid in
-R0 or MY only. The core keeps a margin of 2.16 um to the die edge.
+21.6 um (80 rows) apart with the pool's tap multipliers between them, so that
+their hot spots do not merge. With the gap they span 38.3 um of the south edge
+and take 42 um, 34%, of the core's height. Every macro keeps a halo of 2.16 um
+(eight rows) on each side. On its pin side a further 6.48 um is kept free of
+placed cells by a soft blockage, so that repair can put the pin buffers next
+to the 64 or 32 data pins. Macros sit on the track grid in R0 or MY only. Tap
+cells stand every 25 um.
 
 .. list-table::
    :header-rows: 1
@@ -582,32 +601,51 @@ R0 or MY only. The core keeps a margin of 2.16 um to the die edge.
      - 33
      - M5, M7
 
-At a pitch of 0.864 um the carrier pins take 56 um of the 111 um edge. After
-the first placement the congestion map and the worst paths are used to check
-this floorplan, and it is changed where they show a need.
+At a pitch of 0.864 um the carrier pins take 56 um of the 129.6 um west and
+east edges. The floorplan routes as planned. Global routing of run 3 ended with
+no overflow, with M4 the busiest layer at 33% and the tightest gcell at 96% of
+what detailed routing can fill, and run 5 routed with no overflow and no
+router violation.
 
 Clock tree
 ----------
 
 The ``dsp_clk`` tree starts at the pin in the middle of the north edge. Its
 insertion delay must stay at or below 350 ps and its skew at or below 80 ps at
-every corner. The neighbours' trees have the same insertion, so the carrier
-ports need no retiming. The registers on port paths are placed near their pins
-and must be clocked near the mean arrival, because the port budgets count from
-it. Inside the period of 1,017 ps this leaves 1,017 - 400 - 30 = 587 ps for an
+every corner. The registers on port paths are placed near their pins and must
+be clocked near the mean arrival, because the port budgets count from it.
+Inside the period of 1,017 ps this leaves 1,017 - 400 - 30 = 587 ps for an
 input path and 1,017 - 450 - 30 = 537 ps for an output path, before setup and
 the register's own offset from the mean.
 
-The tree has to be shallow and still reach all five macros. The farthest sink
-lies about 77 + 111 = 188 um from the pin. About 10,000 flip-flops at a fanout
-near 25 need about 400 leaf buffers and two levels above them, so the tree has
-four or five stages including the clock gates. At about 60 ps a stage at the
-slow corner, this is an estimate of 250 to 300 ps, inside the 350 ps target.
-Each clock gate is placed beside the registers it drives, which keeps the
-gated and the free branches of the tree balanced. The SRAM clock pins join the
-register tree. The clusterer's loop stays within a few leaf buffers, so its
-skew is small. The sign-off command reports insertion delay and skew, and a
-short script of the project holds them to these targets (planned).
+The trees are built from SLVT ``BUFx12f`` buffers with a ``BUFx16f`` root and a
+skew bound of 40 ps, which leaves half of the limit to routing and the fast
+corner. Before the tree is built, each clock gate is moved to the middle of the
+registers it drives, which keeps the gated and the free branches balanced. The
+five SRAM clock pins then join the nearest leaf of the register tree that sits
+behind no clock gate. In run 3 the ``dsp_clk`` tree had 359 buffers in 8
+levels and the ``pclk`` tree 6 buffers in 2.
+
+The table gives the routed trees of run 5 with the flow's own extraction.
+Insertion is the mean, over the register and SRAM clock pins, of the midpoint
+of early and late arrival. The SRAM clock pins lie within the register spread
+at both corners.
+
+===========  ======  ==========  ========
+Clock        Corner  Insertion   Skew
+===========  ======  ==========  ========
+``dsp_clk``  SS      201.1 ps    23.4 ps
+``dsp_clk``  FF      128.5 ps    19.2 ps
+``pclk``     SS      65.3 ps     2.3 ps
+``pclk``     FF      39.1 ps     2.4 ps
+===========  ======  ==========  ========
+
+The ``dsp_clk`` tree is well inside both limits at both corners, and the
+project's clock-tree check compares the routed tree with them at SS and FF.
+The tree is shorter than
+the 350 ps that the neighbours are assumed to have, so *Greenstone-CFR
+integration notes*, section Clocks, says how the edges are lined up at the
+carrier ports.
 
 Timing
 ------
@@ -629,24 +667,48 @@ Timing
      - every port 2 ns
 
 Setup and hold are signed off at SS (0.63 V, 100 C) and FF, with 5% OCV and
-extracted parasitics. LVT is the main threshold, and SLVT stays at or under 35%
-of cells. In ``func`` the scan ports carry no function, so ``scan_en`` is held
-low by case analysis and paths from ``scan_in`` or to ``scan_out`` are false
-paths, each with its reason. The reset inputs and the bridge's crossings are
-bounded by a maximum delay instead of a port budget. The clusterer's loop has
-no exception, and its worst setup slack is reported at both corners and must
-not be negative.
+extracted parasitics. Synthesis and repair choose among LVT, RVT and SLVT
+cells, and SLVT must stay at or under 35% of cells. In ``func`` the scan ports
+carry no function, so ``scan_en`` is held low by case analysis and paths from
+``scan_in`` or to ``scan_out`` are false paths, each with its reason. The
+reset inputs and the bridge's crossings are bounded by a maximum delay instead
+of a port budget. The clusterer's loop has no exception, and its worst setup
+slack is reported at both corners and must not be negative.
+
+The routed layout of run 5 gives these figures with propagated clocks and the
+flow's own extraction, in both modes. Paths into or out of an SRAM rest on its
+typical-only view and are estimates.
+
+===================================  ==========  ==========
+Figure                               SS          FF
+===================================  ==========  ==========
+Setup WNS                            +29.9 ps    +335.9 ps
+Hold WNS                             +21.8 ps    +8.8 ps
+Setup and hold TNS                   0           0
+Clusterer loop, into the table       +185.1 ps   +601.2 ps
+SLVT share of cells                  26.3%
+===================================  ==========  ==========
+
+The tightest paths at SS are the predictors' pair sums, the solver's products
+and the pool's tap multipliers, at +29.9 to +34.1 ps. Run 3 also reported the
+loop out of the table, at +134.7 ps at SS and +559.6 ps at FF. Sign-off's own
+timing, with its own extraction, has not run on the routed layout yet.
 
 The 250 ps of ``pclk`` uncertainty applies to hold as well, so the ``pclk``
-paths, the APB ports and the ``pclk`` scan chain need about 200 ps of hold
-delay at FF. About 1,000 hold buffers are budgeted for this.
+paths, the APB ports and the ``pclk`` scan chain need hold delay at FF. The
+plan budgeted about 1,000 hold buffers. Run 5 added 4,280 after the clock
+tree, 1,010 after global routing and 201 after detailed routing, most of them
+on ``pclk`` paths and on the scan inputs of the chains, which ``func`` times
+too.
 
 Power
 -----
 
-The rails of the standard-cell rows run on M1 and M2. The core grid is built
-from straps on M5, M6 and M7, and the SoC's own mesh crosses the block on M8
-and M9. Signal routing is limited to M1 to M7.
+The rails of the standard-cell rows run on M1 and M2. The core grid has straps
+of each rail every 5.4 um on M5 and M6 and every 10.8 um on M7. M8 and M9
+belong to the SoC's power, and the block carries straps on them every 10.8 um,
+run out to the die edge. Signals are routed on M2 to M7 and the clock trees on
+M4 to M7.
 
 For the analysis the grid is fed where the SoC's bumps would sit. Each rail
 has a bump every 50 um in both directions, with the second rail's bumps moved
@@ -657,17 +719,18 @@ Static IR drop must stay at or below 3% of the supply on each rail, at the
 workload's power. This is the block's own share. The drop in the SoC's bumps,
 package and mesh above the pads adds to it.
 
-The figures below are estimates until the sign-off check ``ir`` runs on the
-routed block with the workload's power.
+The figures below are estimates, derived again on the core of run 2. They
+stand until the sign-off checks ``power`` and ``ir`` have run on the routed
+block with the workload's activity.
 
-- Power density of about 1.85 W/mm2, with each 128x64 and 256x32 macro at 2 mW
-  and the 64x28 at 0.5 mW (8.5 mW for the macros), gives about 32 mW on the
-  17,245 um2 core.
-- At the typical supply of 0.7 V this is about 46 mA per rail, and the 3%
+- The plan's power density of about 1.85 W/mm2, with each 128x64 and 256x32
+  macro at 2 mW and the 64x28 at 0.5 mW (8.5 mW for the macros), gives about
+  41 mW on the 21,973 um2 core.
+- At the typical supply of 0.7 V this is about 58 mA per rail, and the 3%
   limit is 21 mV.
-- The core holds about seven bumps of each rail (17,245 / 2,500), so each
-  feeds about 6.6 mA into its 50 x 50 um cell. The worst drop in a cell,
-  divided by the pad's current, must therefore stay under about 3.2 ohm.
+- The core holds about 8.8 bumps of each rail (21,973 / 2,500), so each feeds
+  about 6.6 mA into its 50 x 50 um cell. The worst drop in a cell, divided by
+  the pad's current, must therefore stay under about 3.2 ohm.
 
 Feeding each pad on every strap under it, instead of at one point, cuts the
 spreading resistance near the pad, which dominates this figure.
@@ -675,12 +738,23 @@ spreading resistance near the pad, which dominates this figure.
 Test
 ----
 
-Every flip-flop is on a scan chain, and all resets are synchronous. The
-``dsp_clk`` flip-flops fill chains 0 to 14 and the ``pclk`` flip-flops chain
-15, which keeps each chain on one clock. The ``dsp_clk`` chains are about 670
-flip-flops long (an estimate from 10,000 flip-flops). In mode ``shift``,
-``scan_en`` is high and both clocks run at 100 MHz. Every clock gate takes
-``scan_en`` on its test enable. The SRAMs are not in the chains.
+Every flip-flop is on a scan chain, and all resets are synchronous. The chains
+are stitched by location after global placement. The 9,705 ``dsp_clk``
+flip-flops are split west to east into 15 stripes, one chain each (chains 0 to
+14), and the 86 ``pclk`` flip-flops form chain 15, so each chain stays on one
+clock. A ``dsp_clk`` chain runs up the west half of its stripe and down the
+east half, so it starts and ends near the scan pins on the south edge. In run
+5 the ``dsp_clk`` chains hold 647 flip-flops each, except chains 7 and 8 with
+646 and 648. Each synchronizer's second stage follows its first stage in the
+chain, so a first stage drives only the flop that resolves it.
+
+In mode ``shift``, ``scan_en`` is high and both clocks run at 100 MHz. Every
+clock gate takes ``scan_en`` on its test enable, through a tree of 585 buffers
+in four levels (run 3). The SRAMs are not in the chains.
+
+Note that the kit's scan flip-flops have only an inverted output, so each stage
+stores the complement of the stage before it. A pattern shifted through a chain
+of odd length comes out inverted.
 
 Verification
 ------------
@@ -688,24 +762,48 @@ Verification
 The Python model in ``model/`` is bit-exact to the RTL and is written from
 this document. A floating-point path in the same model measures the peak
 reduction and the EVM. The self-checking testbench drives only the ports and
-reads its figures from the registers. It prints these lines:
+reads its figures from the registers. Its nine runs (``workload``,
+``dsp_reset``, ``apb_reset``, ``strobe``, ``tables``, ``cadence``,
+``fullscale``, ``clusters`` and ``realign``) pass on the RTL of runs 3 and 5,
+and they print these lines:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 30 12 32 26
 
    * - line
      - run
      - bound
+     - measured
    * - ``FIGURE latency_cycles N``
      - every run
      - at most 640, the same for every beat
+     - 631 in every run
    * - ``FIGURE pool_size N``
      - every run
      - 4 to 8, from ``CAP``
+     - 4
    * - ``FIGURE solver_latency_cycles N``
      - every run
      - at most 96, from ``SOLVER_WORST``
+     - 34 to 36, and 35 in ``workload``
    * - ``FIGURE peak_interval_cycles X``
-     - workload
+     - ``workload``
      - at most 64, and at most 256 when multiplied by the pool size
+     - 64, or 256 with four generators
+
+The ``realign`` run reads 0 from ``SOLVER_WORST``, because every cluster it
+delivers is cut by a realignment before it is solved. The solver's own bound
+of 40 cycles (section Solver) therefore holds with 4 cycles to spare.
+
+Sign-off's coverage check reads 99.2% of the RTL's lines and 97.8% of its
+branches, against 90%. Its mutant check catches 28 of 30 mutants over all
+modules and 18 of 20 in control logic, against 85% and 70%. The four
+survivors cannot be seen at the ports, and *Testbench*, section Mutants that
+no test can catch, gives the reason for each.
+
+A four-state simulation from unknown SRAM contents finds no unknown control
+output after reset. The equivalence checker proved the placed netlist of run 3
+equal to the RTL, from a reset of both domains (run 4). The testbench on the
+netlists, sign-off's timing, IR drop, DRC and LVS wait for the whole sign-off
+run.
