@@ -40,6 +40,20 @@ proc instances_of {master_name} {
     return [lsort -command compare_names $found]
 }
 
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
 proc compare_names {first second} {
     return [string compare [$first getName] [$second getName]]
 }

@@ -9,20 +9,6 @@ set_routing_layers -signal $env(CFR_SIGNAL_LAYERS)
 set block [ord::get_db_block]
 file mkdir [file join $env(CFR_BUILD_DIR) cts]
 
-proc centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
 # Move each clock gate to the middle of its registers
 # The gate's own branch then starts where its registers are, so the tree balances it against the free branches.
 set moved 0
@@ -59,7 +45,7 @@ foreach inst [$block getInsts] {
 }
 
 # Build the trees
-# Clock wires are estimated on M5, where the tree is routed, because the kit's default value is nearly three times M5's resistance.
+# Clock wires are estimated on M5, in the middle of the clock layers, because the kit's default value is nearly three times M5's resistance.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $env(CFR_CLOCK_BUFFERS) -root_buf $env(CFR_CLOCK_ROOT_BUFFER) \

@@ -9,20 +9,6 @@ set_routing_layers -signal $env(CFR_SIGNAL_LAYERS)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-proc centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
 proc is_buffer {inst} {
     return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
