@@ -101,7 +101,8 @@ Not checked
 -----------
 
 Sign-off's whole run, with its extraction, DRC, LVS and IR drop, was not run on the
-routed layout, and no scan shift simulation has been run on the chains of this run.
+routed layout, and no scan shift simulation has been run on the chains of this run. The
+kit has no layout for the fakeram macros, so they stay empty cells in the GDS.
 
 Early checks
 ------------
