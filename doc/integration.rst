@@ -195,4 +195,6 @@ What the SoC must provide
 
 The hand-off views are GDS, LEF, the netlist, SPEF, the SDC and Liberty models
 at SS and FF. The SRAM macros have typical views only, so the block's timing
-figures that pass through them are estimates.
+figures that pass through them are estimates. The kit has no layout for them
+either, so they are empty cells in the GDS (runs 3 and 5), and their layout
+must be merged in at the SoC level.
