@@ -102,7 +102,9 @@ Not checked
 
 Sign-off's whole run, with its extraction, DRC, LVS and IR drop, was not run on the
 routed layout, and no scan shift simulation has been run on the chains of this run. The
-kit has no layout for the fakeram macros, so they stay empty cells in the GDS.
+kit has no layout for the fakeram macros, so they stay empty cells in the GDS. The kit's
+KLayout deck, started by hand on the whole GDS, was stopped after 25 minutes with about a
+third of its rules done, so the router's count is the only DRC figure so far.
 
 Early checks
 ------------
