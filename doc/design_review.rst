@@ -139,7 +139,9 @@ yet.
      - medium
      - Each bump is a 16 um pad fed on every M9 strap of its rail under it.
        The kernel RAMs stand 21.6 um apart with the pool between them.
-     - ``ir`` in the whole sign-off run, on the workload's power
+     - record of the layout checks of run 5 (2.75% on VDD and 2.13% on VSS,
+       estimates, on a copy with renamed nets), ``ir`` in the whole sign-off
+       run on the layout as built
    * - R12
      - The 250 ps of ``pclk`` uncertainty also applies to hold, which needs
        about 1,000 hold buffers at the fast corner that were not budgeted.

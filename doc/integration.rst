@@ -172,10 +172,9 @@ keeps its static IR drop at or below 3% of the supply on each rail, from the
 pads down. The drop in the bumps, the package and the mesh above the pads is
 the SoC's and adds to it.
 
-One block draws about 41 mW, an estimate from a density of 1.85 W/mm2 on its
-21,973 um2 core (run 2), so eight draw about 0.33 W. The figure stays an
-estimate until sign-off's power check has run on the routed block with the
-workload's activity.
+One block draws 49.4 mW on the testbench's workload, and its worst static drop
+at that power is 2.75% on VDD and 2.13% on VSS (run 5). Eight blocks draw about
+0.40 W. Both figures are estimates, because the SRAM views are typical only.
 
 What the SoC must provide
 -------------------------

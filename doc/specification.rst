@@ -628,8 +628,7 @@ levels and the ``pclk`` tree 6 buffers in 2.
 
 The table gives the routed trees of run 5 with the flow's own extraction.
 Insertion is the mean, over the register and SRAM clock pins, of the midpoint
-of early and late arrival. The SRAM clock pins lie within the register spread
-at both corners.
+of early and late arrival.
 
 ===========  ======  ==========  ========
 Clock        Corner  Insertion   Skew
@@ -640,9 +639,11 @@ Clock        Corner  Insertion   Skew
 ``pclk``     FF      39.1 ps     2.4 ps
 ===========  ======  ==========  ========
 
-The ``dsp_clk`` tree is well inside both limits at both corners, and the
-project's clock-tree check compares the routed tree with them at SS and FF.
-The tree is shorter than
+The project's clock-tree check takes the late arrival of the rising edge at
+all 9,710 sinks of ``dsp_clk`` instead. On the same layout it reads at most
+232.1 ps with 25.4 ps of skew at SS, and 151.6 ps with 20.0 ps at FF, and the
+SRAM clock pins are among the latest sinks. The ``dsp_clk`` tree is thus well
+inside both limits at both corners. It is shorter than
 the 350 ps that the neighbours are assumed to have, so *Greenstone-CFR
 integration notes*, section Clocks, says how the edges are lined up at the
 carrier ports.
@@ -713,27 +714,34 @@ M4 to M7.
 For the analysis the grid is fed where the SoC's bumps would sit. Each rail
 has a bump every 50 um in both directions, with the second rail's bumps moved
 by half a pitch. A bump is modelled as a 16 um pad that feeds every M9 strap of
-its rail lying under it.
+its rail lying under it, because feeding it at one point would leave the
+spreading resistance near the pad to dominate the drop. With the bump grid
+centred on the die, each rail has 12 bumps, which give 15 feed points for VDD
+and 18 for VSS.
 
 Static IR drop must stay at or below 3% of the supply on each rail, at the
 workload's power. This is the block's own share. The drop in the SoC's bumps,
 package and mesh above the pads adds to it.
 
-The figures below are estimates, derived again on the core of run 2. They
-stand until the sign-off checks ``power`` and ``ir`` have run on the routed
-block with the workload's activity.
+The sign-off checks ``power`` and ``ir`` were run on the routed layout of run
+5, on the testbench's workload. The SRAMs' power comes from their typical
+Liberty views and the specification's figures together, so every figure below
+is an estimate.
 
-- The plan's power density of about 1.85 W/mm2, with each 128x64 and 256x32
-  macro at 2 mW and the 64x28 at 0.5 mW (8.5 mW for the macros), gives about
-  41 mW on the 21,973 um2 core.
-- At the typical supply of 0.7 V this is about 58 mA per rail, and the 3%
-  limit is 21 mV.
-- The core holds about 8.8 bumps of each rail (21,973 / 2,500), so each feeds
-  about 6.6 mA into its 50 x 50 um cell. The worst drop in a cell, divided by
-  the pad's current, must therefore stay under about 3.2 ohm.
+=====================  ============================  ============================
+Figure                 VDD                           VSS
+=====================  ============================  ============================
+Worst static drop      19.3 mV, 2.75%                14.9 mV, 2.13%
+Worst point            ``u_dl1`` supply pin,         ``u_lag`` supply pin,
+                       south-west corner             north half
+=====================  ============================  ============================
 
-Feeding each pad on every strap under it, instead of at one point, cuts the
-spreading resistance near the pad, which dominates this figure.
+The workload drew 49.4 mW, of which 22.4 mW is in the SRAMs. This replaces the
+plan's estimate of about 32 mW. Both rails are within the 3% limit, VDD with
+0.25 points to spare. The checks' netlist reader refuses the final netlist,
+which names each buffer of the ``scan_en`` tree and its output net alike, so
+these figures were taken on a copy with the nets renamed. The whole sign-off
+run has still to repeat both checks on the layout as built.
 
 Test
 ----
@@ -755,6 +763,10 @@ in four levels (run 3). The SRAMs are not in the chains.
 Note that the kit's scan flip-flops have only an inverted output, so each stage
 stores the complement of the stage before it. A pattern shifted through a chain
 of odd length comes out inverted.
+
+A simulation of the final netlist of run 5 without timing shifts a random
+pattern through each of the sixteen chains in mode ``shift``, and found none of
+the 1,024 bits it compares wrong. Shift-mode hold is left to sign-off's timing.
 
 Verification
 ------------
@@ -804,6 +816,7 @@ no test can catch, gives the reason for each.
 
 A four-state simulation from unknown SRAM contents finds no unknown control
 output after reset. The equivalence checker proved the placed netlist of run 3
-equal to the RTL, from a reset of both domains (run 4). The testbench on the
-netlists, sign-off's timing, IR drop, DRC and LVS wait for the whole sign-off
-run.
+equal to the RTL, from a reset of both domains (run 4). The router reports no
+violation, but no DRC deck has yet run to the end on the GDS (run 5). The
+testbench on the netlists, sign-off's timing and extraction, DRC and LVS wait
+for the whole sign-off run.
