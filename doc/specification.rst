@@ -643,10 +643,9 @@ The project's clock-tree check takes the late arrival of the rising edge at
 all 9,710 sinks of ``dsp_clk`` instead. On the same layout it reads at most
 232.1 ps with 25.4 ps of skew at SS, and 151.6 ps with 20.0 ps at FF, and the
 SRAM clock pins are among the latest sinks. The ``dsp_clk`` tree is thus well
-inside both limits at both corners. It is shorter than
-the 350 ps that the neighbours are assumed to have, so *Greenstone-CFR
-integration notes*, section Clocks, says how the edges are lined up at the
-carrier ports.
+inside both limits at both corners. It is shorter than the 350 ps that the
+neighbours are assumed to have, so *Greenstone-CFR integration notes*, section
+Clocks, says how the edges are lined up at the carrier ports.
 
 Timing
 ------
