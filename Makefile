@@ -13,6 +13,7 @@ include flow/settings/route.mk
 include flow/settings/finish.mk
 include tools/tools.mk
 include tools/eqcheck.mk
+include scripts/checks.mk
 
 SYNTH_DIR = $(BUILD_DIR)/synth
 export CFR_SYNTH_DIR = $(SYNTH_DIR)
