@@ -1,9 +1,15 @@
-include = "signoff/cfr.limits.toml"
+include = ["signoff/cfr.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# Layout under judgement; -D layout=DIR points at a saved copy
+[vars]
+layout = "build/finish"
+synth = "build/synth"
+
 [files]
-synth = "build/synth/cfr.v"
-def = "build/place/cfr.def"
+synth = "$synth/cfr.v"
+def = "$layout/cfr.def"
+gds = "$layout/cfr.gds"
 
 # Modes
 [[mode]]
@@ -55,3 +61,9 @@ scheme = "reset"
 from = ["dsp_rst_n", "presetn"]
 modes = ["func"]
 reason = "both resets are asynchronous pins, each synchronized in its own domain before it is distributed"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is ignored, as the interface states"
