@@ -170,20 +170,20 @@ doc/images/cfr_routed.png: $(ROUTED_DEF) flow/picture.tcl
 	CFR_PICTURE_DEF=$(ROUTED_DEF) CFR_PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
 # Continuous integration
-# Synthesis through global placement and scan stitching stops on an unconstrained endpoint, a constraint that matches
-# nothing, a misplaced macro, an open supply pin or a scan enable that misses a flop or a clock gate. The floorplan,
-# sign-off's early checks and equivalence follow. The early checks read the stitched placement, because func's cuts on
-# the scan ports match paths only once the chains exist.
+# Synthesis through detailed placement stops on an unconstrained endpoint, a constraint that matches nothing, a
+# misplaced macro, an open supply pin or a scan enable that misses a flop or a clock gate. The floorplan check,
+# sign-off's early checks and equivalence follow on the placed design, whose chains are stitched, because func's cuts
+# on the scan ports match paths only once the chains exist and global placement still leaves cells in macro halos.
 .PHONY: ci-flow early
-ci-flow: scan_stitch
-	$(MAKE) check-floorplan CHECKED_DEF=$(BUILD_DIR)/scan_stitch/$(CFR_TOP).def
+ci-flow: place
+	$(MAKE) check-floorplan
 	$(MAKE) test-check-floorplan
 	$(MAKE) test-scan-stitch
 	$(MAKE) early
 	$(MAKE) eqcheck
 
-early: $(BUILD_DIR)/scan_stitch/$(CFR_TOP).def
-	signoff run signoff/$(CFR_TOP).toml --early $(BUILD_DIR)/scan_stitch/$(CFR_TOP).def
+early: $(PLACED_DEF)
+	signoff run signoff/$(CFR_TOP).toml --early $(PLACED_DEF)
 
 # Four-state check, and its failure on a broken copy of the RTL
 .PHONY: xcheck xcheck-bad
