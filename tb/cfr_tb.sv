@@ -113,6 +113,7 @@ module cfr_tb;
   int    errors = 0;
   int    first_error_cycle = -1;
   int    reset_low_cycles = 0;
+  bit    reset_acted = 1'b0;
   logic [63:0] junk = 64'h9e37_79b9_7f4a_7c15;
   int    pool_size = -1;
   int    solver_worst = -1;
@@ -351,12 +352,16 @@ module cfr_tb;
     cycle = cycle + 1;
 
     if (!finished) begin
-      check_output();
+      // Judge no output before the first reset has reached the logic, because the registers start at random
+      if (reset_acted)
+        check_output();
 
       if (!dsp_rst_n)
         reset_low_cycles++;
       else
         reset_low_cycles = 0;
+      if (reset_low_cycles == RESET_GRACE)
+        reset_acted = 1'b1;
       if (reset_low_cycles == 1)
         flush_at(cycle, RESET_GRACE, "dsp reset");
 
