@@ -6,6 +6,9 @@ read_stage scan_stitch
 apply_dont_use
 set_routing_layers -signal $env(CFR_SIGNAL_LAYERS)
 
+# Buffer every port that switches, scan ports included now that the chains reach them
+buffer_ports -inputs -outputs
+
 # Repair setup with the placed wires
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $env(CFR_SETUP_MARGIN)
