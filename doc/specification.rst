@@ -533,6 +533,16 @@ each side the die is 179.712 x 129.600 um. After placement, the clock tree and
 hold repair, the routed layout of run 5 stands at 62.1%, below the 70% that the
 floorplan check allows for that growth.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit dd7d859. A later change to ``rtl/`` needs a reason
+from a report, a review finding or a failing test, written in its commit. The
+synthesis of the frozen RTL (runs 3 to 6) gives A_cell = 10,404 um2 by the LEF
+outlines, so the same derivation gives (10,404 + 1,512) / 0.54 = 22,067 um2 and
+H = 125.55 um. That rounds to the same 58 rows (125.280 um), and W = 1.4 H gives
+the same 175.392 um, so the frozen outline stands.
+
 Because the data crosses the block from west to east twice, pass one is
 placed in the west half, the shared solver and pool in the middle, and pass
 two in the east half.
