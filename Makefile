@@ -169,6 +169,10 @@ doc/images/cfr_routed.png: $(ROUTED_DEF) flow/picture.tcl
 	@mkdir -p $(@D)
 	CFR_PICTURE_DEF=$(ROUTED_DEF) CFR_PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
+# Small copy for the README
+doc/images/cfr_routed_small.png: doc/images/cfr_routed.png
+	convert $< -resize 420x -colors 64 $@
+
 # Continuous integration
 # Synthesis through detailed placement stops on an unconstrained endpoint, a constraint that matches nothing, a
 # misplaced macro, an open supply pin or a scan enable that misses a flop or a clock gate. The floorplan check,
