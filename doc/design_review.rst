@@ -10,8 +10,8 @@ The last column names what covers the finding. Testbench runs are runs of
 ``tb/cfr_tb.sv`` with the named ``+test`` argument, and all nine pass on the
 RTL of runs 3 and 5. Model unit tests are in ``model/tests``, and run records
 are in ``runs/``. ``ir``, ``slack`` and ``gatesim`` are checks of the sign-off
-command that only the whole sign-off run makes, and that run has no record
-yet.
+command that the whole sign-off run makes. Its run on the layout of run 6
+passed every check (record r06_signoff).
 
 .. list-table::
    :header-rows: 1
@@ -139,18 +139,15 @@ yet.
      - medium
      - Each bump is a 16 um pad fed on every M9 strap of its rail under it.
        The kernel RAMs stand 21.6 um apart with the pool between them.
-     - record of the layout checks of run 5 (2.75% on VDD and 2.13% on VSS,
-       estimates, on a copy with renamed nets), ``ir`` in the whole sign-off
-       run on the layout as built
+     - ``ir`` in the whole sign-off run on run 6 (2.75% on the worst rail at
+       49.2 mW, an estimate, because the SRAM views are typical only)
    * - R12
      - The 250 ps of ``pclk`` uncertainty also applies to hold, which needs
        about 1,000 hold buffers at the fast corner that were not budgeted.
      - medium
      - None for the uncertainty, because the requirements give one figure for
        ``pclk``. The bridge keeps the ``pclk`` domain to 86 flip-flops (run
-       3). Hold repair added 5,491 buffers in run 5, most of them on ``pclk``
-       paths and scan inputs, and the routed layout stays at 62.1%
-       utilization.
-     - ``slack`` in the whole sign-off run (hold at the fast corner in
-       ``func`` and ``shift``), record of run 5 (routed hold +8.8 ps at FF in
-       both modes)
+       3). Hold repair added 5,491 buffers in run 5, and the routed layout stays
+       at 62.1% utilization.
+     - ``slack`` in the whole sign-off run on run 6 (hold +10.0 ps at FF in
+       ``func`` and ``shift``)

@@ -745,12 +745,10 @@ Worst point            ``u_dl1`` supply pin,         ``u_lag`` supply pin,
                        south-west corner             north half
 =====================  ============================  ============================
 
-The workload drew 49.4 mW, of which 22.4 mW is in the SRAMs. This replaces the
-plan's estimate of about 32 mW. Both rails are within the 3% limit, VDD with
-0.25 points to spare. The checks' netlist reader refuses the final netlist,
-which names each buffer of the ``scan_en`` tree and its output net alike, so
-these figures were taken on a copy with the nets renamed. The whole sign-off
-run has still to repeat both checks on the layout as built.
+The workload drew 49.2 mW in the whole sign-off run on run 6, of which 22.4 mW
+is in the SRAMs. This replaces the plan's estimate of about 32 mW. The worst
+rail dropped 2.75%, within the 3% limit. Both figures are estimates, because the
+SRAM views are typical only.
 
 Test
 ----
@@ -826,6 +824,6 @@ no test can catch, gives the reason for each.
 A four-state simulation from unknown SRAM contents finds no unknown control
 output after reset. The equivalence checker proved the placed netlist of run 3
 equal to the RTL, from a reset of both domains (run 4). The router reports no
-violation, but no DRC deck has yet run to the end on the GDS (run 5). The
-testbench on the netlists, sign-off's timing and extraction, DRC and LVS wait
-for the whole sign-off run.
+violation. The whole sign-off run on run 6 passed the testbench on the
+synthesized and final netlists, timing on its own extraction in both modes at
+SS, TT and FF, DRC and LVS (record r06_signoff).

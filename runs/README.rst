@@ -14,6 +14,7 @@ Run    RTL         Stage reached        WNS (ps)   TNS (ps)      Hold (ps)  Over
 2      3e2b3a1     detailed placement   +12.4      0             -222.7     0.100     n/a    13,044        r02_pool_four
 3      dd7d859     GDS, not signed off  +16.8      0             +9.9       0         0      13,571        r03_first_route
 5      dd7d859     GDS, not signed off  +29.9      0             +8.8       0         0      13,645        r05_scan_crossings
+6      dd7d859     GDS, SIGNOFF PASS    +17.6      0             +10.1      0         0      13,628        r06_signoff
 =====  ==========  ===================  =========  ============  =========  ========  =====  ============  ==================
 
 Runs 1 and 2 report hold before the clock tree, which repairs it. From run 3 on, hold is
@@ -25,3 +26,8 @@ reached, macros and fillers excluded.
 Run 4 ran no stage of the flow and has no row. It proved the placed netlist of run 3
 equivalent to the RTL in 401 s, from a reset of both domains, and its record is
 r04_equivalence.
+
+Run 6 is run 5 with every port buffered. Its row gives the flow's own figures. The whole
+sign-off on it (record r06_signoff) read +28.6 ps of setup at SS and +10.0 ps of hold at FF
+on its own extraction, and passed every check. runs/signoff.csv holds that run's recorded
+figures.
