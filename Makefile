@@ -207,3 +207,13 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) xcheck
 	$(MAKE) xcheck-bad
+
+# Hand-off views
+# Liberty and SPEF at SS and FF, each corner in a session of its own, then the LEF, netlist, SDC and GDS.
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+.PHONY: handoff
+handoff: $(BUILD_DIR)/finish/$(CFR_TOP).odb
+	@mkdir -p $(HANDOFF_DIR)
+	CFR_HANDOFF_CORNER=ss $(PNR_RUN) -log $(HANDOFF_DIR)/handoff_ss.log flow/handoff.tcl
+	CFR_HANDOFF_CORNER=ff $(PNR_RUN) -log $(HANDOFF_DIR)/handoff_ff.log flow/handoff.tcl
+	cp $(BUILD_DIR)/finish/$(CFR_TOP).gds $(HANDOFF_DIR)/

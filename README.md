@@ -44,9 +44,11 @@ routing, fill and the GDS merge; equivalence of the placed netlist; and the proj
 checks (floorplan, loop slack, SLVT share, clock tree, utilization, scan shift through all
 sixteen chains).
 
-Open: the Makefile does not yet build the hand-off views (LEF, Liberty at SS and FF, SPEF,
-SDC) beside the GDS and netlist that `make finish` writes. The equivalence proof in CI covers
-the placed netlist, and sign-off's `equiv` and `rtl` checks cover the routed one. Four mutants
+Open: the hand-off views that `make handoff` writes (LEF, Liberty and SPEF at SS and FF,
+netlist, SDC and GDS in build/handoff/) were built once from run 6 and read by no check of
+their own; their Liberty timing through the SRAMs rests on the typical-only views. The
+equivalence proof in CI covers the placed netlist, and sign-off's `equiv` and `rtl` checks
+cover the routed one. Four mutants
 survive that no port-level test can catch; tb/README.rst gives the reason for each. The SRAM
 macros are empty cells in the GDS, because the kit ships no layout for them. signoff/pending
 is empty, because nothing fails.
@@ -61,6 +63,7 @@ sign-off; only its SIGNOFF PASS signs the block off.
 |---|---|
 | `make ci` | the test command: model tests, sign-off of lock, design, bench, coverage and mutants, the flow through detailed placement with the floorplan, scan-stitch and early sign-off checks, equivalence, and the four-state check with its failing case |
 | `make finish` | the whole flow to the routed database, netlist and GDS in build/finish/, each stage restarted only when its inputs change |
+| `make handoff` | the hand-off views of the routed layout, each corner's Liberty and SPEF in a session of its own |
 | `make checks` | SLVT share, clock tree, utilization and scan shift on the routed layout |
 | `make loop-slack` | the clusterer loop's worst setup slack at SS and FF |
 | `signoff run signoff/cfr.toml` | the whole sign-off of build/finish/ |
