@@ -45,13 +45,13 @@ checks (floorplan, loop slack, SLVT share, clock tree, utilization, scan shift t
 sixteen chains).
 
 Open: the hand-off views that `make handoff` writes (LEF, Liberty and SPEF at SS and FF,
-netlist, SDC and GDS in build/handoff/) were built once from run 6 and read by no check of
-their own; their Liberty timing through the SRAMs rests on the typical-only views. The
-equivalence proof in CI covers the placed netlist, and sign-off's `equiv` and `rtl` checks
-cover the routed one. Four mutants
-survive that no port-level test can catch; tb/README.rst gives the reason for each. The SRAM
-macros are empty cells in the GDS, because the kit ships no layout for them. signoff/pending
-is empty, because nothing fails.
+netlist, SDC and GDS in build/handoff/) were built once from run 6 and are read by no check
+of their own, and their Liberty timing through the SRAMs rests on the typical-only views.
+The equivalence proof in CI covers the placed netlist, while sign-off's `equiv` and `rtl`
+checks cover the routed one. Four mutants survive that no port-level test can catch, and
+tb/README.rst gives the reason for each. The SRAM macros are empty cells in the GDS, because
+the kit ships no layout for them. No sign-off item is pending, so signoff/pending does not
+exist.
 
 ## Use
 
