@@ -31,3 +31,7 @@ Run 6 is run 5 with every port buffered. Its row gives the flow's own figures. T
 sign-off on it (record r06_signoff) read +28.6 ps of setup at SS and +10.0 ps of hold at FF
 on its own extraction, and passed every check. runs/signoff.csv holds that run's recorded
 figures.
+
+The routed netlist of run 6 (``build/finish/cfr.v``) was also proved equivalent to the
+RTL by ``make eqcheck EQ_NETLIST=build/finish/cfr.v``, in 364 s from a reset of both
+domains, with the same settings as run 4 (excerpt in tools/logs/).

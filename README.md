@@ -47,8 +47,8 @@ sixteen chains).
 Open: the hand-off views that `make handoff` writes (LEF, Liberty and SPEF at SS and FF,
 netlist, SDC and GDS in build/handoff/) were built once from run 6 and are read by no check
 of their own, and their Liberty timing through the SRAMs rests on the typical-only views.
-The equivalence proof in CI covers the placed netlist, while sign-off's `equiv` and `rtl`
-checks cover the routed one. Four mutants survive that no port-level test can catch, and
+The equivalence proof in CI covers the placed netlist. The routed netlist of run 6 was
+proved once by the same job, and sign-off's `equiv` and `rtl` checks cover it too. Four mutants survive that no port-level test can catch, and
 tb/README.rst gives the reason for each. The SRAM macros are empty cells in the GDS, because
 the kit ships no layout for them. No sign-off item is pending, so signoff/pending does not
 exist.
