@@ -3,16 +3,16 @@
 EQ_NETLIST = $(BUILD_DIR)/place/$(CFR_TOP).v
 EQ_RUN = EQ_WALL_SECONDS=$(EQ_WALL_SECONDS) tools/eqcheck.sh
 EQ_WALL_SECONDS = 600
-EQ_BAD_RECIPE = tests/cases/eqcheck_bad/pready_inverter.sed
+EQ_BAD_RECIPE = tests/cases/equivalence_bad/pready_inverter.sed
 
-.PHONY: eqcheck eqcheck-bad
-eqcheck: $(BUILD_DIR)/place/$(CFR_TOP).odb
+.PHONY: equivalence equivalence-bad
+equivalence: $(BUILD_DIR)/place/$(CFR_TOP).odb
 	$(EQ_RUN) $(BUILD_DIR)/eqcheck $(EQ_NETLIST)
 
 # Show that the check fails on a copy of the netlist with one gate changed
 # Only the checker's own answer of not equivalent counts, because a failing script also exits 1.
-eqcheck-bad: $(BUILD_DIR)/place/$(CFR_TOP).odb
+equivalence-bad: $(BUILD_DIR)/place/$(CFR_TOP).odb
 	@status=0; $(EQ_RUN) $(BUILD_DIR)/eqcheck_bad $(EQ_NETLIST) $(EQ_BAD_RECIPE) || status=$$?; \
 	if [ $$status -eq 1 ] && grep -Eq '"verdict": ?"NOT-EQUIVALENT"' $(BUILD_DIR)/eqcheck_bad/report.json; then \
-		echo "eqcheck-bad: the broken netlist was found not equivalent, as it must"; \
-	else echo "eqcheck-bad: expected the answer not equivalent (exit 1), got exit $$status"; exit 1; fi
+		echo "equivalence-bad: the broken netlist was found not equivalent, as it must"; \
+	else echo "equivalence-bad: expected the answer not equivalent (exit 1), got exit $$status"; exit 1; fi
