@@ -12,7 +12,7 @@ include flow/settings/cts.mk
 include flow/settings/route.mk
 include flow/settings/finish.mk
 include tools/tools.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include scripts/checks.mk
 
 SYNTH_DIR = $(BUILD_DIR)/synth
@@ -184,7 +184,7 @@ ci-flow: place
 	$(MAKE) test-check-floorplan
 	$(MAKE) test-scan-stitch
 	$(MAKE) early
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 
 early: $(PLACED_DEF)
 	signoff run signoff/$(CFR_TOP).toml --early $(PLACED_DEF)

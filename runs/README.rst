@@ -33,5 +33,5 @@ on its own extraction, and passed every check. runs/signoff.csv holds that run's
 figures.
 
 The routed netlist of run 6 (``build/finish/cfr.v``) was also proved equivalent to the
-RTL by ``make eqcheck EQ_NETLIST=build/finish/cfr.v``, in 364 s from a reset of both
+RTL by ``make equivalence EQ_NETLIST=build/finish/cfr.v``, in 364 s from a reset of both
 domains, with the same settings as run 4 (excerpt in tools/logs/).

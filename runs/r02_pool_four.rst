@@ -107,7 +107,7 @@ Loop slack at SS       +156.2 ps  +199.7 ps
 Equivalence
 -----------
 
-``make eqcheck`` on the global placement netlist, with ``scan_en`` held at 0 and no reset
+``make equivalence`` on the global placement netlist, with ``scan_en`` held at 0 and no reset
 named, ended without an answer after its 1,200 s budget, which counts as a failure:
 
 .. code-block:: text

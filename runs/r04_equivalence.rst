@@ -49,13 +49,13 @@ Peak memory                 2.6 GB                        3.9 GB
 Registers (RTL, netlist)    9,870 and 9,852               9,870 and 9,852
 ==========================  ============================  ============================
 
-``make eqcheck`` took 6 min 44 s in all, including the reference and the netlist copy.
+``make equivalence`` took 6 min 44 s in all, including the reference and the netlist copy.
 
 Failing case
 ------------
 
-``make eqcheck-bad`` turns the inverter that drives ``apb_pready`` into a buffer in a
-copy of the same netlist (``tests/cases/eqcheck_bad/pready_inverter.sed``) and passes
+``make equivalence-bad`` turns the inverter that drives ``apb_pready`` into a buffer in a
+copy of the same netlist (``tests/cases/equivalence_bad/pready_inverter.sed``) and passes
 only when the checker answers not equivalent. It did so after 383 s, with the two designs
 differing at ``apb_pready`` in frame 17 of its trace.
 
