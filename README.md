@@ -69,9 +69,9 @@ sign-off; only its SIGNOFF PASS signs the block off.
 | `signoff run signoff/cfr.toml` | the whole sign-off of build/finish/ |
 | `python3 tests/gen_cases.py` | regenerates the bench cases from the model |
 
-The build folder `build/` can be a link to a cache folder of your choice. CI takes about
-45 minutes on 15 cores, most of it in the mutant check, placement, the early sign-off and
-equivalence.
+The build folder `build/` can be a link to a cache folder of your choice. CI took about
+21 minutes on 15 cores from a fresh clone, most of it in the mutant check, placement, the
+early sign-off and equivalence.
 
 ## Contents
 
