@@ -291,8 +291,7 @@ thresholds and ``LAMBDA``, and new frequency words need a further strobe.
 Status and counters
 ~~~~~~~~~~~~~~~~~~~
 
-``IDLE`` is 1 when both clusterers run their current window with CFR off and
-hold no peak, no cluster is being booked or solved, and no pulse generator
+``IDLE`` is 1 when both clusterers have CFR off and hold no peak, no cluster is being booked or solved, and no pulse generator
 holds a current or pending pulse. ``LOCKED`` is 1 from the first accepted beat
 after reset. ``MARK_BUSY`` is described under Slot strobe.
 
@@ -319,7 +318,7 @@ table while CFR is on:
 3. Write the tables and any frequency words, offsets and shares.
 4. Write 1 to ``CTRL.ENABLE`` and strobe once ``STATUS.MARK_BUSY`` reads 0.
 
-``IDLE`` rises at most 102 samples after the sample that the disabling strobe
+``IDLE`` rises at most 94 samples after the sample that the disabling strobe
 marked. The specification derives this bound in section Throughput and
 draining.
 
@@ -336,9 +335,10 @@ The outcome of each case below is fixed, and the testbench can check it.
      - outcome
    * - APB table access against the reads of the solver and the pool
      - They never meet. The pool and the solver read a table only for a
-       delivered cluster, which needs a clusterer with CFR on for a whole
-       window, and ``IDLE`` is 0 from the start of that window. An access
-       performed while ``IDLE`` is 1 is therefore alone on the SRAM.
+       delivered cluster, which needs a peak found with CFR on at least a
+       window earlier, and ``IDLE`` is 0 from the first composite with CFR on.
+       An access performed while ``IDLE`` is 1 is therefore alone on the
+       SRAM.
    * - table access while ``IDLE`` is 0
      - ``apb_pslverr`` high, read data 0, no effect on the SRAM
    * - staged write performed in the same ``dsp_clk`` cycle as an accepted
@@ -392,8 +392,8 @@ The outcome of each case below is fixed, and the testbench can check it.
        strobe and switch at its mark, as for any mark.
    * - realignment while ``IDLE`` is 0
      - Clusters, pulses and weights in flight are discarded. Each clusterer
-       takes the committed settings for its first window, so ``IDLE`` stays 0
-       while CFR is on.
+       takes the committed settings at the flush, so ``IDLE`` stays 0 while CFR
+       is on.
 
 Resets
 ------

@@ -148,18 +148,21 @@ Clusterer
 Each pass has a clusterer with windows of 64 composite samples. Pass one's
 windows start where n mod 64 = 0 and pass two's where n mod 64 = 32, so the
 position in the window is q = (n - W) mod 64 with W = 0 or 32. Pass two's first
-window after a reset or realignment is partial (n = 0 to 31). The window
-settings ``EN``, ``THR`` and ``LAMBDA`` are loaded at a window start (see
-Settings and the mark), and ``EN`` is 0 after reset.
+window after a reset or realignment is partial (n = 0 to 31). ``EN`` and
+``THR`` switch at the marked composite itself, and ``LAMBDA`` at the first
+window start from there on (see Settings and the mark). ``EN`` is 0 after
+reset.
 
 A composite sample qualifies when ``EN`` is 1, the sample is valid and
-``mag`` > ``THR``. Let b be the position of the entry of the previous window
+``mag`` > ``THR``, with ``EN`` and ``THR`` as they stand for that sample. A
+window that holds a mark can therefore qualify its earlier samples with the
+old threshold and its later ones with the new. Let b be the position of the entry of the previous window
 that lies at q >= 57, if there is one. A qualifying sample at q < b - 56 is
 dropped, because it lies within eight samples of that entry. This flag
 depends only on the position counter and b, and it is prepared a cycle ahead.
 
-The table holds four entries, each with a valid bit, ``mag``, s, n and both
-``th10``. A qualifying sample that is not blocked, with magnitude v at position
+The table holds four entries, each with a valid bit, ``mag``, s, n, both
+``th10`` and the ``THR`` under which the sample qualified. A qualifying sample that is not blocked, with magnitude v at position
 q, is handled as follows:
 
 1. If a valid entry i lies within eight samples (q - q_i < 8), the sample
@@ -175,8 +178,8 @@ hit the same entry. This loop sets the clock. It is never pipelined and never
 carries a timing exception.
 
 After the sample at q = 63, a window with at least one valid entry delivers
-its cluster: the entries, their count, the pass and the window's ``THR`` and
-``LAMBDA``. The table is emptied and b is recorded for the next window. A
+its cluster: the entries with their own ``THR``, their count, the pass and
+the window's ``LAMBDA``, which is the one in force at its first sample (q = 0). The table is emptied and b is recorded for the next window. A
 window without an entry delivers nothing.
 
 Booking and the pulse pool
@@ -242,9 +245,14 @@ Excess, in sc16 LSB:
 
 ::
 
-   r8_i = min(255, floor(256 THR / mag_i))
+   r8_i = min(255, floor(256 THR_i / mag_i))
    e8_i = ELUT[r8_i],   ELUT[r] = floor(256 (1 - sqrt((2r + 1) / 512)) + 0.5)
    a_i  = sat18(rne(s_i * e8_i, 4))            a_i = 0 for padding
+
+THR_i is the threshold under which peak i qualified, so mag_i > THR_i and the
+excess always points away from zero. A cluster whose window holds a mark can
+thus mix two thresholds, and every peak is cut to the one that it was found
+with.
 
 Gram matrix. Lag word l holds R(l), with Re in bits 13:0 and Im in bits 27:14
 (signed, 2^12 = 1.0), and R(-l) = conj(R(l)). For i != j < K, G_ij = R(n_i -
@@ -286,10 +294,13 @@ Per-carrier weight, with C = ``COS[th10_c,i]`` and S = ``SIN[th10_c,i]``:
    w_c,i = sat18(rne(z, 11))
 
 The rotation turns the weight back by the carrier's NCO phase at the peak.
-Clusters reach the solver 24 cycles apart or more, and every weight of a
-cluster must be in its generator within 40 cycles of the cluster's delivery (6
-for booking, 34 for the solver). A later weight is a design error. The
-requirement allows 96 cycles, but the latency budget below binds first.
+Deliveries of the two passes alternate 29 and 35 cycles apart (section
+Booking and the pulse pool), and the solver can start a cluster 20 cycles after
+the previous one, so no cluster ever waits for it. Every weight of a cluster
+must be in its generator within 40 cycles of the cluster's delivery (6 for
+booking, 34 for the solver). A later weight is a design error, and the
+testbench fails any run whose ``SOLVER_WORST`` reads above 40. The requirement
+allows 96 cycles, but the latency budget below binds first.
 
 The lag table is loaded by software. R(l) is the composite response, l
 composite samples from a peak, to a unit weight at that peak. It depends on the
@@ -316,23 +327,31 @@ sample m_s (*Greenstone-CFR interface*, section Slot strobe). The mark travels
 with the sample, and each unit switches when the mark reaches it:
 
 - The predictor of each pass loads ``FREQ`` and ``OFFSET`` at tau = 8 m_s.
-- The clusterer of each pass loads ``EN``, ``THR`` and ``LAMBDA`` at its first
-  window start n_w >= 8 m_s + 48. Every composite of that window and later
-  ones was rotated with the new NCO settings, so no window mixes two sets.
-- The solver reads the shares directly from the committed set, since they
+- The clusterer of each pass loads ``EN`` and ``THR`` at the marked composite,
+  n = 8 m_s + 48, which is also the first composite rotated with the new NCO
+  settings. A sample is therefore qualified with the settings of its own slot
+  in both passes.
+- The clusterer of each pass loads ``LAMBDA`` at its first window start
+  n_w >= 8 m_s + 48. The regularization belongs to the cluster as a whole, so
+  it is taken once per window, at the window's first sample.
+- The solver takes each peak's ``THR`` and the cluster's ``LAMBDA`` with the
+  cluster, and it reads the shares directly from the committed set, since they
   change only with CFR off.
 
 After a reset or a realignment every unit starts from the committed set,
 without a copy. Each predictor loads ``FREQ`` and ``OFFSET`` at tau = 0, so
 each NCO starts at its offset on sample 0, and each clusterer loads ``EN``,
-``THR`` and ``LAMBDA`` for its first window (n = 0). A strobe that marks sample
+``THR`` and ``LAMBDA`` at the flush or reset. A strobe that marks sample
 0 of a new alignment then acts as any other mark, on top of the set committed
 before it.
 
-The last unit to switch is pass two's clusterer. Its window start lies at most
-8 m_s + 111 in pass two's numbering, and that composite leaves the predictor
-by slot m_s + 55. The strobe hold-off of 128 samples is longer, so every unit
-loads the set that its own strobe committed.
+The committed set is copied at the strobe and changes only at the next
+accepted strobe, so a staged write made after a strobe never reaches the slot
+that the strobe marked, in either pass. The last load is ``LAMBDA`` in pass
+two's clusterer. Its window start lies at most 8 m_s + 111 in pass two's
+numbering, and that composite leaves the predictor by slot m_s + 55. The
+strobe hold-off of 128 samples is longer, so every unit loads the set that its
+own strobe committed.
 
 Memories
 --------
@@ -464,10 +483,11 @@ applies one peak per 256 / ``POOL_SIZE`` cycles when it is kept full. With
 workload run of the testbench measures. The clusterers can offer up to eight
 peaks per 64 cycles, and the excess is dropped at booking and counted.
 
-After a disabling strobe that marks m_s, the last window with CFR on ends at n
-<= 8 m_s + 110 in each pass. Its peaks lie on samples M <= m_s + 7, so pass
-two's last pulse ends in slot M + 93 <= m_s + 100. ``STATUS.IDLE`` is 1 by slot
-m_s + 101, within 102 samples of the marked sample.
+After a disabling strobe that marks m_s, the last composite that can qualify
+in either pass is n = 8 m_s + 47, and its window closes by n = 8 m_s + 110.
+Its peaks lie on samples M <= m_s - 1, so pass two's last pulse ends in slot
+M + 93 <= m_s + 92. ``STATUS.IDLE`` is 1 by slot m_s + 93, within 94 samples of
+the marked sample.
 
 Size
 ----
