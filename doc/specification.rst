@@ -148,22 +148,25 @@ Clusterer
 Each pass has a clusterer with windows of 64 composite samples. Pass one's
 windows start where n mod 64 = 0 and pass two's where n mod 64 = 32, so the
 position in the window is q = (n - W) mod 64 with W = 0 or 32. Pass two's first
-window after a reset or realignment is partial (n = 0 to 31). ``EN`` and
-``THR`` switch at the marked composite itself, and ``LAMBDA`` at the first
-window start from there on (see Settings and the mark). ``EN`` is 0 after
-reset.
+window after a reset or realignment is partial (n = 0 to 31). The settings
+``EN``, ``THR`` and ``LAMBDA`` switch at the marked composite itself (see
+Settings and the mark), and ``EN`` is 0 after reset.
 
 A composite sample qualifies when ``EN`` is 1, the sample is valid and
 ``mag`` > ``THR``, with ``EN`` and ``THR`` as they stand for that sample. A
 window that holds a mark can therefore qualify its earlier samples with the
-old threshold and its later ones with the new. Let b be the position of the entry of the previous window
-that lies at q >= 57, if there is one. A qualifying sample at q < b - 56 is
+old threshold and its later ones with the new. Marks are at least 1024
+composites apart, so a window holds at most one.
+
+Let b be the position of the entry of the previous window that lies at q >=
+57, if there is one. A qualifying sample at q < b - 56 is
 dropped, because it lies within eight samples of that entry. This flag
 depends only on the position counter and b, and it is prepared a cycle ahead.
 
 The table holds four entries, each with a valid bit, ``mag``, s, n, both
-``th10`` and the ``THR`` under which the sample qualified. A qualifying sample that is not blocked, with magnitude v at position
-q, is handled as follows:
+``th10`` and a bit that tells whether the sample came before the window's
+mark or at and after it. A qualifying sample that is not blocked, with
+magnitude v at position q, is handled as follows:
 
 1. If a valid entry i lies within eight samples (q - q_i < 8), the sample
    replaces it when v > mag_i and is dropped otherwise. At most one entry can
@@ -178,9 +181,10 @@ hit the same entry. This loop sets the clock. It is never pipelined and never
 carries a timing exception.
 
 After the sample at q = 63, a window with at least one valid entry delivers
-its cluster: the entries with their own ``THR``, their count, the pass and
-the window's ``LAMBDA``, which is the one in force at its first sample (q = 0). The table is emptied and b is recorded for the next window. A
-window without an entry delivers nothing.
+its cluster: the entries, their count and the pass, the ``THR`` under which
+each entry qualified, and ``LAMBDA`` as it stands for the sample at q = 63.
+The table is emptied and b is recorded for the next window. A window without
+an entry delivers nothing.
 
 Booking and the pulse pool
 --------------------------
@@ -327,13 +331,13 @@ sample m_s (*Greenstone-CFR interface*, section Slot strobe). The mark travels
 with the sample, and each unit switches when the mark reaches it:
 
 - The predictor of each pass loads ``FREQ`` and ``OFFSET`` at tau = 8 m_s.
-- The clusterer of each pass loads ``EN`` and ``THR`` at the marked composite,
-  n = 8 m_s + 48, which is also the first composite rotated with the new NCO
-  settings. A sample is therefore qualified with the settings of its own slot
-  in both passes.
-- The clusterer of each pass loads ``LAMBDA`` at its first window start
-  n_w >= 8 m_s + 48. The regularization belongs to the cluster as a whole, so
-  it is taken once per window, at the window's first sample.
+- The clusterer of each pass loads ``EN``, ``THR`` and ``LAMBDA`` at the
+  marked composite, n = 8 m_s + 48, which is also the first composite rotated
+  with the new NCO settings. A sample is therefore qualified with the
+  settings of its own slot in both passes.
+- The regularization belongs to a cluster as a whole, so a cluster takes the
+  ``LAMBDA`` that stands at its window's last sample. A ``LAMBDA`` written
+  with the strobe that turns CFR on therefore applies to the first cluster.
 - The solver takes each peak's ``THR`` and the cluster's ``LAMBDA`` with the
   cluster, and it reads the shares directly from the committed set, since they
   change only with CFR off.
@@ -347,11 +351,10 @@ before it.
 
 The committed set is copied at the strobe and changes only at the next
 accepted strobe, so a staged write made after a strobe never reaches the slot
-that the strobe marked, in either pass. The last load is ``LAMBDA`` in pass
-two's clusterer. Its window start lies at most 8 m_s + 111 in pass two's
-numbering, and that composite leaves the predictor by slot m_s + 55. The
-strobe hold-off of 128 samples is longer, so every unit loads the set that its
-own strobe committed.
+that the strobe marked, in either pass. The last unit to switch is pass two's
+clusterer, at the marked composite, which leaves its predictor by slot m_s +
+48. The strobe hold-off of 128 samples is longer, so every unit loads the set
+that its own strobe committed.
 
 Memories
 --------
