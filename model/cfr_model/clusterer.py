@@ -15,7 +15,12 @@ BOUNDARY_START = WINDOW - SPACING + 1
 
 @dataclass(frozen=True)
 class Peak:
-    """One clusterer entry: composite index, magnitude, composite value, NCO phases."""
+    """One clusterer entry: composite index, magnitude, composite value, NCO phases.
+
+    ``threshold`` is the THR under which the sample qualified. The block keeps
+    one bit per entry (before or after the window's mark), which selects the
+    same value.
+    """
 
     n: int
     mag: int
@@ -23,17 +28,20 @@ class Peak:
     im: int
     th: tuple
     position: int
+    threshold: int = None
 
 
 @dataclass
 class Cluster:
-    """A closed window with at least one entry, as the clusterer delivers it."""
+    """A closed window with at least one entry, as the clusterer delivers it.
+
+    ``lam`` and ``settings`` are those that stand for the window's last sample.
+    """
 
     pass_index: int
     window: int
     close_n: int
     entries: list
-    threshold: int
     lam: int
     settings: object
 
@@ -43,8 +51,8 @@ class Cluster:
         return self.close_n if self.pass_index == 1 else self.close_n + 8 * SLOT_OFFSET[1]
 
 
-def window_load_point(schedule):
-    """Composite index from which each schedule point may be loaded."""
+def switch_points(schedule):
+    """Composite index at which each schedule point takes over: 0, then each marked composite."""
     return [0] + [8 * m + CENTRE for m in schedule.mark_samples()]
 
 
@@ -60,17 +68,16 @@ class Clusterer:
         self.pass_index = pass_index
         self.offset = (0 if pass_index == 1 else 32) if window_offset is None else window_offset
         self.schedule = schedule
-        self.load_points = np.array(window_load_point(schedule), dtype=np.int64)
+        self.switch_points = np.array(switch_points(schedule), dtype=np.int64)
         self.entries = [None] * ENTRIES
         self.window = None
-        self.settings = None
         self.boundary = None
         self.trace = []
 
-    def _open(self, window, first_n):
-        self.window = window
-        index = int(np.searchsorted(self.load_points, first_n, side="right")) - 1
-        self.settings = self.schedule.points[index][1]
+    def settings_at(self, n):
+        """Settings that stand for composite n."""
+        index = int(np.searchsorted(self.switch_points, n, side="right")) - 1
+        return self.schedule.points[index][1]
 
     def _insert(self, n, position, peak):
         if self.boundary is not None and position < self.boundary - (WINDOW - SPACING):
@@ -109,9 +116,9 @@ class Clusterer:
         self.entries = [None] * ENTRIES
         if not kept:
             return None
+        settings = self.settings_at(close_n)
         return Cluster(pass_index=self.pass_index, window=self.window, close_n=close_n, entries=kept,
-                       threshold=self.settings.threshold(self.pass_index), lam=self.settings.lam,
-                       settings=self.settings)
+                       lam=settings.lam, settings=settings)
 
     def process(self, composite):
         """Process a block of consecutive composites; return the closed clusters."""
@@ -123,20 +130,20 @@ class Clusterer:
         boundaries = np.flatnonzero(np.diff(windows)) + 1
         starts = np.concatenate(([0], boundaries))
         stops = np.concatenate((boundaries, [len(n)]))
+        points = np.searchsorted(self.switch_points, n, side="right") - 1
+        enable = np.array([settings.enable for _, settings in self.schedule.points], dtype=bool)[points]
+        threshold = np.array([settings.threshold(self.pass_index) for _, settings in self.schedule.points],
+                             dtype=np.int64)[points]
+        qualifies = enable & (composite.mag > threshold)
         for start, stop in zip(starts, stops):
-            window = int(windows[start])
-            if window != self.window:
-                self._open(window, int(n[start]))
-            threshold = self.settings.threshold(self.pass_index)
-            if self.settings.enable:
-                qualifying = np.flatnonzero(composite.mag[start:stop] > threshold) + start
-                for i in qualifying:
-                    sample = int(n[i])
-                    position = (sample - self.offset) % WINDOW
-                    peak = Peak(n=sample, mag=int(composite.mag[i]), re=int(composite.re[i]),
-                                im=int(composite.im[i]), th=(int(composite.th[i, 0]), int(composite.th[i, 1])),
-                                position=position)
-                    self._insert(sample, position, peak)
+            self.window = int(windows[start])
+            for i in np.flatnonzero(qualifies[start:stop]) + start:
+                sample = int(n[i])
+                position = (sample - self.offset) % WINDOW
+                peak = Peak(n=sample, mag=int(composite.mag[i]), re=int(composite.re[i]),
+                            im=int(composite.im[i]), th=(int(composite.th[i, 0]), int(composite.th[i, 1])),
+                            position=position, threshold=int(threshold[i]))
+                self._insert(sample, position, peak)
             last = int(n[stop - 1])
             if (last - self.offset) % WINDOW == WINDOW - 1:
                 cluster = self._close(last)

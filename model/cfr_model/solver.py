@@ -127,7 +127,9 @@ def solve(peaks, lag_table, threshold, lam, shares, generators=None):
 
     ``peaks`` are the booked Peak records in booking order (1 to 4),
     ``lag_table`` the 64 lag words or a (re, im) pair of arrays, ``shares``
-    the two committed shares. Returns a SolverResult.
+    the two committed shares. ``threshold`` is one THR for every peak, or
+    None to cut each peak to the THR under which it qualified. Returns a
+    SolverResult.
     """
     if isinstance(lag_table, tuple):
         lag_re, lag_im = lag_table
@@ -142,7 +144,7 @@ def solve(peaks, lag_table, threshold, lam, shares, generators=None):
     r8 = []
     e8 = []
     for i, peak in enumerate(peaks):
-        ratio, fraction, a[i] = excess(peak, threshold)
+        ratio, fraction, a[i] = excess(peak, peak.threshold if threshold is None else threshold)
         r8.append(ratio)
         e8.append(fraction)
 

@@ -86,8 +86,8 @@ def run(samples, initial, marks, lag_table, kernels, pool_size=8):
         solution = None
         pulses = []
         if booked:
-            solution = solve([b.peak for b in booked], lag_table, cluster.threshold, cluster.lam,
-                             cluster.settings.share, [b.generator for b in booked])
+            solution = solve([b.peak for b in booked], lag_table, None, cluster.lam, cluster.settings.share,
+                             [b.generator for b in booked])
             for i, item in enumerate(booked):
                 pulse = Pulse(booked=item, weights=solution.weights[i].copy())
                 if max(item.sample - PULSE_LEAD, 0) < final_until[cluster.pass_index]:

@@ -24,7 +24,7 @@ def peak(n, mag, re=1500, im=-900, th=(0, 0)):
 def make_cluster(peaks, pass_index=1, threshold=1000, lam=100):
     settings = Settings(enable=1, threshold1=threshold, threshold2=threshold, lam=lam, freq=FREQ, share=SHARE)
     return Cluster(pass_index=pass_index, window=peaks[0].n // 64, close_n=(peaks[0].n // 64) * 64 + 63,
-                   entries=peaks, threshold=threshold, lam=lam, settings=settings)
+                   entries=peaks, lam=lam, settings=settings)
 
 
 def test_one_free_generator_books_and_solves_the_largest_alone():
@@ -37,8 +37,8 @@ def test_one_free_generator_books_and_solves_the_largest_alone():
     assert sorted(p.n for p in dropped) == [1000, 1040]
 
     lag = lag_table()
-    result = solve([b.peak for b in booked], lag, cluster.threshold, cluster.lam, SHARE, [7])
-    alone = solve([peak(1016, 1900)], lag, cluster.threshold, cluster.lam, SHARE)
+    result = solve([b.peak for b in booked], lag, cluster.settings.threshold1, cluster.lam, SHARE, [7])
+    alone = solve([peak(1016, 1900)], lag, cluster.settings.threshold1, cluster.lam, SHARE)
     assert result.count == 1 and np.array_equal(result.w, alone.w)
     re0 = int(unpack_lag(lag)[0][0])
     assert result.G[0, 0].tolist() == [re0 + cluster.lam, 0]

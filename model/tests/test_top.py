@@ -21,7 +21,7 @@ def test_both_passes_see_the_same_nco_phase(scenario):
     assert first.th[8 * 2000 + 48].tolist() == [0x123456 >> 14, 0xFEDCBA >> 14]
 
 
-def test_cfr_starts_at_the_first_window_after_the_mark(scenario):
+def test_cfr_starts_at_the_marked_composite(scenario):
     records = scenario["result"].records
     first = {1: None, 2: None}
     for record in records:
@@ -30,8 +30,11 @@ def test_cfr_starts_at_the_first_window_after_the_mark(scenario):
             first[index] = min(p.n for p in record.cluster.entries)
     print("first peaks", first)
     mark = 8 * 200 + 48
-    assert first[1] >= -(-mark // 64) * 64
-    assert first[2] >= -(-(mark - 32) // 64) * 64 + 32
+    assert first[1] >= mark and first[2] >= mark
+
+    # the window that holds the mark already qualifies the samples after it
+    assert first[1] // 64 == mark // 64
+    assert all(p.threshold == scenario["stimulus"].threshold for r in records for p in r.cluster.entries)
 
 
 def test_units_reproduce_the_top_level(scenario):
@@ -49,8 +52,7 @@ def test_units_reproduce_the_top_level(scenario):
         assert [(b.peak.n, b.generator) for b in booked] == [(b.peak.n, b.generator) for b in record.booked]
         assert dropped == record.dropped
         if booked:
-            solution = solve([b.peak for b in booked], scenario["lag"], item.threshold, item.lam,
-                             item.settings.share)
+            solution = solve([b.peak for b in booked], scenario["lag"], None, item.lam, item.settings.share)
             assert np.array_equal(solution.weights, record.solution.weights)
             pulses += [Pulse(b, solution.weights[i]) for i, b in enumerate(booked)]
 
