@@ -118,7 +118,9 @@ module cfr
   logic signed [3:0][12:0] cl1_im;
   logic [3:0][15:0]        cl1_index;
   logic [3:0][1:0][9:0]    cl1_th;
-  logic [15:0]             cl1_threshold;
+  logic [3:0]              cl1_late;
+  logic [15:0]             cl1_threshold_early;
+  logic [15:0]             cl1_threshold_late;
   logic [13:0]             cl1_lambda;
   logic                    clus1_enabled;
   logic                    clus1_empty;
@@ -144,7 +146,9 @@ module cfr
     .cl_im          (cl1_im),
     .cl_index       (cl1_index),
     .cl_th          (cl1_th),
-    .cl_threshold   (cl1_threshold),
+    .cl_late        (cl1_late),
+    .cl_threshold_early (cl1_threshold_early),
+    .cl_threshold_late  (cl1_threshold_late),
     .cl_lambda      (cl1_lambda),
     .enabled        (clus1_enabled),
     .empty          (clus1_empty)
@@ -216,7 +220,9 @@ module cfr
   logic signed [3:0][12:0] cl2_im;
   logic [3:0][15:0]        cl2_index;
   logic [3:0][1:0][9:0]    cl2_th;
-  logic [15:0]             cl2_threshold;
+  logic [3:0]              cl2_late;
+  logic [15:0]             cl2_threshold_early;
+  logic [15:0]             cl2_threshold_late;
   logic [13:0]             cl2_lambda;
   logic                    clus2_enabled;
   logic                    clus2_empty;
@@ -242,7 +248,9 @@ module cfr
     .cl_im          (cl2_im),
     .cl_index       (cl2_index),
     .cl_th          (cl2_th),
-    .cl_threshold   (cl2_threshold),
+    .cl_late        (cl2_late),
+    .cl_threshold_early (cl2_threshold_early),
+    .cl_threshold_late  (cl2_threshold_late),
     .cl_lambda      (cl2_lambda),
     .enabled        (clus2_enabled),
     .empty          (clus2_empty)
@@ -279,7 +287,7 @@ module cfr
   logic [2:0]              bk_count;
   logic                    bk_pass;
   logic [3:0]              bk_age;
-  logic [15:0]             bk_threshold;
+  logic [3:0][15:0]        bk_threshold;
   logic [13:0]             bk_lambda;
   logic [3:0][15:0]        bk_mag;
   logic signed [3:0][12:0] bk_re;
@@ -312,7 +320,9 @@ module cfr
     .cl1_im          (cl1_im),
     .cl1_index       (cl1_index),
     .cl1_th          (cl1_th),
-    .cl1_threshold   (cl1_threshold),
+    .cl1_late        (cl1_late),
+    .cl1_threshold_early (cl1_threshold_early),
+    .cl1_threshold_late  (cl1_threshold_late),
     .cl1_lambda      (cl1_lambda),
     .cl2_valid       (cl2_valid),
     .cl2_entry_valid (cl2_entry_valid),
@@ -321,7 +331,9 @@ module cfr
     .cl2_im          (cl2_im),
     .cl2_index       (cl2_index),
     .cl2_th          (cl2_th),
-    .cl2_threshold   (cl2_threshold),
+    .cl2_late        (cl2_late),
+    .cl2_threshold_early (cl2_threshold_early),
+    .cl2_threshold_late  (cl2_threshold_late),
     .cl2_lambda      (cl2_lambda),
     .w_valid         (w_valid),
     .w_gen           (w_gen),

@@ -26,7 +26,9 @@ module cfr_clusterer #(
     output logic signed [3:0][12:0]  cl_im,
     output logic [3:0][15:0]         cl_index,
     output logic [3:0][1:0][9:0]     cl_th,
-    output logic [15:0]              cl_threshold,
+    output logic [3:0]               cl_late,
+    output logic [15:0]              cl_threshold_early,
+    output logic [15:0]              cl_threshold_late,
     output logic [13:0]              cl_lambda,
     output logic                     enabled,
     output logic                     empty
@@ -40,11 +42,12 @@ module cfr_clusterer #(
         return i * (ENTRIES - 1) + (j < i ? j : j - 1);
     endfunction
 
-    // Window-level settings
-    logic        window_enable;
+    // Settings in force, and the threshold at the window start
+    logic        current_enable;
+    logic [15:0] current_threshold;
+    logic [13:0] current_lambda;
     logic [15:0] window_threshold;
-    logic [13:0] window_lambda;
-    logic        mark_pending;
+    logic        window_marked;
 
     // Sample register ahead of the loop
     logic        sample_qualify;
@@ -55,6 +58,7 @@ module cfr_clusterer #(
     logic signed [12:0] sample_re;
     logic signed [12:0] sample_im;
     logic [1:0][9:0]    sample_th;
+    logic               sample_late;
 
     // Entry table, the loop state
     logic [ENTRIES-1:0]       entry_valid;
@@ -67,6 +71,7 @@ module cfr_clusterer #(
     logic signed [ENTRIES-1:0][12:0] entry_re;
     logic signed [ENTRIES-1:0][12:0] entry_im;
     logic [ENTRIES-1:0][1:0][9:0]    entry_th;
+    logic [ENTRIES-1:0]              entry_late;
 
     // Boundary entry of the previous window
     logic       boundary_valid;
@@ -76,41 +81,53 @@ module cfr_clusterer #(
     logic [5:0] input_position;
     assign input_position = c_index[5:0] - OFFSET;
 
-    // Switch settings at the first window start after the mark
+    // Switch settings at the marked composite
     logic window_start;
     logic load_settings;
     assign window_start = c_valid && input_position == 6'd0;
-    assign load_settings = window_start && (mark_pending || c_mark);
+    assign load_settings = c_valid && c_mark;
 
     // Take the committed settings at a flush, because marks in flight are lost with their samples
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            window_enable <= 1'b0;
-            window_threshold <= '0;
-            window_lambda <= '0;
+            current_enable <= 1'b0;
+            current_threshold <= '0;
+            current_lambda <= '0;
         end else if (load_settings || flush) begin
-            window_enable <= set_enable;
-            window_threshold <= set_threshold;
-            window_lambda <= set_lambda;
+            current_enable <= set_enable;
+            current_threshold <= set_threshold;
+            current_lambda <= set_lambda;
         end
     end
+
+    // Keep the threshold from before the window's mark, at most one mark a window
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            window_threshold <= '0;
+        end else if (flush) begin
+            window_threshold <= set_threshold;
+        end else if (window_start) begin
+            window_threshold <= current_threshold;
+        end
+    end
+
+    logic late_now;
+    assign late_now = load_settings || (window_marked && !window_start);
 
     always_ff @(posedge clk) begin
         if (!rst_n || flush) begin
-            mark_pending <= 1'b0;
-        end else if (load_settings) begin
-            mark_pending <= 1'b0;
-        end else if (c_valid && c_mark) begin
-            mark_pending <= 1'b1;
+            window_marked <= 1'b0;
+        end else if (c_valid) begin
+            window_marked <= late_now;
         end
     end
 
-    // Qualify one cycle ahead with the settings of the incoming window
+    // Qualify one cycle ahead with the settings of the incoming sample
     logic        enable_now;
     logic [15:0] threshold_now;
     logic        qualify_now;
-    assign enable_now = load_settings ? set_enable : window_enable;
-    assign threshold_now = load_settings ? set_threshold : window_threshold;
+    assign enable_now = load_settings ? set_enable : current_enable;
+    assign threshold_now = load_settings ? set_threshold : current_threshold;
     assign qualify_now = c_valid && enable_now && c_mag > threshold_now;
 
     // Loop decision
@@ -230,6 +247,7 @@ module cfr_clusterer #(
         sample_re <= c_re;
         sample_im <= c_im;
         sample_th <= c_th;
+        sample_late <= late_now;
     end
 
     // Update the table
@@ -255,6 +273,7 @@ module cfr_clusterer #(
                 entry_re[i] <= sample_re;
                 entry_im[i] <= sample_im;
                 entry_th[i] <= sample_th;
+                entry_late[i] <= sample_late;
             end
         end
     end
@@ -296,10 +315,12 @@ module cfr_clusterer #(
         end
     end
 
+    // Take the window's thresholds and the regularization of its last sample
     always_ff @(posedge clk) begin
         if (sample_close) begin
-            cl_threshold <= window_threshold;
-            cl_lambda <= window_lambda;
+            cl_threshold_early <= window_threshold;
+            cl_threshold_late <= current_threshold;
+            cl_lambda <= current_lambda;
         end
     end
 
@@ -309,8 +330,9 @@ module cfr_clusterer #(
     assign cl_im = entry_im;
     assign cl_index = entry_position;
     assign cl_th = entry_th;
+    assign cl_late = entry_late;
 
-    assign enabled = window_enable;
+    assign enabled = current_enable;
     assign empty = !(|entry_valid) && !cl_valid;
 
 endmodule

@@ -17,7 +17,9 @@ module cfr_pool #(
     input  logic signed [3:0][12:0]  cl1_im,
     input  logic [3:0][15:0]         cl1_index,
     input  logic [3:0][1:0][9:0]     cl1_th,
-    input  logic [15:0]              cl1_threshold,
+    input  logic [3:0]               cl1_late,
+    input  logic [15:0]              cl1_threshold_early,
+    input  logic [15:0]              cl1_threshold_late,
     input  logic [13:0]              cl1_lambda,
 
     input  logic                     cl2_valid,
@@ -27,7 +29,9 @@ module cfr_pool #(
     input  logic signed [3:0][12:0]  cl2_im,
     input  logic [3:0][15:0]         cl2_index,
     input  logic [3:0][1:0][9:0]     cl2_th,
-    input  logic [15:0]              cl2_threshold,
+    input  logic [3:0]               cl2_late,
+    input  logic [15:0]              cl2_threshold_early,
+    input  logic [15:0]              cl2_threshold_late,
     input  logic [13:0]              cl2_lambda,
 
     input  logic                     w_valid,
@@ -41,7 +45,7 @@ module cfr_pool #(
     output logic [2:0]               bk_count,
     output logic                     bk_pass,
     output logic [3:0]               bk_age,
-    output logic [15:0]              bk_threshold,
+    output logic [3:0][15:0]         bk_threshold,
     output logic [13:0]              bk_lambda,
     output logic [3:0][15:0]         bk_mag,
     output logic signed [3:0][12:0]  bk_re,
@@ -83,7 +87,9 @@ module cfr_pool #(
     logic signed [3:0][12:0]  capture_im;
     logic [3:0][15:0]         capture_index;
     logic [3:0][1:0][9:0]     capture_th;
-    logic [15:0]              capture_threshold;
+    logic [3:0]               capture_late;
+    logic [15:0]              capture_threshold_early;
+    logic [15:0]              capture_threshold_late;
     logic [13:0]              capture_lambda;
 
     always_ff @(posedge clk) begin
@@ -105,7 +111,9 @@ module cfr_pool #(
             capture_im <= cl2_valid ? cl2_im : cl1_im;
             capture_index <= cl2_valid ? cl2_index : cl1_index;
             capture_th <= cl2_valid ? cl2_th : cl1_th;
-            capture_threshold <= cl2_valid ? cl2_threshold : cl1_threshold;
+            capture_late <= cl2_valid ? cl2_late : cl1_late;
+            capture_threshold_early <= cl2_valid ? cl2_threshold_early : cl1_threshold_early;
+            capture_threshold_late <= cl2_valid ? cl2_threshold_late : cl1_threshold_late;
             capture_lambda <= cl2_valid ? cl2_lambda : cl1_lambda;
         end
     end
@@ -321,7 +329,6 @@ module cfr_pool #(
 
     assign bk_pass = capture_pass;
     assign bk_age = BOOKING_AGE;
-    assign bk_threshold = capture_threshold;
     assign bk_lambda = capture_lambda;
 
     always_comb begin
@@ -331,6 +338,7 @@ module cfr_pool #(
             bk_im[j] = capture_im[booked_entry[j]];
             bk_index[j] = capture_index[booked_entry[j]];
             bk_th[j] = capture_th[booked_entry[j]];
+            bk_threshold[j] = capture_late[booked_entry[j]] ? capture_threshold_late : capture_threshold_early;
         end
     end
 

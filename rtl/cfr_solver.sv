@@ -10,7 +10,7 @@ module cfr_solver (
   input  logic [2:0]              bk_count,
   input  logic                    bk_pass,
   input  logic [3:0]              bk_age,
-  input  logic [15:0]             bk_threshold,
+  input  logic [3:0][15:0]        bk_threshold,
   input  logic [13:0]             bk_lambda,
   input  logic [3:0][15:0]        bk_mag,
   input  logic signed [3:0][12:0] bk_re,

@@ -8,7 +8,7 @@ module cfr_solver_excess (
 
   input  logic                    start,
   input  logic [2:0]              count,
-  input  logic [15:0]             threshold,
+  input  logic [3:0][15:0]        threshold,
   input  logic [3:0][15:0]        mag,
   input  logic signed [3:0][12:0] sample_re,
   input  logic signed [3:0][12:0] sample_im,
@@ -71,22 +71,22 @@ module cfr_solver_excess (
   always_ff @(posedge capture_clk) begin
     for (int i = 0; i < 4; i++) begin
       divisor[i] <= mag[i];
-      above[i] <= threshold >= mag[i];
+      above[i] <= threshold[i] >= mag[i];
       row_valid[i] <= 3'(i) < count;
       peak_re[i] <= $signed(sample_re[i]);
       peak_im[i] <= $signed(sample_im[i]);
     end
   end
 
-  // Two quotient bits per cycle of 256 * threshold / mag, the first two
-  // straight from the booking bus
+  // Two quotient bits per cycle of 256 * threshold / mag, each peak with its
+  // own threshold, the first two straight from the booking bus
   always_ff @(posedge divide_clk) begin
     for (int i = 0; i < 4; i++) begin
       logic [16:0] partial;
       logic [15:0] rest;
       logic [15:0] by;
       logic [1:0]  bits;
-      rest = start ? threshold : remainder[i];
+      rest = start ? threshold[i] : remainder[i];
       by = start ? mag[i] : divisor[i];
       for (int k = 1; k >= 0; k--) begin
         partial = {rest, 1'b0};
