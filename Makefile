@@ -217,3 +217,4 @@ handoff: $(BUILD_DIR)/finish/$(CFR_TOP).odb
 	CFR_HANDOFF_CORNER=ss $(PNR_RUN) -log $(HANDOFF_DIR)/handoff_ss.log flow/handoff.tcl
 	CFR_HANDOFF_CORNER=ff $(PNR_RUN) -log $(HANDOFF_DIR)/handoff_ff.log flow/handoff.tcl
 	cp $(BUILD_DIR)/finish/$(CFR_TOP).gds $(HANDOFF_DIR)/
+	$(MAKE) check-handoff

@@ -17,7 +17,7 @@ CLOCK_SKEW_MAX_PS = 80
 UTILIZATION_MAX_PCT = 70
 
 .PHONY: checks check-slvt test-check-slvt check-clock-tree test-check-clock-tree check-utilization \
-	test-check-utilization scan-shift test-scan-shift power-sources
+	test-check-utilization scan-shift test-scan-shift power-sources check-handoff test-check-handoff
 checks: check-slvt check-clock-tree check-utilization scan-shift
 
 # SLVT share
@@ -73,3 +73,17 @@ test-scan-shift:
 # Power feed points for the IR check
 power-sources:
 	python3 scripts/bump_sources.py $(CHECK_LAYOUT_DEF) --out signoff/power_sources.toml
+
+# Hand-off views of make handoff
+check-handoff:
+	python3 scripts/check_handoff.py $(HANDOFF_DIR)
+
+# Show that the check fails on a fast view that repeats the slow delays
+test-check-handoff:
+	@rm -rf $(CHECK_DIR)/handoff_bad && mkdir -p $(CHECK_DIR)/handoff_bad
+	@for view in $(HANDOFF_DIR)/*; do ln -s $$(realpath $$view) $(CHECK_DIR)/handoff_bad/; done
+	@ln -sf $$(realpath $(HANDOFF_DIR)/cfr_ss.lib) $(CHECK_DIR)/handoff_bad/cfr_ff.lib
+	@if python3 scripts/check_handoff.py $(CHECK_DIR)/handoff_bad > $(CHECK_DIR)/handoff_bad.log; then \
+		cat $(CHECK_DIR)/handoff_bad.log; echo "The hand-off check passed a fast view with slow delays"; exit 1; fi; \
+	grep "Error" $(CHECK_DIR)/handoff_bad.log | head -3; \
+	grep -q "Hand-off check FAILED" $(CHECK_DIR)/handoff_bad.log && echo "The hand-off check failed on the fast view with slow delays, as it must"
