@@ -33,6 +33,7 @@ module cfr_tb;
   localparam int MAX_ERRORS         = 5;
   localparam int PREADY_LIMIT       = 2000;
   localparam int BRIDGE_RESET_EDGES = 4;
+  localparam int SOLVER_LIMIT       = 40;
 
   // Output beats due this many cycles after a flush may still leave
   // A realigning beat sampled at edge R cannot stop the output register loaded at that same
@@ -442,8 +443,11 @@ module cfr_tb;
       pool_size = int'(apb_prdata[3:0]);
     if (flags[APB_POOL] && case_pool_size != int'(apb_prdata[3:0]))
       fail($sformatf("CAP gives a pool of %0d generators, the case was generated for %0d", apb_prdata[3:0], case_pool_size));
-    if (flags[APB_SOLVER])
+    if (flags[APB_SOLVER]) begin
       solver_worst = int'(apb_prdata[7:0]);
+      if (solver_worst > SOLVER_LIMIT)
+        fail($sformatf("SOLVER_WORST reads %0d cycles, above the limit of %0d", solver_worst, SOLVER_LIMIT));
+    end
     if (flags[APB_FIRST]) begin
       peaks_first += longint'(apb_prdata[15:0]);
       if (peaks_first_cycle < 0)

@@ -12,7 +12,8 @@ import numpy as np
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
-from cfr_model.clusterer import Clusterer  # noqa: E402
+import cfr_model.top  # noqa: E402
+from cfr_model.clusterer import WINDOW, Clusterer  # noqa: E402
 from cfr_model.predictor import predict  # noqa: E402
 from cfr_model.settings import Schedule, Settings, pack_beats, pack_kernel_word, pack_lag  # noqa: E402
 from cfr_model.tables import ELUT  # noqa: E402
@@ -46,7 +47,9 @@ REALIGN_OFFSETS = tuple(offset for offset in range(1, 16) if offset % SAMPLE_CYC
 APB_CYCLES = 64
 APB_SAMPLE = 40
 EVENT_MARGIN = 32
-O1, O2 = 40, 78
+O1, O2 = 39, 78
+DRAIN_SAMPLES = 94
+REFERENCE = 24000
 
 # Carrier plan: two 100 MHz carriers 100 MHz apart, NCO words on the composite rate
 COMPOSITE_RATE_MHZ = 983.04
@@ -122,6 +125,30 @@ def tone_burst(samples, start, length, amplitude, carrier=0, step=0.25, decay=0.
             samples[start + k, carrier, 0] += round(value.real)
             samples[start + k, carrier, 1] += round(value.imag)
     np.clip(samples, -32768, 32767, out=samples)
+
+
+def impulse(samples, k, amplitude, phase=0.0):
+    """Add one sample on carrier 0, whose composite peak falls on n = 8k + 48 with phase 0 of the interpolator."""
+    tone_burst(samples, k, 1, amplitude, phase=phase)
+
+
+def band_limited_peak(samples, centre, amplitude, phase=0.0):
+    """Add a pulse on carrier 0 whose composite peak falls between two samples, at n = 8 centre + 48."""
+    first = int(np.floor(centre)) - 15
+    t = np.arange(first, first + 32) - centre
+    values = amplitude * pulse_shape(t) / pulse_shape(np.array([0.0]))[0] * np.exp(2j * np.pi * phase)
+    samples[first:first + 32, 0, 0] += np.round(values.real).astype(np.int64)
+    samples[first:first + 32, 0, 1] += np.round(values.imag).astype(np.int64)
+
+
+def threshold_of(fraction):
+    """THRESH of an amplitude that is a fraction of the reference."""
+    return round((fraction * REFERENCE) ** 2 / (1 << 18))
+
+
+def next_sample(k, residue):
+    """First sample at or after k whose index is residue modulo 8."""
+    return k + (residue - k) % 8
 
 
 # Case builder
@@ -697,9 +724,13 @@ def strobe_run(case):
     start(case)
     case.settings(1, threshold1=300, threshold2=320, lam=400, offset=(0x080000, 0x180000))
     mark = strobe_after_accesses(case, HOLD_OFF)
-    total = mark + 6 * 170 + 200
+
+    # Two marks at position 40 of a pass one window, which is position 8 of pass two's
+    raised = next_sample(mark + 5 * 170 + 1 + 170, 7)
+    lowered = raised + HOLD_OFF + 8
+    total = lowered + 200
     samples = noise(total, 3000, seed=41)
-    samples[-140:] = noise(140, 250, seed=42)
+    samples[raised - 120:] = noise(total - raised + 120, 250, seed=42)
     case.stream(FIRST_BEAT, samples)
 
     # Change both thresholds at a strobe mid-traffic, and raise LAMBDA so that every Gram
@@ -743,12 +774,51 @@ def strobe_run(case):
     case.strobe(sample_cycle(mark))
     case.at(sample_cycle(mark + 10))
     case.write(CTRL, 1)
+    low = (threshold_of(0.50), threshold_of(0.40))
+    high = (threshold_of(0.60), threshold_of(0.48))
+    case.write(THRESH1, low[0])
+    case.write(THRESH2, low[1])
     mark += 170
     case.strobe(sample_cycle(mark) + 1)
+
+    # Raise both thresholds and LAMBDA at a mark inside a window. Pass one finds a peak
+    # between the two thresholds before the mark and a larger one after it. Pass two
+    # finds one of its own before the mark, the rest of pass one's later peak, and one
+    # after the mark that pass one leaves alone.
+    case.at(sample_cycle(raised - 100))
+    case.write(THRESH1, high[0])
+    case.write(THRESH2, high[1])
+    case.write(LAMBDA, 1200)
+    place_split_window(samples, raised, (0.55, 0.45, 0.65, 0.55))
+    case.strobe(sample_cycle(raised))
+
+    # Lower them again at the next such mark
+    case.at(sample_cycle(raised + 40))
+    case.write(THRESH1, low[0])
+    case.write(THRESH2, low[1])
+    place_split_window(samples, lowered, (0.65, 0.53, 0.55, 0.44))
+    case.strobe(sample_cycle(lowered))
+    case.stream(FIRST_BEAT, samples)
+    case.window_marks = ((raised, high, low), (lowered, low, high))
     end = closing_reads(case, sample_cycle(total - 60))
     case.finish(max(end, sample_cycle(total - 1)) + 8)
     case.check = check_strobe
     return case
+
+
+def place_split_window(samples, mark, fractions):
+    """Peaks around a mark at position 40 of pass one's window and 8 of pass two's.
+
+    Pass one's peaks lie at positions 8 and 56. Pass two's own peaks lie at its
+    positions 4 and 40, below pass one's threshold. The one at 4 falls between two
+    samples and is turned by a quarter cycle, so that the others' tails change its
+    magnitude the least.
+    """
+    first, own_before, second, own_after = (fraction * REFERENCE for fraction in fractions)
+    impulse(samples, mark - 4, first)
+    band_limited_peak(samples, mark - 0.5, own_before, phase=0.25)
+    impulse(samples, mark + 2, second)
+    impulse(samples, mark + 4, own_after)
 
 
 def check_strobe(case, segments):
@@ -758,6 +828,68 @@ def check_strobe(case, segments):
     if len(shifted) < 4:
         raise ValueError(f"strobe: only {len(shifted)} clusters of several peaks at a shift of two")
     case.note(f"strobe: {len(shifted)} clusters of several peaks solved at a shift of two")
+    check_marks_inside_windows(case, segments[0])
+
+
+class WindowStartClusterer(Clusterer):
+    """Clusterer that takes every setting at the first window start from the marked composite on."""
+
+    def __init__(self, pass_index, schedule, window_offset=None):
+        super().__init__(pass_index, schedule, window_offset)
+        points = self.switch_points
+        points[1:] += (self.offset - points[1:]) % WINDOW
+
+
+def run_segment(case, segment, marks=None, clusterer=Clusterer):
+    """Run the model on a segment again, with other strobe contents or another clusterer."""
+    words = [word for _, word in segment.samples]
+    marks = segment.marks if marks is None else marks
+    cfr_model.top.Clusterer = clusterer
+    try:
+        return run_model(words, segment.initial, marks, case.lags, case.kernels, case.pool_size)
+    finally:
+        cfr_model.top.Clusterer = Clusterer
+
+
+def window_record(result, pass_index, n):
+    offset = 0 if pass_index == 1 else WINDOW // 2
+    found = [record for record in result.records
+             if record.cluster.pass_index == pass_index and record.cluster.window == (n - offset) // WINDOW]
+    return found[0] if len(found) == 1 else None
+
+
+def check_marks_inside_windows(case, segment):
+    """Make sure that each pass mixes two thresholds in the window of each mark, as intended."""
+    result = segment.result
+    wrong = run_segment(case, segment, clusterer=WindowStartClusterer)
+    reordered = 0
+    for mark, new, old in case.window_marks:
+        marked = 8 * mark + 48
+        for pass_index in (1, 2):
+            record = window_record(result, pass_index, marked)
+            where = f"strobe: pass {pass_index} at the mark of sample {mark}"
+            if record is None or record.dropped or len(record.booked) != len(record.cluster.entries):
+                raise ValueError(f"{where}: no cluster with every entry booked")
+            entries = record.cluster.entries
+            before = [entry for entry in entries if entry.n < marked]
+            after = [entry for entry in entries if entry.n >= marked]
+            which = pass_index - 1
+            if {e.threshold for e in before} != {old[which]} or {e.threshold for e in after} != {new[which]}:
+                raise ValueError(f"{where}: the entries do not hold one old and one new threshold")
+            between = [e for e in entries if min(old[which], new[which]) < e.mag <= max(old[which], new[which])]
+            if not between:
+                raise ValueError(f"{where}: no entry lies between the two thresholds")
+            reordered += [b.peak.n for b in record.booked] != [e.n for e in entries]
+            other = window_record(wrong, pass_index, marked)
+            if other is not None and [(e.n, e.threshold) for e in other.cluster.entries] == [
+                    (e.n, e.threshold) for e in entries]:
+                raise ValueError(f"{where}: the window start rule gives the same cluster")
+        if np.array_equal(result.pass2[mark - 40:mark + 40], wrong.pass2[mark - 40:mark + 40]):
+            raise ValueError(f"strobe: the window start rule gives the same output around sample {mark}")
+        case.note(f"strobe: mark of sample {mark} splits the windows of both passes between two thresholds")
+    if not reordered:
+        raise ValueError("strobe: no mixed cluster is booked out of entry order")
+    case.note(f"strobe: {reordered} mixed clusters booked out of entry order")
 
 
 def tables(case):
@@ -765,9 +897,8 @@ def tables(case):
     start(case)
     case.settings(1, threshold1=300, threshold2=320, lam=400)
     mark = strobe_after_accesses(case, HOLD_OFF)
-    total = mark + 700
+    total = mark + 1500
     samples = noise(total, 3000, seed=51)
-    samples[-140:] = noise(140, 250, seed=52)
     case.stream(FIRST_BEAT, samples)
 
     # Busy: every table access fails and changes nothing
@@ -805,10 +936,120 @@ def tables(case):
     case.write(0x060, 0x1, slverr=True)
     case.read(0x03C, slverr=True)
     case.write(CTRL, 1)
-    case.strobe(sample_cycle(max(mark + HOLD_OFF + 8, sample_at(case.idle_after() + 16))))
+
+    # Turn CFR on with thresholds T1, and stage T2 with CFR off right after the strobe.
+    # Both passes must keep T1 for the whole slot.
+    first_threshold = (threshold_of(0.45), threshold_of(0.38))
+    second_threshold = threshold_of(0.58)
+    case.write(THRESH1, first_threshold[0])
+    case.write(THRESH2, first_threshold[1])
+    enabled = max(mark + HOLD_OFF + 8, sample_at(case.idle_after() + 16))
+    samples[enabled - 20:] = noise(len(samples) - enabled + 20, 250, seed=52)
+    cycle = sample_cycle(enabled)
+    case.strobe(cycle)
+    case.at(cycle + 16)
+    case.staging_writes = [case.write(THRESH1, second_threshold), case.write(THRESH2, second_threshold),
+                           case.write(CTRL, 0)]
+
+    # Peaks that only T1 lets pass one take, that only T1 lets pass two take, and above T2
+    disabled = next_sample(enabled + 500, 7)
+    levels = (0.52, 0.42, 0.66)
+    for index, k in enumerate(range(enabled + 20, disabled - 60, 24)):
+        impulse(samples, k, levels[index % 3] * REFERENCE, phase=0.37 * index)
+
+    # Disable at a mark in position 8 of pass two's window. Pass two's peak just before
+    # the mark ends the last pulse as late as the drain allows, and the peak after the
+    # mark must not be taken.
+    band_limited_peak(samples, disabled - 0.625, 0.42 * REFERENCE)
+    impulse(samples, disabled + 6, 0.42 * REFERENCE)
+    case.strobe(sample_cycle(disabled))
+    case.idle_reads = []
+    for offset in (DRAIN_SAMPLES - 10, DRAIN_SAMPLES):
+        case.at(sample_cycle(disabled + offset))
+        case.idle_reads.append(case.read(STATUS))
+        if case.idle_reads[-1].start != case.idle_reads[-1].cycle:
+            raise ValueError("tables: a STATUS read after the disabling strobe waits for another access")
+
+    # Turn CFR on again, which takes T2 at last
+    case.write(CTRL, 1)
+    reenabled = disabled + HOLD_OFF + 8
+    for index, k in enumerate(range(reenabled + 20, reenabled + 90, 24)):
+        impulse(samples, k, (0.52, 0.66)[index % 2] * REFERENCE, phase=0.29 * index)
+    case.strobe(sample_cycle(reenabled))
+    case.stream(FIRST_BEAT, samples)
+    case.staging_marks = (enabled, disabled, reenabled, first_threshold, second_threshold)
+    total = reenabled + 200
+    for cycle in [cycle for cycle in case.beats if cycle >= sample_cycle(total)]:
+        del case.beats[cycle]
     end = closing_reads(case, sample_cycle(total - 60))
     case.finish(max(end, sample_cycle(total - 1)) + 8)
+    case.check = check_tables
     return case
+
+
+def check_tables(case, segments):
+    """Make sure that the staged writes after a strobe show, and decide STATUS after the disabling strobe."""
+    segment = segments[0]
+    result = segment.result
+    enabled, disabled, reenabled, first_threshold, second_threshold = case.staging_marks
+    slot = slice(enabled, disabled)
+
+    def entries(records, pass_index, low, high):
+        return [(entry.n, entry.threshold) for record in records if record.cluster.pass_index == pass_index
+                for entry in record.cluster.entries if low <= entry.n < high]
+
+    # The slot runs on T1 in both passes, and pass two takes peaks after a window start that follows the writes
+    low, high = 8 * enabled + 48, 8 * disabled + 48
+    for pass_index in (1, 2):
+        found = entries(result.records, pass_index, low, high)
+        if len(found) < 4 or {threshold for _, threshold in found} != {first_threshold[pass_index - 1]}:
+            raise ValueError(f"tables: pass {pass_index} did not run the slot on T1")
+    written = max(access.start for access in case.staging_writes) + APB_SAMPLE
+    composite = written - segment.start_cycle - 8 * O1
+    window_start = composite + (WINDOW // 2 - composite) % WINDOW
+    later = [n for n, _ in entries(result.records, 2, window_start, high)]
+    if len(later) < 4:
+        raise ValueError("tables: pass two took too few peaks after the writes had reached the block")
+
+    # Taking the staged values at the strobe would change both passes in the slot
+    for change in ({"threshold1": second_threshold, "threshold2": second_threshold}, {"enable": 0}):
+        marks = [(m, replace(staged, **change) if m == enabled else staged) for m, staged in segment.marks]
+        other = run_segment(case, segment, marks)
+        if np.array_equal(other.pass1[slot], result.pass1[slot]) or \
+                entries(other.records, 2, low, high) == entries(result.records, 2, low, high):
+            raise ValueError(f"tables: staging {change} at the strobe would not change both passes")
+
+    # CFR off from the mark: the peak after it is left alone, which the window start rule would take
+    wrong = run_segment(case, segment, clusterer=WindowStartClusterer)
+    if entries(result.records, 2, high, 8 * reenabled + 48) or np.array_equal(wrong.pass2, result.pass2):
+        raise ValueError("tables: switching CFR off at the mark shows no difference")
+
+    # The next strobe takes T2, and T1 there would give other outputs
+    marks = [(m, replace(staged, threshold1=first_threshold[0], threshold2=first_threshold[1])
+              if m == reenabled else staged) for m, staged in segment.marks]
+    other = run_segment(case, segment, marks)
+    if np.array_equal(other.pass2[reenabled:], result.pass2[reenabled:]):
+        raise ValueError("tables: T2 after the last strobe gives the same output as T1")
+
+    # IDLE may rise in the slot after the last pulse ends, and the drain bound allows no later
+    last = max(pulse.booked.start + 31 for record in result.records for pulse in record.pulses
+               if pulse.booked.start < disabled + DRAIN_SAMPLES)
+    if last != disabled + DRAIN_SAMPLES - 2:
+        raise ValueError(f"tables: the last pulse ends in slot {last}, not at the drain bound")
+    for access in case.idle_reads:
+        earliest = (access.start - segment.start_cycle) // SAMPLE_CYCLES
+        latest = (access.start + APB_SAMPLE - segment.start_cycle) // SAMPLE_CYCLES
+        if latest <= last:
+            idle = 0
+        elif earliest >= last + 2:
+            idle = 1
+        else:
+            raise ValueError(f"tables: the STATUS read at cycle {access.cycle} may see IDLE either way")
+        access.expect = 0x6 | idle
+        after = (access.cycle - segment.start_cycle) // SAMPLE_CYCLES - disabled
+        case.note(f"tables: STATUS read {after} samples after the disabling mark expects IDLE {idle}, "
+                  f"the last pulse ends in slot {last}")
+    case.note("tables: the slot after the enabling strobe ran on T1 in both passes, T2 came at the next strobe")
 
 
 def cadence(case):
@@ -997,11 +1238,44 @@ def clusters(case):
         else:
             raise ValueError(f"clusters: no four-peak burst found for row {row}")
     samples[-140:] = noise(140, 250, seed=82)
+
+    # Lower pass two's threshold below pass one's, so that both passes deliver clusters
+    # in turn at the smallest spacing
+    spaced = mark + 620
+    case.at(sample_cycle(spaced - 40))
+    case.write(THRESH2, 300)
+    case.strobe(sample_cycle(spaced))
+    case.at(sample_cycle(spaced + 8))
+    case.write(SOLVER_WORST, 0)
+    first_window = -(-(spaced + 49) // 8)
+    total = 8 * first_window + 300
+    samples = np.concatenate((samples, noise(total - len(samples), 250, seed=83)))
+    case.spaced_windows = place_spaced_bursts(samples, first_window)
+    case.at(sample_cycle(8 * first_window + 140))
+    case.read(SOLVER_WORST, flags=APB_SOLVER)
+
     case.stream(FIRST_BEAT, samples)
     end = closing_reads(case, sample_cycle(total - 60))
     case.finish(max(end, sample_cycle(total - 1)) + 8)
     case.check = check_clusters
     return case
+
+
+def place_spaced_bursts(samples, window):
+    """Peaks that make both passes deliver a booked cluster in four windows out of six.
+
+    Pass one takes one peak in windows W, W + 1, W + 4, W + 5, W + 8 and W + 9, at
+    position 16. What it leaves of each reaches pass two's window four and a half
+    windows later, and pass two's own peaks below pass one's threshold pair with
+    the first two. The pool of four is then full for two windows and free again
+    when the next two begin.
+    """
+    taken = [window + step for step in (0, 1, 4, 5, 8, 9)]
+    for index, w in enumerate(taken):
+        impulse(samples, 8 * w - 4, 16000, phase=0.31 * index)
+    for index, w in enumerate((window - 5, window - 4)):
+        impulse(samples, 8 * w + 1, 10500, phase=0.5 + 0.31 * index)
+    return taken
 
 
 def pass1_clusters(samples, schedule, k):
@@ -1041,9 +1315,29 @@ def check_clusters(case, segments):
         raise ValueError("clusters: the last window did not meet exactly one free generator")
     for k, row in case.four_peaks:
         found = [record for record in near(k) if len(record.booked) == 4]
-        if len(found) != 1 or not ratio_needs_bit1(found[0].cluster.threshold, found[0].booked[row].peak.mag):
+        if len(found) != 1 or not ratio_needs_bit1(found[0].booked[row].peak.threshold, found[0].booked[row].peak.mag):
             raise ValueError(f"clusters: the burst at sample {k} did not give row {row} the intended magnitude")
     case.note("clusters: wide peak, boundary peak, one free generator and four-peak clusters seen as intended")
+
+    # Both passes deliver booked clusters at the smallest spacing, 24 and 40 composites
+    # on the model's time base, which the block's later entry of pass two makes 29 and 35 cycles
+    spacing = {(1, 2): [], (2, 1): []}
+    ordered = segments[0].result.records
+    for earlier, later in zip(ordered, ordered[1:]):
+        key = (earlier.cluster.pass_index, later.cluster.pass_index)
+        step = later.cluster.close_time - earlier.cluster.close_time
+        if key in spacing and step == {(1, 2): 24, (2, 1): 40}[key] and earlier.booked and later.booked:
+            spacing[key].append(later)
+            if earlier.cluster.window < case.spaced_windows[0] - 5:
+                raise ValueError("clusters: a pair at the smallest spacing lies outside the spaced bursts")
+    if len(spacing[(1, 2)]) < 4 or len(spacing[(2, 1)]) < 2:
+        raise ValueError(f"clusters: only {len(spacing[(1, 2)])} pass one to pass two and {len(spacing[(2, 1)])} "
+                         "pass two to pass one deliveries at the smallest spacing")
+    for record in spacing[(1, 2)] + spacing[(2, 1)]:
+        if not record.solution.weights[:len(record.booked)].any(axis=(1, 2)).all():
+            raise ValueError("clusters: a cluster at the smallest spacing has a zero weight")
+    case.note(f"clusters: {len(spacing[(1, 2)])} pass one to pass two and {len(spacing[(2, 1)])} pass two to "
+              "pass one deliveries at the smallest spacing, every one booked")
 
 
 def place_peak_reads(case, events):
