@@ -208,6 +208,19 @@ ci:
 	$(MAKE) xcheck
 	$(MAKE) xcheck-bad
 
+# Whole sign-off
+# Builds the layout from the sources, runs the sign-off command on it, then the project's own checks of the targets
+# that the command does not measure.
+SIGNOFF_JOBS = 6
+.PHONY: signoff
+signoff: finish
+	signoff run signoff/$(CFR_TOP).toml -j $(SIGNOFF_JOBS) --record
+	$(MAKE) loop-slack
+	$(MAKE) check-floorplan
+	$(MAKE) checks
+	$(MAKE) xcheck
+	$(MAKE) handoff
+
 # Hand-off views
 # Liberty and SPEF at SS and FF, each corner in a session of its own, then the LEF, netlist, SDC and GDS.
 HANDOFF_DIR = $(BUILD_DIR)/handoff
