@@ -8,10 +8,9 @@ for every finding except where the table gives the reason for none.
 
 The last column names what covers the finding. Testbench runs are runs of
 ``tb/cfr_tb.sv`` with the named ``+test`` argument, and all nine pass on the
-RTL of runs 3 and 5. Model unit tests are in ``model/tests``, and run records
-are in ``runs/``. ``ir``, ``slack`` and ``gatesim`` are checks of the sign-off
-command that the whole sign-off run makes. Its run on the layout of run 6
-passed every check (record r06_signoff).
+RTL of run 7. Model unit tests are in ``model/tests``, and run records are in
+``runs/``. ``ir``, ``slack`` and ``gatesim`` are checks of the sign-off command
+that the whole sign-off run makes.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +77,7 @@ passed every check (record r06_signoff).
        switches when the mark reaches it. Shares, NCO words, offsets and
        tables change only with CFR off.
      - ``+test=strobe`` (threshold changes in mid-traffic, a share write with
-       CFR on), ``test_settings_switch_at_the_first_window_after_the_mark`` in
+       CFR on), ``test_settings_switch_at_the_marked_composite`` in
        ``model/tests/test_clusterer.py``
    * - R6
      - Unwritten delay-line words (random in gate-level runs, unknown in
@@ -151,3 +150,68 @@ passed every check (record r06_signoff).
        at 62.1% utilization.
      - ``slack`` in the whole sign-off run on run 6 (hold +10.0 ps at FF in
        ``func`` and ``shift``)
+
+Second review
+-------------
+
+A second review of the plan, again from the requirements and the plan alone,
+worked three more cases through it. Each case was then turned into a directed
+testbench segment and run on the RTL as it stood, the frozen RTL of runs 3 to
+6. R13 and R14 passed there and needed no change. R15 failed, and the fix
+moved the RTL freeze to commit 8f19eae (run 7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or why none
+     - covered by
+   * - R13
+     - Settings written after a strobe reach the slot that the strobe marked.
+       Pass one's clusterer loads threshold T1 about 60 cycles after the
+       strobe. Software then stages T2 for the next slot, which takes effect
+       by about cycle 150, while pass two's clusterer loads about 312 cycles
+       after pass one's and would take T2, or CFR off, one slot early.
+     - high
+     - None needed. An accepted strobe copies the staged set into a committed
+       set, and every unit loads from the committed copy when the mark
+       reaches it. A write performed in the strobe's own cycle is included in
+       the copy (*Greenstone-CFR interface*, section Where requests meet).
+     - ``+test=tables``, in which writes of T2 and CFR off start 16 cycles
+       after a strobe and both passes must keep T1 for 500 samples. Passed on
+       the RTL of runs 3 to 6 and of run 7.
+   * - R14
+     - Pass two's windows, offset by 32 samples, close 24 and 40 cycles after
+       pass one's in turn. A solver that takes one cluster every 32 cycles
+       holds every second cluster for 8 cycles, so its weights come 48
+       cycles after the close, past the 40 that the pass margin allows.
+     - medium
+     - None needed. Deliveries of the two passes alternate 29 and 35 cycles
+       apart, and the solver is pipelined to start a cluster 20 cycles after
+       the previous one, so no cluster waits. The specification now gives
+       both figures, and the testbench fails a run whose ``SOLVER_WORST``
+       reads above 40 cycles.
+     - ``+test=clusters``, in which booked clusters of the two passes come
+       29 cycles apart six times and 35 cycles apart three times
+       (``SOLVER_WORST`` 33). Passed on the RTL of runs 3 to 6 and of run 7.
+   * - R15
+     - A threshold change inside a window has no single reading. The
+       clusterers took their settings at the first window start after the
+       mark, and pass two's windows are offset by 32 composites, so a sample
+       between the two window starts was judged with the new threshold in one
+       pass and the old one in the other. With the threshold raised from 0.50
+       to 0.60 at window sample 40, a 0.65 peak at sample 50 was cut to the
+       old 0.50.
+     - medium
+     - Each clusterer switches ``EN``, ``THR`` and ``LAMBDA`` at the marked
+       composite, the same sample in both passes. Each entry keeps one bit
+       for whether it came before or after the window's mark, and the solver
+       cuts each peak to the threshold it was found with. A cluster takes the
+       ``LAMBDA`` of its window's last sample.
+     - ``+test=strobe``, with marks at position 40 of a pass one window that
+       raise and lower the thresholds. It failed on the RTL of runs 3 to 6 and
+       passes on run 7. ``test_raised_threshold_keeps_each_peak_on_its_own_threshold``
+       and four more tests in ``model/tests/test_clusterer.py``.

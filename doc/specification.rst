@@ -9,7 +9,7 @@ eight times the carrier rate, groups them into clusters, solves for cancelling
 weights and subtracts weighted pulses from each carrier. It does this twice,
 and the second pass works on the output of the first. The block is hardened
 flat on ASAP7 as the level ``cfr`` with the top module ``cfr``. Synthesis maps
-it to 75,969 cells with four pulse generators (run 2), and it holds five SRAM
+it to 74,789 cells with four pulse generators (run 7), and it holds five SRAM
 macros.
 
 Everything that can be seen at the ports and registers is given in
@@ -529,9 +529,11 @@ The outline, the clock tree and the power below are therefore derived from the
 netlist of run 2 or measured on the routed layout.
 
 Run 3 took the RTL in which the solver's clock gates take ``scan_en`` (commit
-dd7d859), which every later run keeps. Its synthesis gave 75,747 cells and the
-same 9,791 registers (9,705 on ``dsp_clk`` and 86 on ``pclk``), with 61 clock
-gates.
+dd7d859), which runs 3 to 6 keep. Its synthesis gave 75,747 cells and the same
+9,791 registers (9,705 on ``dsp_clk`` and 86 on ``pclk``), with 61 clock gates.
+Run 7 took the RTL of commit 8f19eae, in which each clusterer switches its
+settings at the marked composite (finding R15 in *Greenstone-CFR design
+review*). Its synthesis gave 74,789 cells and 9,885 registers.
 
 Floorplan
 ---------
@@ -553,18 +555,21 @@ The height is rounded to a multiple of eight rows and the width to the
 0.432 um grid on which the macros are also placed. The core is thus 175.392 x 125.280 um (21,973 um2,
 3,248 sites by 464 rows), 54.3% full at synthesis. With a margin of 2.16 um on
 each side the die is 179.712 x 129.600 um. After placement, the clock tree and
-hold repair, the routed layout of run 5 stands at 62.1%, below the 70% that the
+hold repair, the routed layout of run 7 stands at 61.6%, below the 70% that the
 floorplan check allows for that growth.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit dd7d859. A later change to ``rtl/`` needs a reason
+The RTL is frozen at commit 8f19eae. A later change to ``rtl/`` needs a reason
 from a report, a review finding or a failing test, written in its commit. The
-synthesis of the frozen RTL (runs 3 to 6) gives A_cell = 10,404 um2 by the LEF
-outlines, so the same derivation gives (10,404 + 1,512) / 0.54 = 22,067 um2 and
-H = 125.55 um. That rounds to the same 58 rows (125.280 um), and W = 1.4 H gives
-the same 175.392 um, so the frozen outline stands.
+first freeze, at commit dd7d859, held for runs 3 to 6. It was lifted once, for
+finding R15 of the second review, which the bench showed failing on that RTL.
+The synthesis of the frozen RTL (run 7) gives A_cell = 10,342 um2 by the LEF
+outlines, so the same derivation gives (10,342 + 1,512) / 0.54 = 21,952 um2 and
+H = 125.22 um. That rounds to the same 58 rows (125.280 um), and W = 1.4 H gives
+the same 175.392 um, so the frozen outline stands. The first freeze gave
+A_cell = 10,404 um2 and the same outline.
 
 Because the data crosses the block from west to east twice, pass one is
 placed in the west half, the shared solver and pool in the middle, and pass
