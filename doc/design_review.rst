@@ -181,8 +181,9 @@ moved the RTL freeze to commit 8f19eae (run 7).
        reaches it. A write performed in the strobe's own cycle is included in
        the copy (*Greenstone-CFR interface*, section Where requests meet).
      - ``+test=tables``, in which writes of T2 and CFR off start 16 cycles
-       after a strobe and both passes must keep T1 for 500 samples. Passed on
-       the RTL of runs 3 to 6 and of run 7.
+       after a strobe and both passes must keep T1 for 500 samples. On the
+       RTL of runs 3 to 6 this segment matched the model, and the run failed
+       later in its drain segment (R15's rule). The whole run passes on run 7.
    * - R14
      - Pass two's windows, offset by 32 samples, close 24 and 40 cycles after
        pass one's in turn. A solver that takes one cluster every 32 cycles
