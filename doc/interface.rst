@@ -291,9 +291,10 @@ thresholds and ``LAMBDA``, and new frequency words need a further strobe.
 Status and counters
 ~~~~~~~~~~~~~~~~~~~
 
-``IDLE`` is 1 when both clusterers have CFR off and hold no peak, no cluster is being booked or solved, and no pulse generator
-holds a current or pending pulse. ``LOCKED`` is 1 from the first accepted beat
-after reset. ``MARK_BUSY`` is described under Slot strobe.
+``IDLE`` is 1 when both clusterers have CFR off and hold no peak, no cluster is
+being booked or solved, and no pulse generator holds a current or pending
+pulse. ``LOCKED`` is 1 from the first accepted beat after reset. ``MARK_BUSY``
+is described under Slot strobe.
 
 ``SOLVER_WORST`` holds the largest number of cycles from a cluster's delivery
 by its clusterer to the cycle in which its last weight is written, since reset

@@ -551,12 +551,12 @@ netlist does not move the outline.
    H       = sqrt(A_core / 1.4) = 125.65 um,  rounded to 58 x 2.16 = 125.280 um
    W       = 1.4 H = 175.39 um,               rounded to 406 x 0.432 = 175.392 um
 
-The height is rounded to a multiple of eight rows and the width to the
-0.432 um grid on which the macros are also placed. The core is thus 175.392 x 125.280 um (21,973 um2,
-3,248 sites by 464 rows), 54.3% full at synthesis. With a margin of 2.16 um on
-each side the die is 179.712 x 129.600 um. After placement, the clock tree and
-hold repair, the routed layout of run 7 stands at 61.6%, below the 70% that the
-floorplan check allows for that growth.
+The height is rounded to a multiple of eight rows and the width to the 0.432 um
+grid on which the macros are also placed. The core is thus 175.392 x 125.280 um
+(21,973 um2, 3,248 sites by 464 rows), 54.3% full at synthesis. With a margin
+of 2.16 um on each side the die is 179.712 x 129.600 um. After placement, the
+clock tree and hold repair, the routed layout of run 7 stands at 61.6%, below
+the 70% that the floorplan check allows for that growth.
 
 RTL freeze
 ~~~~~~~~~~
