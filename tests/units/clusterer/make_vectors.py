@@ -36,6 +36,10 @@ class Segment:
             self.add(0)
         self.marks.append((self.n, settings))
 
+    def mark_here(self, settings):
+        """Mark the next composite wherever it lies."""
+        self.marks.append((self.n, settings))
+
 
 def settings_at(segment, n):
     """Committed settings seen by the clusterer in the cycle of composite n."""
@@ -66,8 +70,11 @@ def build(segments, offset, pass_index):
                            1 if n in marked else 0, settings_at(segment, n)))
 
         # Run the model over this segment
+        # Set the switch points to the marked composites, because the bench can also mark
+        # composites that start no sample.
         points = [(0, segment.initial)] + [((n - CENTRE) // 8, s) for n, s in segment.marks]
         unit = Clusterer(pass_index, Schedule(points), window_offset=offset)
+        unit.switch_points = np.array([0] + [n for n, _ in segment.marks], dtype=np.int64)
         composite = SimpleNamespace(n=np.arange(count, dtype=np.int64), mag=np.array(segment.mags, dtype=np.int64),
                                     re=np.array(re, dtype=np.int64), im=np.array(im, dtype=np.int64),
                                     th=np.array(th, dtype=np.int64).reshape(count, 2))
@@ -127,7 +134,56 @@ def directed(rng, offset):
         second.add(rng.choice([0, 0, 0, 600, 900, 1500]))
     while (second.n - offset) % WINDOW:
         second.add(rng.choice([0, 1500]))
-    return [segment, second]
+    return [segment, second, marked(rng, offset)]
+
+
+def marked(rng, offset):
+    """Windows in which a mark moves the threshold or the enable between entries."""
+
+    def settings(threshold, lam, enable=1):
+        return Settings(enable=enable, threshold1=threshold, threshold2=threshold, lam=lam)
+
+    segment = Segment(rng, settings(1000, 100))
+
+    def window(peaks, quiet, mark=None):
+        while (segment.n - offset) % WINDOW:
+            segment.add(rng.randrange(quiet))
+        values = dict(peaks)
+        for q in range(WINDOW):
+            if mark is not None and q == mark[0]:
+                segment.mark_here(mark[1])
+            segment.add(values.get(q, rng.randrange(quiet + 1)))
+
+    # Raised threshold at q = 24
+    window([(5, 1500), (15, 1800), (30, 1900), (40, 2500), (50, 2100)], 1000, (24, settings(2000, 200)))
+    window([(20, 2100)], 2000)
+
+    # Lowered threshold at q = 32, with a late sample replacing a near early entry
+    window([(3, 1500), (10, 2500), (20, 2200), (29, 2100), (33, 2300), (45, 900), (58, 1200)], 800,
+           (32, settings(800, 300)))
+    window([(1, 1000), (12, 900)], 800)
+
+    # CFR off at q = 40, then a whole window off
+    window([(8, 1500), (30, 1200), (45, 3000), (60, 5000)], 800, (40, settings(1000, 400, enable=0)))
+    window([(10, 5000)], 800)
+
+    # CFR on at q = 16
+    window([(4, 3000), (12, 5000), (20, 1500), (60, 1700)], 1200, (16, settings(1200, 500)))
+    window([(30, 1300)], 1200)
+
+    # Mark at q = 0, behind an entry of the old threshold in the previous window
+    window([(50, 1300)], 1200)
+    window([(0, 1600), (10, 1400), (30, 2000)], 1200, (0, settings(1500, 600)))
+    window([(30, 1600)], 1500)
+
+    # Mark at q = 63, which no strobe can give, on an entry that then blocks the next window
+    window([(20, 2000), (40, 1200), (63, 1000)], 900, (63, settings(900, 700)))
+    window([(3, 950), (10, 1000)], 900)
+
+    # Mark at q = 56, the last position that a strobe can give
+    window([(20, 1000), (56, 1050), (60, 1200)], 900, (56, settings(1100, 800)))
+    window([(40, 1200)], 1100)
+    return segment
 
 
 def random_segments(rng, offset, length):
@@ -177,10 +233,10 @@ def write(cycles, expected, stem, pass_index):
                 settings.threshold(pass_index), settings.lam))
     with open(stem + ".exp", "w") as f:
         for t, cluster in expected:
-            words = ["%x" % t, "%x" % cluster.threshold, "%x" % cluster.lam, "%x" % len(cluster.entries)]
+            words = ["%x" % t, "%x" % cluster.lam, "%x" % len(cluster.entries)]
             for peak in cluster.entries:
                 words += ["%x" % peak.mag, "%x" % (peak.re & 0x1FFF), "%x" % (peak.im & 0x1FFF), "%x" % peak.n,
-                          "%x" % peak.th[0], "%x" % peak.th[1]]
+                          "%x" % peak.th[0], "%x" % peak.th[1], "%x" % peak.threshold]
             f.write(" ".join(words) + "\n")
 
 

@@ -3,7 +3,7 @@
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-work=$root/build/units/clusterer
+work=${CFR_UNITS_DIR:-$root/build/units}/clusterer
 mkdir -p "$work"
 export PYTHONPATH=$root/model
 

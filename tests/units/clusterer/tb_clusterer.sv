@@ -26,7 +26,9 @@ module tb_clusterer;
     logic signed [3:0][12:0] cl_im;
     logic [3:0][15:0] cl_index;
     logic [3:0][1:0][9:0] cl_th;
-    logic [15:0] cl_threshold;
+    logic [3:0] cl_late;
+    logic [15:0] cl_threshold_early;
+    logic [15:0] cl_threshold_late;
     logic [13:0] cl_lambda;
     logic enabled;
     logic empty;
@@ -38,6 +40,7 @@ module tb_clusterer;
     int cycle = 0;
     int errors = 0;
     int clusters = 0;
+    int late_entries = 0;
     int expect_file;
     bit done = 0;
 
@@ -49,10 +52,11 @@ module tb_clusterer;
                 errors++;
             end
             if (cl_valid) begin
-                int t, threshold, lambda, count, code, slot;
-                int mag, re, im, index, th0, th1;
-                code = $fscanf(expect_file, "%h %h %h %h", t, threshold, lambda, count);
-                if (code != 4) begin
+                int t, lambda, count, code, slot;
+                int mag, re, im, index, th0, th1, threshold;
+                logic [15:0] entry_threshold;
+                code = $fscanf(expect_file, "%h %h %h", t, lambda, count);
+                if (code != 3) begin
                     $display("ERROR cycle %0d: cluster not expected", cycle);
                     errors++;
                 end else begin
@@ -60,8 +64,8 @@ module tb_clusterer;
                         $display("ERROR cycle %0d: cluster expected in cycle %0d", cycle, t);
                         errors++;
                     end
-                    if (threshold != cl_threshold || lambda != cl_lambda) begin
-                        $display("ERROR cycle %0d: settings %h %h, expected %h %h", cycle, cl_threshold, cl_lambda, threshold, lambda);
+                    if (lambda != cl_lambda) begin
+                        $display("ERROR cycle %0d: lambda %h, expected %h", cycle, cl_lambda, lambda);
                         errors++;
                     end
                     if (count != $countones(cl_entry_valid)) begin
@@ -70,7 +74,7 @@ module tb_clusterer;
                     end
                     slot = 0;
                     for (int k = 0; k < count; k++) begin
-                        code = $fscanf(expect_file, "%h %h %h %h %h %h", mag, re, im, index, th0, th1);
+                        code = $fscanf(expect_file, "%h %h %h %h %h %h %h", mag, re, im, index, th0, th1, threshold);
                         while (slot < 4 && !cl_entry_valid[slot]) begin
                             slot++;
                         end
@@ -79,6 +83,15 @@ module tb_clusterer;
                                 || th0 != cl_th[slot][0] || th1 != cl_th[slot][1]) begin
                                 $display("ERROR cycle %0d: entry %0d mag %h n %h, expected mag %h n %h", cycle, slot, cl_mag[slot], cl_index[slot], mag, index);
                                 errors++;
+                            end
+                            entry_threshold = cl_late[slot] ? cl_threshold_late : cl_threshold_early;
+                            if (threshold != entry_threshold) begin
+                                $display("ERROR cycle %0d: entry %0d n %h threshold %h (late %b), expected %h", cycle, slot,
+                                         cl_index[slot], entry_threshold, cl_late[slot], 16'(threshold));
+                                errors++;
+                            end
+                            if (cl_late[slot]) begin
+                                late_entries++;
                             end
                             slot++;
                         end
@@ -146,7 +159,8 @@ module tb_clusterer;
         if (errors != 0) begin
             $error("FAIL %s: %0d errors, %0d clusters checked", STEM, errors, clusters);
         end else begin
-            $display("PASS %s: %0d clusters checked over %0d cycles", STEM, clusters, cycle);
+            $display("PASS %s: %0d clusters (%0d entries after a mark) checked over %0d cycles", STEM, clusters,
+                     late_entries, cycle);
         end
         $finish;
     end
