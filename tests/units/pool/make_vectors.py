@@ -14,10 +14,15 @@ DELIVERY_LAG = {1: 13, 2: 8 * SLOT_OFFSET[1] + 18}
 BOOKING_AGE = 5
 
 
-def make_window(rng, pass_index, w, style):
-    """Entries of one window of a pass in table order, with holes."""
+def make_window(rng, pass_index, w, style, thresholds):
+    """Entries of one window of a pass in table order, with holes and their late bits.
+
+    Half the windows hold a mark, and every entry at or after it qualified under
+    the late threshold.
+    """
     start = 64 * w + (0 if pass_index == 1 else 32)
     count = rng.choice(style["counts"])
+    mark = rng.randrange(8, WINDOW - 7) if rng.random() < 0.5 else WINDOW
     positions = []
     while len(positions) < count:
         q = rng.randrange(WINDOW)
@@ -25,11 +30,14 @@ def make_window(rng, pass_index, w, style):
             positions.append(q)
     slots = rng.sample(range(4), count)
     table = [None] * 4
+    late = [0] * 4
     for q, slot in zip(positions, slots):
         mag = rng.choice(style["mags"])
+        late[slot] = int(q >= mark)
         table[slot] = Peak(n=start + q, mag=mag, re=rng.randrange(-4096, 4096), im=rng.randrange(-4096, 4096),
-                           th=(rng.randrange(1024), rng.randrange(1024)), position=q)
-    return table, start + 63
+                           th=(rng.randrange(1024), rng.randrange(1024)), position=q,
+                           threshold=thresholds[late[slot]])
+    return table, late, start + 63
 
 
 def segment_clusters(rng, samples, style):
@@ -38,16 +46,17 @@ def segment_clusters(rng, samples, style):
     for pass_index in (1, 2):
         w = 0
         while True:
-            table, close_n = make_window(rng, pass_index, w, style)
+            thresholds = (rng.randrange(1 << 16), rng.randrange(1 << 16))
+            table, late, close_n = make_window(rng, pass_index, w, style, thresholds)
             cycle = close_n + DELIVERY_LAG[pass_index]
             if cycle >= 8 * samples - 400:
                 break
             w += 1
             if any(e is not None for e in table):
                 cluster = Cluster(pass_index=pass_index, window=w, close_n=close_n,
-                                  entries=[e for e in table if e is not None],
-                                  threshold=rng.randrange(1 << 16), lam=rng.randrange(1 << 14), settings=None)
-                clusters.append((cycle, cluster, table))
+                                  entries=[e for e in table if e is not None], lam=rng.randrange(1 << 14),
+                                  settings=None)
+                clusters.append((cycle, cluster, table, late, thresholds))
     clusters.sort(key=lambda item: item[0])
     return clusters
 
@@ -84,31 +93,39 @@ def main():
     booking_lines = []
     corr_lines = []
     totals = [0, 0, 0]
+    reordered = 0
     for number, samples in enumerate(lengths):
         style = styles[number % len(styles)]
         booking = Booking(pool_size)
         pulses = []
         write_cycles = set()
         segment_lines.append("%x %x" % (base, samples))
-        for cycle, cluster, table in segment_clusters(rng, samples, style):
-            words = ["%x" % (base + cycle), "%x" % (cluster.pass_index - 1), "%x" % cluster.threshold, "%x" % cluster.lam]
-            for e in table:
+        for cycle, cluster, table, late, thresholds in segment_clusters(rng, samples, style):
+            words = ["%x" % (base + cycle), "%x" % (cluster.pass_index - 1), "%x" % thresholds[0],
+                     "%x" % thresholds[1], "%x" % cluster.lam]
+            for e, bit in zip(table, late):
                 if e is None:
-                    words += ["0"] * 7
+                    words += ["0"] * 8
                 else:
                     words += ["1", "%x" % e.mag, "%x" % (e.re & 0x1FFF), "%x" % (e.im & 0x1FFF), "%x" % e.n,
-                              "%x" % e.th[0], "%x" % e.th[1]]
+                              "%x" % e.th[0], "%x" % e.th[1], "%x" % bit]
             cluster_lines.append(" ".join(words))
 
             booked, dropped = booking.book(cluster)
+
+            # Count bookings that put a late peak ahead of an early one
+            late_of = {e.n: bit for e, bit in zip(table, late) if e is not None}
+            kinds = [late_of[item.peak.n] for item in booked]
+            if any(kinds[i] and not kinds[j] for i in range(len(kinds)) for j in range(i + 1, len(kinds))):
+                reordered += 1
             totals[cluster.pass_index - 1] += len(booked)
             totals[2] += len(dropped)
             words = ["%x" % (base + cycle + BOOKING_AGE), "%x" % (cluster.pass_index - 1), "%x" % len(booked),
-                     "%x" % len(dropped), "%x" % cluster.threshold, "%x" % cluster.lam]
+                     "%x" % len(dropped), "%x" % cluster.lam]
             for item in booked:
                 p = item.peak
                 words += ["%x" % p.mag, "%x" % (p.re & 0x1FFF), "%x" % (p.im & 0x1FFF), "%x" % p.n, "%x" % p.th[0],
-                          "%x" % p.th[1], "%x" % item.generator]
+                          "%x" % p.th[1], "%x" % item.generator, "%x" % p.threshold]
             booking_lines.append(" ".join(words))
 
             # Weights come back within 40 cycles of the delivery, one generator a cycle
@@ -156,8 +173,11 @@ def main():
         f.write("\n".join(corr_lines) + "\n")
     with open(stem + ".krn", "w") as f:
         f.write("\n".join("%08x" % w for w in kernel_words[0] + kernel_words[1]) + "\n")
-    print("seed %d pool size %d: %d segments, %d clusters, %d peaks booked in pass 1, %d in pass 2, %d dropped"
-          % (seed, pool_size, len(lengths), len(cluster_lines), totals[0], totals[1], totals[2]))
+    print("seed %d pool size %d: %d segments, %d clusters, %d peaks booked in pass 1, %d in pass 2, %d dropped, "
+          "%d bookings with a late peak ahead of an early one"
+          % (seed, pool_size, len(lengths), len(cluster_lines), totals[0], totals[1], totals[2], reordered))
+    if reordered == 0:
+        sys.exit("no booking puts a late peak ahead of an early one")
 
 
 if __name__ == "__main__":

@@ -3,7 +3,7 @@
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-work=$root/build/units/pool
+work=${CFR_UNITS_DIR:-$root/build/units}/pool
 mkdir -p "$work"
 export PYTHONPATH=$root/model
 

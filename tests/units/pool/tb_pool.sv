@@ -18,7 +18,9 @@ module tb_pool;
     logic signed [3:0][12:0] cl1_im;
     logic [3:0][15:0] cl1_index;
     logic [3:0][1:0][9:0] cl1_th;
-    logic [15:0] cl1_threshold;
+    logic [3:0] cl1_late;
+    logic [15:0] cl1_threshold_early;
+    logic [15:0] cl1_threshold_late;
     logic [13:0] cl1_lambda;
     logic cl2_valid = 1'b0;
     logic [3:0] cl2_entry_valid;
@@ -27,7 +29,9 @@ module tb_pool;
     logic signed [3:0][12:0] cl2_im;
     logic [3:0][15:0] cl2_index;
     logic [3:0][1:0][9:0] cl2_th;
-    logic [15:0] cl2_threshold;
+    logic [3:0] cl2_late;
+    logic [15:0] cl2_threshold_early;
+    logic [15:0] cl2_threshold_late;
     logic [13:0] cl2_lambda;
 
     logic w_valid = 1'b0;
@@ -40,7 +44,7 @@ module tb_pool;
     logic [2:0] bk_count;
     logic bk_pass;
     logic [3:0] bk_age;
-    logic [15:0] bk_threshold;
+    logic [3:0][15:0] bk_threshold;
     logic [13:0] bk_lambda;
     logic [3:0][15:0] bk_mag;
     logic signed [3:0][12:0] bk_re;
@@ -101,8 +105,8 @@ module tb_pool;
             total_added[2] += dropped_add;
 
             if (cycle == next_booking) begin
-                int pass_index, count, dropped, threshold, lambda, code;
-                code = $fscanf(booking_file, "%h %h %h %h %h", pass_index, count, dropped, threshold, lambda);
+                int pass_index, count, dropped, lambda, code;
+                code = $fscanf(booking_file, "%h %h %h %h", pass_index, count, dropped, lambda);
                 total_expected[pass_index] += count;
                 total_expected[2] += dropped;
                 if ((count != 0) != bk_valid) begin
@@ -110,10 +114,9 @@ module tb_pool;
                     errors++;
                 end
                 if (count != 0) begin
-                    if (bk_count != count || bk_pass != pass_index || bk_age != 5
-                        || bk_threshold != threshold || bk_lambda != lambda) begin
-                        $display("ERROR cycle %0d: booking count %0d pass %0d age %0d, expected count %0d pass %0d",
-                                 cycle, bk_count, bk_pass, bk_age, count, pass_index);
+                    if (bk_count != count || bk_pass != pass_index || bk_age != 5 || bk_lambda != lambda) begin
+                        $display("ERROR cycle %0d: booking count %0d pass %0d age %0d lambda %h, expected count %0d pass %0d lambda %h",
+                                 cycle, bk_count, bk_pass, bk_age, bk_lambda, count, pass_index, 14'(lambda));
                         errors++;
                     end
                 end
@@ -123,12 +126,17 @@ module tb_pool;
                     errors++;
                 end
                 for (int i = 0; i < count; i++) begin
-                    int mag, re, im, index, th0, th1, gen;
-                    code = $fscanf(booking_file, "%h %h %h %h %h %h %h", mag, re, im, index, th0, th1, gen);
+                    int mag, re, im, index, th0, th1, gen, threshold;
+                    code = $fscanf(booking_file, "%h %h %h %h %h %h %h %h", mag, re, im, index, th0, th1, gen, threshold);
                     if (mag != bk_mag[i] || re != 32'(bk_re[i]) || im != 32'(bk_im[i]) || index != bk_index[i]
                         || th0 != bk_th[i][0] || th1 != bk_th[i][1] || gen != bk_gen[i]) begin
                         $display("ERROR cycle %0d: peak %0d n %h gen %0d, expected n %h gen %0d", cycle, i,
                                  bk_index[i], bk_gen[i], index, gen);
+                        errors++;
+                    end
+                    if (threshold != bk_threshold[i]) begin
+                        $display("ERROR cycle %0d: peak %0d n %h threshold %h, expected %h", cycle, i, bk_index[i],
+                                 bk_threshold[i], 16'(threshold));
                         errors++;
                     end
                 end
@@ -220,15 +228,17 @@ module tb_pool;
             end
 
             if (cycle == next_cluster) begin
-                int pass_index, threshold, lambda;
+                int pass_index, early, late, lambda;
                 logic [3:0] entry_valid;
+                logic [3:0] entry_late;
                 logic [3:0][15:0] mag, index;
                 logic [3:0][12:0] re, im;
                 logic [3:0][1:0][9:0] th;
-                code = $fscanf(cluster_file, "%h %h %h", pass_index, threshold, lambda);
+                code = $fscanf(cluster_file, "%h %h %h %h", pass_index, early, late, lambda);
                 for (int i = 0; i < 4; i++) begin
-                    int ev, m, r, q, n, t0, t1;
-                    code = $fscanf(cluster_file, "%h %h %h %h %h %h %h", ev, m, r, q, n, t0, t1);
+                    int ev, m, r, q, n, t0, t1, lt;
+                    code = $fscanf(cluster_file, "%h %h %h %h %h %h %h %h", ev, m, r, q, n, t0, t1, lt);
+                    entry_late[i] = lt[0];
                     entry_valid[i] = ev[0];
                     mag[i] = m[15:0];
                     re[i] = r[12:0];
@@ -245,7 +255,9 @@ module tb_pool;
                     cl1_im = im;
                     cl1_index = index;
                     cl1_th = th;
-                    cl1_threshold = threshold[15:0];
+                    cl1_late = entry_late;
+                    cl1_threshold_early = early[15:0];
+                    cl1_threshold_late = late[15:0];
                     cl1_lambda = lambda[13:0];
                 end else begin
                     cl2_valid = 1'b1;
@@ -255,7 +267,9 @@ module tb_pool;
                     cl2_im = im;
                     cl2_index = index;
                     cl2_th = th;
-                    cl2_threshold = threshold[15:0];
+                    cl2_late = entry_late;
+                    cl2_threshold_early = early[15:0];
+                    cl2_threshold_late = late[15:0];
                     cl2_lambda = lambda[13:0];
                 end
                 if ($fscanf(cluster_file, "%h", next_cluster) != 1) next_cluster = -1;
