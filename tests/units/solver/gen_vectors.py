@@ -35,15 +35,28 @@ def lag_table(rng, mode):
     return words
 
 
+def pick_threshold(rng):
+    return rng.choice([rng.randint(0, 65534), rng.randint(0, 2000), 65534, 0])
+
+
 def cluster(rng):
+    """One booked cluster whose rows share a threshold, take one of two as a mark gives, or have one each."""
     count = rng.choice([1, 2, 3, 4, 4, 4])
-    threshold = rng.choice([rng.randint(0, 65534), rng.randint(0, 2000), 65534, 0])
+    kind = rng.choice(["one", "two", "four"])
+    if kind == "one":
+        thresholds = [pick_threshold(rng)] * 4
+    elif kind == "two":
+        pair = (pick_threshold(rng), pick_threshold(rng))
+        thresholds = [rng.choice(pair) for _ in range(4)]
+    else:
+        thresholds = [pick_threshold(rng) for _ in range(4)]
     lam = rng.choice([0, 16383, rng.randint(0, 16383), rng.randint(0, 2000)])
     base = rng.randint(0, 65535)
     positions = rng.sample(range(64), count)
     entries = []
     peaks = []
     for i in range(4):
+        threshold = thresholds[i]
         mag = rng.choice([rng.randint(threshold + 1, 65535), min(65535, threshold + rng.randint(1, 50))])
         re = rng.choice([rng.randint(-4096, 4095), rng.choice([-4096, 4095])])
         im = rng.randint(-4096, 4095)
@@ -51,12 +64,13 @@ def cluster(rng):
         generator = rng.randint(0, 7)
         if i < count:
             n = (base + positions[i]) & 0xFFFF
-            peaks.append(Peak(n=n, mag=mag, re=re, im=im, th=th, position=positions[i]))
+            peaks.append(Peak(n=n, mag=mag, re=re, im=im, th=th, position=positions[i], threshold=threshold))
         else:
             n = rng.randint(0, 65535)
             mag = rng.randint(0, 65535)
-        entries.append((mag, re, im, n, th[0], th[1], generator))
-    return count, threshold, lam, entries, peaks
+            threshold = rng.randint(0, 65535)
+        entries.append((mag, re, im, n, th[0], th[1], generator, threshold))
+    return count, lam, entries, peaks
 
 
 def main(seed, clusters, folder):
@@ -66,18 +80,21 @@ def main(seed, clusters, folder):
     with open(f"{folder}/lag.txt", "w") as handle:
         handle.write(" ".join(str(w) for w in words) + "\n")
         handle.write(f"{shares[0]} {shares[1]}\n")
+    mixed = 0
     with open(f"{folder}/stim.txt", "w") as stim, open(f"{folder}/expect.txt", "w") as expect:
         stim.write(f"{clusters}\n")
         for _ in range(clusters):
-            count, threshold, lam, entries, peaks = cluster(rng)
+            count, lam, entries, peaks = cluster(rng)
+            if len({peak.threshold for peak in peaks}) > 1:
+                mixed += 1
             age = rng.randint(0, 6)
             gap = rng.choice([20, 20, 21, 24, rng.randint(20, 40), rng.randint(30, 60)])
-            fields = [count, rng.randint(0, 1), age, threshold, lam]
+            fields = [count, rng.randint(0, 1), age, lam]
             for entry in entries:
                 fields += list(entry)
             stim.write(" ".join(str(x) for x in fields + [gap]) + "\n")
 
-            result = solve(peaks, words, threshold, lam, shares)
+            result = solve(peaks, words, None, lam, shares)
             fields = [result.s]
             for values in [result.a] + list(result.v) + [result.w]:
                 for i in range(4):
@@ -91,6 +108,7 @@ def main(seed, clusters, folder):
                     fields += [0, 0, 0, 0, 0]
             fields.append(age + 28 + count - 1)
             expect.write(" ".join(str(x) for x in fields) + "\n")
+    print(f"{clusters} clusters, {mixed} with more than one threshold among their peaks")
 
 
 if __name__ == "__main__":

@@ -3,7 +3,7 @@
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-work=$root/build/units/solver
+work=${CFR_UNITS_DIR:-$root/build/units}/solver
 
 for seed in ${@:-1 2 3}; do
     mkdir -p "$work/$seed"

@@ -13,7 +13,7 @@ module tb_solver;
   logic [2:0]              bk_count;
   logic                    bk_pass;
   logic [3:0]              bk_age;
-  logic [15:0]             bk_threshold;
+  logic [3:0][15:0]        bk_threshold;
   logic [13:0]             bk_lambda;
   logic [3:0][15:0]        bk_mag;
   logic signed [3:0][12:0] bk_re;
@@ -132,17 +132,18 @@ module tb_solver;
       int efd;
       efd = $fopen({dir, "/expect.txt"}, "r");
       for (int c = 0; c < clusters; c++) begin
-        int count, pass, age, thr, lam, gap, e[7], s, mid[40], w[4][5], cyc;
-        n = $fscanf(fd, "%d %d %d %d %d", count, pass, age, thr, lam);
-        bk_count <= count; bk_pass <= pass; bk_age <= age; bk_threshold <= thr; bk_lambda <= lam;
+        int count, pass, age, lam, gap, e[8], s, mid[40], w[4][5], cyc;
+        n = $fscanf(fd, "%d %d %d %d", count, pass, age, lam);
+        bk_count <= count; bk_pass <= pass; bk_age <= age; bk_lambda <= lam;
         for (int i = 0; i < 4; i++) begin
-          for (int j = 0; j < 7; j++) n = $fscanf(fd, "%d", e[j]);
+          for (int j = 0; j < 8; j++) n = $fscanf(fd, "%d", e[j]);
           bk_mag[i] <= e[0]; bk_re[i] <= e[1]; bk_im[i] <= e[2]; bk_index[i] <= e[3];
-          bk_th[i][0] <= e[4]; bk_th[i][1] <= e[5]; bk_gen[i] <= e[6];
+          bk_th[i][0] <= e[4]; bk_th[i][1] <= e[5]; bk_gen[i] <= e[6]; bk_threshold[i] <= e[7];
         end
         if ($test$plusargs("xpad")) begin
           for (int i = count; i < 4; i++) begin
             bk_mag[i] <= 'x; bk_re[i] <= 'x; bk_im[i] <= 'x; bk_index[i] <= 'x; bk_th[i] <= 'x; bk_gen[i] <= 'x;
+            bk_threshold[i] <= 'x;
           end
         end
         n = $fscanf(fd, "%d", gap);
@@ -159,7 +160,7 @@ module tb_solver;
         bk_valid <= 0;
         // Scramble the booking bus between clusters
         bk_mag <= $urandom; bk_re <= $urandom; bk_im <= $urandom; bk_index <= $urandom;
-        bk_th <= {$urandom, $urandom}; bk_gen <= $urandom; bk_count <= $urandom; bk_threshold <= $urandom;
+        bk_th <= {$urandom, $urandom}; bk_gen <= $urandom; bk_count <= $urandom; bk_threshold <= {$urandom, $urandom};
         bk_lambda <= $urandom;
         if ($test$plusargs("xpad")) begin
           bk_mag <= 'x; bk_re <= 'x; bk_im <= 'x; bk_index <= 'x; bk_th <= 'x; bk_gen <= 'x; bk_count <= 'x;
