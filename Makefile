@@ -140,6 +140,11 @@ test-check-floorplan:
 loop-slack: $(BUILD_DIR)/place/$(CFR_TOP).odb
 	$(PNR_RUN) -log $(BUILD_DIR)/place/loop_slack.log scripts/loop_slack.tcl
 
+# Loop slack on the routed layout, with extracted wires and the built tree
+.PHONY: loop-slack-routed
+loop-slack-routed: $(BUILD_DIR)/finish/$(CFR_TOP).odb
+	CFR_LOOP_STAGE=finish $(PNR_RUN) -log $(BUILD_DIR)/finish/loop_slack.log scripts/loop_slack.tcl
+
 # Show that the loop check fails on a multicycle path into the table
 test-loop-slack: $(BUILD_DIR)/place/$(CFR_TOP).odb
 	@if CFR_LOOP_SDC="$(CFR_SDC) tests/cases/loop_exception.sdc" \
@@ -216,6 +221,7 @@ SIGNOFF_JOBS = 6
 signoff: finish
 	signoff run signoff/$(CFR_TOP).toml -j $(SIGNOFF_JOBS) --record
 	$(MAKE) loop-slack
+	$(MAKE) loop-slack-routed
 	$(MAKE) check-floorplan
 	$(MAKE) checks
 	$(MAKE) xcheck

@@ -22,7 +22,14 @@ foreach sdc $sdc_files {
     read_sdc $sdc
 }
 source $env(CFR_RC_FILE)
-estimate_parasitics -placement
+
+# Take placement wires before the tree, and the extracted wires and built tree after routing
+if {$stage in {detail_route finish}} {
+    set_propagated_clock [all_clocks]
+    extract_parasitics -ext_model_file $env(CFR_RC_RULES)
+} else {
+    estimate_parasitics -placement
+}
 
 set table [get_cells $table_patterns]
 puts "Loop: [llength $table] table registers in u_clus1 and u_clus2"
