@@ -61,6 +61,11 @@ The lag table is computed by your software from the kernels, the shares and
 the frequency words. Whenever any of them changes, you must load a new table,
 with CFR off.
 
+In operation, each accepted strobe applies the staged thresholds, ``LAMBDA``
+and ``CTRL`` from its marked sample on, in both passes. A write made after a
+strobe waits in the staged registers for the next one, so you can prepare the
+next slot's settings as soon as the strobe has been given.
+
 Clocks
 ------
 
@@ -85,14 +90,14 @@ at 100 MHz.
 The neighbours are assumed to reach their registers 350 ps after their clock
 pins, which is also the specification's limit for the block. The block's
 routed tree is shorter.
-The table compares the routed ``dsp_clk`` tree of run 5, with the flow's own
+The table compares the routed ``dsp_clk`` tree of run 7, with the flow's own
 extraction, against that 350 ps.
 
 ======  ==========  ========  ===========================
 Corner  Insertion   Skew      Earlier than 350 ps by
 ======  ==========  ========  ===========================
-SS      201.1 ps    23.4 ps   148.9 ps
-FF      128.5 ps    19.2 ps   221.5 ps
+SS      194.2 ps    24.9 ps   155.8 ps
+FF      123.6 ps    21.8 ps   226.4 ps
 ======  ==========  ========  ===========================
 
 You should balance the block's ``dsp_clk`` pin in the SoC's tree with these
@@ -100,9 +105,9 @@ insertion delays, so that the block's registers and the neighbours' are
 clocked together. If the pin is balanced as a 350 ps sink instead, the block's
 edge comes early by the difference. The channel filter then loses that much of
 its 400 ps input budget, and the upconverter's capture registers need that
-much more hold margin on ``m_axis``. The whole sign-off run on run 6 read a
-mean ``dsp_clk`` arrival of 198.7 ps at SS with 20.3 ps of skew on its own
-extraction.
+much more hold margin on ``m_axis``. The whole sign-off run on run 7 read a
+mean ``dsp_clk`` arrival of 194.7 ps at SS and 124.0 ps at FF at the port
+registers, on its own extraction.
 
 Resets
 ------
@@ -173,7 +178,7 @@ pads down. The drop in the bumps, the package and the mesh above the pads is
 the SoC's and adds to it.
 
 One block draws 49.4 mW on the testbench's workload, and its worst static drop
-at that power is 2.75% on VDD and 2.13% on VSS (run 5). Eight blocks draw about
+at that power is 2.75% on VDD and 2.10% on VSS (run 7). Eight blocks draw about
 0.40 W. Both figures are estimates, because the SRAM views are typical only.
 
 What the SoC must provide
@@ -195,5 +200,5 @@ What the SoC must provide
 The hand-off views are GDS, LEF, the netlist, SPEF, the SDC and Liberty models
 at SS and FF. The SRAM macros have typical views only, so the block's timing
 figures that pass through them are estimates. The kit has no layout for them
-either, so they are empty cells in the GDS (runs 3 and 5), and their layout
+either, so they are empty cells in the GDS (runs 3 to 7), and their layout
 must be merged in at the SoC level.

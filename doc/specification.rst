@@ -642,7 +642,7 @@ cells stand every 25 um.
 At a pitch of 0.864 um the carrier pins take 56 um of the 129.6 um west and
 east edges. The floorplan routes as planned. Global routing of run 3 ended with
 no overflow, with M4 the busiest layer at 33% and the tightest gcell at 96% of
-what detailed routing can fill, and run 5 routed with no overflow and no
+what detailed routing can fill. Runs 5 and 7 routed with no overflow and no
 router violation.
 
 Clock tree
@@ -664,22 +664,22 @@ five SRAM clock pins then join the nearest leaf of the register tree that sits
 behind no clock gate. In run 3 the ``dsp_clk`` tree had 359 buffers in 8
 levels and the ``pclk`` tree 6 buffers in 2.
 
-The table gives the routed trees of run 5 with the flow's own extraction.
+The table gives the routed trees of run 7 with the flow's own extraction.
 Insertion is the mean, over the register and SRAM clock pins, of the midpoint
 of early and late arrival.
 
 ===========  ======  ==========  ========
 Clock        Corner  Insertion   Skew
 ===========  ======  ==========  ========
-``dsp_clk``  SS      201.1 ps    23.4 ps
-``dsp_clk``  FF      128.5 ps    19.2 ps
-``pclk``     SS      65.3 ps     2.3 ps
-``pclk``     FF      39.1 ps     2.4 ps
+``dsp_clk``  SS      194.2 ps    24.9 ps
+``dsp_clk``  FF      123.6 ps    21.8 ps
+``pclk``     SS      64.6 ps     3.5 ps
+``pclk``     FF      38.7 ps     3.7 ps
 ===========  ======  ==========  ========
 
 The project's clock-tree check takes the late arrival of the rising edge at
-all 9,710 sinks of ``dsp_clk`` instead. On the same layout it reads at most
-232.1 ps with 25.4 ps of skew at SS, and 151.6 ps with 20.0 ps at FF, and the
+all 9,804 sinks of ``dsp_clk`` instead. On the same layout it reads at most
+230.1 ps with 26.8 ps of skew at SS, and 148.8 ps with 22.5 ps at FF, and the
 SRAM clock pins are among the latest sinks. The ``dsp_clk`` tree is thus well
 inside both limits at both corners. It is shorter than the 350 ps that the
 neighbours are assumed to have, so *Greenstone-CFR integration notes*, section
@@ -713,29 +713,31 @@ reset inputs and the bridge's crossings are bounded by a maximum delay instead
 of a port budget. The clusterer's loop has no exception, and its worst setup
 slack is reported at both corners and must not be negative.
 
-The routed layout of run 5 gives these figures with propagated clocks and the
+The routed layout of run 7 gives these figures with propagated clocks and the
 flow's own extraction, in both modes. Paths into or out of an SRAM rest on its
 typical-only view and are estimates.
 
 ===================================  ==========  ==========
 Figure                               SS          FF
 ===================================  ==========  ==========
-Setup WNS                            +29.9 ps    +335.9 ps
-Hold WNS                             +21.8 ps    +8.8 ps
+Setup WNS                            +15.4 ps    +326.6 ps
+Hold WNS                             +21.3 ps    +9.9 ps
 Setup and hold TNS                   0           0
-Clusterer loop, into the table       +185.1 ps   +601.2 ps
-SLVT share of cells                  26.3%
+Clusterer loop, into the table       +289.6 ps   +645.2 ps
+Clusterer loop, out of the table     +239.9 ps   +618.7 ps
+SLVT share of cells                  26.8%
 ===================================  ==========  ==========
 
-The tightest paths at SS are the predictors' pair sums, the solver's products
-and the pool's tap multipliers, at +29.9 to +34.1 ps. Run 3 also reported the
-loop out of the table, at +134.7 ps at SS and +559.6 ps at FF. Sign-off's own
-timing, with its own extraction, has not run on the routed layout yet.
+The tightest paths at SS run from the pool's booking order through the
+selection of each peak's threshold into the first step of the solver's
+divider (+15.4 ps), then the solver's products (+18.1 to +20.7 ps). The whole
+sign-off run on run 7 read +24.9 ps of setup at SS and +9.7 ps of hold at FF
+with its own extraction.
 
 The 250 ps of ``pclk`` uncertainty applies to hold as well, so the ``pclk``
 paths, the APB ports and the ``pclk`` scan chain need hold delay at FF. The
-plan budgeted about 1,000 hold buffers. Run 5 added 4,280 after the clock
-tree, 1,010 after global routing and 201 after detailed routing, most of them
+plan budgeted about 1,000 hold buffers. Run 7 added 4,110 after the clock
+tree, 847 after global routing and 138 after detailed routing, most of them
 on ``pclk`` paths and on the scan inputs of the chains, which ``func`` times
 too.
 
@@ -761,19 +763,19 @@ workload's power. This is the block's own share. The drop in the SoC's bumps,
 package and mesh above the pads adds to it.
 
 The sign-off checks ``power`` and ``ir`` were run on the routed layout of run
-5, on the testbench's workload. The SRAMs' power comes from their typical
+7, on the testbench's workload. The SRAMs' power comes from their typical
 Liberty views and the specification's figures together, so every figure below
 is an estimate.
 
 =====================  ============================  ============================
 Figure                 VDD                           VSS
 =====================  ============================  ============================
-Worst static drop      19.3 mV, 2.75%                14.9 mV, 2.13%
+Worst static drop      19.3 mV, 2.75%                14.7 mV, 2.10%
 Worst point            ``u_dl1`` supply pin,         ``u_lag`` supply pin,
                        south-west corner             north half
 =====================  ============================  ============================
 
-The workload drew 49.2 mW in the whole sign-off run on run 6, of which 22.4 mW
+The workload drew 49.4 mW in the whole sign-off run on run 7, of which 22.4 mW
 is in the SRAMs. This replaces the plan's estimate of about 32 mW. The worst
 rail dropped 2.75%, within the 3% limit. Both figures are estimates, because the
 SRAM views are typical only.
@@ -782,13 +784,12 @@ Test
 ----
 
 Every flip-flop is on a scan chain, and all resets are synchronous. The chains
-are stitched by location after global placement. The 9,705 ``dsp_clk``
+are stitched by location after global placement. The 9,799 ``dsp_clk``
 flip-flops are split west to east into 15 stripes, one chain each (chains 0 to
 14), and the 86 ``pclk`` flip-flops form chain 15, so each chain stays on one
 clock. A ``dsp_clk`` chain runs up the west half of its stripe and down the
 east half, so it starts and ends near the scan pins on the south edge. In run
-5 the ``dsp_clk`` chains hold 647 flip-flops each, except chains 7 and 8 with
-646 and 648. Each synchronizer's second stage follows its first stage in the
+7 the ``dsp_clk`` chains hold 652 to 654 flip-flops each. Each synchronizer's second stage follows its first stage in the
 chain, so a first stage drives only the flop that resolves it.
 
 In mode ``shift``, ``scan_en`` is high and both clocks run at 100 MHz. Every
@@ -799,7 +800,7 @@ Note that the kit's scan flip-flops have only an inverted output, so each stage
 stores the complement of the stage before it. A pattern shifted through a chain
 of odd length comes out inverted.
 
-A simulation of the final netlist of run 5 without timing shifts a random
+A simulation of the final netlist of run 7 without timing shifts a random
 pattern through each of the sixteen chains in mode ``shift``, and found none of
 the 1,024 bits it compares wrong. Shift-mode hold is left to sign-off's timing.
 
@@ -811,8 +812,8 @@ this document. A floating-point path in the same model measures the peak
 reduction and the EVM. The self-checking testbench drives only the ports and
 reads its figures from the registers. Its nine runs (``workload``,
 ``dsp_reset``, ``apb_reset``, ``strobe``, ``tables``, ``cadence``,
-``fullscale``, ``clusters`` and ``realign``) pass on the RTL of runs 3 and 5,
-and they print these lines:
+``fullscale``, ``clusters`` and ``realign``) pass on the RTL of run 7, and
+they print these lines:
 
 .. list-table::
    :header-rows: 1
@@ -832,8 +833,8 @@ and they print these lines:
      - 4
    * - ``FIGURE solver_latency_cycles N``
      - every run
-     - at most 96, from ``SOLVER_WORST``
-     - 34 to 36, and 35 in ``workload``
+     - at most 40, from ``SOLVER_WORST`` (the requirement allows 96)
+     - 33 to 36, and 35 in ``workload``
    * - ``FIGURE peak_interval_cycles X``
      - ``workload``
      - at most 64, and at most 256 when multiplied by the pool size
@@ -851,7 +852,8 @@ no test can catch, gives the reason for each.
 
 A four-state simulation from unknown SRAM contents finds no unknown control
 output after reset. The equivalence checker proved the placed netlist of run 3
-equal to the RTL, from a reset of both domains (run 4). The router reports no
-violation. The whole sign-off run on run 6 passed the testbench on the
-synthesized and final netlists, timing on its own extraction in both modes at
-SS, TT and FF, DRC and LVS (record r06_signoff).
+equal to the RTL, from a reset of both domains (run 4), and proves the placed
+netlist of every CI run. The router reports no violation. The whole sign-off
+run on run 7 passed the testbench on the synthesized and final netlists,
+timing on its own extraction in both modes at SS, TT and FF, DRC and LVS
+(record r07_second_review).
