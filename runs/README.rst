@@ -15,6 +15,7 @@ Run    RTL         Stage reached        WNS (ps)   TNS (ps)      Hold (ps)  Over
 3      dd7d859     GDS, not signed off  +16.8      0             +9.9       0         0      13,571        r03_first_route
 5      dd7d859     GDS, not signed off  +29.9      0             +8.8       0         0      13,645        r05_scan_crossings
 6      dd7d859     GDS, SIGNOFF PASS    +17.6      0             +10.1      0         0      13,628        r06_signoff
+7      8f19eae     GDS, SIGNOFF PASS    +15.4      0             +9.9       0         0      13,544        r07_second_review
 =====  ==========  ===================  =========  ============  =========  ========  =====  ============  ==================
 
 Runs 1 and 2 report hold before the clock tree, which repairs it. From run 3 on, hold is
@@ -29,8 +30,11 @@ r04_equivalence.
 
 Run 6 is run 5 with every port buffered. Its row gives the flow's own figures. The whole
 sign-off on it (record r06_signoff) read +28.6 ps of setup at SS and +10.0 ps of hold at FF
-on its own extraction, and passed every check. runs/signoff.csv holds that run's recorded
-figures.
+on its own extraction, and passed every check.
+
+Run 7 takes the RTL of the second review (commit 8f19eae) through the unchanged flow.
+``make signoff`` on it (record r07_second_review) read +24.9 ps of setup at SS and +9.7 ps
+of hold at FF, and passed every check. runs/signoff.csv holds that run's recorded figures.
 
 The routed netlist of run 6 (``build/finish/cfr.v``) was also proved equivalent to the
 RTL by ``make equivalence EQ_NETLIST=build/finish/cfr.v``, in 364 s from a reset of both
