@@ -68,7 +68,8 @@
       "+test=cadence",
       "+test=fullscale",
       "+test=clusters",
-      "+test=realign"
+      "+test=realign",
+      "+test=pass_two"
     ]
   },
   "spec": "doc/specification.rst",

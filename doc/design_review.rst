@@ -7,7 +7,7 @@ finding below was shown with a concrete failing case. The plan was corrected
 for every finding except where the table gives the reason for none.
 
 The last column names what covers the finding. Testbench runs are runs of
-``tb/cfr_tb.sv`` with the named ``+test`` argument, and all nine pass on the
+``tb/cfr_tb.sv`` with the named ``+test`` argument, and all ten pass on the
 RTL of run 7. Model unit tests are in ``model/tests``, and run records are in
 ``runs/``. ``ir``, ``slack`` and ``gatesim`` are checks of the sign-off command
 that the whole sign-off run makes.

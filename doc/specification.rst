@@ -810,10 +810,10 @@ Verification
 The Python model in ``model/`` is bit-exact to the RTL and is written from
 this document. A floating-point path in the same model measures the peak
 reduction and the EVM. The self-checking testbench drives only the ports and
-reads its figures from the registers. Its nine runs (``workload``,
+reads its figures from the registers. Its ten runs (``workload``,
 ``dsp_reset``, ``apb_reset``, ``strobe``, ``tables``, ``cadence``,
-``fullscale``, ``clusters`` and ``realign``) pass on the RTL of run 7, and
-they print these lines:
+``fullscale``, ``clusters``, ``realign`` and ``pass_two``) pass on the RTL of
+run 7, and they print these lines:
 
 .. list-table::
    :header-rows: 1
@@ -848,7 +848,9 @@ Sign-off's coverage check reads 99.2% of the RTL's lines and 97.8% of its
 branches, against 90%. Its mutant check catches 28 of 30 mutants over all
 modules and 18 of 20 in control logic, against 85% and 70%. The four
 survivors cannot be seen at the ports, and *Testbench*, section Mutants that
-no test can catch, gives the reason for each.
+no test can catch, gives the reason for each. Two earlier survivors of the
+RTL of run 7 are caught by the ``pass_two`` run and by the ``strobe`` run's
+four-peak window (section Mutants answered with tests).
 
 A four-state simulation from unknown SRAM contents finds no unknown control
 output after reset. The equivalence checker proved the placed netlist of run 3

@@ -12,11 +12,13 @@ import numpy as np
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
+import cfr_model.predictor  # noqa: E402
 import cfr_model.top  # noqa: E402
 from cfr_model.clusterer import WINDOW, Clusterer  # noqa: E402
+from cfr_model.fixed import narrow  # noqa: E402
 from cfr_model.predictor import predict  # noqa: E402
 from cfr_model.settings import Schedule, Settings, pack_beats, pack_kernel_word, pack_lag  # noqa: E402
-from cfr_model.tables import ELUT  # noqa: E402
+from cfr_model.tables import ELUT, TAPS_PER_PHASE  # noqa: E402
 from cfr_model.top import run as run_model  # noqa: E402
 
 # Record kinds and flags, as the testbench reads them
@@ -50,6 +52,7 @@ EVENT_MARGIN = 32
 O1, O2 = 39, 78
 DRAIN_SAMPLES = 94
 REFERENCE = 24000
+PASS_TWO_THRESHOLD = 3000
 
 # Carrier plan: two 100 MHz carriers 100 MHz apart, NCO words on the composite rate
 COMPOSITE_RATE_MHZ = 983.04
@@ -731,6 +734,12 @@ def strobe_run(case):
     total = lowered + 200
     samples = noise(total, 3000, seed=41)
     samples[raised - 120:] = noise(total - raised + 120, 250, seed=42)
+
+    # Fill all four entries of pass one's table in one window before the quiet part, so
+    # that every entry holds a peak from before a mark when pass two's marked windows close
+    case.full_window = (raised - 160) // 8 * 8 + 2
+    for index in range(4):
+        impulse(samples, case.full_window + 1 + 2 * index, 16000, phase=0.27 * index)
     case.stream(FIRST_BEAT, samples)
 
     # Change both thresholds at a strobe mid-traffic, and raise LAMBDA so that every Gram
@@ -828,6 +837,11 @@ def check_strobe(case, segments):
     if len(shifted) < 4:
         raise ValueError(f"strobe: only {len(shifted)} clusters of several peaks at a shift of two")
     case.note(f"strobe: {len(shifted)} clusters of several peaks solved at a shift of two")
+    full = [record for record in segments[0].result.records if record.cluster.pass_index == 1
+            and any(abs(entry.n // 8 - 6 - case.full_window) <= 4 for entry in record.cluster.entries)]
+    if len(full) != 1 or len(full[0].cluster.entries) != 4 or len(full[0].booked) != 4:
+        raise ValueError("strobe: the burst before the quiet part did not fill pass one's table")
+    case.note(f"strobe: pass one books four peaks in the window of sample {case.full_window}")
     check_marks_inside_windows(case, segments[0])
 
 
@@ -1340,6 +1354,83 @@ def check_clusters(case, segments):
               "pass one deliveries at the smallest spacing, every one booked")
 
 
+def pass_two(case):
+    """Pass two alone, on samples whose interpolated values round from exact ties."""
+    start(case)
+    case.settings(1, threshold1=0xFFFF, threshold2=PASS_TWO_THRESHOLD, lam=400)
+    mark = strobe_after_accesses(case, HOLD_OFF)
+
+    # Bursts of three samples at half of full scale in every part, on a zero background.
+    # Each 12-bit part is 1024 or -1024, so an interpolated value rounds from a tie
+    # whenever the coefficients under the burst sum to an odd number.
+    total = mark + 560
+    samples = np.zeros((total, 2, 2), dtype=np.int64)
+    rng = np.random.default_rng(91)
+    case.bursts = list(range(mark + 24, total - 120, 16))
+    for k in case.bursts:
+        samples[k:k + 3] = rng.choice((-16384, 16384), size=(3, 2, 2))
+    case.stream(FIRST_BEAT, samples)
+    end = closing_reads(case, sample_cycle(total - 40))
+    case.finish(max(end, sample_cycle(total - 1)) + 8)
+    case.check = check_pass_two
+    return case
+
+
+def biased_interpolate(carrier, part):
+    """Pass two's interpolator with one part rounded from 1/256 of a 12-bit step higher."""
+    polyphase = cfr_model.predictor._POLYPHASE
+
+    def interpolate(x12, first):
+        history = TAPS_PER_PHASE - 1
+        missing = max(history - first, 0)
+        padded = np.concatenate([np.zeros((missing, 2, 2), dtype=np.int64), x12])
+        windows = np.lib.stride_tricks.sliding_window_view(padded, TAPS_PER_PHASE, axis=0)
+        accumulator = np.einsum("mcij,jp->mpci", windows, polyphase)
+        accumulator[:, :, carrier, part] += 8
+        return narrow(accumulator, 11, 12)
+
+    return interpolate
+
+
+def run_biased(case, segment, carrier, part):
+    """Run a segment again with pass two's interpolator biased on one part."""
+    unbiased_predict = cfr_model.top.predict
+    unbiased_interpolate = cfr_model.predictor.interpolate
+
+    def predict_biased(samples, schedule, low=0, high=None):
+        if high is None:
+            return unbiased_predict(samples, schedule)
+        cfr_model.predictor.interpolate = biased_interpolate(carrier, part)
+        try:
+            return unbiased_predict(samples, schedule, low, high)
+        finally:
+            cfr_model.predictor.interpolate = unbiased_interpolate
+
+    cfr_model.top.predict = predict_biased
+    try:
+        return run_segment(case, segment)
+    finally:
+        cfr_model.top.predict = unbiased_predict
+
+
+def check_pass_two(case, segments):
+    """Make sure that pass two books its peaks alone and that a rounding bias in any part shows."""
+    result = segments[0].result
+    counters = result.counters
+    if counters["CNT_PEAKS1"] or counters["CNT_PEAKS2"] < len(case.bursts):
+        raise ValueError(f"pass_two: counters {counters} do not show pass two taking the bursts alone")
+    for carrier in range(2):
+        for part in range(2):
+            biased = run_biased(case, segments[0], carrier, part)
+            differing = np.flatnonzero((biased.pass2 != result.pass2).any(axis=(1, 2)))
+            if len(differing) < 8:
+                raise ValueError(f"pass_two: a bias in carrier {carrier} part {part} changes only "
+                                 f"{len(differing)} output samples")
+            case.note(f"pass_two: a bias of 1/256 in carrier {carrier} part {part} of pass two's interpolator "
+                      f"changes {len(differing)} output samples")
+    case.note(f"pass_two: {counters['CNT_PEAKS2']} pass two peaks, {counters['CNT_DROPPED']} dropped")
+
+
 def place_peak_reads(case, events):
     """Put the two peak-count reads of the workload in the middle of a gap between bookings."""
     around, distance = case.peak_reads
@@ -1359,7 +1450,8 @@ def cycle_of_sample(segment, m):
 
 
 RUNS = {"workload": workload, "dsp_reset": dsp_reset, "apb_reset": apb_reset, "strobe": strobe_run,
-        "tables": tables, "cadence": cadence, "fullscale": fullscale, "clusters": clusters, "realign": realign}
+        "tables": tables, "cadence": cadence, "fullscale": fullscale, "clusters": clusters, "realign": realign,
+        "pass_two": pass_two}
 
 
 def used_phases(segments):
