@@ -855,7 +855,7 @@ four-peak window (section Mutants answered with tests).
 A four-state simulation from unknown SRAM contents finds no unknown control
 output after reset. The equivalence checker proved the placed netlist of run 3
 equal to the RTL, from a reset of both domains (run 4), and proves the placed
-netlist of every CI run. The router reports no violation. The whole sign-off
-run on run 7 passed the testbench on the synthesized and final netlists,
-timing on its own extraction in both modes at SS, TT and FF, DRC and LVS
-(record r07_second_review).
+netlist of every CI run. It also proved the routed netlist of run 8. The router reports no violation. The whole sign-off
+run on run 8, a rebuild of run 7 with the same figures, passed all ten runs of
+the testbench on the synthesized and final netlists, timing on its own
+extraction in both modes at SS, TT and FF, DRC and LVS (record r08_rebuild).

@@ -16,6 +16,7 @@ Run    RTL         Stage reached        WNS (ps)   TNS (ps)      Hold (ps)  Over
 5      dd7d859     GDS, not signed off  +29.9      0             +8.8       0         0      13,645        r05_scan_crossings
 6      dd7d859     GDS, SIGNOFF PASS    +17.6      0             +10.1      0         0      13,628        r06_signoff
 7      8f19eae     GDS, SIGNOFF PASS    +15.4      0             +9.9       0         0      13,544        r07_second_review
+8      8f19eae     GDS, SIGNOFF PASS    +15.4      0             +9.9       0         0      13,544        r08_rebuild
 =====  ==========  ===================  =========  ============  =========  ========  =====  ============  ==================
 
 Runs 1 and 2 report hold before the clock tree, which repairs it. From run 3 on, hold is
@@ -34,8 +35,13 @@ on its own extraction, and passed every check.
 
 Run 7 takes the RTL of the second review (commit 8f19eae) through the unchanged flow.
 ``make signoff`` on it (record r07_second_review) read +24.9 ps of setup at SS and +9.7 ps
-of hold at FF, and passed every check. runs/signoff.csv holds that run's recorded figures.
+of hold at FF, and passed every check.
 
-The routed netlist of run 6 (``build/finish/cfr.v``) was also proved equivalent to the
-RTL by ``make equivalence EQ_NETLIST=build/finish/cfr.v``, in 364 s from a reset of both
-domains, with the same settings as run 4 (excerpt in tools/logs/).
+Run 8 rebuilt the layout from commit 4c85e09 into an empty build folder and got every
+figure of run 7 again. ``make signoff`` on it, now with the ten-run testbench, passed
+every check with the same figures (record r08_rebuild). runs/signoff.csv holds that
+run's recorded figures.
+
+The routed netlists of runs 6 and 8 (``build/finish/cfr.v``) were also proved equivalent
+to the RTL by ``make equivalence EQ_NETLIST=build/finish/cfr.v``, in 364 s and 389 s from a
+reset of both domains, with the same settings as run 4 (excerpts in tools/logs/).

@@ -109,7 +109,7 @@ Open after this run
 
 The mutant check drew new mutants from the changed netlist, and two of its six
 survivors are new: a constant bit in pass two's interpolator adder and the
-capture condition of the late bits in the pool. Their tests and the rerun of
-the mutant check are in the run table. The DRC deck again ran on 47 of the
-die's 234 windows. Figures through the SRAMs rest on their typical-only views
-and are estimates.
+capture condition of the late bits in the pool. Both were answered with tests
+after this run, and the whole sign-off of run 8 ran with them. The DRC deck
+again ran on 47 of the die's 234 windows. Figures through the SRAMs rest on
+their typical-only views and are estimates.

@@ -9,49 +9,55 @@ with five SRAM macros, and is configured over APB.
 
 ![Routed layout](doc/images/cfr_routed_small.png)
 
-The block is **signed off**. The whole sign-off run on the routed layout of run 6 gave
-SIGNOFF PASS in both modes at SS, TT and FF (runs/r06_signoff.rst).
+The block is **signed off**. `make signoff` from an empty build folder (run 8, commit
+4c85e09) gave SIGNOFF PASS in both modes at SS, TT and FF, and every check of the
+project's own passed (runs/r08_rebuild.rst). Run 8 rebuilt run 7's layout with the same
+figures and signed it off with the ten-run testbench.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| dsp_clk at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1017.25 ps | +28.6 ps setup slack (func); shift +607.9 ps | run 6, whole sign-off |
-| hold at SS and FF, both modes | at least 0 | +10.0 ps at FF, +23.0 ps at SS | run 6, whole sign-off |
-| clusterer loop setup slack, no exception | at least 0 at SS and FF | +160.3 ps SS, +586.6 ps FF (placed) | run 6, `make loop-slack` |
-| dsp_clk insertion delay and skew | at most 350 ps, 80 ps | 229.7 ps max, 23.9 ps skew at SS; 144.2 ps, 21.3 ps at FF | run 6, `make check-clock-tree` |
+| dsp_clk at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1017.25 ps | +24.9 ps setup slack (func); shift +723.4 ps | run 8, whole sign-off |
+| hold at SS and FF, both modes | at least 0 | +9.7 ps at FF, +20.3 ps at SS | run 8, whole sign-off |
+| clusterer loop setup slack, no exception | at least 0 at SS and FF | +239.9 ps SS, +618.7 ps FF routed; +155.3 ps, +561.0 ps placed | run 8, `make loop-slack-routed`, `make loop-slack` |
+| dsp_clk insertion delay and skew | at most 350 ps, 80 ps | 230.1 ps max, 26.8 ps skew at SS; 148.8 ps, 22.5 ps at FF | run 8, `make check-clock-tree` |
 | carrier latency, the same for every beat | at most 640 cycles | 631 cycles, spread 0 | bench, every run |
-| solver latency, window close to weights | at most 96 cycles | 35 cycles | bench, SOLVER_WORST |
+| solver latency, window close to weights | at most 96 cycles (40 by the latency budget) | 33 to 36 cycles, 35 in the workload | bench, SOLVER_WORST |
 | pool size | 4 to 8 | 4 | bench, CAP |
 | peak interval, pool size times interval | at most 64, at most 256 | 64 cycles, 256 | bench, `+test=workload` |
-| static IR drop per rail, bumps every 50 um | at most 3% | 2.75% worst rail, 49.2 mW workload power (estimate) | run 6, whole sign-off |
-| SLVT share of cells | at most 35% | 27.7% | run 6, `make check-slvt` |
-| utilization | 54% at the start | 54.3% at synthesis, 62.0% routed | runs 2 and 6 |
-| cells (planned about 52,000) | estimate | 75,747 synthesized, 85,095 placed with the tree and repair | runs 3 and 6 |
-| routing | M1 to M7 for signals | no overflow, no router violation | run 6 |
+| static IR drop per rail, bumps every 50 um | at most 3% | 2.75% VDD, 2.10% VSS at 49.4 mW workload power (estimates) | run 8, whole sign-off |
+| SLVT share of cells | at most 35% | 26.8% | run 8, `make check-slvt` |
+| utilization | 54% at the start | 54.3% at synthesis, 61.6% routed | runs 2 and 8 |
+| cells (planned about 52,000) | estimate | 74,789 synthesized; 83,735 routed with the tree, repair and port buffers, taps and fillers left out | run 8 |
+| routing | M1 to M7 for signals | no overflow, no router violation | run 8 |
 
 Figures on paths through the SRAMs, and the power and IR figures, rest on the typical-only
-SRAM views and are estimates. The table's figures come from the flow at commit `c04e41b`, on the RTL frozen at commit
-dd7d859. runs/README.rst lists every run and its record, and runs/signoff.csv holds the
-figures that the sign-off run recorded.
+SRAM views and are estimates. The table's figures come from the flow and checks at commit
+`4c85e09`, on the RTL frozen at commit 8f19eae. runs/README.rst lists every run and its
+record, and runs/signoff.csv holds the figures that the sign-off run recorded.
 
 ## Status
 
 Closed: the specification, interface, integration notes and design review (doc/); the
-bit-exact model (model/); the whole RTL at full size, frozen at commit dd7d859; its
-self-checking testbench against the model (nine runs, every output beat and APB read
-compared), coverage (99.2% of lines, 97.8% of branches) and mutants; the four-state check;
-the constraints for both modes; the flow from synthesis through scan stitching, clock trees,
-routing, fill and the GDS merge; equivalence of the placed netlist; and the project's own
-checks (floorplan, loop slack, SLVT share, clock tree, utilization, scan shift through all
-sixteen chains).
+bit-exact model (model/); the whole RTL at full size, frozen at commit 8f19eae after the
+second review's three cases (R13 to R15 in doc/design_review.rst); its self-checking
+testbench against the model (ten runs, every output beat and APB read compared),
+coverage (99.2% of lines, 97.8% of branches) and mutants; unit testbenches of the
+clusterer, pool and solver; the four-state check; the constraints for both modes; the
+flow from synthesis through scan stitching, clock trees, routing, fill and the GDS merge;
+equivalence of the placed netlist; the hand-off views with their own check; and the
+project's own checks (floorplan, loop slack placed and routed, SLVT share, clock tree,
+utilization, scan shift through all sixteen chains).
 
-Open: the hand-off views that `make handoff` writes (LEF, Liberty and SPEF at SS and FF,
-netlist, SDC and GDS in build/handoff/) were built once from run 6 and are read by no check
-of their own, and their Liberty timing through the SRAMs rests on the typical-only views.
-The equivalence proof in CI covers the placed netlist. The routed netlist of run 6 was
-proved once by the same job, and sign-off's `equiv` and `rtl` checks cover it too. Four mutants survive that no port-level test can catch, and
-tb/README.rst gives the reason for each. The SRAM macros are empty cells in the GDS, because
-the kit ships no layout for them. No sign-off item is pending, so signoff/pending does not
-exist.
+Open: the hand-off views' Liberty timing through the SRAMs rests on the typical-only
+views, and their check compares ports and the two corners' clock-to-output delays, not the
+timing arcs against sign-off. The equivalence proof in CI covers the placed netlist. The
+routed netlist is covered by sign-off's `equiv` and `rtl` checks, and the project's own
+job proved it on runs 6 and 8, outside CI. Four mutants survive that no port-level test
+can catch, and tb/README.rst gives the reason for each. The sign-off DRC deck checks 47
+of the die's 234 windows per draw. Three more draws on run 8 (`--seed 2` to `4`) passed
+too, and the four draws together covered 131 windows, so the rest of the die has had no
+DRC run. The SRAM macros are empty cells in the GDS, because the kit ships no layout for
+them. No sign-off item is pending, so signoff/pending does not exist.
 
 ## Use
 
@@ -65,13 +71,15 @@ sign-off; only its SIGNOFF PASS signs the block off.
 | `make finish` | the whole flow to the routed database, netlist and GDS in build/finish/, each stage restarted only when its inputs change |
 | `make handoff` | the hand-off views of the routed layout, each corner's Liberty and SPEF in a session of its own |
 | `make checks` | SLVT share, clock tree, utilization and scan shift on the routed layout |
-| `make loop-slack` | the clusterer loop's worst setup slack at SS and FF |
-| `signoff run signoff/cfr.toml` | the whole sign-off of build/finish/ |
+| `make signoff` | the flow to GDS, the whole sign-off with its record, then the project's own checks and the hand-off views |
+| `make loop-slack`, `make loop-slack-routed` | the clusterer loop's worst setup slack at SS and FF, placed or routed |
+| `signoff run signoff/cfr.toml` | the whole sign-off of build/finish/ alone |
 | `python3 tests/gen_cases.py` | regenerates the bench cases from the model |
 
-The build folder `build/` can be a link to a cache folder of your choice. CI took about
-21 minutes on 15 cores from a fresh clone, most of it in the mutant check, placement, the
-early sign-off and equivalence.
+The build folder `build/` can be a link to a cache folder of your choice. `.ci/run` took
+1149 s (about 19 minutes) on 15 cores from a fresh clone of commit 4c85e09 with an empty
+HOME, while a whole sign-off ran beside it. Most of that time goes to the mutant check,
+placement, the early sign-off and equivalence.
 
 ## Contents
 
