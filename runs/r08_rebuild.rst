@@ -89,21 +89,31 @@ in synthesis because the kit's install path comes from the environment's
 DRC draws
 ---------
 
-The sign-off DRC deck checks 47 of the die's 234 windows of 10 um. Three more
+The sign-off DRC deck checks 47 of the die's 234 windows of 10 um. Eleven more
 draws ran on the same GDS with
-``signoff run signoff/cfr.toml --only drc --seed N`` for N = 2, 3 and 4, each in
-a folder of its own, and each passed:
+``signoff run signoff/cfr.toml --only drc --seed N`` for N = 2 to 12, each in a
+folder of its own, and each passed:
 
 .. code-block:: text
 
    PASS  drc          3 of 3 items passed, 524 s
            note: the deck ran on 47 of the die's 234 windows; --seed draws others
 
-Counted by the tile that holds each window's shapes, the four draws covered
-131 different windows.
+Counted by the tile that holds each window's shapes, the twelve draws covered
+201 different windows.
+
+Case guards
+-----------
+
+The case generator's new guards were each seen rejecting a bad case. With the
+bias taken out of the biased interpolator, ``pass_two`` stops with "a bias in
+carrier 0 part 0 changes only 0 output samples". With ``THRESH2`` at 0xFFFF it
+stops because the counters show no pass two peak. The first version of the
+``strobe`` run's four-peak window, a decaying tone burst, gave pass one only
+three entries and was rejected by its guard.
 
 Not run
 -------
 
-103 of the 234 windows have had no DRC run. Power and IR drop rest on the
+33 of the 234 windows have had no DRC run. Power and IR drop rest on the
 typical-only SRAM views and are estimates.
