@@ -89,9 +89,9 @@ in synthesis because the kit's install path comes from the environment's
 DRC draws
 ---------
 
-The sign-off DRC deck checks 47 of the die's 234 windows of 10 um. Eleven more
-draws ran on the same GDS with
-``signoff run signoff/cfr.toml --only drc --seed N`` for N = 2 to 12, each in a
+The sign-off DRC deck checks 47 of the die's 234 windows of 10 um. Twenty-seven
+more draws ran on the same GDS with
+``signoff run signoff/cfr.toml --only drc --seed N`` for N = 2 to 28, each in a
 folder of its own, and each passed:
 
 .. code-block:: text
@@ -99,8 +99,10 @@ folder of its own, and each passed:
    PASS  drc          3 of 3 items passed, 524 s
            note: the deck ran on 47 of the die's 234 windows; --seed draws others
 
-Counted by the tile that holds each window's shapes, the twelve draws covered
-201 different windows.
+Counted by the tile that holds each window's shapes, the 28 draws covered 221
+different windows. The 13 that no draw reached are the tiles of columns 0 and
+1, 7, 10, 16 and 17 that overlap the SRAM macros (11 windows), and tiles 8 and 9
+of the south row, between the two kernel RAMs.
 
 Case guards
 -----------
@@ -115,5 +117,5 @@ three entries and was rejected by its guard.
 Not run
 -------
 
-33 of the 234 windows have had no DRC run. Power and IR drop rest on the
+13 of the 234 windows have had no DRC run. Power and IR drop rest on the
 typical-only SRAM views and are estimates.

@@ -54,9 +54,10 @@ timing arcs against sign-off. The equivalence proof in CI covers the placed netl
 routed netlist is covered by sign-off's `equiv` and `rtl` checks, and the project's own
 job proved it on runs 6 and 8, outside CI. Four mutants survive that no port-level test
 can catch, and tb/README.rst gives the reason for each. The sign-off DRC deck checks 47
-of the die's 234 windows per draw. Eleven more draws on run 8 (`--seed 2` to `12`)
-passed too, and the twelve draws together covered 201 windows, so 33 windows of the die
-have had no DRC run. The SRAM macros are empty cells in the GDS, because the kit ships no layout for
+of the die's 234 windows per draw. Twenty-seven more draws on run 8 (`--seed 2` to `28`)
+passed too, and the 28 draws together covered 221 windows. No draw reached the other 13,
+so they have had no DRC run: 11 overlap an SRAM macro, and 2 lie on the south edge
+between the kernel RAMs. The SRAM macros are empty cells in the GDS, because the kit ships no layout for
 them. No sign-off item is pending, so signoff/pending does not exist.
 
 ## Use
