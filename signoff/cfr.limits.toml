@@ -105,3 +105,9 @@ max = 64
 figure = "pool_interval_product"
 value = "bench_peak_interval_cycles * bench_pool_size"
 max = 256
+
+# Outline, from the netlist frozen at RTL freeze at 54% starting utilization, 1.4:1:
+# core 175.392 x 125.280 um inside a 2.16 um margin, die 179.712 x 129.600 um
+[[goal]]
+figure = "die_area_um2"
+max = 23291
