@@ -22,7 +22,7 @@ SDC_FILES = $(wildcard constraints/*.sdc)
 KIT_INPUTS = flow/settings/kit.mk tools/tools.mk $(SDC_FILES)
 LAYOUT_INPUTS = $(KIT_INPUTS) flow/common.tcl
 
-.PHONY: all synth floorplan power_grid scan global_place scan_stitch place cts global_route detail_route finish clean FORCE
+.PHONY: all synth floorplan power_grid scan global_place scan_stitch spares place cts global_route detail_route finish clean FORCE
 all: place
 
 # Stage digests
@@ -39,7 +39,8 @@ STAGE_INPUTS_power_grid = $(BUILD_DIR)/floorplan/$(CFR_TOP).odb flow/power_grid.
 STAGE_INPUTS_scan = $(BUILD_DIR)/power_grid/$(CFR_TOP).odb flow/scan_swap.tcl $(LAYOUT_INPUTS)
 STAGE_INPUTS_global_place = $(BUILD_DIR)/scan/$(CFR_TOP).odb flow/global_place.tcl flow/settings/place.mk $(LAYOUT_INPUTS)
 STAGE_INPUTS_scan_stitch = $(BUILD_DIR)/global_place/$(CFR_TOP).odb flow/scan_stitch.tcl $(LAYOUT_INPUTS)
-STAGE_INPUTS_place = $(BUILD_DIR)/scan_stitch/$(CFR_TOP).odb flow/detail_place.tcl flow/settings/place.mk $(LAYOUT_INPUTS)
+STAGE_INPUTS_spares = $(BUILD_DIR)/scan_stitch/$(CFR_TOP).odb flow/spare_cells.tcl flow/settings/place.mk $(LAYOUT_INPUTS)
+STAGE_INPUTS_place = $(BUILD_DIR)/spares/$(CFR_TOP).odb flow/detail_place.tcl flow/settings/place.mk $(LAYOUT_INPUTS)
 STAGE_INPUTS_cts = $(BUILD_DIR)/place/$(CFR_TOP).odb flow/cts.tcl flow/settings/cts.mk flow/settings/place.mk $(LAYOUT_INPUTS)
 STAGE_INPUTS_global_route = $(BUILD_DIR)/cts/$(CFR_TOP).odb flow/global_route.tcl flow/settings/route.mk flow/settings/cts.mk flow/settings/place.mk $(LAYOUT_INPUTS)
 STAGE_INPUTS_detail_route = $(BUILD_DIR)/global_route/$(CFR_TOP).odb flow/detail_route.tcl flow/settings/route.mk $(LAYOUT_INPUTS)
@@ -51,7 +52,8 @@ $(BUILD_DIR)/power_grid/inputs.sha256: $(BUILD_DIR)/floorplan/$(CFR_TOP).odb
 $(BUILD_DIR)/scan/inputs.sha256: $(BUILD_DIR)/power_grid/$(CFR_TOP).odb
 $(BUILD_DIR)/global_place/inputs.sha256: $(BUILD_DIR)/scan/$(CFR_TOP).odb
 $(BUILD_DIR)/scan_stitch/inputs.sha256: $(BUILD_DIR)/global_place/$(CFR_TOP).odb
-$(BUILD_DIR)/place/inputs.sha256: $(BUILD_DIR)/scan_stitch/$(CFR_TOP).odb
+$(BUILD_DIR)/spares/inputs.sha256: $(BUILD_DIR)/scan_stitch/$(CFR_TOP).odb
+$(BUILD_DIR)/place/inputs.sha256: $(BUILD_DIR)/spares/$(CFR_TOP).odb
 $(BUILD_DIR)/cts/inputs.sha256: $(BUILD_DIR)/place/$(CFR_TOP).odb
 $(BUILD_DIR)/global_route/inputs.sha256: $(BUILD_DIR)/cts/$(CFR_TOP).odb
 $(BUILD_DIR)/detail_route/inputs.sha256: $(BUILD_DIR)/global_route/$(CFR_TOP).odb
@@ -86,6 +88,11 @@ scan_stitch: $(BUILD_DIR)/scan_stitch/$(CFR_TOP).odb
 $(BUILD_DIR)/scan_stitch/$(CFR_TOP).odb: $(BUILD_DIR)/scan_stitch/inputs.sha256
 	$(PNR_RUN) -log $(BUILD_DIR)/scan_stitch/scan_stitch.log flow/scan_stitch.tcl
 
+# Spare cells, placed where the logic is densest
+spares: $(BUILD_DIR)/spares/$(CFR_TOP).odb
+$(BUILD_DIR)/spares/$(CFR_TOP).odb: $(BUILD_DIR)/spares/inputs.sha256
+	$(PNR_RUN) -log $(BUILD_DIR)/spares/spares.log flow/spare_cells.tcl
+
 place: $(BUILD_DIR)/place/$(CFR_TOP).odb
 $(BUILD_DIR)/place/$(CFR_TOP).odb: $(BUILD_DIR)/place/inputs.sha256
 	$(PNR_RUN) -log $(BUILD_DIR)/place/place.log flow/detail_place.tcl
@@ -118,7 +125,7 @@ $(BUILD_DIR)/cts/$(CFR_TOP).odb $(BUILD_DIR)/global_route/$(CFR_TOP).odb $(BUILD
 	$(BUILD_DIR)/finish/$(CFR_TOP).odb: CFR_THREADS = $(CFR_ROUTE_THREADS)
 
 clean:
-	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/power_grid $(BUILD_DIR)/scan $(BUILD_DIR)/global_place $(BUILD_DIR)/scan_stitch $(BUILD_DIR)/place $(BUILD_DIR)/cts $(BUILD_DIR)/global_route $(BUILD_DIR)/detail_route $(BUILD_DIR)/finish
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/power_grid $(BUILD_DIR)/scan $(BUILD_DIR)/global_place $(BUILD_DIR)/scan_stitch $(BUILD_DIR)/spares $(BUILD_DIR)/place $(BUILD_DIR)/cts $(BUILD_DIR)/global_route $(BUILD_DIR)/detail_route $(BUILD_DIR)/finish
 
 # Checks of the placed design
 PLACED_DEF = $(BUILD_DIR)/place/$(CFR_TOP).def

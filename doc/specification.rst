@@ -804,6 +804,92 @@ A simulation of the final netlist of run 7 without timing shifts a random
 pattern through each of the sixteen chains in mode ``shift``, and found none of
 the 1,024 bits it compares wrong. Shift-mode hold is left to sign-off's timing.
 
+Spare cells
+-----------
+
+The layout carries spare cells, so that a logic fix after tape-out can be made
+by rewiring in the metal layers alone. They are placed by the flow's own stage
+after the scan chains are stitched and before detailed placement, so that
+timing repair and legalization see them.
+
+A block of this size usually carries spares of about 1% of its cells. The 74,789
+synthesized cells call for some 750. The spares come in 64 groups, and each
+group holds twelve gates, a tie cell and, in every second group, a scan
+flip-flop, which makes 864 cells (1.2%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 14 14
+
+   * - kind
+     - cell
+     - per group
+     - in all
+   * - inverter
+     - ``INVx2``
+     - 2
+     - 128
+   * - NAND
+     - ``NAND2x1``
+     - 2
+     - 128
+   * - NOR
+     - ``NOR2x1``
+     - 2
+     - 128
+   * - AOI
+     - ``AOI21x1``, ``AOI22x1``
+     - 1 each
+     - 128
+   * - OAI
+     - ``OAI21x1``, ``OAI22x1``
+     - 1 each
+     - 128
+   * - multiplexer
+     - ``AO22x1``
+     - 1
+     - 64
+   * - buffer
+     - ``BUFx2``
+     - 1
+     - 64
+   * - scan flip-flop on ``dsp_clk``
+     - ``SDFHx1``
+     - 1 in every second group
+     - 32
+   * - tie low
+     - ``TIELOx1``
+     - 1
+     - 64
+
+The kit has no multiplexer cell, so ``AO22x1`` with one of the group's
+inverters on the select forms one. Every spare is RVT, the threshold of most of
+the block's flip-flops, and the set takes 91 um2, 0.4% of the core.
+
+The groups go where the logic is. The core is divided into 8 x 6 tiles of about
+21.9 x 20.9 um, and the 64 groups are shared out over the tiles in proportion
+to the cell area that global placement put in each (largest remainder first).
+Tiles of the predictors, the solver and the pool therefore get two groups, and
+tiles mostly covered by SRAMs get none. Inside a tile, the groups sit at evenly
+spaced quantiles of its cells from west to east, each group in one row, and
+detailed placement legalizes them among the logic.
+
+Each group's inputs are tied low by its own ``TIELOx1`` and its outputs are
+left open. The scan flip-flops' clock pins hang on the ungated ``dsp_clk`` net,
+so the clock tree reaches them and an ECO can use them as ordinary registers.
+They are not on the scan chains. Gates and tie cells carry ``dont_touch`` so
+that timing repair leaves them alone, and an ECO script clears it on the cells
+it uses. The flip-flops do not carry it, because the clock tree builder can't
+connect a clock pin that is under ``dont_touch``.
+
+The names follow one pattern, ``spare_gNN_KIND_M``, where ``NN`` is the group,
+``KIND`` is one of ``inv``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``,
+``aoi22``, ``oai22``, ``ao22``, ``buf`` or ``sdff``, and ``M`` counts the copies
+in the group. The tie cell is ``spare_gNN_tielo`` and its net
+``spare_gNN_tie``. ``get_cells spare_*`` finds them all, and
+``get_cells spare_*_nand2_*`` one kind. The stage writes the group centres to
+``spares/spares.txt`` in the build folder.
+
 Verification
 ------------
 

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-read_stage scan_stitch
+read_stage spares
 apply_dont_use
 set_routing_layers -signal $env(CFR_SIGNAL_LAYERS)
 
