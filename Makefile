@@ -222,11 +222,11 @@ ci:
 
 # Whole sign-off
 # Builds the layout from the sources, runs the sign-off command on it, then the project's own checks of the targets
-# that the command does not measure.
+# that the command does not measure. The command holds the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS = 6
-.PHONY: signoff
+.PHONY: signoff signoff-record
 signoff: finish
-	signoff run signoff/$(CFR_TOP).toml -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/$(CFR_TOP).toml -j $(SIGNOFF_JOBS)
 	$(MAKE) loop-slack
 	$(MAKE) loop-slack-routed
 	$(MAKE) check-floorplan
@@ -234,13 +234,27 @@ signoff: finish
 	$(MAKE) xcheck
 	$(MAKE) handoff
 
+# Recorded figures
+# Renews runs/signoff.csv after a change that moves the figures; the run record of that change says why they moved.
+signoff-record: finish
+	signoff run signoff/$(CFR_TOP).toml -j $(SIGNOFF_JOBS) --record
+
 # Hand-off views
-# Liberty and SPEF at SS and FF, each corner in a session of its own, then the LEF, netlist, SDC and GDS.
+# Liberty of each mode at SS and FF, each in a session of its own, with the SPEF of each corner, the SDC of each mode,
+# the LEF, netlist and GDS. The views are written from what the flow left in finish, and a missing file stops the
+# target rather than rebuild a stage.
 HANDOFF_DIR = $(BUILD_DIR)/handoff
+HANDOFF_SOURCES = $(BUILD_DIR)/finish/$(CFR_TOP).odb $(BUILD_DIR)/finish/$(CFR_TOP).gds
 .PHONY: handoff
-handoff: $(BUILD_DIR)/finish/$(CFR_TOP).odb
+handoff:
+	@for file in $(HANDOFF_SOURCES); do \
+		if [ ! -s $$file ]; then echo "Error: $$file is missing, so the layout has not been finished"; exit 1; fi; \
+	done
 	@mkdir -p $(HANDOFF_DIR)
-	CFR_HANDOFF_CORNER=ss $(PNR_RUN) -log $(HANDOFF_DIR)/handoff_ss.log flow/handoff.tcl
-	CFR_HANDOFF_CORNER=ff $(PNR_RUN) -log $(HANDOFF_DIR)/handoff_ff.log flow/handoff.tcl
+	CFR_HANDOFF_MODE=func CFR_HANDOFF_CORNER=ss $(PNR_RUN) -log $(HANDOFF_DIR)/func_ss.log flow/handoff.tcl
+	CFR_HANDOFF_MODE=func CFR_HANDOFF_CORNER=ff $(PNR_RUN) -log $(HANDOFF_DIR)/func_ff.log flow/handoff.tcl
+	CFR_HANDOFF_MODE=shift CFR_HANDOFF_CORNER=ss $(PNR_RUN) -log $(HANDOFF_DIR)/shift_ss.log flow/handoff.tcl
+	CFR_HANDOFF_MODE=shift CFR_HANDOFF_CORNER=ff $(PNR_RUN) -log $(HANDOFF_DIR)/shift_ff.log flow/handoff.tcl
 	cp $(BUILD_DIR)/finish/$(CFR_TOP).gds $(HANDOFF_DIR)/
 	$(MAKE) check-handoff
+	$(MAKE) check-models

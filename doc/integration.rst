@@ -197,8 +197,191 @@ What the SoC must provide
 - Bumps and a power mesh as described under Power.
 - ``scan_en`` held low in functional operation.
 
-The hand-off views are GDS, LEF, the netlist, SPEF, the SDC and Liberty models
-at SS and FF. The SRAM macros have typical views only, so the block's timing
-figures that pass through them are estimates. The kit has no layout for them
-either, so they are empty cells in the GDS (runs 3 to 7), and their layout
-must be merged in at the SoC level.
+The views that you integrate are described under Hand-off views.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the routed layout into
+``build/handoff/``. It reads what the flow left in ``build/finish/`` and stops
+if the layout has not been finished, and it runs ``make check-handoff`` and
+``make check-models`` on what it wrote.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 50
+
+   * - file
+     - mode
+     - corner
+     - what it rests on
+   * - ``cfr.gds``
+     - both
+     - none
+     - the finished layout, in which the SRAMs are empty cells
+   * - ``cfr.lef``
+     - both
+     - none
+     - an abstract of the routed layout, with pins and obstructions
+   * - ``cfr.v``
+     - both
+     - none
+     - the routed netlist, with the tree, repair and port buffers
+   * - ``cfr_ss.spef``, ``cfr_ff.spef``
+     - both
+     - SS, FF
+     - the flow's extraction of the routed wires
+   * - ``cfr_func.sdc``, ``cfr_shift.sdc``
+     - func, shift
+     - SS
+     - the mode's constraints, with every value written out
+   * - ``cfr_func_ss.lib``, ``cfr_func_ff.lib``
+     - func
+     - SS, FF
+     - the routed netlist and its extraction under ``cfr_func.sdc``
+   * - ``cfr_shift_ss.lib``, ``cfr_shift_ff.lib``
+     - shift
+     - SS, FF
+     - the routed netlist and its extraction under ``cfr_shift.sdc``
+
+The kit has no layout for the SRAMs, so they are empty cells in the GDS, and
+their layout must be merged in at the SoC level.
+
+The SDC views read as plain SDC and need no script of the sign-off command.
+Their port budgets count from the clock arrival at one named register, the one
+nearest the mean arrival at SS, and serve both corners. Each Liberty model was
+written in a session of its own, with one corner's libraries loaded, so the
+fast models hold the fast delays. The library is named after the mode and
+corner (``cfr_func_ss``), and the cell is ``cfr`` in every one.
+
+In ``func`` the scan ports are cut, so the func models hold no arc on
+``scan_in`` or ``scan_out``. Time scan shift at 100 MHz with the shift models,
+in which every scan port has its arcs.
+
+The models were written without the SDC's input driver
+(``BUFx2_ASAP7_75t_R``), which would otherwise be counted into every arc.
+Your own drivers take its place. The models also hold the clock insertion of
+each clock input as a clock tree path, which you can use to balance the
+block's clock pins.
+
+The clock-to-output arcs are nominal, so you must apply your on-chip
+variation derate to them as to any cell. The block is signed off with 5%. The
+setup and hold arcs of the inputs already contain the block's own derate. The
+SRAM views are typical only, so any figure that rests on a path through an
+SRAM is an estimate. No port's worst path passes through one on the current
+layout.
+
+``dsp_rst_n`` and ``presetn`` are bounded in the SDC by a maximum delay to the
+first synchronizer stage that ignores the clock latency. A Liberty check
+always counts from the clock pin, so the models hold this bound as a setup arc
+that contains the latency from the clock pin to that stage (172 ps for
+``dsp_rst_n`` at SS). Time these inputs against the models as clocked inputs.
+A bound that ignores the latency, applied to the model, would come out
+optimistic by that latency.
+
+Checking the models
+-------------------
+
+``make check-models`` compares each model with the timing of the routed block
+in its own mode and corner, in two sessions. The first times the routed
+netlist with the corner's SPEF and the mode's SDC, with one corner loaded and
+the clocks propagated. The second times the model in a top that holds only the
+block, with the same clocks, uncertainties, input drivers, loads, derates and
+port delays. A port delay that counts from a register inside the block is
+restated from the clock edge with that register's arrival in the first
+session: the late arrival launches an input at setup and the early one at
+hold, and the other way round for an output's capture. The false paths are
+left out of the second session, so that an arc which the block cuts but the
+model holds shows up. Credit for a clock path that a port shares with its
+reference register is turned off in both sessions, because the SoC's registers
+share no clock path with the model's arcs.
+
+For every port, the check compares the worst setup slack and the worst hold
+slack of the two sessions. For an input these stand for its setup and hold
+requirement, and for an output for its longest and shortest clock-to-output
+delay. For the two reset inputs, the first session adds the latency from the
+clock port's first load to the capturing register, as described under
+Hand-off views. The check fails on a port that is timed in one session but not
+in the other, on a difference beyond the tolerance, on a missing view, on a
+session that stops, and on a figure that it cannot read. ``make
+test-check-models`` drops the arcs of ``m_axis_tdata[0]`` from a copy of the
+func SS model and adds 25 ps to the setup arcs of ``s_axis_tdata[5]``, and
+requires the check to fail on both.
+
+Tolerance
+~~~~~~~~~
+
+The two sessions time the same netlist and wires, so they differ only where
+the model simplifies the block. Three causes remain:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - cause
+     - bound
+     - largest
+   * - interpolation in the model's tables
+     - Linear interpolation between two table points is off by at most
+       h\ :sup:`2` \|f''\| / 8. Over the slews that the ports see (up to 80 ps),
+       this is at most 0.65 ps along each slew axis of the check tables. Along
+       the load axis of the clock-to-output tables, up to 12 fF, it is 1.4 ps at
+       SS. A check arc has two slew axes, and a clock-to-output arc one slew and
+       one load axis.
+     - 1.9 ps
+   * - the port's wire
+     - The model sees the wire between a port and its buffer as a lumped
+       capacitance, and the block as a resistive line. The driver's delay can
+       differ by up to the wire's own delay, about R C / 2. The longest timed
+       port wire is that of ``s_axis_tvalid`` (1.0 kOhm, 6.0 fF).
+     - 3.0 ps
+   * - the clock port's wire
+     - The same for the clock input at which the model's arcs start. The
+       longer one is that of ``pclk`` (0.35 kOhm, 2.3 fF).
+     - 0.4 ps
+
+The three add up to 5.3 ps. The check allows 8 ps for every setup and hold
+slack. The 2.7 ps left cover a port wire up to a third longer than that of
+``s_axis_tvalid`` on a later layout, and a model that is off by more than the
+hold uncertainty of ``dsp_clk`` (8 ps) fails.
+
+Results
+~~~~~~~
+
+The figures below come from the routed layout of the current flow on commit
+0504a06. Every difference is the model's slack less the block's. The largest
+ones lie on the ports that the tolerance names (``s_axis_tvalid``, a scan input
+with a long wire, and the APB read data, whose clock-to-output arcs
+interpolate in load).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - view
+     - timed ports
+     - largest setup difference
+     - largest hold difference
+   * - func SS
+     - 212
+     - -1.6 ps (``apb_prdata[20]``)
+     - +0.9 ps (``s_axis_tvalid``)
+   * - func FF
+     - 212
+     - -1.3 ps (``s_axis_tvalid``)
+     - +1.1 ps (``s_axis_tvalid``)
+   * - shift SS
+     - 244
+     - -1.6 ps (``apb_prdata[15]``)
+     - +1.1 ps (``scan_in[15]``)
+   * - shift FF
+     - 244
+     - -1.4 ps (``scan_in[15]``)
+     - +1.1 ps (``s_axis_tvalid``)
+
+The other ports of the 247 data ports (``apb_paddr[0]`` and ``apb_paddr[1]``,
+``scan_en``, and in func the scan ports) are timed in neither session. The
+reset inputs agree within 0.7 ps once their latency is added. With the derate
+left out of the model session, the outputs' slacks came out 17 to 48 ps too
+good at SS while the inputs stayed within 1 ps. This shows that the
+clock-to-output arcs are nominal and the check arcs are not.

@@ -6,13 +6,28 @@ import re
 import sys
 from pathlib import Path
 
-VIEWS = ("cfr.gds", "cfr.lef", "cfr.v", "cfr.sdc", "cfr_ss.lib", "cfr_ff.lib", "cfr_ss.spef", "cfr_ff.spef")
+MODES = ("func", "shift")
+CORNERS = ("ss", "ff")
+LIBERTY = tuple(f"cfr_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS)
+VIEWS = ("cfr.gds", "cfr.lef", "cfr.v", "cfr_ss.spef", "cfr_ff.spef") + tuple(f"cfr_{mode}.sdc" for mode in MODES) + LIBERTY
+
+# Scan enable and periods of each mode's SDC
+SCAN_ENABLE = {"func": "0", "shift": "1"}
+PERIODS = {"func": {"dsp_clk": 1017.25, "pclk": 8000.0}, "shift": {"dsp_clk": 10000.0, "pclk": 10000.0}}
+
+# Words of the sign-off command's SDC helper, which a hand-off SDC must not need
+HELPER_WORDS = ("/opt/signoff", "at_mean_arrival", "mean_clock_arrival", "clock_arrival")
 
 
 def read_liberty(path):
-    """Return the direction of every pin and the smallest clock-to-output delay of each output."""
+    """Return the library and cell names, the direction of every pin, the pins with timing groups and the smallest
+    clock-to-output delay of each output."""
     text = Path(path).read_text()
+    library = re.search(r'library\s*\(\s*"?([\w.]+)"?\s*\)', text)
+    cell = re.search(r'cell\s*\(\s*"?(\w+)"?\s*\)', text)
+    names = (library.group(1) if library else None, cell.group(1) if cell else None)
     directions = {}
+    timed = set()
     delays = {}
     for match in re.finditer(r'(?<![\w])pin\("([^"]+)"\)\s*\{', text):
         name = match.group(1)
@@ -27,12 +42,35 @@ def read_liberty(path):
         body = text[match.end():position]
         found = re.search(r"direction\s*:\s*(\w+)", body)
         directions[name] = found.group(1) if found else None
+        if re.search(r"timing\s*\(\s*\)", body):
+            timed.add(name)
         for arc in re.finditer(r"timing_type\s*:\s*rising_edge;(.*?)(?=timing\(\)|\Z)", body, re.S):
             for table in re.finditer(r"cell_(?:rise|fall)\([^)]*\)\s*\{\s*values\(([^)]*)\)", arc.group(1)):
                 numbers = [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?", table.group(1))]
                 if numbers:
                     delays[name] = min(delays.get(name, numbers[0]), min(numbers))
-    return directions, delays
+    return names, directions, timed, delays
+
+
+def check_sdc(path, mode):
+    """Return the faults of one mode's SDC: a helper that it needs, or a clock or scan enable of the wrong mode."""
+    faults = []
+    text = Path(path).read_text()
+    for number, line in enumerate(text.splitlines(), start=1):
+        words = line.split()
+        if words[:1] == ["source"]:
+            faults.append(f"{path.name} line {number} sources {words[1] if len(words) > 1 else 'a file'}")
+        for word in HELPER_WORDS:
+            if word in line:
+                faults.append(f"{path.name} line {number} names {word}")
+    for clock, period in PERIODS[mode].items():
+        found = re.search(rf"create_clock -name {clock} -period ([\d.]+)", text)
+        if not found or abs(float(found.group(1)) - period) > 0.01:
+            faults.append(f"{path.name} does not create {clock} at {period} ps")
+    found = re.search(r"set_case_analysis (\d) \[get_ports \{?scan_en\}?\]", text)
+    if not found or found.group(1) != SCAN_ENABLE[mode]:
+        faults.append(f"{path.name} does not hold scan_en at {SCAN_ENABLE[mode]}")
+    return faults
 
 
 def read_lef_pins(path):
@@ -94,41 +132,72 @@ def main():
         return 1
 
     # Compare the ports of every view
-    slow_directions, slow_delays = read_liberty(folder / "cfr_ss.lib")
-    fast_directions, fast_delays = read_liberty(folder / "cfr_ff.lib")
+    models = {name: read_liberty(folder / name) for name in LIBERTY}
     lef_pins, lef_supplies = read_lef_pins(folder / "cfr.lef")
     verilog_ports = read_verilog_ports(folder / "cfr.v")
-    print(f"Ports: {len(slow_directions)} in the slow Liberty, {len(fast_directions)} in the fast, "
-          f"{len(lef_pins)} in the LEF, {len(verilog_ports)} in the netlist")
+    reference_name = LIBERTY[0]
+    reference = set(models[reference_name][1])
+    print(f"Ports: {len(reference)} in {reference_name}, {len(lef_pins)} in the LEF, {len(verilog_ports)} in the netlist")
+    if not reference:
+        errors.append(f"{reference_name} has no pins")
     if lef_supplies != {"VDD", "VSS"}:
         errors.append(f"the LEF supply pins are {sorted(lef_supplies)}, not VDD and VSS")
-    reference = set(slow_directions)
-    for label, names in (("fast Liberty", set(fast_directions)), ("LEF", lef_pins), ("netlist", verilog_ports)):
+    others = [(name, set(models[name][1])) for name in LIBERTY[1:]] + [("LEF", lef_pins), ("netlist", verilog_ports)]
+    for label, names in others:
         if names != reference:
             missing = sorted(reference - names)[:5]
             extra = sorted(names - reference)[:5]
-            errors.append(f"the {label} ports differ from the slow Liberty (missing {missing}, extra {extra})")
-    if not reference:
-        errors.append("the slow Liberty has no pins")
+            errors.append(f"the ports of {label} differ from {reference_name} (missing {missing}, extra {extra})")
+
+    # Check each model's names
+    for name, ((library, cell), _, _, _) in models.items():
+        if library != Path(name).stem or cell != "cfr":
+            errors.append(f"{name} holds library {library} and cell {cell}, not {Path(name).stem} and cfr")
+
+    # Check the scan ports of each mode
+    # func cuts the scan ports, so its models hold no arc on them, and shift times every one.
+    for mode in MODES:
+        for corner in CORNERS:
+            name = f"cfr_{mode}_{corner}.lib"
+            _, directions, timed, _ = models[name]
+            scan = sorted(pin for pin in directions if pin.startswith(("scan_in[", "scan_out[")))
+            if not scan:
+                errors.append(f"{name} has no scan ports")
+            with_arcs = [pin for pin in scan if pin in timed]
+            without_arcs = [pin for pin in scan if pin not in timed]
+            if mode == "func" and with_arcs:
+                errors.append(f"{name}: {len(with_arcs)} scan ports have arcs, such as {with_arcs[0]}")
+            if mode == "shift" and without_arcs:
+                errors.append(f"{name}: {len(without_arcs)} scan ports have no arc, such as {without_arcs[0]}")
+            print(f"Scan ports in {name}: {len(with_arcs)} of {len(scan)} with arcs")
+
+    # Read each mode's SDC as plain values
+    for mode in MODES:
+        faults = check_sdc(folder / f"cfr_{mode}.sdc", mode)
+        errors += faults
+        print(f"SDC of {mode}: {'plain, sources nothing' if not faults else f'{len(faults)} fault(s)'}")
 
     # Compare clock-to-output delays between the corners
     # A fast view written with the slow corner loaded repeats the slow delays, which hides hold misses above.
-    outputs = sorted(name for name, direction in slow_directions.items() if direction == "output" and name in slow_delays)
-    if not outputs:
-        errors.append("no output of the slow Liberty has a clock-to-output arc")
-    worst = None
-    for name in outputs:
-        if name not in fast_delays:
-            errors.append(f"{name} has no clock-to-output arc in the fast Liberty")
-            continue
-        ratio = slow_delays[name] / fast_delays[name] if fast_delays[name] > 0 else float("inf")
-        if worst is None or ratio < worst[0]:
-            worst = (ratio, name)
-        if ratio < options.min_ratio:
-            errors.append(f"{name}: clock-to-output {slow_delays[name]:.1f} ps slow against {fast_delays[name]:.1f} ps fast, "
-                          f"ratio {ratio:.2f} below {options.min_ratio}")
-    if worst:
-        print(f"Clock-to-output: {len(outputs)} outputs, smallest slow to fast ratio {worst[0]:.2f} on {worst[1]}")
+    for mode in MODES:
+        _, slow_directions, _, slow_delays = models[f"cfr_{mode}_ss.lib"]
+        _, _, _, fast_delays = models[f"cfr_{mode}_ff.lib"]
+        outputs = sorted(name for name, direction in slow_directions.items() if direction == "output" and name in slow_delays)
+        if not outputs:
+            errors.append(f"no output of cfr_{mode}_ss.lib has a clock-to-output arc")
+        worst = None
+        for name in outputs:
+            if name not in fast_delays:
+                errors.append(f"{name} has no clock-to-output arc in cfr_{mode}_ff.lib")
+                continue
+            ratio = slow_delays[name] / fast_delays[name] if fast_delays[name] > 0 else float("inf")
+            if worst is None or ratio < worst[0]:
+                worst = (ratio, name)
+            if ratio < options.min_ratio:
+                errors.append(f"{mode} {name}: clock-to-output {slow_delays[name]:.1f} ps slow against "
+                              f"{fast_delays[name]:.1f} ps fast, ratio {ratio:.2f} below {options.min_ratio}")
+        if worst:
+            print(f"Clock-to-output of {mode}: {len(outputs)} outputs, smallest slow to fast ratio {worst[0]:.2f} on {worst[1]}")
 
     for error in errors[:20]:
         print(f"Error: {error}")

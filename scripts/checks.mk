@@ -78,12 +78,55 @@ power-sources:
 check-handoff:
 	python3 scripts/check_handoff.py $(HANDOFF_DIR)
 
-# Show that the check fails on a fast view that repeats the slow delays
+# Show that the check fails on a fast view that repeats the slow delays and on an SDC that needs the helper
+HANDOFF_BAD_DIR = $(CHECK_DIR)/handoff_bad
 test-check-handoff:
-	@rm -rf $(CHECK_DIR)/handoff_bad && mkdir -p $(CHECK_DIR)/handoff_bad
-	@for view in $(HANDOFF_DIR)/*; do ln -s $$(realpath $$view) $(CHECK_DIR)/handoff_bad/; done
-	@ln -sf $$(realpath $(HANDOFF_DIR)/cfr_ss.lib) $(CHECK_DIR)/handoff_bad/cfr_ff.lib
-	@if python3 scripts/check_handoff.py $(CHECK_DIR)/handoff_bad > $(CHECK_DIR)/handoff_bad.log; then \
-		cat $(CHECK_DIR)/handoff_bad.log; echo "The hand-off check passed a fast view with slow delays"; exit 1; fi; \
-	grep "Error" $(CHECK_DIR)/handoff_bad.log | head -3; \
-	grep -q "Hand-off check FAILED" $(CHECK_DIR)/handoff_bad.log && echo "The hand-off check failed on the fast view with slow delays, as it must"
+	@rm -rf $(HANDOFF_BAD_DIR) && mkdir -p $(HANDOFF_BAD_DIR)
+	@for view in $(HANDOFF_DIR)/*; do ln -s $$(realpath $$view) $(HANDOFF_BAD_DIR)/; done
+	@ln -sf $$(realpath $(HANDOFF_DIR)/cfr_func_ss.lib) $(HANDOFF_BAD_DIR)/cfr_func_ff.lib
+	@rm $(HANDOFF_BAD_DIR)/cfr_shift.sdc
+	@{ echo "source $(CFR_SDC_HELPER_DIR)/sdc.tcl"; cat $(HANDOFF_DIR)/cfr_shift.sdc; } > $(HANDOFF_BAD_DIR)/cfr_shift.sdc
+	@if python3 scripts/check_handoff.py $(HANDOFF_BAD_DIR) > $(HANDOFF_BAD_DIR).log; then \
+		cat $(HANDOFF_BAD_DIR).log; echo "The hand-off check passed a fast view with slow delays and an SDC that needs the helper"; exit 1; fi; \
+	grep "Error" $(HANDOFF_BAD_DIR).log | head -3; \
+	if grep -q "ratio .* below" $(HANDOFF_BAD_DIR).log && grep -q "cfr_shift.sdc line 1 sources" $(HANDOFF_BAD_DIR).log \
+		&& grep -q "Hand-off check FAILED" $(HANDOFF_BAD_DIR).log; then \
+		echo "The hand-off check failed on the fast view with slow delays and on the SDC that needs the helper, as it must"; \
+	else echo "The hand-off check failed without the expected errors"; exit 1; fi
+
+# Liberty models against the block's own timing
+# Each mode and corner is timed twice, as the routed netlist with its SPEF and SDC and as its Liberty model under the
+# same constraints, and every port's worst setup and hold slack of the two are compared.
+MODEL_CHECK_DIR = $(CHECK_DIR)/models
+MODEL_VIEWS = func_ss func_ff shift_ss shift_ff
+MODEL_CHECK = CFR_MODEL_VIEWS=$(HANDOFF_DIR) $(PNR_RUN)
+.PHONY: check-models test-check-models
+check-models:
+	@mkdir -p $(MODEL_CHECK_DIR)
+	@for view in $(MODEL_VIEWS); do \
+		for side in block model; do \
+			CFR_MODEL_SIDE=$$side CFR_MODEL_MODE=$${view%_*} CFR_MODEL_CORNER=$${view#*_} CFR_MODEL_WORK=$(MODEL_CHECK_DIR) \
+				$(MODEL_CHECK) -log $(MODEL_CHECK_DIR)/$${view}_$$side.log scripts/check_models.tcl > /dev/null \
+				|| { tail -5 $(MODEL_CHECK_DIR)/$${view}_$$side.log; echo "Model check FAILED: the $$side session of $$view stopped"; exit 1; }; \
+			grep -h "^Figures" $(MODEL_CHECK_DIR)/$${view}_$$side.log; \
+		done; \
+	done
+	python3 scripts/check_models.py $(MODEL_CHECK_DIR) --views $(MODEL_VIEWS)
+
+# Show that the check fails on a model with one output's arcs dropped and 25 ps added to one input's setup
+MODEL_BAD_DIR = $(CHECK_DIR)/models_bad
+MODEL_BAD_LOG = $(MODEL_BAD_DIR)/check.log
+test-check-models:
+	@rm -rf $(MODEL_BAD_DIR) && mkdir -p $(MODEL_BAD_DIR)
+	awk -f tests/cases/models_bad/damage.awk $(HANDOFF_DIR)/cfr_func_ss.lib > $(MODEL_BAD_DIR)/cfr_func_ss.lib
+	CFR_MODEL_SIDE=block CFR_MODEL_MODE=func CFR_MODEL_CORNER=ss CFR_MODEL_WORK=$(MODEL_BAD_DIR) \
+		$(MODEL_CHECK) -log $(MODEL_BAD_DIR)/func_ss_block.log scripts/check_models.tcl > /dev/null
+	CFR_MODEL_SIDE=model CFR_MODEL_MODE=func CFR_MODEL_CORNER=ss CFR_MODEL_WORK=$(MODEL_BAD_DIR) \
+		CFR_MODEL_LIB=$(MODEL_BAD_DIR)/cfr_func_ss.lib $(MODEL_CHECK) -log $(MODEL_BAD_DIR)/func_ss_model.log scripts/check_models.tcl > /dev/null
+	@if python3 scripts/check_models.py $(MODEL_BAD_DIR) --views func_ss > $(MODEL_BAD_LOG); then \
+		cat $(MODEL_BAD_LOG); echo "The model check passed a damaged model"; exit 1; fi; \
+	grep "^Error\|FAILED" $(MODEL_BAD_LOG); \
+	if grep -q "m_axis_tdata\[0\]: setup slack .* no setup arc in the model" $(MODEL_BAD_LOG) \
+		&& grep -q "s_axis_tdata\[5\]: setup slack .* beyond" $(MODEL_BAD_LOG) && grep -q "Model check FAILED" $(MODEL_BAD_LOG); then \
+		echo "The model check failed on the damaged model, as it must"; \
+	else echo "The model check failed without the expected errors"; exit 1; fi

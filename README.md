@@ -49,8 +49,10 @@ project's own checks (floorplan, loop slack placed and routed, SLVT share, clock
 utilization, scan shift through all sixteen chains).
 
 Open: the hand-off views' Liberty timing through the SRAMs rests on the typical-only
-views, and their check compares ports and the two corners' clock-to-output delays, not the
-timing arcs against sign-off. The equivalence proof in CI covers the placed netlist. The
+views. The models agree with the routed block's own timing within 1.6 ps at every port
+(8 ps allowed, *Greenstone-CFR integration notes*, section Checking the models), but their
+check has not yet run inside a whole sign-off. The equivalence proof in CI covers the
+placed netlist. The
 routed netlist is covered by sign-off's `equiv` and `rtl` checks, and the project's own
 job proved it on runs 6 and 8, outside CI. Four mutants survive that no port-level test
 can catch, and tb/README.rst gives the reason for each. The sign-off DRC deck checks 47
@@ -70,7 +72,7 @@ sign-off; only its SIGNOFF PASS signs the block off.
 |---|---|
 | `make ci` | the test command: model tests, sign-off of lock, design, bench, coverage and mutants, the flow through detailed placement with the floorplan, scan-stitch and early sign-off checks, equivalence, and the four-state check with its failing case |
 | `make finish` | the whole flow to the routed database, netlist and GDS in build/finish/, each stage restarted only when its inputs change |
-| `make handoff` | the hand-off views of the routed layout, each corner's Liberty and SPEF in a session of its own |
+| `make handoff` | the hand-off views of the routed layout (Liberty of both modes at SS and FF, each in a session of its own, SPEF, SDC of both modes, LEF, netlist, GDS), then their checks, `make check-handoff` and `make check-models` |
 | `make checks` | SLVT share, clock tree, utilization and scan shift on the routed layout |
 | `make signoff` | the flow to GDS, the whole sign-off with its record, then the project's own checks and the hand-off views |
 | `make loop-slack`, `make loop-slack-routed` | the clusterer loop's worst setup slack at SS and FF, placed or routed |
