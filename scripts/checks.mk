@@ -71,8 +71,13 @@ test-scan-shift:
 	scripts/scan_shift --netlist $(CHECK_NETLIST) --bad
 
 # Power feed points for the IR check
+# The block is signed off with the SoC's bumps at the alignment that gives the most drop: the VDD bumps that fall
+# on the die are then farthest from the SRAM in the south-west corner. Other alignments go to a file of their own,
+# named to the sign-off run with -D bumps=FILE.
+BUMP_VDD_OFFSET = 7.6 -23.0
+BUMP_SOURCES = signoff/power_sources.toml
 power-sources:
-	python3 scripts/bump_sources.py $(CHECK_LAYOUT_DEF) --out signoff/power_sources.toml
+	python3 scripts/bump_sources.py $(CHECK_LAYOUT_DEF) --vdd-offset $(BUMP_VDD_OFFSET) --out $(BUMP_SOURCES)
 
 # Hand-off views of make handoff
 check-handoff:

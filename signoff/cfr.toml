@@ -1,8 +1,10 @@
-include = ["signoff/cfr.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/cfr.limits.toml", "$bumps"]
 design = "design.json"
 
-# Layout under judgement; -D layout=DIR points at a saved copy
+# Layout under judgement; -D layout=DIR points at a saved copy, and -D bumps=FILE at the feed points of another
+# bump alignment
 [vars]
+bumps = "signoff/power_sources.toml"
 layout = "build/finish"
 synth = "build/synth"
 
