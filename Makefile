@@ -174,6 +174,22 @@ doc/images/cfr_placed.png: $(PLACED_DEF) flow/picture.tcl
 	@mkdir -p $(@D)
 	CFR_PICTURE_DEF=$(PLACED_DEF) CFR_PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
+# Placed picture by unit
+.PHONY: unit-picture
+unit-picture: doc/images/cfr_units.png
+doc/images/cfr_units.png: $(PLACED_DEF) flow/unit_picture.tcl
+	@mkdir -p $(@D)
+	CFR_PICTURE_DEF=$(PLACED_DEF) CFR_PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/unit_picture.tcl
+	convert $@ -colors 64 $@
+
+# Placed picture of the spare cells
+.PHONY: spare-picture
+spare-picture: doc/images/cfr_spares.png
+doc/images/cfr_spares.png: $(PLACED_DEF) flow/unit_picture.tcl
+	@mkdir -p $(@D)
+	CFR_PICTURE_SPARES=1 CFR_PICTURE_DEF=$(PLACED_DEF) CFR_PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/unit_picture.tcl
+	convert $@ -colors 64 $@
+
 # Routed picture
 ROUTED_DEF = $(BUILD_DIR)/finish/$(CFR_TOP).def
 routed-picture: doc/images/cfr_routed.png
@@ -238,6 +254,15 @@ signoff: finish
 # Renews runs/signoff.csv after a change that moves the figures; the run record of that change says why they moved.
 signoff-record: finish
 	signoff run signoff/$(CFR_TOP).toml -j $(SIGNOFF_JOBS) --record
+
+# Release
+# The release bars on the layout that make signoff left, in a report folder of their own, then the hand-off views
+# and their checks again.
+RELEASE_DIR = $(BUILD_DIR)/signoff/release
+.PHONY: release
+release:
+	signoff run signoff/$(CFR_TOP).toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_DIR)
+	$(MAKE) handoff
 
 # Hand-off views
 # Liberty of each mode at SS and FF, each in a session of its own, with the SPEF of each corner, the SDC of each mode,
