@@ -12,6 +12,10 @@ RTL of run 7. Model unit tests are in ``model/tests``, and run records are in
 ``runs/``. ``ir``, ``slack`` and ``gatesim`` are checks of the sign-off command
 that the whole sign-off run makes.
 
+Rows R16 to R18 were found on the signed-off layout of run 8, when it was held
+to what a production hand-off needs, and each was shown with its failing case
+in the same way.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 34 8 30 23
@@ -216,3 +220,44 @@ moved the RTL freeze to commit 8f19eae (run 7).
        raise and lower the thresholds. It failed on the RTL of runs 3 to 6 and
        passes on run 7. ``test_raised_threshold_keeps_each_peak_on_its_own_threshold``
        and four more tests in ``model/tests/test_clusterer.py``.
+   * - R16
+     - The sign-off command's record check never ran. ``make signoff`` called
+       it with ``--record``, so every whole run wrote its own figures to
+       runs/signoff.csv and reported ``record`` as not applicable. No run had
+       shown that the committed figures, and so the README's table, come out
+       again from the sources.
+     - medium
+     - ``make signoff`` compares the run with runs/signoff.csv. Recording is a
+       target of its own, ``make signoff-record``, used only after a change
+       that moves the figures, and the run record of that change says why
+       they moved.
+     - Run 9 recorded the figures of the layout with spare cells and the new
+       grid (record r09_spares_grid). Run 10 rebuilt the layout from a fresh
+       clone and an empty build folder, and ``make signoff`` passed ``record``
+       (record r10_release).
+   * - R17
+     - The layout had no spare cells, so a logic fix after tape-out had
+       nothing to rewire in the metal layers, and the next change to the block
+       would need a new placement and every mask.
+     - medium
+     - A flow stage after the scan stitch places 64 groups of spare gates (NAND,
+       NOR, inverter, AOI, OAI, AO22 as a multiplexer, buffer), each with its
+       own tie cell, and 32 scan flip-flops on ``dsp_clk``, 864 cells in all,
+       shared out over the core by its placed logic (specification, section
+       Spare cells). Their inputs are tied low and their outputs open.
+     - Run 9, in which sign-off's structure, equivalence and netlist checks
+       pass with the spares in place, and ``doc/images/cfr_spares.png``.
+   * - R18
+     - The static drop of 2.75% on VDD was computed with the SoC's bump grid at
+       one offset from the block. The eight instances sit at different offsets,
+       and with the VDD bumps farthest from the SRAM in the south-west corner
+       (six VDD bumps on the die) the grid of run 8 dropped 4.75% on VDD, and
+       4.82% on VSS at the matching VSS alignment, against 3%.
+     - high
+     - The M8 and M9 straps are twice as dense (each rail every 5.4 um), and
+       each SRAM has a grid of its own on M5 to M7, because the SRAMs draw
+       their current from the middle of their M4 straps. The block is signed off
+       at the worst alignment (specification, section Bump alignment).
+     - ``ir`` at seven alignments on run 9, each in a run of its own: 2.36% at
+       the worst. The whole sign-off of runs 9 and 10 feeds the grid at that
+       alignment.

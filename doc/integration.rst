@@ -169,17 +169,83 @@ Power
 -----
 
 The block expects the SoC to feed each rail through bumps every 50 um in both
-directions, with the two rails offset by 25 um. Each bump is a 16 um pad that
-connects to every M9 strap of its rail beneath it. M8 and M9 belong to the
-SoC's mesh. The block draws its straps on them every 10.8 um, out to the die
-edge, and routes signals on M2 to M7 only. The block
+directions, with the two rails offset by 25 um in both. Each bump is a 16 um
+pad that connects to every M9 strap of its rail beneath it. M8 and M9 belong
+to the SoC's mesh. The block draws 1.6 um straps of each rail on them every
+5.4 um, out to the die edge, and routes signals on M2 to M7 only. The block
 keeps its static IR drop at or below 3% of the supply on each rail, from the
 pads down. The drop in the bumps, the package and the mesh above the pads is
 the SoC's and adds to it.
 
-One block draws 49.4 mW on the testbench's workload, and its worst static drop
-at that power is 2.75% on VDD and 2.10% on VSS (run 7). Eight blocks draw about
-0.40 W. Both figures are estimates, because the SRAM views are typical only.
+You may place each instance at any offset under the bump array. The block was
+checked at the alignments that give the most drop, those with six bumps of one
+rail on the die and the nearest bump farthest from an SRAM in a south corner
+(*Greenstone-CFR specification*, section Bump alignment). The sign-off
+configuration feeds the grid at the worst of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - alignment (one VDD bump from the die centre)
+     - VDD drop
+     - VSS drop
+     - run
+   * - +7.6, -23.0 um, the worst, signed off
+     - 2.36%
+     - 1.04%
+     - run 9, ``ir``
+   * - -7.4, -23.0 um
+     - 2.05%
+     - 1.04%
+     - run 9, ``ir``
+   * - -20.2, +2.0 um
+     - 0.99%
+     - 1.92%
+     - run 9, ``ir``
+   * - +20.2, +2.0 um
+     - 0.99%
+     - 1.69%
+     - run 9, ``ir``
+   * - +11.6, -18.8 um
+     - 1.06%
+     - 1.09%
+     - run 9, ``ir``
+   * - +22.4, +6.2 um
+     - 1.03%
+     - 1.23%
+     - run 9, ``ir``
+   * - -12.5, -12.5 um, grid centred on the die
+     - 1.28%
+     - 1.08%
+     - run 9, ``ir``
+
+One block draws 49.5 mW on the testbench's workload (run 9, whole
+sign-off), and eight draw about 0.40 W. The power and IR figures are
+estimates, because the SRAM views are typical only.
+
+Spare cells
+-----------
+
+The layout holds 864 spare cells for metal-only fixes after tape-out: 64
+groups of twelve gates (two ``INVx2``, two ``NAND2x1``, two ``NOR2x1``, one
+each of ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``AO22x1`` and
+``BUFx2``), a ``TIELOx1`` for each group and an ``SDFHx1`` scan flip-flop in
+every second group, all RVT. The groups sit where the placed logic is
+densest, so the predictors, the solver and the pool have the most
+(``doc/images/cfr_spares.png``). Every input is tied low by the group's tie
+cell and every output is open. The flip-flops are clocked from the ungated
+``dsp_clk`` and are on no scan chain.
+
+An ECO finds them by name: ``spare_gNN_KIND_M``, with ``KIND`` one of ``inv``,
+``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``aoi22``, ``oai22``, ``ao22``,
+``buf`` and ``sdff``. ``get_cells spare_*_nor2_*`` lists the NOR gates, and
+the instance's location gives the nearest group. The gates and tie cells carry
+``dont_touch`` in the database, which the ECO script clears on the cells it
+rewires. To use a gate, disconnect its inputs from ``spare_gNN_tie`` and
+connect them and its output to the logic, then reroute the changed nets. The
+kit has no multiplexer cell, so use an ``AO22x1`` with one of the group's
+inverters on the select.
 
 What the SoC must provide
 -------------------------
@@ -194,7 +260,9 @@ What the SoC must provide
   restart 631 cycles after the marked beat.
 - Software that computes and loads the kernels and the lag table, and changes
   frequency words, offsets, shares and tables only with CFR off.
-- Bumps and a power mesh as described under Power.
+- Bumps and a power mesh as described under Power, at any alignment.
+- The layout of the five SRAMs, merged into the GDS at the SoC level. The
+  block's GDS holds them as empty cells.
 - ``scan_en`` held low in functional operation.
 
 The views that you integrate are described under Hand-off views.

@@ -555,8 +555,8 @@ The height is rounded to a multiple of eight rows and the width to the 0.432 um
 grid on which the macros are also placed. The core is thus 175.392 x 125.280 um
 (21,973 um2, 3,248 sites by 464 rows), 54.3% full at synthesis. With a margin
 of 2.16 um on each side the die is 179.712 x 129.600 um. After placement, the
-clock tree and hold repair, the routed layout of run 7 stands at 61.6%, below
-the 70% that the floorplan check allows for that growth.
+clock tree, hold repair and the spare cells, the routed layout of run 9 stands
+at 62.3%, below the 70% that the floorplan check allows for that growth.
 
 RTL freeze
 ~~~~~~~~~~
@@ -664,23 +664,24 @@ five SRAM clock pins then join the nearest leaf of the register tree that sits
 behind no clock gate. In run 3 the ``dsp_clk`` tree had 359 buffers in 8
 levels and the ``pclk`` tree 6 buffers in 2.
 
-The table gives the routed trees of run 7 with the flow's own extraction.
+The table gives the routed trees of run 9 with the flow's own extraction.
 Insertion is the mean, over the register and SRAM clock pins, of the midpoint
 of early and late arrival.
 
 ===========  ======  ==========  ========
 Clock        Corner  Insertion   Skew
 ===========  ======  ==========  ========
-``dsp_clk``  SS      194.2 ps    24.9 ps
-``dsp_clk``  FF      123.6 ps    21.8 ps
-``pclk``     SS      64.6 ps     3.5 ps
-``pclk``     FF      38.7 ps     3.7 ps
+``dsp_clk``  SS      200.2 ps    21.8 ps
+``dsp_clk``  FF      127.8 ps    20.3 ps
+``pclk``     SS      64.7 ps     2.4 ps
+``pclk``     FF      38.9 ps     2.6 ps
 ===========  ======  ==========  ========
 
 The project's clock-tree check takes the late arrival of the rising edge at
-all 9,804 sinks of ``dsp_clk`` instead. On the same layout it reads at most
-230.1 ps with 26.8 ps of skew at SS, and 148.8 ps with 22.5 ps at FF, and the
-SRAM clock pins are among the latest sinks. The ``dsp_clk`` tree is thus well
+all 9,836 sinks of ``dsp_clk`` instead, the 32 spare flip-flops and the five
+SRAMs included. On the same layout it reads at most 233.5 ps with 23.7 ps of
+skew at SS, and 151.0 ps with 21.0 ps at FF, and the SRAM clock pins are among
+the latest sinks. The ``dsp_clk`` tree is thus well
 inside both limits at both corners. It is shorter than the 350 ps that the
 neighbours are assumed to have, so *Greenstone-CFR integration notes*, section
 Clocks, says how the edges are lined up at the carrier ports.
@@ -713,31 +714,30 @@ reset inputs and the bridge's crossings are bounded by a maximum delay instead
 of a port budget. The clusterer's loop has no exception, and its worst setup
 slack is reported at both corners and must not be negative.
 
-The routed layout of run 7 gives these figures with propagated clocks and the
+The routed layout of run 9 gives these figures with propagated clocks and the
 flow's own extraction, in both modes. Paths into or out of an SRAM rest on its
 typical-only view and are estimates.
 
 ===================================  ==========  ==========
 Figure                               SS          FF
 ===================================  ==========  ==========
-Setup WNS                            +15.4 ps    +326.6 ps
-Hold WNS                             +21.3 ps    +9.9 ps
+Setup WNS                            +19.0 ps    +331.4 ps
+Hold WNS                             +20.4 ps    +9.4 ps
 Setup and hold TNS                   0           0
-Clusterer loop, into the table       +289.6 ps   +645.2 ps
-Clusterer loop, out of the table     +239.9 ps   +618.7 ps
-SLVT share of cells                  26.8%
+Clusterer loop, into the table       +290.7 ps   +652.3 ps
+Clusterer loop, out of the table     +254.3 ps   +622.3 ps
+SLVT share of cells                  26.7%
 ===================================  ==========  ==========
 
-The tightest paths at SS run from the pool's booking order through the
-selection of each peak's threshold into the first step of the solver's
-divider (+15.4 ps), then the solver's products (+18.1 to +20.7 ps). The whole
-sign-off run on run 7 read +24.9 ps of setup at SS and +9.7 ps of hold at FF
-with its own extraction.
+The tightest paths at SS run into the solver's complex products (+19.0 ps)
+and through pass two's interpolator from its phase register (+19.7 ps). The
+whole sign-off run on run 9 read +27.3 ps of setup at SS and +6.3 ps of
+hold at FF with its own extraction.
 
 The 250 ps of ``pclk`` uncertainty applies to hold as well, so the ``pclk``
 paths, the APB ports and the ``pclk`` scan chain need hold delay at FF. The
-plan budgeted about 1,000 hold buffers. Run 7 added 4,110 after the clock
-tree, 847 after global routing and 138 after detailed routing, most of them
+plan budgeted about 1,000 hold buffers. Run 9 added 4,316 after the clock
+tree, 853 after global routing and 120 after detailed routing, most of them
 on ``pclk`` paths and on the scan inputs of the chains, which ``func`` times
 too.
 
@@ -746,39 +746,107 @@ Power
 
 The rails of the standard-cell rows run on M1 and M2. The core grid has straps
 of each rail every 5.4 um on M5 and M6 and every 10.8 um on M7. M8 and M9
-belong to the SoC's power, and the block carries straps on them every 10.8 um,
-run out to the die edge. Signals are routed on M2 to M7 and the clock trees on
-M4 to M7.
+belong to the SoC's power, and the block carries 1.6 um straps of each rail
+on them every 5.4 um, run out to the die edge, with the two rails evenly
+interleaved. Signals are routed on M2 to M7 and the clock trees on M4 to M7.
+
+Each SRAM has a grid of its own over it, with straps of each rail every
+2.16 um on M5 and M6 and every 4.32 um on M7, joined to the SRAM's M4 supply
+straps and to the mesh above. An SRAM draws its 2 mW from the middle of its M4
+straps, so without this grid the current would crowd into the few core straps
+that cross the macro. The macro grid has no halo, so the core straps reach the
+macro's edge and the rows beside it keep their vias.
 
 For the analysis the grid is fed where the SoC's bumps would sit. Each rail
 has a bump every 50 um in both directions, with the second rail's bumps moved
-by half a pitch. A bump is modelled as a 16 um pad that feeds every M9 strap of
-its rail lying under it, because feeding it at one point would leave the
-spreading resistance near the pad to dominate the drop. With the bump grid
-centred on the die, each rail has 12 bumps, which give 15 feed points for VDD
-and 18 for VSS.
+by half a pitch in both. A bump is modelled as a 16 um pad that feeds every M9
+strap of its rail lying under it, because feeding it at one point would leave
+the spreading resistance near the pad to dominate the drop.
 
 Static IR drop must stay at or below 3% of the supply on each rail, at the
 workload's power. This is the block's own share. The drop in the SoC's bumps,
 package and mesh above the pads adds to it.
 
-The sign-off checks ``power`` and ``ir`` were run on the routed layout of run
-7, on the testbench's workload. The SRAMs' power comes from their typical
-Liberty views and the specification's figures together, so every figure below
-is an estimate.
+The workload drew 49.5 mW in the whole sign-off run on run 9, of which 22.4 mW
+is in the SRAMs (13.9 mW from their Liberty views and the specification's
+8.5 mW). This replaces the plan's estimate of about 32 mW, and like every
+power and IR figure here it is an estimate, because the SRAM views are
+typical only.
 
-=====================  ============================  ============================
-Figure                 VDD                           VSS
-=====================  ============================  ============================
-Worst static drop      19.3 mV, 2.75%                14.7 mV, 2.10%
-Worst point            ``u_dl1`` supply pin,         ``u_lag`` supply pin,
-                       south-west corner             north half
-=====================  ============================  ============================
+Bump alignment
+~~~~~~~~~~~~~~
 
-The workload drew 49.4 mW in the whole sign-off run on run 7, of which 22.4 mW
-is in the SRAMs. This replaces the plan's estimate of about 32 mW. The worst
-rail dropped 2.75%, within the 3% limit. Both figures are estimates, because the
-SRAM views are typical only.
+The eight instances sit at different offsets under the SoC's bump array, so
+the block must meet the limit at every alignment. An alignment is given here
+by the offset of one VDD bump from the die centre, and it repeats every 50 um
+in both directions. The drop is highest at the SRAM supply pins, whose current
+is concentrated, and most of all at the two SRAMs in the south corners, which
+have no bump on two sides. A pad feeds the die only where it covers an M9
+strap, so a column of bumps counts when its centre lies within 8 um of the
+first or last strap of its rail. On this die (179.712 x 129.600 um) each rail
+then gets three or four bump columns and two or three rows, and 6 bumps at
+the fewest. The alignments that can give the most drop put 6 bumps of one rail
+on the die, with the bump nearest to a corner SRAM as far from it as the pitch
+allows (about 45 um). The alignments that leave a kernel RAM or the lag table
+farthest from a VDD bump, and the one that the plan assumed, with the bump grid
+centred on the die, are listed for comparison.
+
+The sign-off check ``ir`` was run on the routed layout of run 9 at each of
+these alignments, each in a run of its own. The SRAMs' power comes from their
+typical Liberty views and the specification's figures together, so every
+figure below is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 12 22 22
+
+   * - alignment
+     - VDD bump offset (um)
+     - bumps on the die (VDD, VSS)
+     - VDD drop
+     - VSS drop
+   * - VDD farthest from ``u_dl1``
+     - +7.6, -23.0
+     - 6, 12
+     - 16.5 mV, 2.36%, at ``u_dl1``
+     - 7.3 mV, 1.04%
+   * - VDD farthest from ``u_dl2``
+     - -7.4, -23.0
+     - 6, 12
+     - 14.4 mV, 2.05%, at ``u_dl2``
+     - 7.3 mV, 1.04%
+   * - VSS farthest from ``u_dl1``
+     - -20.2, +2.0
+     - 12, 6
+     - 6.9 mV, 0.99%
+     - 13.4 mV, 1.92%, at ``u_dl1``
+   * - VSS farthest from ``u_dl2``
+     - +20.2, +2.0
+     - 12, 6
+     - 6.9 mV, 0.99%
+     - 11.8 mV, 1.69%, at ``u_dl2``
+   * - VDD farthest from ``u_krn0``
+     - +11.6, -18.8
+     - 12, 12
+     - 7.4 mV, 1.06%
+     - 7.6 mV, 1.09%
+   * - VDD farthest from ``u_lag``
+     - +22.4, +6.2
+     - 12, 9
+     - 7.2 mV, 1.03%
+     - 8.6 mV, 1.23%
+   * - grid centred on the die
+     - -12.5, -12.5
+     - 12, 12
+     - 9.0 mV, 1.28%
+     - 7.6 mV, 1.08%
+
+The first row is the worst, and the block is signed off at it: the sign-off
+configuration's feed points are those of that alignment. Every alignment stays
+within the 3% limit, so the SoC may place the instances anywhere under its bump
+array. With the grid of run 8 (M8 and M9 every 10.8 um and no straps of the
+SRAMs' own), the same alignments reached 4.75% on VDD and 4.82% on VSS, so the
+denser mesh and the SRAM grids are needed.
 
 Test
 ----
@@ -800,7 +868,7 @@ Note that the kit's scan flip-flops have only an inverted output, so each stage
 stores the complement of the stage before it. A pattern shifted through a chain
 of odd length comes out inverted.
 
-A simulation of the final netlist of run 7 without timing shifts a random
+A simulation of the final netlist of run 9 without timing shifts a random
 pattern through each of the sixteen chains in mode ``shift``, and found none of
 the 1,024 bits it compares wrong. Shift-mode hold is left to sign-off's timing.
 

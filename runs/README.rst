@@ -17,6 +17,7 @@ Run    RTL         Stage reached        WNS (ps)   TNS (ps)      Hold (ps)  Over
 6      dd7d859     GDS, SIGNOFF PASS    +17.6      0             +10.1      0         0      13,628        r06_signoff
 7      8f19eae     GDS, SIGNOFF PASS    +15.4      0             +9.9       0         0      13,544        r07_second_review
 8      8f19eae     GDS, SIGNOFF PASS    +15.4      0             +9.9       0         0      13,544        r08_rebuild
+9      8f19eae     GDS, SIGNOFF PASS    +19.0      0             +9.4       0         0      13,687        r09_spares_grid
 =====  ==========  ===================  =========  ============  =========  ========  =====  ============  ==================
 
 Runs 1 and 2 report hold before the clock tree, which repairs it. From run 3 on, hold is
@@ -42,6 +43,12 @@ figure of run 7 again. ``make signoff`` on it, now with the ten-run testbench, p
 every check with the same figures (record r08_rebuild). runs/signoff.csv holds that
 run's recorded figures.
 
-The routed netlists of runs 6 and 8 (``build/finish/cfr.v``) were also proved equivalent
-to the RTL by ``make equivalence EQ_NETLIST=build/finish/cfr.v``, in 364 s and 389 s from a
-reset of both domains, with the same settings as run 4 (excerpts in tools/logs/).
+Run 9 adds the spare cells and the grid that meets the IR limit at every bump alignment
+(commit cb0aba4). ``make signoff-record`` on it (record r09_spares_grid) read
++27.3 ps of setup at SS and +6.3 ps of hold at FF, passed every check, and wrote
+its figures to runs/signoff.csv, which later whole runs are held to.
+
+The routed netlists of runs 6, 8 and 9 (``build/finish/cfr.v``) were also proved
+equivalent to the RTL by ``make equivalence EQ_NETLIST=build/finish/cfr.v``, in 364 s,
+389 s and 341 s from a reset of both domains, with the same settings as run 4 (excerpts
+in tools/logs/).
