@@ -8,6 +8,11 @@ Settings reach it over APB, and a slot strobe from the SoC's slot timer says
 when they apply. The ports and registers are described in *Greenstone-CFR
 interface*, and the function and budgets in *Greenstone-CFR specification*.
 
+These notes go with release 1.0, whose sources are commit 7e6d9d6. Its release
+run, run 10, rebuilt the layout from a fresh clone, and every figure below
+names the run that measured it. Run 10's layout is identical to run 9's, so
+the figures of either hold for the release.
+
 Restarting the upconverter's NCOs
 ---------------------------------
 
@@ -89,15 +94,14 @@ at 100 MHz.
 
 The neighbours are assumed to reach their registers 350 ps after their clock
 pins, which is also the specification's limit for the block. The block's
-routed tree is shorter.
-The table compares the routed ``dsp_clk`` tree of run 7, with the flow's own
-extraction, against that 350 ps.
+routed tree is shorter. The table compares the routed ``dsp_clk`` tree of run 9,
+with the flow's own extraction, against that 350 ps.
 
 ======  ==========  ========  ===========================
 Corner  Insertion   Skew      Earlier than 350 ps by
 ======  ==========  ========  ===========================
-SS      194.2 ps    24.9 ps   155.8 ps
-FF      123.6 ps    21.8 ps   226.4 ps
+SS      200.2 ps    21.8 ps   149.8 ps
+FF      127.8 ps    20.3 ps   222.2 ps
 ======  ==========  ========  ===========================
 
 You should balance the block's ``dsp_clk`` pin in the SoC's tree with these
@@ -105,9 +109,10 @@ insertion delays, so that the block's registers and the neighbours' are
 clocked together. If the pin is balanced as a 350 ps sink instead, the block's
 edge comes early by the difference. The channel filter then loses that much of
 its 400 ps input budget, and the upconverter's capture registers need that
-much more hold margin on ``m_axis``. The whole sign-off run on run 7 read a
-mean ``dsp_clk`` arrival of 194.7 ps at SS and 124.0 ps at FF at the port
-registers, on its own extraction.
+much more hold margin on ``m_axis``. The whole sign-off run on run 9 read a
+mean ``dsp_clk`` arrival of 200.2 ps at SS and 128.1 ps at FF at the 163 port
+registers, on its own extraction, with none more than 9.4 ps from the mean.
+The Liberty models carry the same insertion as their clock tree paths.
 
 Resets
 ------
@@ -343,7 +348,7 @@ layout.
 first synchronizer stage that ignores the clock latency. A Liberty check
 always counts from the clock pin, so the models hold this bound as a setup arc
 that contains the latency from the clock pin to that stage (172 ps for
-``dsp_rst_n`` at SS). Time these inputs against the models as clocked inputs.
+``dsp_rst_n`` at SS, measured on run 8's layout). Time these inputs against the models as clocked inputs.
 A bound that ignores the latency, applied to the model, would come out
 optimistic by that latency.
 
@@ -416,11 +421,11 @@ hold uncertainty of ``dsp_clk`` (8 ps) fails.
 Results
 ~~~~~~~
 
-The figures below come from the routed layout of the current flow on commit
-0504a06. Every difference is the model's slack less the block's. The largest
-ones lie on the ports that the tolerance names (``s_axis_tvalid``, a scan input
-with a long wire, and the APB read data, whose clock-to-output arcs
-interpolate in load).
+The figures below come from ``make handoff`` on the routed layout of run 9.
+Every difference is the model's slack less the block's, and the largest of
+each bus is given. The port and clock wires that the tolerance names were
+measured on run 8's layout, on which the check gave the same largest
+difference of 1.6 ps.
 
 .. list-table::
    :header-rows: 1
@@ -432,20 +437,20 @@ interpolate in load).
      - largest hold difference
    * - func SS
      - 212
-     - -1.6 ps (``apb_prdata[20]``)
-     - +0.9 ps (``s_axis_tvalid``)
+     - -1.6 ps (``apb_prdata``)
+     - -0.8 ps (``apb_prdata``)
    * - func FF
      - 212
-     - -1.3 ps (``s_axis_tvalid``)
-     - +1.1 ps (``s_axis_tvalid``)
+     - -0.9 ps (``apb_prdata``)
+     - +0.4 ps (``s_axis_tvalid``)
    * - shift SS
      - 244
-     - -1.6 ps (``apb_prdata[15]``)
-     - +1.1 ps (``scan_in[15]``)
+     - -1.6 ps (``apb_prdata``)
+     - +1.2 ps (``scan_in``)
    * - shift FF
      - 244
-     - -1.4 ps (``scan_in[15]``)
-     - +1.1 ps (``s_axis_tvalid``)
+     - -1.6 ps (``scan_in``)
+     - +1.1 ps (``scan_in``)
 
 The other ports of the 247 data ports (``apb_paddr[0]`` and ``apb_paddr[1]``,
 ``scan_en``, and in func the scan ports) are timed in neither session. The

@@ -643,7 +643,23 @@ At a pitch of 0.864 um the carrier pins take 56 um of the 129.6 um west and
 east edges. The floorplan routes as planned. Global routing of run 3 ended with
 no overflow, with M4 the busiest layer at 33% and the tightest gcell at 96% of
 what detailed routing can fill. Runs 5 and 7 routed with no overflow and no
-router violation.
+router violation, and so did run 9 with the spare cells and the denser grid.
+
+.. figure:: images/cfr_units.png
+   :width: 100%
+
+   Placement of run 9 by unit, with the spare cells (``make unit-picture``).
+
+The placement of run 9 follows the data flow in its main lines. The input
+stage's registers sit on the west edge, pass one's predictor fills the west
+half and pass two's the east half, the solver runs across the north with the
+lag table inside it, and the pool lies between and east of the kernel RAMs.
+Two parts depart from the plan. Both clusterers sit together in the north-west,
+next to the register file that both read, rather than one in each half, and
+pass two's rotator fills the gap between the kernel RAMs, where the plan put
+the pool's tap multipliers. Those lie east of ``u_krn1`` instead. Neither
+costs timing, since every path meets at SS and the clusterer loop has 254 ps
+to spare (section Timing).
 
 Clock tree
 ----------
@@ -956,7 +972,15 @@ The names follow one pattern, ``spare_gNN_KIND_M``, where ``NN`` is the group,
 in the group. The tie cell is ``spare_gNN_tielo`` and its net
 ``spare_gNN_tie``. ``get_cells spare_*`` finds them all, and
 ``get_cells spare_*_nand2_*`` one kind. The stage writes the group centres to
-``spares/spares.txt`` in the build folder.
+``spares/spares.txt`` in the build folder, and ``doc/images/cfr_spares.png``
+(``make spare-picture``) shows the groups on the placement of run 9.
+
+In run 9 all 864 spares reached the routed netlist. Sign-off's structure,
+equivalence and netlist checks pass with them and need no entry, because no
+output depends on them, and the equivalence job proves the placed and routed
+netlists with them in. The spare flip-flops carry the slowest clock edge of the
+block, 53.4 ps at TT against the sign-off limit of 60 ps, because they hang on
+the tree's leaves wherever their groups fall.
 
 Verification
 ------------
@@ -1009,7 +1033,9 @@ four-peak window (section Mutants answered with tests).
 A four-state simulation from unknown SRAM contents finds no unknown control
 output after reset. The equivalence checker proved the placed netlist of run 3
 equal to the RTL, from a reset of both domains (run 4), and proves the placed
-netlist of every CI run. It also proved the routed netlist of run 8. The router reports no violation. The whole sign-off
-run on run 8, a rebuild of run 7 with the same figures, passed all ten runs of
-the testbench on the synthesized and final netlists, timing on its own
-extraction in both modes at SS, TT and FF, DRC and LVS (record r08_rebuild).
+netlist of every CI run. It also proved the routed netlists of runs 8 and 9,
+the latter with the spare cells. The router reports no violation. The whole
+sign-off run on run 10, a rebuild of run 9 from a fresh clone, passed all ten
+runs of the testbench on the synthesized and final netlists, timing on its own
+extraction in both modes at SS, TT and FF, DRC and LVS, and held its figures to
+those that run 9 recorded (record r10_release).

@@ -18,6 +18,7 @@ Run    RTL         Stage reached        WNS (ps)   TNS (ps)      Hold (ps)  Over
 7      8f19eae     GDS, SIGNOFF PASS    +15.4      0             +9.9       0         0      13,544        r07_second_review
 8      8f19eae     GDS, SIGNOFF PASS    +15.4      0             +9.9       0         0      13,544        r08_rebuild
 9      8f19eae     GDS, SIGNOFF PASS    +19.0      0             +9.4       0         0      13,687        r09_spares_grid
+10     8f19eae     GDS, SIGNOFF PASS    +19.0      0             +9.4       0         0      13,687        r10_release
 =====  ==========  ===================  =========  ============  =========  ========  =====  ============  ==================
 
 Runs 1 and 2 report hold before the clock tree, which repairs it. From run 3 on, hold is
@@ -47,6 +48,11 @@ Run 9 adds the spare cells and the grid that meets the IR limit at every bump al
 (commit cb0aba4). ``make signoff-record`` on it (record r09_spares_grid) read
 +27.3 ps of setup at SS and +6.3 ps of hold at FF, passed every check, and wrote
 its figures to runs/signoff.csv, which later whole runs are held to.
+
+Run 10 is the release run of release 1.0: a fresh clone of commit 7e6d9d6 with an empty
+build folder gave run 9's layout again, and ``make signoff`` passed every check with the
+record check holding all 19 figures to run 9's. ``make release`` then applied the release
+bars to the same layout (record r10_release).
 
 The routed netlists of runs 6, 8 and 9 (``build/finish/cfr.v``) were also proved
 equivalent to the RTL by ``make equivalence EQ_NETLIST=build/finish/cfr.v``, in 364 s,
