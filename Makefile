@@ -14,6 +14,7 @@ include flow/settings/finish.mk
 include tools/tools.mk
 include tools/equivalence.mk
 include scripts/checks.mk
+include eco/eco1.mk
 
 SYNTH_DIR = $(BUILD_DIR)/synth
 export CFR_SYNTH_DIR = $(SYNTH_DIR)
@@ -226,12 +227,14 @@ xcheck-bad:
 	scripts/xcheck --bad
 
 # Test command
-# Runs the model's tests, the sign-off checks that need only the sources, and the flow through global
-# placement with its checks. Any failure stops it.
+# Runs the model's tests, the sign-off checks that need only the sources, the patches of release 1.1 and its
+# bench, and the flow through global placement with its checks. Any failure stops it.
 .PHONY: ci
 ci:
 	python3 -m pytest model/tests -q
 	signoff run signoff/$(CFR_TOP).toml --only lock,design,bench,coverage,mutants
+	$(MAKE) eco1-sources
+	signoff run signoff/cfr_eco1.toml --only lock,design,bench
 	$(MAKE) ci-flow
 	$(MAKE) xcheck
 	$(MAKE) xcheck-bad
@@ -249,6 +252,7 @@ signoff: finish
 	$(MAKE) checks
 	$(MAKE) xcheck
 	$(MAKE) handoff
+	$(MAKE) eco1-signoff
 
 # Recorded figures
 # Renews runs/signoff.csv after a change that moves the figures; the run record of that change says why they moved.
@@ -263,6 +267,7 @@ RELEASE_DIR = $(BUILD_DIR)/signoff/release
 release:
 	signoff run signoff/$(CFR_TOP).toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_DIR)
 	$(MAKE) handoff
+	$(MAKE) eco1-release
 
 # Hand-off views
 # Liberty of each mode at SS and FF, each in a session of its own, with the SPEF of each corner, the SDC of each mode,
