@@ -69,7 +69,9 @@
       "+test=fullscale",
       "+test=clusters",
       "+test=realign",
-      "+test=pass_two"
+      "+test=pass_two",
+      "+test=clear_datapath",
+      "+test=clear_input"
     ]
   },
   "spec": "doc/specification.rst",

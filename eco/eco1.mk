@@ -2,7 +2,7 @@
 
 ECO_DIR = $(BUILD_DIR)/eco1
 ECO_SOURCE_DIR = $(ECO_DIR)/src
-ECO_PATCHES = eco/rtl.patch
+ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch
 ECO_FROZEN_DIRS = rtl model tb tests
 ECO_HELPERS = scripts tools design.json
 ECO_FROZEN_FILES = $(shell find $(ECO_FROZEN_DIRS) $(ECO_HELPERS) -type f -not -path '*/__pycache__/*' -not -name '*.pyc' \
