@@ -123,3 +123,12 @@ test-eco1-plan: $(ECO_DIR)/plan/plan.tcl
 	@grep "differ" $(ECO_PLAN_BAD_DIR)/plan.log | head -4
 	@grep -q "registers differ from the synthesized patched RTL" $(ECO_PLAN_BAD_DIR)/plan.log && \
 		echo "The plan's check failed against release 1.0's RTL, as it must"
+
+# Picture of the changed registers, the spares used and their nets on the routed layout of release 1.1
+.PHONY: eco1-picture
+eco1-picture: doc/images/cfr_eco1.png
+doc/images/cfr_eco1.png: $(ECO_DIR)/finish/$(CFR_TOP).def $(ECO_DIR)/plan/plan.tcl eco/eco1_picture.tcl
+	@mkdir -p $(@D)
+	CFR_PICTURE_DEF=$(ECO_DIR)/finish/$(CFR_TOP).def CFR_PICTURE_PLAN=$(ECO_DIR)/plan/plan.tcl CFR_PICTURE=$@ \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit eco/eco1_picture.tcl
+	convert $@ -colors 64 $@
