@@ -16,6 +16,12 @@ Rows R16 to R18 were found on the signed-off layout of run 8, when it was held
 to what a production hand-off needs, and each was shown with its failing case
 in the same way.
 
+Rows R19 to R25 come from a review of the release 1.1 change (counters that
+keep the events of the clearing cycle, and the release field in ``CAP``),
+given the requirements, the specification and the change alone. The reviewer
+worked each case in simulation of the patched register file and timed trial
+rewirings of release 1.0's routed layout.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 34 8 30 23
@@ -261,3 +267,79 @@ moved the RTL freeze to commit 8f19eae (run 7).
      - ``ir`` at seven alignments on run 9, each in a run of its own: 2.36% at
        the worst. The whole sign-off of runs 9 and 10 feeds the grid at that
        alignment.
+   * - R19
+     - Every run of release 1.0's testbench fails on release 1.1 at its first
+       ``CAP`` read (expected 0x00200C04, read 0x01200C04), and so does any
+       driver that compares the whole ``CAP`` word.
+     - high
+     - The testbench change is a patch in ``eco/`` that expects 0x01200C04,
+       and the interface tells software to decode ``CAP`` by its fields. A
+       release 1.0 driver that compares the whole word can't be mended by the
+       block.
+     - the ten runs of the release 1.1 bench in ``signoff run
+       signoff/cfr_eco1.toml``, in CI and in the whole sign-off
+   * - R20
+     - A read and then a clearing write still lose the events between the two
+       transfers, 47 or 48 ``dsp_clk`` cycles with back-to-back transfers
+       (9,408 of 23,598 events over 199 pairs, against 9,607 in release 1.0),
+       so the change does not give software a lossless count.
+     - medium
+     - The interface says what the change does (no event is lost at the clear
+       itself) and how to count without loss: leave the counter running and
+       take differences of successive reads until it stops at 0xFFFF. A clear-on-read or
+       snapshot register needs more state than the spares hold and is left to
+       a full-mask release.
+     - none in the bench. The figures come from the review's simulation of
+       the bridge and register file.
+   * - R21
+     - The release 1.0 bench cannot see the change. Its cases keep counter
+       accesses clear of events, so none of its seven clearing writes meets an
+       event, and a copy of release 1.1 with the old clear still passes every
+       run.
+     - medium
+     - The release 1.1 bench adds runs that place clearing writes on cycles
+       with one and several events of each counter and with a solver delivery,
+       and reads ``CAP`` after each reset.
+     - runs ``clear_datapath`` and ``clear_input`` of the release 1.1 bench.
+       The frozen RTL fails all twelve runs, and each copy of release 1.1 with
+       one part of release 1.0 put back fails a new run (the patched
+       ``tb/README.rst`` lists them).
+   * - R22
+     - Timed trial rewirings of release 1.0 showed that the change closes only
+       with a placed choice of spares. One ``AO22x1`` a bit from the nearest
+       free group failed setup at SS by 104.3 ps on ``count_sat[2]``, because
+       a ``SDFHx1`` flag output drove a 44 um branch.
+     - medium
+     - The ECO plan puts each gate next to its register, places shared gates
+       amid what they connect, and taps far branches on weak drivers through
+       a spare buffer next to the driver (specification, section Release 1.1).
+       The first routed ECO without buffers missed setup on ``count_sat[2]``
+       by 58.6 ps, the same cause.
+     - the ECO's routed timing and ``slack`` of ``cfr_eco1`` (run 11)
+   * - R23
+     - The change left *Greenstone-CFR interface* wrong in four places: the
+       ``CAP`` fields, ``CAP`` after reset, what a clearing write does, and the
+       row of the table of cases for an event at a clear.
+     - low
+     - The interface describes release 1.1 and lists release 1.0's behaviour
+       in one table at its end, with a new row for an event against a clearing
+       write still crossing the bridge.
+     - the release 1.1 bench, whose cases are generated from the patched model
+   * - R24
+     - "The solver latency delivered in that cycle" is ambiguous, because the
+       interface uses delivery for a clusterer handing a cluster to the solver.
+     - low
+     - The interface says the latency of the cluster whose last weight is
+       written in the clearing cycle, or 0 if there is none.
+     - the ``SOLVER_WORST`` cases of the release 1.1 bench
+   * - R25
+     - The bench's case model takes a byte-offset address (0x041) as an error,
+       while the interface and the RTL take it as the word's register, so a
+       clearing write at a byte offset would be mispredicted. No case used one.
+     - low
+     - The release 1.1 case generator takes a byte-offset address as its word,
+       and ``clear_input`` reads ``CNT_CADENCE`` at 0x04E and clears it at
+       0x04D. Release 1.0's bench keeps the old rule, because it is frozen.
+     - run ``clear_input``. A copy whose decode refuses byte offsets fails it
+       at the read of 0x04E.
+

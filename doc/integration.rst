@@ -8,10 +8,11 @@ Settings reach it over APB, and a slot strobe from the SoC's slot timer says
 when they apply. The ports and registers are described in *Greenstone-CFR
 interface*, and the function and budgets in *Greenstone-CFR specification*.
 
-These notes go with release 1.0, whose sources are commit 7e6d9d6. Its release
-run, run 10, rebuilt the layout from a fresh clone, and every figure below
-names the run that measured it. Run 10's layout is identical to run 9's, so
-the figures of either hold for the release.
+These notes go with release 1.0, whose sources are commit 7e6d9d6, and with
+release 1.1, a metal-only change of it described under Release 1.1. Release
+1.0's release run, run 10, rebuilt the layout from a fresh clone, and every
+figure below names the run that measured it. Run 10's layout is identical to
+run 9's, so the figures of either hold for release 1.0.
 
 Restarting the upconverter's NCOs
 ---------------------------------
@@ -251,6 +252,99 @@ rewires. To use a gate, disconnect its inputs from ``spare_gNN_tie`` and
 connect them and its output to the logic, then reroute the changed nets. The
 kit has no multiplexer cell, so use an ``AO22x1`` with one of the group's
 inverters on the select.
+
+Release 1.1
+-----------
+
+Release 1.1 changes what software reads in two places, as *Greenstone-CFR
+interface* lists under Differences from release 1.0: a clearing write keeps
+the events of its own cycle, and ``CAP[31:24]`` reads 0x01. Software should
+tell the releases apart by that field. It is made from release 1.0's routed
+layout by rewiring spare cells, so every cell, the placement, the clock tree,
+the outline and the pins are those of release 1.0, and only metal and via
+shapes differ.
+
+Take these views of release 1.1 from ``build/eco1/handoff/`` (``make
+eco1-handoff``), in place of release 1.0's:
+
+- ``cfr.gds``, with the changed wiring.
+- ``cfr.v``, the netlist, in which 73 spares now drive logic.
+- ``cfr_ss.spef`` and ``cfr_ff.spef``.
+- the four Liberty models, whose arcs moved by the extraction of the new
+  wires only.
+- ``cfr.lef``. Its pins and outline are release 1.0's, pin for pin, and only
+  the obstructions follow the new wiring, so it drops into the same place in
+  the floorplan.
+
+The SDC of both modes is release 1.0's, apart from the register that
+``at_mean_arrival`` takes as the reference pin of the port budgets. No port,
+clock or budget changes. In run 11 the workload power read 49.47 mW against
+49.47 mW, the drop 2.36% of VDD at the worst bump alignment as before (both
+estimates), ``dsp_clk`` insertion 233.6 ps with 23.8 ps of skew at SS, and
+setup and hold moved by less than 0.5 ps, so the integration figures above
+hold for release 1.1 too.
+
+The change rewired these spares. The list with the place of each spare and
+the net that it now drives is written to ``build/eco1/plan/spares_used.rpt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 14
+
+   * - kind
+     - in all
+     - used
+     - left
+   * - ``INVx2``
+     - 128
+     - 20
+     - 108
+   * - ``NAND2x1``
+     - 128
+     - 7
+     - 121
+   * - ``NOR2x1``
+     - 128
+     - 12
+     - 116
+   * - ``AOI21x1``
+     - 64
+     - 2
+     - 62
+   * - ``OAI21x1``
+     - 64
+     - 14
+     - 50
+   * - ``AOI22x1``
+     - 64
+     - 0
+     - 64
+   * - ``OAI22x1``
+     - 64
+     - 0
+     - 64
+   * - ``AO22x1``
+     - 64
+     - 9
+     - 55
+   * - ``BUFx2``
+     - 64
+     - 9
+     - 55
+   * - ``SDFHx1``
+     - 32
+     - 0
+     - 32
+
+The used spares lie in groups 11, 13 and 20 to 30 around the register file,
+33 and 39 to 41 along the saturation flags' way, and 50 and 51 next to the
+second delay line's flags. A later ECO in the register file will find the
+nearest groups partly used and should look one group further out.
+
+The ECO rerouted 154 nets, and the router moved the wiring of 3 neighbouring
+nets, so 157 nets changed. Their shapes changed on M1 to M7 and V1 to V6
+(``build/eco1/finish/layers.rpt``), so those are the masks that release 1.1
+changes. M8, M9, V7, V8 and every base layer are release 1.0's.
 
 What the SoC must provide
 -------------------------

@@ -10,6 +10,9 @@ the block when new settings apply. This document gives everything that can be
 seen at the ports. The function behind them is in *Greenstone-CFR
 specification*.
 
+This document describes release 1.1. Release 1.0 differs only in its
+counters and ``CAP``, as listed under Differences from release 1.0 at the end.
+
 Ports
 -----
 
@@ -179,7 +182,7 @@ Register map
      - ``CAP``
      - read only
      - [3:0] ``POOL_SIZE``, [15:8] taps per phase of the interpolator (12),
-       [23:16] kernel taps (32)
+       [23:16] kernel taps (32), [31:24] release (0x01)
    * - 0x004
      - ``CTRL``
      - staged
@@ -271,7 +274,7 @@ Register map
      - the same for carrier 1
 
 After ``dsp_rst_n`` every register reads 0 except two. ``CAP`` reads
-0x00200C00 plus ``POOL_SIZE``, which is 0x00200C04 with the four generators
+0x01200C00 plus ``POOL_SIZE``, which is 0x01200C04 with the four generators
 of this design, and ``STATUS`` reads 0x5 (``IDLE`` and ``MARK_BUSY``). The
 tables keep their contents through any reset and must be loaded once after
 power-up.
@@ -298,12 +301,31 @@ is described under Slot strobe.
 
 ``SOLVER_WORST`` holds the largest number of cycles from a cluster's delivery
 by its clusterer to the cycle in which its last weight is written, since reset
-or the last write to it. The specification bounds this at 40 cycles.
+or the last write to it. The specification bounds this at 40 cycles. A write
+of any value sets it to the latency of the cluster whose last weight is written
+in the cycle of the write, or to 0 if no weight is written in that cycle.
 
 Every counter is 16 bits wide and stops at 0xFFFF. Several events in one cycle
-add together (for example, four peaks of one cluster in ``CNT_PEAKS1``). A
-write of any value clears a counter, and a read leaves it unchanged. A write to
+add together (for example, four peaks of one cluster in ``CNT_PEAKS1``).
+``CNT_PEAKS1``, ``CNT_PEAKS2``, ``CNT_DROPPED`` and ``CNT_SAT`` can take up to
+4 events in one cycle, ``CNT_CADENCE`` and ``CNT_REALIGN`` one. A write of any
+value clears a counter to the number of its events in the cycle of the write,
+so no event is lost at the clear, and a read leaves it unchanged. A write to
 ``CAP`` or ``STATUS`` has no effect and completes without an error.
+
+A read returns a counter as it stands before the events of the cycle in which
+the read is performed. The bridge treats reads and writes alike, so two
+transfers whose setup phases meet the clocks in the same phase are performed
+the same number of ``dsp_clk`` cycles after their setup.
+
+A read followed by a clearing write is two transfers, and the events between
+them are counted before the clear and never read. With back-to-back transfers
+that is 47 or 48 ``dsp_clk`` cycles. Software that must not miss an event can
+leave a counter running and take the difference of successive reads, but only
+until the counter stops at 0xFFFF, which ``CNT_SAT`` can reach 133 us after a
+clear at its highest rate.
+Decode ``CAP`` by its fields, because its release field differs between
+releases.
 
 Tables
 ~~~~~~
@@ -357,8 +379,12 @@ The outcome of each case below is fixed, and the testbench can check it.
      - The staged copy changes and reads back. The committed copy is kept
        until a strobe that finds the committed ``ENABLE`` at 0.
    * - counter event and a clearing write in the same cycle
-     - The clear wins and the event is lost. The same holds for a new worst
-       figure in ``SOLVER_WORST``.
+     - The counter reads the events of that cycle after the clear.
+       ``SOLVER_WORST`` reads the latency of a cluster whose last weight is
+       written in that cycle, and 0 if there is none.
+   * - counter event and a clearing write still crossing the bridge
+     - The order is free. Each event is counted either before the clear, and
+       cleared with it, or in the clearing cycle or after it, and read later.
    * - beat or strobe while the ``dsp_clk`` domain is in reset
      - Ignored, not counted, and it does not set the phase.
    * - beat or strobe in the first cycles after ``dsp_rst_n`` rises
@@ -425,3 +451,26 @@ the clock must run while the reset is asserted.
 
 Delay-line words written before a ``dsp_rst_n`` are never read as data,
 because every sample carries a valid bit that the reset clears.
+
+Differences from release 1.0
+----------------------------
+
+Release 1.0 is the first tape-out of the block, and release 1.1 is a metal
+change of it. Ports, timing and every function not listed here are the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - ``CAP[31:24]``
+     - 0x00, so ``CAP`` reads 0x00200C04 after reset
+     - 0x01, so ``CAP`` reads 0x01200C04 after reset
+   * - counter event and a clearing write in the same cycle
+     - The clear wins and the event is lost.
+     - The counter reads the events of that cycle after the clear.
+   * - last weight written in the cycle of a write to ``SOLVER_WORST``
+     - The write wins and ``SOLVER_WORST`` reads 0.
+     - ``SOLVER_WORST`` reads that cluster's latency.

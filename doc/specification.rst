@@ -982,6 +982,107 @@ netlists with them in. The spare flip-flops carry the slowest clock edge of the
 block, 53.4 ps at TT against the sign-off limit of 60 ps, because they hang on
 the tree's leaves wherever their groups fall.
 
+Release 1.1
+-----------
+
+Release 1.1 changes two things that software sees and nothing else. A
+clearing write to a counter loads the events of its own cycle instead of 0, and
+a write to ``SOLVER_WORST`` loads the latency of a cluster whose last weight is
+written in that cycle. ``CAP[31:24]`` reads the release, 0x01. *Greenstone-CFR
+interface* gives the new behaviour and, in one table, what release 1.0 does
+differently. Ports, pins, timing budgets, the datapath and its latency are
+release 1.0's.
+
+The change is made as a block owner makes one after tape-out. Release 1.0 stays
+as it is and is rebuilt by the same flow from the same commit. Its RTL, model,
+testbench and scripts are not edited. The RTL change (``eco/rtl.patch``) and the
+model and testbench changes (``eco/model.patch``, ``eco/tb.patch``) are applied
+by make to a copy in ``build/eco1/src``, and that copy is synthesized, simulated
+and proved. The layout of release 1.1 is then made from release 1.0's routed
+database by an ECO stage that uses only the spare cells and changes only metal
+and via shapes.
+
+The logic of the change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+On a clearing write each changed register bit in release 1.0 already loads 0,
+so release 1.1 needs its data input to become the old data OR an enable AND the
+new value. Nothing else of the netlist changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - registers
+     - enable
+     - value ORed in
+   * - ``count_peaks1`` to ``count_dropped`` bits 0 to 2, ``count_cadence``
+       and ``count_realign`` bit 0
+     - a clearing write to the counter, out of reset
+     - the cycle's event count, bit by bit
+   * - ``count_sat`` bits 0 to 2
+     - a clearing write to ``CNT_SAT``, out of reset
+     - the number of the four saturation flags set in the cycle
+   * - ``solver_worst`` bits 0 to 7
+     - a write to ``SOLVER_WORST`` in a cycle with ``solve_done``, out of reset
+     - ``solve_cycles``
+   * - ``bus_rdata[24]``
+     - a register read of ``CAP``, out of reset and with no table read pending
+     - 1
+
+Each enable is one ``NOR2x1`` of nets that exist in release 1.0 (the counter's
+own "neither cleared nor reset" net and the inverted reset), and each bit takes
+an ``AO22x1`` (old data on one pair, enable and value on the other), or an
+``OAI21x1`` with two inverters where only the inverted value exists. The
+saturation count needs ten gates, because synthesis merged the sum of the four
+flags into the counter's adder. It reuses the adder's parity of three flags and
+of one pair, and adds the missing pair, the both-set terms, the two-or-more term
+and the all-four term. ``SOLVER_WORST`` and ``CAP`` each need a small enable of
+two or three gates. The change takes 64 gates, and with the buffers of the
+ECO stage below, 73 spares.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+``make eco1`` runs the stage in three steps.
+
+1. ``eco/eco1_plan.py`` reads the routed netlist and DEF of release 1.0. It
+   finds each net that the change needs by its logic function, not its name:
+   every net of the netlist is simulated on 8,192 random vectors, with the APB
+   address biased to the register addresses, and a net is taken when its
+   values equal the wanted function or its complement. Each gate goes to the
+   nearest free spare of its kind, the gates at a register first, then each
+   gate amid the spares that it drives and the drivers of the nets it reads.
+   A net of release 1.0 that would gain a branch of more than 20 um is
+   tapped through a spare ``BUFx2`` instead, if one lies within 15 um of its
+   driver, because a long branch on a weak driver (a ``SDFHx1`` output)
+   slows the paths that the net already carries. The plan then simulates the
+   patched netlist against the synthesized patched RTL on every register and
+   stops if any differs.
+2. ``eco/eco1.tcl`` reads release 1.0's routed database, clears ``dont_touch``
+   on each spare and its tie net while it moves the spare's pins from the tie
+   net to the logic, moves the 23 registers' data pins to their new nets,
+   removes the wires of every net whose pins changed, and routes those nets
+   again with an incremental global route and a detailed route on eight
+   threads. No cell is added, removed, moved or resized, and the fillers stay.
+3. The GDS is merged as for release 1.0.
+
+The plan, the list of spares used and left, and the nets rerouted are written
+to ``build/eco1/plan`` and ``build/eco1/finish``, and ``eco/compare_layers.py``
+lists the layers whose shapes changed. ``doc/images/cfr_eco1.png`` (``make
+eco1-picture``) shows the changed registers, the spares used and their nets.
+
+In run 11 the ECO used 73 spares, moved 23 registers' data pins, and rerouted
+154 nets, and the router moved the wiring of 3 neighbouring nets. The stage
+took under a minute. Wire length grew by 2,792 um (0.6%), and setup and hold
+stayed within 0.5 ps of release 1.0's at every corner, because no changed path
+is near critical. The slowest changed path, into ``count_sat[2]``, keeps
+44.4 ps of setup slack at SS in the flow's own timing. Release 1.1 is signed
+off as ``cfr_eco1`` with the same limits as release 1.0, a ``[frozen]`` table
+that keeps ports, pins, pin order, outline, placement, base layers and the
+clock tree of release 1.0, and goals of no cell added, removed, moved or
+resized.
+
 Verification
 ------------
 
