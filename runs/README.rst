@@ -19,6 +19,9 @@ Run    RTL         Stage reached        WNS (ps)   TNS (ps)      Hold (ps)  Over
 8      8f19eae     GDS, SIGNOFF PASS    +15.4      0             +9.9       0         0      13,544        r08_rebuild
 9      8f19eae     GDS, SIGNOFF PASS    +19.0      0             +9.4       0         0      13,687        r09_spares_grid
 10     8f19eae     GDS, SIGNOFF PASS    +19.0      0             +9.4       0         0      13,687        r10_release
+11     8f19eae     ECO GDS, SIGNOFF     +19.0      0             +9.4       0         0      13,687        r11_eco1
+       and         PASS (cfr_eco1)
+       rtl.patch
 =====  ==========  ===================  =========  ============  =========  ========  =====  ============  ==================
 
 Runs 1 and 2 report hold before the clock tree, which repairs it. From run 3 on, hold is
@@ -53,6 +56,12 @@ Run 10 is the release run of release 1.0: a fresh clone of commit 7e6d9d6 with a
 build folder gave run 9's layout again, and ``make signoff`` passed every check with the
 record check holding all 19 figures to run 9's. ``make release`` then applied the release
 bars to the same layout (record r10_release).
+
+Run 11 is release 1.1: the ECO of ``eco/`` on run 9's routed database, with the RTL
+patched by ``eco/rtl.patch``. Its row gives the flow's own figures after the ECO, which
+used 73 spare cells and moved no cell. ``make eco1-signoff-record`` on it (record
+r11_eco1) read +27.3 ps of setup at SS and +6.7 ps of hold at FF, passed every check of
+``cfr_eco1``, and wrote its figures to runs/signoff.csv under that name.
 
 The routed netlists of runs 6, 8 and 9 (``build/finish/cfr.v``) were also proved
 equivalent to the RTL by ``make equivalence EQ_NETLIST=build/finish/cfr.v``, in 364 s,

@@ -18,3 +18,22 @@ cfr,setup_slack_ns,0.027333
 cfr,synth_cells,74784
 cfr,timed_endpoints,40352
 cfr,wire_length_um,444819
+cfr_eco1,bench_latency_cycles,631
+cfr_eco1,bench_peak_interval_cycles,64
+cfr_eco1,bench_pool_size,4
+cfr_eco1,bench_solver_latency_cycles,35
+cfr_eco1,cell_area_um2,12088.2
+cfr_eco1,core_area_um2,21973.1
+cfr_eco1,die_area_um2,23290.7
+cfr_eco1,excepted_endpoints,364
+cfr_eco1,exceptions,14
+cfr_eco1,hold_slack_ns,0.006724
+cfr_eco1,latency_spread_cycles,0
+cfr_eco1,max_delays_ns,9.01725
+cfr_eco1,period_ns,1.01725
+cfr_eco1,pool_interval_product,256
+cfr_eco1,power_mw,49.4685
+cfr_eco1,setup_slack_ns,0.027324
+cfr_eco1,synth_cells,74931
+cfr_eco1,timed_endpoints,40352
+cfr_eco1,wire_length_um,447611

@@ -72,6 +72,40 @@ LEF, the netlist, SPEF at SS and FF, the SDC of each mode, and Liberty models of
 `shift` at SS and FF, each written in a session of its own. *Greenstone-CFR integration
 notes* describes each view and what the SoC must add.
 
+## Release 1.1
+
+Release 1.1 is a metal-only change of release 1.0. A clearing write to a counter keeps the
+events of its own cycle instead of losing them, a write to `SOLVER_WORST` keeps the latency
+delivered in its cycle, and `CAP[31:24]` reads the release (0x01). *Greenstone-CFR
+interface* lists what release 1.0 does differently. Release 1.0 stays as it is and is
+rebuilt by the same flow. The RTL, model and testbench changes are patches in `eco/` that
+make applies to a copy, and `make eco1` builds release 1.1 from release 1.0's routed
+database by rewiring 73 of the 864 spare cells, with no cell added, moved or resized.
+
+![Release 1.1 ECO](doc/images/cfr_eco1.png)
+
+| figure | release 1.0 (run 9) | release 1.1 (run 11) |
+|---|---|---|
+| setup at SS, hold at FF | +27.3 ps, +6.3 ps | +27.3 ps, +6.7 ps |
+| loop slack routed, SS and FF | +254.3 ps, +622.3 ps | +254.3 ps, +622.3 ps |
+| dsp_clk insertion and skew at SS | 233.5 ps, 23.7 ps | 233.6 ps, 23.8 ps |
+| IR drop, power (estimates) | 2.36%, 49.47 mW | 2.36%, 49.47 mW |
+| wire length | 444,819 um | 447,611 um |
+| spares used, nets rerouted | none | 73, 157 |
+| layers changed | none | M1 to M7, V1 to V6 |
+
+Closed: the patches and their bench (twelve runs, which the frozen RTL fails), the review
+of the change (design review rows R19 to R25), the ECO stage, its equivalence with the
+patched RTL, the whole sign-off of `cfr_eco1` with its `[frozen]` table and goals (run 11,
+SIGNOFF PASS, its figures recorded in runs/signoff.csv), the project's own checks on the
+release 1.1 layout, and its hand-off views with their checks. These figures come from run
+11 on commit 8b1b9f3 with the tool notes of 0ebc9f1.
+
+Open: the release run of release 1.1 from a fresh clone, with `make release`, has not run
+yet. The ECO changes 13 masks, because every net it taps is rerouted whole. A read and a
+clearing write still lose the events between the two transfers, as the interface says.
+Extra mutant draws with other seeds leave survivors that were not worked out.
+
 ## Use
 
 You need the installed tools that tools/README.rst lists (synthesis, place and route,
@@ -82,15 +116,18 @@ sign-off; only its SIGNOFF PASS signs the block off.
 |---|---|
 | `make ci` | the test command: model tests, sign-off of lock, design, bench, coverage and mutants, the flow through detailed placement with the floorplan, scan-stitch and early sign-off checks, equivalence, and the four-state check with its failing case |
 | `make finish` | the whole flow to the routed database, netlist and GDS in build/finish/, each stage restarted only when its inputs change |
-| `make signoff` | the flow to GDS, the whole sign-off held to runs/signoff.csv, then the project's own checks and the hand-off views |
-| `make signoff-record` | the whole sign-off, writing its figures to runs/signoff.csv; only after a change that moves them |
-| `make release` | the sign-off command's release bars on the layout that `make signoff` left, then the hand-off views again |
+| `make signoff` | the flow to GDS, the whole sign-off held to runs/signoff.csv, then the project's own checks and the hand-off views, first of release 1.0 and then of release 1.1 |
+| `make signoff-record`, `make eco1-signoff-record` | the whole sign-off of release 1.0 or 1.1, writing its figures to runs/signoff.csv; only after a change that moves them |
+| `make release` | the sign-off command's release bars on the layouts that `make signoff` left, then the hand-off views again, for both releases |
+| `make eco1` | release 1.1: the patched sources, their synthesis, the ECO plan and the ECO on release 1.0's routed database, in build/eco1/ |
+| `make eco1-equivalence`, `make eco1-checks`, `make eco1-handoff` | release 1.1's equivalence with its patched RTL, the project's own checks on its layout, and its hand-off views |
 | `make handoff` | the hand-off views of the routed layout, then `make check-handoff` and `make check-models` |
 | `make checks` | SLVT share, clock tree, utilization and scan shift on the routed layout |
 | `make loop-slack`, `make loop-slack-routed` | the clusterer loop's worst setup slack at SS and FF, placed or routed |
 | `make power-sources` | the IR check's feed points at the signed-off bump alignment |
-| `make unit-picture`, `make spare-picture` | the placement by unit, and the spare cells |
+| `make unit-picture`, `make spare-picture`, `make eco1-picture` | the placement by unit, the spare cells, and the spares and registers of release 1.1 |
 | `signoff run signoff/cfr.toml` | the whole sign-off of build/finish/ alone; `-D bumps=FILE` feeds another bump alignment |
+| `signoff run signoff/cfr_eco1.toml` | the whole sign-off of release 1.1 in build/eco1/finish/ alone |
 | `python3 tests/gen_cases.py` | regenerates the bench cases from the model |
 
 The build folder `build/` can be a link to a cache folder of your choice. `.ci/run` took
@@ -120,4 +157,5 @@ doc/images/cfr_spares.png.
 | scripts/ | the project's own checks of the layout and the hand-off views |
 | signoff/ | sign-off configuration, limits and feed points |
 | runs/ | the table of runs and a record of each run that decided something |
+| eco/ | release 1.1: the patches of the RTL, model and testbench, the ECO plan and stage, and their make include |
 | tools/ | everything specific to the installed tools |
