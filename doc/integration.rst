@@ -284,8 +284,7 @@ estimates), ``dsp_clk`` insertion 233.6 ps with 23.8 ps of skew at SS, and
 setup and hold moved by less than 0.5 ps, so the integration figures above
 hold for release 1.1 too.
 
-The change rewired these spares. The list with the place of each spare and
-the net that it now drives is written to ``build/eco1/plan/spares_used.rpt``.
+The change rewired 73 spares, as counted here by kind.
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +338,384 @@ the net that it now drives is written to ``build/eco1/plan/spares_used.rpt``.
 The used spares lie in groups 11, 13 and 20 to 30 around the register file,
 33 and 39 to 41 along the saturation flags' way, and 50 and 51 next to the
 second delay line's flags. A later ECO in the register file will find the
-nearest groups partly used and should look one group further out.
+nearest groups partly used and should look one group further out. Each spare
+used, with the place of its origin and the net that it now drives (``make
+eco1`` writes the same list to ``build/eco1/plan/spares_used.rpt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 10 10 30
+
+   * - spare
+     - cell
+     - x (um)
+     - y (um)
+     - drives
+   * - ``spare_g11_ao22_0``
+     - ``AO22x1_ASAP7_75t_R``
+     - 45.52
+     - 77.22
+     - ``eco1_solver_worst_1_d``
+   * - ``spare_g11_inv_0``
+     - ``INVx2_ASAP7_75t_R``
+     - 41.20
+     - 77.49
+     - ``eco1_count_peaks1_0_old_n``
+   * - ``spare_g11_inv_1``
+     - ``INVx2_ASAP7_75t_R``
+     - 41.58
+     - 77.22
+     - ``eco1_count_peaks1_1_old_n``
+   * - ``spare_g11_oai21_0``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 43.42
+     - 77.49
+     - ``eco1_count_dropped_1_d``
+   * - ``spare_g13_ao22_0``
+     - ``AO22x1_ASAP7_75t_R``
+     - 44.60
+     - 91.53
+     - ``eco1_solver_worst_2_d``
+   * - ``spare_g13_inv_1``
+     - ``INVx2_ASAP7_75t_R``
+     - 41.15
+     - 91.80
+     - ``eco1_cadence_clear_n``
+   * - ``spare_g13_oai21_0``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 43.09
+     - 91.53
+     - ``eco1_count_cadence_0_d``
+   * - ``spare_g20_inv_0``
+     - ``INVx2_ASAP7_75t_R``
+     - 52.38
+     - 55.08
+     - ``eco1_peaks1_clear_n``
+   * - ``spare_g20_oai21_0``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 54.49
+     - 55.08
+     - ``eco1_count_peaks2_1_d``
+   * - ``spare_g21_buf_0``
+     - ``BUFx2_ASAP7_75t_R``
+     - 66.85
+     - 58.86
+     - ``eco1_tap_0125``
+   * - ``spare_g21_inv_0``
+     - ``INVx2_ASAP7_75t_R``
+     - 62.37
+     - 59.40
+     - ``eco1_count_peaks2_1_old_n``
+   * - ``spare_g21_inv_1``
+     - ``INVx2_ASAP7_75t_R``
+     - 62.59
+     - 59.40
+     - ``eco1_peaks2_clear_n``
+   * - ``spare_g21_oai21_0``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 64.48
+     - 59.13
+     - ``eco1_count_peaks1_2_d``
+   * - ``spare_g22_ao22_0``
+     - ``AO22x1_ASAP7_75t_R``
+     - 54.70
+     - 74.25
+     - ``eco1_solver_worst_0_d``
+   * - ``spare_g22_buf_0``
+     - ``BUFx2_ASAP7_75t_R``
+     - 54.92
+     - 73.71
+     - ``eco1_tap_0126``
+   * - ``spare_g22_inv_0``
+     - ``INVx2_ASAP7_75t_R``
+     - 51.03
+     - 74.52
+     - ``eco1_count_dropped_1_old_n``
+   * - ``spare_g22_inv_1``
+     - ``INVx2_ASAP7_75t_R``
+     - 51.52
+     - 74.79
+     - ``eco1_count_cadence_0_old_n``
+   * - ``spare_g22_nor2_0``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 52.06
+     - 73.98
+     - ``eco1_peaks1_clear``
+   * - ``spare_g22_nor2_1``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 52.43
+     - 74.25
+     - ``eco1_peaks2_clear``
+   * - ``spare_g22_oai21_0``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 53.19
+     - 74.25
+     - ``eco1_count_peaks1_0_d``
+   * - ``spare_g23_ao22_0``
+     - ``AO22x1_ASAP7_75t_R``
+     - 66.26
+     - 81.00
+     - ``eco1_count_realign_0_d``
+   * - ``spare_g23_buf_0``
+     - ``BUFx2_ASAP7_75t_R``
+     - 67.07
+     - 81.00
+     - ``eco1_tap_u_pred1_01811``
+   * - ``spare_g23_inv_0``
+     - ``INVx2_ASAP7_75t_R``
+     - 62.80
+     - 81.54
+     - ``eco1_dropped_clear_n``
+   * - ``spare_g23_inv_1``
+     - ``INVx2_ASAP7_75t_R``
+     - 62.69
+     - 81.27
+     - ``eco1_count_peaks1_2_old_n``
+   * - ``spare_g23_nor2_0``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 63.88
+     - 81.54
+     - ``eco1_realign_clear``
+   * - ``spare_g23_nor2_1``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 63.77
+     - 81.27
+     - ``eco1_cadence_clear``
+   * - ``spare_g23_oai21_0``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 65.02
+     - 81.54
+     - ``eco1_count_peaks1_1_d``
+   * - ``spare_g24_ao22_0``
+     - ``AO22x1_ASAP7_75t_R``
+     - 55.62
+     - 103.41
+     - ``eco1_solver_worst_4_d``
+   * - ``spare_g24_inv_0``
+     - ``INVx2_ASAP7_75t_R``
+     - 51.68
+     - 103.14
+     - ``eco1_solver_worst_6_old_n``
+   * - ``spare_g24_inv_1``
+     - ``INVx2_ASAP7_75t_R``
+     - 51.89
+     - 103.14
+     - ``eco1_solver_worst_7_old_n``
+   * - ``spare_g24_nand2_0``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 52.16
+     - 102.87
+     - ``eco1_worst_clear_n``
+   * - ``spare_g24_nor2_1``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 53.08
+     - 103.14
+     - ``eco1_worst_load``
+   * - ``spare_g24_oai21_0``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 53.84
+     - 103.14
+     - ``eco1_solver_worst_6_d``
+   * - ``spare_g25_ao22_0``
+     - ``AO22x1_ASAP7_75t_R``
+     - 66.53
+     - 105.30
+     - ``eco1_solver_worst_5_d``
+   * - ``spare_g25_nand2_0``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 63.88
+     - 105.57
+     - ``eco1_cap_hit_n``
+   * - ``spare_g25_nand2_1``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 64.21
+     - 105.57
+     - ``eco1_cap_busy``
+   * - ``spare_g25_oai21_0``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 65.02
+     - 105.30
+     - ``eco1_count_dropped_2_d``
+   * - ``spare_g26_ao22_0``
+     - ``AO22x1_ASAP7_75t_R``
+     - 60.37
+     - 112.86
+     - ``eco1_bus_rdata_24_d``
+   * - ``spare_g26_buf_0``
+     - ``BUFx2_ASAP7_75t_R``
+     - 60.53
+     - 113.13
+     - ``eco1_tap_2348``
+   * - ``spare_g26_inv_1``
+     - ``INVx2_ASAP7_75t_R``
+     - 56.59
+     - 112.59
+     - ``eco1_worst_load_n``
+   * - ``spare_g26_nor2_1``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 57.78
+     - 112.32
+     - ``eco1_cap_read``
+   * - ``spare_g26_oai21_0``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 57.94
+     - 112.59
+     - ``eco1_solver_worst_7_d``
+   * - ``spare_g27_ao22_0``
+     - ``AO22x1_ASAP7_75t_R``
+     - 84.51
+     - 46.44
+     - ``eco1_count_sat_0_d``
+   * - ``spare_g27_inv_1``
+     - ``INVx2_ASAP7_75t_R``
+     - 81.22
+     - 46.71
+     - ``eco1_count_sat_1_old_n``
+   * - ``spare_g27_nand2_0``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 81.43
+     - 46.71
+     - ``eco1_sat_two_up``
+   * - ``spare_g27_nand2_1``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 81.76
+     - 46.71
+     - ``eco1_sat_two_n``
+   * - ``spare_g27_nor2_0``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 82.08
+     - 46.71
+     - ``eco1_sat_neither``
+   * - ``spare_g27_oai21_0``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 83.16
+     - 46.71
+     - ``eco1_count_sat_1_d``
+   * - ``spare_g28_buf_0``
+     - ``BUFx2_ASAP7_75t_R``
+     - 77.60
+     - 66.42
+     - ``eco1_tap_1972``
+   * - ``spare_g28_inv_0``
+     - ``INVx2_ASAP7_75t_R``
+     - 73.06
+     - 66.42
+     - ``eco1_count_peaks2_0_old_n``
+   * - ``spare_g28_inv_1``
+     - ``INVx2_ASAP7_75t_R``
+     - 73.71
+     - 66.42
+     - ``eco1_count_peaks2_2_old_n``
+   * - ``spare_g28_nor2_1``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 74.74
+     - 66.42
+     - ``eco1_sat_clear``
+   * - ``spare_g28_oai21_0``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 75.38
+     - 66.42
+     - ``eco1_count_peaks2_0_d``
+   * - ``spare_g29_oai21_0``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 86.51
+     - 75.06
+     - ``eco1_count_peaks2_2_d``
+   * - ``spare_g30_ao22_0``
+     - ``AO22x1_ASAP7_75t_R``
+     - 80.14
+     - 88.83
+     - ``eco1_solver_worst_3_d``
+   * - ``spare_g30_buf_0``
+     - ``BUFx2_ASAP7_75t_R``
+     - 80.62
+     - 88.83
+     - ``eco1_tap_1967``
+   * - ``spare_g30_inv_0``
+     - ``INVx2_ASAP7_75t_R``
+     - 75.87
+     - 88.29
+     - ``eco1_count_dropped_2_old_n``
+   * - ``spare_g30_inv_1``
+     - ``INVx2_ASAP7_75t_R``
+     - 76.09
+     - 88.29
+     - ``eco1_count_dropped_0_old_n``
+   * - ``spare_g30_nor2_0``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 77.11
+     - 88.29
+     - ``eco1_dropped_clear``
+   * - ``spare_g30_oai21_0``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 77.87
+     - 88.56
+     - ``eco1_count_dropped_0_d``
+   * - ``spare_g33_inv_0``
+     - ``INVx2_ASAP7_75t_R``
+     - 99.58
+     - 50.76
+     - ``eco1_count_sat_2_old_n``
+   * - ``spare_g33_inv_1``
+     - ``INVx2_ASAP7_75t_R``
+     - 99.90
+     - 50.22
+     - ``eco1_sat_clear_n``
+   * - ``spare_g33_nand2_0``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 100.01
+     - 49.95
+     - ``eco1_sat_all_n``
+   * - ``spare_g33_nand2_1``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 100.44
+     - 50.22
+     - ``eco1_sat_mixed_n``
+   * - ``spare_g33_oai21_0``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 101.20
+     - 50.22
+     - ``eco1_count_sat_2_d``
+   * - ``spare_g39_buf_0``
+     - ``BUFx2_ASAP7_75t_R``
+     - 132.19
+     - 22.14
+     - ``eco1_tap_0124``
+   * - ``spare_g40_aoi21_0``
+     - ``AOI21x1_ASAP7_75t_R``
+     - 120.80
+     - 43.74
+     - ``eco1_sat_parity``
+   * - ``spare_g40_nor2_0``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 119.83
+     - 43.20
+     - ``eco1_sat_both_ab``
+   * - ``spare_g40_nor2_1``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 120.15
+     - 43.20
+     - ``eco1_sat_both_cd``
+   * - ``spare_g41_aoi21_0``
+     - ``AOI21x1_ASAP7_75t_R``
+     - 130.73
+     - 39.42
+     - ``eco1_sat_pair_ab``
+   * - ``spare_g41_nor2_1``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 130.57
+     - 39.96
+     - ``eco1_sat_parity_nor``
+   * - ``spare_g50_buf_0``
+     - ``BUFx2_ASAP7_75t_R``
+     - 147.91
+     - 40.50
+     - ``eco1_tap_0121``
+   * - ``spare_g51_buf_0``
+     - ``BUFx2_ASAP7_75t_R``
+     - 150.39
+     - 45.90
+     - ``eco1_tap_0122``
 
 The ECO rerouted 154 nets, and the router moved the wiring of 3 neighbouring
 nets, so 157 nets changed. Their shapes changed on M1 to M7 and V1 to V6

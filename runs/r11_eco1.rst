@@ -115,6 +115,476 @@ The spares used, with place and driven net, are in
 ``build/eco1/finish/layers.rpt``. *Greenstone-CFR integration notes* lists
 the spares left by kind.
 
+Spares used
+-----------
+
+The 73 spares that release 1.1 rewired, from ``build/eco1/plan/spares_used.rpt``
+(place of the cell's origin, and its distance from the point that the plan aimed
+at):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 10 10 10 24
+
+   * - spare
+     - cell
+     - x (um)
+     - y (um)
+     - off (um)
+     - drives
+   * - ``spare_g11_ao22_0``
+     - ``AO22x1_ASAP7_75t_R``
+     - 45.52
+     - 77.22
+     - 20.7
+     - ``eco1_solver_worst_1_d``
+   * - ``spare_g11_inv_0``
+     - ``INVx2_ASAP7_75t_R``
+     - 41.20
+     - 77.49
+     - 19.9
+     - ``eco1_count_peaks1_0_old_n``
+   * - ``spare_g11_inv_1``
+     - ``INVx2_ASAP7_75t_R``
+     - 41.58
+     - 77.22
+     - 22.3
+     - ``eco1_count_peaks1_1_old_n``
+   * - ``spare_g11_oai21_0``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 43.42
+     - 77.49
+     - 24.1
+     - ``eco1_count_dropped_1_d``
+   * - ``spare_g13_ao22_0``
+     - ``AO22x1_ASAP7_75t_R``
+     - 44.60
+     - 91.53
+     - 24.2
+     - ``eco1_solver_worst_2_d``
+   * - ``spare_g13_inv_1``
+     - ``INVx2_ASAP7_75t_R``
+     - 41.15
+     - 91.80
+     - 2.2
+     - ``eco1_cadence_clear_n``
+   * - ``spare_g13_oai21_0``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 43.09
+     - 91.53
+     - 33.2
+     - ``eco1_count_cadence_0_d``
+   * - ``spare_g20_inv_0``
+     - ``INVx2_ASAP7_75t_R``
+     - 52.38
+     - 55.08
+     - 25.1
+     - ``eco1_peaks1_clear_n``
+   * - ``spare_g20_oai21_0``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 54.49
+     - 55.08
+     - 25.3
+     - ``eco1_count_peaks2_1_d``
+   * - ``spare_g21_buf_0``
+     - ``BUFx2_ASAP7_75t_R``
+     - 66.85
+     - 58.86
+     - 12.9
+     - ``eco1_tap_0125``
+   * - ``spare_g21_inv_0``
+     - ``INVx2_ASAP7_75t_R``
+     - 62.37
+     - 59.40
+     - 7.1
+     - ``eco1_count_peaks2_1_old_n``
+   * - ``spare_g21_inv_1``
+     - ``INVx2_ASAP7_75t_R``
+     - 62.59
+     - 59.40
+     - 15.7
+     - ``eco1_peaks2_clear_n``
+   * - ``spare_g21_oai21_0``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 64.48
+     - 59.13
+     - 15.6
+     - ``eco1_count_peaks1_2_d``
+   * - ``spare_g22_ao22_0``
+     - ``AO22x1_ASAP7_75t_R``
+     - 54.70
+     - 74.25
+     - 14.2
+     - ``eco1_solver_worst_0_d``
+   * - ``spare_g22_buf_0``
+     - ``BUFx2_ASAP7_75t_R``
+     - 54.92
+     - 73.71
+     - 13.7
+     - ``eco1_tap_0126``
+   * - ``spare_g22_inv_0``
+     - ``INVx2_ASAP7_75t_R``
+     - 51.03
+     - 74.52
+     - 7.2
+     - ``eco1_count_dropped_1_old_n``
+   * - ``spare_g22_inv_1``
+     - ``INVx2_ASAP7_75t_R``
+     - 51.52
+     - 74.79
+     - 11.8
+     - ``eco1_count_cadence_0_old_n``
+   * - ``spare_g22_nor2_0``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 52.06
+     - 73.98
+     - 8.2
+     - ``eco1_peaks1_clear``
+   * - ``spare_g22_nor2_1``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 52.43
+     - 74.25
+     - 11.2
+     - ``eco1_peaks2_clear``
+   * - ``spare_g22_oai21_0``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 53.19
+     - 74.25
+     - 10.1
+     - ``eco1_count_peaks1_0_d``
+   * - ``spare_g23_ao22_0``
+     - ``AO22x1_ASAP7_75t_R``
+     - 66.26
+     - 81.00
+     - 2.6
+     - ``eco1_count_realign_0_d``
+   * - ``spare_g23_buf_0``
+     - ``BUFx2_ASAP7_75t_R``
+     - 67.07
+     - 81.00
+     - 11.7
+     - ``eco1_tap_u_pred1_01811``
+   * - ``spare_g23_inv_0``
+     - ``INVx2_ASAP7_75t_R``
+     - 62.80
+     - 81.54
+     - 9.6
+     - ``eco1_dropped_clear_n``
+   * - ``spare_g23_inv_1``
+     - ``INVx2_ASAP7_75t_R``
+     - 62.69
+     - 81.27
+     - 15.9
+     - ``eco1_count_peaks1_2_old_n``
+   * - ``spare_g23_nor2_0``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 63.88
+     - 81.54
+     - 2.7
+     - ``eco1_realign_clear``
+   * - ``spare_g23_nor2_1``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 63.77
+     - 81.27
+     - 13.9
+     - ``eco1_cadence_clear``
+   * - ``spare_g23_oai21_0``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 65.02
+     - 81.54
+     - 12.0
+     - ``eco1_count_peaks1_1_d``
+   * - ``spare_g24_ao22_0``
+     - ``AO22x1_ASAP7_75t_R``
+     - 55.62
+     - 103.41
+     - 24.1
+     - ``eco1_solver_worst_4_d``
+   * - ``spare_g24_inv_0``
+     - ``INVx2_ASAP7_75t_R``
+     - 51.68
+     - 103.14
+     - 14.3
+     - ``eco1_solver_worst_6_old_n``
+   * - ``spare_g24_inv_1``
+     - ``INVx2_ASAP7_75t_R``
+     - 51.89
+     - 103.14
+     - 11.2
+     - ``eco1_solver_worst_7_old_n``
+   * - ``spare_g24_nand2_0``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 52.16
+     - 102.87
+     - 12.1
+     - ``eco1_worst_clear_n``
+   * - ``spare_g24_nor2_1``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 53.08
+     - 103.14
+     - 15.6
+     - ``eco1_worst_load``
+   * - ``spare_g24_oai21_0``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 53.84
+     - 103.14
+     - 23.7
+     - ``eco1_solver_worst_6_d``
+   * - ``spare_g25_ao22_0``
+     - ``AO22x1_ASAP7_75t_R``
+     - 66.53
+     - 105.30
+     - 26.0
+     - ``eco1_solver_worst_5_d``
+   * - ``spare_g25_nand2_0``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 63.88
+     - 105.57
+     - 2.1
+     - ``eco1_cap_hit_n``
+   * - ``spare_g25_nand2_1``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 64.21
+     - 105.57
+     - 13.1
+     - ``eco1_cap_busy``
+   * - ``spare_g25_oai21_0``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 65.02
+     - 105.30
+     - 29.9
+     - ``eco1_count_dropped_2_d``
+   * - ``spare_g26_ao22_0``
+     - ``AO22x1_ASAP7_75t_R``
+     - 60.37
+     - 112.86
+     - 24.9
+     - ``eco1_bus_rdata_24_d``
+   * - ``spare_g26_buf_0``
+     - ``BUFx2_ASAP7_75t_R``
+     - 60.53
+     - 113.13
+     - 9.9
+     - ``eco1_tap_2348``
+   * - ``spare_g26_inv_1``
+     - ``INVx2_ASAP7_75t_R``
+     - 56.59
+     - 112.59
+     - 5.4
+     - ``eco1_worst_load_n``
+   * - ``spare_g26_nor2_1``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 57.78
+     - 112.32
+     - 3.1
+     - ``eco1_cap_read``
+   * - ``spare_g26_oai21_0``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 57.94
+     - 112.59
+     - 27.6
+     - ``eco1_solver_worst_7_d``
+   * - ``spare_g27_ao22_0``
+     - ``AO22x1_ASAP7_75t_R``
+     - 84.51
+     - 46.44
+     - 10.9
+     - ``eco1_count_sat_0_d``
+   * - ``spare_g27_inv_1``
+     - ``INVx2_ASAP7_75t_R``
+     - 81.22
+     - 46.71
+     - 5.7
+     - ``eco1_count_sat_1_old_n``
+   * - ``spare_g27_nand2_0``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 81.43
+     - 46.71
+     - 0.3
+     - ``eco1_sat_two_up``
+   * - ``spare_g27_nand2_1``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 81.76
+     - 46.71
+     - 1.4
+     - ``eco1_sat_two_n``
+   * - ``spare_g27_nor2_0``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 82.08
+     - 46.71
+     - 0.6
+     - ``eco1_sat_neither``
+   * - ``spare_g27_oai21_0``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 83.16
+     - 46.71
+     - 9.6
+     - ``eco1_count_sat_1_d``
+   * - ``spare_g28_buf_0``
+     - ``BUFx2_ASAP7_75t_R``
+     - 77.60
+     - 66.42
+     - 10.2
+     - ``eco1_tap_1972``
+   * - ``spare_g28_inv_0``
+     - ``INVx2_ASAP7_75t_R``
+     - 73.06
+     - 66.42
+     - 6.3
+     - ``eco1_count_peaks2_0_old_n``
+   * - ``spare_g28_inv_1``
+     - ``INVx2_ASAP7_75t_R``
+     - 73.71
+     - 66.42
+     - 8.8
+     - ``eco1_count_peaks2_2_old_n``
+   * - ``spare_g28_nor2_1``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 74.74
+     - 66.42
+     - 5.9
+     - ``eco1_sat_clear``
+   * - ``spare_g28_oai21_0``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 75.38
+     - 66.42
+     - 18.4
+     - ``eco1_count_peaks2_0_d``
+   * - ``spare_g29_oai21_0``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 86.51
+     - 75.06
+     - 26.5
+     - ``eco1_count_peaks2_2_d``
+   * - ``spare_g30_ao22_0``
+     - ``AO22x1_ASAP7_75t_R``
+     - 80.14
+     - 88.83
+     - 22.8
+     - ``eco1_solver_worst_3_d``
+   * - ``spare_g30_buf_0``
+     - ``BUFx2_ASAP7_75t_R``
+     - 80.62
+     - 88.83
+     - 12.0
+     - ``eco1_tap_1967``
+   * - ``spare_g30_inv_0``
+     - ``INVx2_ASAP7_75t_R``
+     - 75.87
+     - 88.29
+     - 12.1
+     - ``eco1_count_dropped_2_old_n``
+   * - ``spare_g30_inv_1``
+     - ``INVx2_ASAP7_75t_R``
+     - 76.09
+     - 88.29
+     - 9.5
+     - ``eco1_count_dropped_0_old_n``
+   * - ``spare_g30_nor2_0``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 77.11
+     - 88.29
+     - 19.3
+     - ``eco1_dropped_clear``
+   * - ``spare_g30_oai21_0``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 77.87
+     - 88.56
+     - 24.5
+     - ``eco1_count_dropped_0_d``
+   * - ``spare_g33_inv_0``
+     - ``INVx2_ASAP7_75t_R``
+     - 99.58
+     - 50.76
+     - 10.4
+     - ``eco1_count_sat_2_old_n``
+   * - ``spare_g33_inv_1``
+     - ``INVx2_ASAP7_75t_R``
+     - 99.90
+     - 50.22
+     - 9.5
+     - ``eco1_sat_clear_n``
+   * - ``spare_g33_nand2_0``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 100.01
+     - 49.95
+     - 10.0
+     - ``eco1_sat_all_n``
+   * - ``spare_g33_nand2_1``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 100.44
+     - 50.22
+     - 22.5
+     - ``eco1_sat_mixed_n``
+   * - ``spare_g33_oai21_0``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 101.20
+     - 50.22
+     - 24.8
+     - ``eco1_count_sat_2_d``
+   * - ``spare_g39_buf_0``
+     - ``BUFx2_ASAP7_75t_R``
+     - 132.19
+     - 22.14
+     - 4.5
+     - ``eco1_tap_0124``
+   * - ``spare_g40_aoi21_0``
+     - ``AOI21x1_ASAP7_75t_R``
+     - 120.80
+     - 43.74
+     - 19.6
+     - ``eco1_sat_parity``
+   * - ``spare_g40_nor2_0``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 119.83
+     - 43.20
+     - 4.7
+     - ``eco1_sat_both_ab``
+   * - ``spare_g40_nor2_1``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 120.15
+     - 43.20
+     - 1.0
+     - ``eco1_sat_both_cd``
+   * - ``spare_g41_aoi21_0``
+     - ``AOI21x1_ASAP7_75t_R``
+     - 130.73
+     - 39.42
+     - 5.6
+     - ``eco1_sat_pair_ab``
+   * - ``spare_g41_nor2_1``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 130.57
+     - 39.96
+     - 8.8
+     - ``eco1_sat_parity_nor``
+   * - ``spare_g50_buf_0``
+     - ``BUFx2_ASAP7_75t_R``
+     - 147.91
+     - 40.50
+     - 5.2
+     - ``eco1_tap_0121``
+   * - ``spare_g51_buf_0``
+     - ``BUFx2_ASAP7_75t_R``
+     - 150.39
+     - 45.90
+     - 9.8
+     - ``eco1_tap_0122``
+
+Nets rerouted
+-------------
+
+The ECO removed the wires of 154 nets and routed them again
+(``build/eco1/finish/rerouted_nets.rpt``): the 73 new nets ``eco1_*``, the
+19 tie nets of the groups used, whose pins moved to the logic, and these
+62 nets of release 1.0 that gained or lost a pin:
+
+
+``_0121_``, ``_0122_``, ``_0123_``, ``_0124_``, ``_0125_``, ``_0126_``, ``_0127_``, ``_0128_``, ``_0129_``, ``_0130_``, ``_0131_``, ``_0132_``, ``_0133_``, ``_0140_``, ``_0141_``, ``_1967_``, ``_1972_``, ``_1973_``, ``_2247_``, ``_2348_``, ``_2349_``, ``_2588_``, ``_2589_``, ``_2590_``, ``_2591_``, ``_2592_``, ``_2593_``, ``net15373``, ``net4991``, ``u_pred1._01811_``, ``u_regs._0281_``, ``u_regs._0309_``, ``u_regs._0643_``, ``u_regs._0665_``, ``u_regs._0666_``, ``u_regs._0668_``, ``u_regs._0669_``, ``u_regs._0717_``, ``u_regs._0718_``, ``u_regs._0742_``, ``u_regs._0759_``, ``u_regs._0796_``, ``u_regs._0821_``, ``u_regs._0822_``, ``u_regs._0823_``, ``u_regs._0847_``, ``u_regs._0880_``, ``u_regs._0881_``, ``u_regs._0882_``, ``u_regs._0905_``, ``u_regs._0928_``, ``u_regs._0929_``, ``u_regs._0930_``, ``u_regs._1444_``, ``u_regs._1460_``, ``u_regs._1461_``, ``u_regs._1462_``, ``u_regs._1463_``, ``u_regs._1464_``, ``u_regs._1465_``, ``u_regs._1466_``, ``u_regs._1467_``.
+
+The router also moved the wiring of 3 neighbouring nets: ``u_pool._01368_``, ``u_regs._0680_``, ``u_regs._0743_``.
+
+
 Not run or weak
 ---------------
 
