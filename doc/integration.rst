@@ -9,7 +9,8 @@ when they apply. The ports and registers are described in *Greenstone-CFR
 interface*, and the function and budgets in *Greenstone-CFR specification*.
 
 These notes go with release 1.0, whose sources are commit 7e6d9d6, and with
-release 1.1, a metal-only change of it described under Release 1.1. Release
+release 1.1, whose sources are commit ce5c6f7, a metal-only change of release
+1.0 described under Release 1.1 and released by run 12. Release
 1.0's release run, run 10, rebuilt the layout from a fresh clone, and every
 figure below names the run that measured it. Run 10's layout is identical to
 run 9's, so the figures of either hold for release 1.0.

@@ -22,6 +22,9 @@ Run    RTL         Stage reached        WNS (ps)   TNS (ps)      Hold (ps)  Over
 11     8f19eae     ECO GDS, SIGNOFF     +19.0      0             +9.4       0         0      13,687        r11_eco1
        and         PASS (cfr_eco1)
        rtl.patch
+12     8f19eae     GDS and ECO GDS,     +19.0      0             +9.4       0         0      13,687        r12_release11
+       and         SIGNOFF PASS (cfr
+       rtl.patch   and cfr_eco1)
 =====  ==========  ===================  =========  ============  =========  ========  =====  ============  ==================
 
 Runs 1 and 2 report hold before the clock tree, which repairs it. From run 3 on, hold is
@@ -62,6 +65,11 @@ patched by ``eco/rtl.patch``. Its row gives the flow's own figures after the ECO
 used 73 spare cells and moved no cell. ``make eco1-signoff-record`` on it (record
 r11_eco1) read +27.3 ps of setup at SS and +6.7 ps of hold at FF, passed every check of
 ``cfr_eco1``, and wrote its figures to runs/signoff.csv under that name.
+
+Run 12 is the release run of release 1.1: a fresh clone of commit ce5c6f7 with an empty
+build folder gave the layouts of runs 9 and 11 again, bit for bit, and ``make signoff``
+passed every check of ``cfr`` and ``cfr_eco1``, each held to its recorded figures. ``make
+release`` then applied the release bars to both layouts (record r12_release11).
 
 The routed netlists of runs 6, 8 and 9 (``build/finish/cfr.v``) were also proved
 equivalent to the RTL by ``make equivalence EQ_NETLIST=build/finish/cfr.v``, in 364 s,

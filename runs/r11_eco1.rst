@@ -60,6 +60,15 @@ patched RTL agreed on all 9,884 registers:
    eco1_plan: 9884 registers compared with the synthesized patched RTL, 0 differ
    eco1_plan: 73 spares used, 23 registers rewired, plan in build/eco1/plan/plan.tcl
 
+``make test-eco1-plan`` runs the same plan against the synthesized RTL of
+release 1.0 instead, and its check stops as it must, naming exactly the 23
+changed registers:
+
+.. code-block:: text
+
+   eco1_plan: 9884 registers compared with the synthesized patched RTL, 23 differ
+   The plan's check failed against release 1.0's RTL, as it must
+
 The detailed route of the changed nets ended with no violation, and
 ``check_antennas`` found none. ``make eco1-equivalence`` proved the ECO's
 netlist equal to the patched RTL in 95 s. ``make eco1-signoff-record`` then ran

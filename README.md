@@ -14,7 +14,8 @@ folder, `make signoff` gave SIGNOFF PASS in both modes at SS, TT and FF, with th
 goal and the record check passing, and every check of the project's own passed. The
 release bars of the sign-off command (`make release`) passed on the same layout, and the
 hand-off views of both modes passed their check against the block's own timing (run 10,
-runs/r10_release.rst).
+runs/r10_release.rst). Release 1.1, a metal-only change of release 1.0 built from its
+spare cells, is signed off as well (section Release 1.1).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -94,17 +95,28 @@ database by rewiring 73 of the 864 spare cells, with no cell added, moved or res
 | spares used, nets rerouted | none | 73, 157 |
 | layers changed | none | M1 to M7, V1 to V6 |
 
-Closed: the patches and their bench (twelve runs, which the frozen RTL fails), the review
-of the change (design review rows R19 to R25), the ECO stage, its equivalence with the
-patched RTL, the whole sign-off of `cfr_eco1` with its `[frozen]` table and goals (run 11,
-SIGNOFF PASS, its figures recorded in runs/signoff.csv), the project's own checks on the
-release 1.1 layout, and its hand-off views with their checks. These figures come from run
-11 on commit 8b1b9f3 with the tool notes of 0ebc9f1.
+Release 1.1 is **signed off**. Its sources are commit ce5c6f7, and the records of its
+release run are in the commits after it, which change only documents and run records.
+From a fresh clone of ce5c6f7 and an empty build folder, `make signoff` built release 1.0,
+signed it off as `cfr`, built release 1.1 from its routed database and signed it off as
+`cfr_eco1`, each with SIGNOFF PASS and the goals and record checks passing, and every
+check of the project's own passed on both layouts (run 12, runs/r12_release11.rst).
+`make release` then passed the sign-off command's release bars on both layouts, and the
+hand-off views of both passed their checks again. The table's figures come from run 11
+(runs/r11_eco1.rst), and run 12 gave them again.
 
-Open: the release run of release 1.1 from a fresh clone, with `make release`, has not run
-yet. The ECO changes 13 masks, because every net it taps is rerouted whole. A read and a
+Closed: the patches and their bench (twelve runs, which the frozen RTL fails), the review
+of the change (design review rows R19 to R25), the ECO stage and its plan, its
+equivalence with the patched RTL, the whole sign-off of `cfr_eco1` with its `[frozen]`
+table and goals, the project's own checks on the release 1.1 layout, and its hand-off
+views with their checks (`make eco1-handoff`). *Greenstone-CFR integration notes* say which
+views to take for release 1.1 and list the spares used and left.
+
+Open: the ECO changes 13 masks, because every net it taps is rerouted whole. A read and a
 clearing write still lose the events between the two transfers, as the interface says.
-Extra mutant draws with other seeds leave survivors that were not worked out.
+Extra mutant draws with other seeds leave survivors that were not worked out, and the
+draw of `--seed 3` is under the bar. Release 1.0's open items above hold for release 1.1
+too.
 
 ## Use
 
@@ -131,8 +143,8 @@ sign-off; only its SIGNOFF PASS signs the block off.
 | `python3 tests/gen_cases.py` | regenerates the bench cases from the model |
 
 The build folder `build/` can be a link to a cache folder of your choice. `.ci/run` took
-818 s on 15 cores from a fresh clone of commit 7e6d9d6 with an empty HOME, while
-the release run went on beside it. Most of that time goes to the mutant check, placement,
+836 s on 15 cores from a fresh clone of commit ce5c6f7 with an empty HOME, while
+the release run of release 1.1 went on beside it. Most of that time goes to the mutant check, placement,
 the early sign-off and equivalence.
 
 ![Placement by unit](doc/images/cfr_units.png)
