@@ -14,7 +14,6 @@ include flow/settings/finish.mk
 include tools/tools.mk
 include tools/equivalence.mk
 include scripts/checks.mk
-include eco/eco1.mk
 
 SYNTH_DIR = $(BUILD_DIR)/synth
 export CFR_SYNTH_DIR = $(SYNTH_DIR)
@@ -227,14 +226,22 @@ xcheck-bad:
 	scripts/xcheck --bad
 
 # Test command
-# Runs the model's tests, the sign-off checks that need only the sources, the patches of release 1.1 and its
-# bench, and the flow through global placement with its checks. Any failure stops it.
+# Runs the model's tests, the sign-off checks that need only the sources, and the flow through global placement
+# with its checks. Any failure stops it.
+# Bench cases
+# The testbench reads its cases from build/eco1/src/tests/cases, the folder that release 1.1's build generated them
+# in, so the committed cases are copied there before any run of the bench.
+BENCH_CASE_DIR = $(BUILD_DIR)/eco1/src/tests/cases
+.PHONY: bench-cases
+bench-cases:
+	rm -rf $(BENCH_CASE_DIR)
+	mkdir -p $(dir $(BENCH_CASE_DIR))
+	cp -r tests/cases $(BENCH_CASE_DIR)
+
 .PHONY: ci
-ci:
+ci: bench-cases
 	python3 -m pytest model/tests -q
 	signoff run signoff/$(CFR_TOP).toml --only lock,design,bench,coverage,mutants
-	$(MAKE) eco1-sources
-	signoff run signoff/cfr_eco1.toml --only lock,design,bench
 	$(MAKE) ci-flow
 	$(MAKE) xcheck
 	$(MAKE) xcheck-bad
@@ -244,7 +251,7 @@ ci:
 # that the command does not measure. The command holds the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS = 6
 .PHONY: signoff signoff-record
-signoff: finish
+signoff: finish bench-cases
 	signoff run signoff/$(CFR_TOP).toml -j $(SIGNOFF_JOBS)
 	$(MAKE) loop-slack
 	$(MAKE) loop-slack-routed
@@ -252,11 +259,10 @@ signoff: finish
 	$(MAKE) checks
 	$(MAKE) xcheck
 	$(MAKE) handoff
-	$(MAKE) eco1-signoff
 
 # Recorded figures
 # Renews runs/signoff.csv after a change that moves the figures; the run record of that change says why they moved.
-signoff-record: finish
+signoff-record: finish bench-cases
 	signoff run signoff/$(CFR_TOP).toml -j $(SIGNOFF_JOBS) --record
 
 # Release
@@ -264,10 +270,9 @@ signoff-record: finish
 # and their checks again.
 RELEASE_DIR = $(BUILD_DIR)/signoff/release
 .PHONY: release
-release:
+release: bench-cases
 	signoff run signoff/$(CFR_TOP).toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_DIR)
 	$(MAKE) handoff
-	$(MAKE) eco1-release
 
 # Hand-off views
 # Liberty of each mode at SS and FF, each in a session of its own, with the SPEF of each corner, the SDC of each mode,

@@ -56,7 +56,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/eco1/src/tests/cases"
     ],
     "seconds": 6,
     "plusargs": [
@@ -69,7 +69,9 @@
       "+test=fullscale",
       "+test=clusters",
       "+test=realign",
-      "+test=pass_two"
+      "+test=pass_two",
+      "+test=clear_datapath",
+      "+test=clear_input"
     ]
   },
   "spec": "doc/specification.rst",

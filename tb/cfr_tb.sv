@@ -24,12 +24,15 @@ module cfr_tb;
   localparam int APB_LAST   = 6;
   localparam int APB_POOL   = 7;
   localparam int APB_WAIT   = 8;
+  localparam int APB_TIMED  = 9;
+  localparam int APB_PART   = 10;
+  localparam int APB_TOTAL  = 11;
 
   // Flag bit of a beat record
   localparam int BEAT_REALIGN = 0;
 
-  localparam int MAX_OPS            = 40000;
-  localparam int MAX_SAMPLES        = 16384;
+  localparam int MAX_OPS            = 120000;
+  localparam int MAX_SAMPLES        = 32768;
   localparam int MAX_ERRORS         = 5;
   localparam int PREADY_LIMIT       = 2000;
   localparam int BRIDGE_RESET_EDGES = 4;
@@ -133,6 +136,10 @@ module cfr_tb;
   int    pclk_edges = 0;
   int    apb_wait = 0;
   int    apb_transfers = 0;
+  longint chain_sum = 0;
+  int    chain_reads = 0;
+  logic [11:0] chain_address = '0;
+  int    chain_latency = -1;
 
   function automatic int op_cycle(int index);
     return int'(ops[index][159:128]);
@@ -158,6 +165,19 @@ module cfr_tb;
     return op_kind(index) == OP_APB || op_kind(index) == OP_APB_RESET;
   endfunction
 
+  function automatic string register_name(logic [11:0] address);
+    case (address)
+      12'h00C: return "SOLVER_WORST";
+      12'h040: return "CNT_PEAKS1";
+      12'h044: return "CNT_PEAKS2";
+      12'h048: return "CNT_DROPPED";
+      12'h04C: return "CNT_CADENCE";
+      12'h050: return "CNT_REALIGN";
+      12'h054: return "CNT_SAT";
+      default: return $sformatf("register 0x%03h", address);
+    endcase
+  endfunction
+
   task automatic fail(string message);
     $display("ERROR cycle %0d: %s", cycle, message);
     errors++;
@@ -178,8 +198,11 @@ module cfr_tb;
   // Load the case
   initial begin
     string folder;
+    real   period_ns;
+    int    dsp_half_ps;
+    int    pclk_half_ps;
     void'($value$plusargs("test=%s", test_name));
-    folder = {"tests/cases/", test_name};
+    folder = {"build/eco1/src/tests/cases/", test_name};
     $readmemh({folder, "/ops.hex"}, ops);
     if (op_kind(0) != OP_HEADER) begin
       $display("BENCH FAIL %s: %s/ops.hex has no header", test_name, folder);
@@ -188,9 +211,22 @@ module cfr_tb;
     op_count = op_cycle(0);
     sample_count = int'(op_arg(0));
     has_alternative = op_flags(0)[0];
-    case_pool_size = int'(op_data(0));
+    case_pool_size = int'(op_data(0)[31:0]);
     if (op_count >= MAX_OPS || sample_count > MAX_SAMPLES) begin
       $display("BENCH FAIL %s: case larger than the bench's arrays", test_name);
+      $finish;
+    end
+
+    // Refuse clocks other than those that timed accesses were planned for
+    dsp_half_ps = int'($floor(1.01725 * 500.0 + 0.5));
+    pclk_half_ps = int'($floor(8.0 * 500.0 + 0.5));
+    if ($value$plusargs("period_ns=%f", period_ns))
+      dsp_half_ps = int'($floor(period_ns * 500.0 + 0.5));
+    if ($value$plusargs("pclk_ns=%f", period_ns))
+      pclk_half_ps = int'($floor(period_ns * 500.0 + 0.5));
+    if (op_flags(0)[1] && (dsp_half_ps != int'(op_data(0)[47:32]) || pclk_half_ps != int'(op_data(0)[63:48]))) begin
+      $display("BENCH FAIL %s: dsp_clk and pclk half periods of %0d and %0d ps, the case was planned for %0d and %0d ps",
+               test_name, dsp_half_ps, pclk_half_ps, op_data(0)[47:32], op_data(0)[63:48]);
       $finish;
     end
     if (sample_count > 0)
@@ -316,6 +352,8 @@ module cfr_tb;
       fail("the capability register was never read");
     if (solver_worst < 0)
       fail("SOLVER_WORST was never read");
+    if (chain_reads > 0)
+      fail($sformatf("the chain of reads on %s never reached its total", register_name(chain_address)));
     if (has_alternative)
       $display("cfr_tb: outputs followed the %s outcome", main_failed ? "second" : "first");
     // Stop here on an error, because $finish takes effect only at the end of the time step
@@ -458,7 +496,65 @@ module cfr_tb;
       if (peaks_last_cycle < 0)
         peaks_last_cycle = op_cycle(index);
     end
+    if (flags[APB_PART] || flags[APB_TOTAL])
+      chain_step(index, flags);
     apb_transfers++;
+  endtask
+
+  // Add one read to its chain
+  // The reads of a chain share out the events of a repeating stream between the clears. A clear
+  // that dropped the events of its own cycle leaves the sum short. SOLVER_WORST adds the reads
+  // that saw a delivery, which must all give the same latency.
+  task automatic chain_step(int index, logic [15:0] flags);
+    logic [11:0] address;
+    longint      value;
+    longint      low;
+    longint      high;
+    address = op_arg(index)[11:0];
+    low = longint'(op_data(index)[15:0]);
+    high = longint'(op_data(index)[31:16]);
+    value = longint'(apb_prdata);
+    if (chain_reads > 0 && address != chain_address)
+      fail($sformatf("read of %s (record %0d) inside the chain on %s", register_name(address), index,
+                     register_name(chain_address)));
+    chain_address = address;
+    if (flags[APB_SOLVER] && apb_prdata != 0) begin
+      if (chain_latency < 0)
+        chain_latency = int'(apb_prdata);
+      else if (int'(apb_prdata) != chain_latency)
+        fail($sformatf("SOLVER_WORST reads %0d (record %0d), earlier reads of the chain gave %0d", apb_prdata,
+                       index, chain_latency));
+      value = 1;
+    end
+    if (value < low || value > high)
+      fail($sformatf("%s reads %0d (record %0d, scheduled at cycle %0d), outside %0d to %0d",
+                     register_name(address), value, index, op_cycle(index), low, high));
+    chain_sum += value;
+    chain_reads++;
+    if (flags[APB_TOTAL]) begin
+      if (chain_sum != longint'(op_data(index)[63:32]))
+        fail($sformatf("the %0d reads of %s add up to %0d, the model gives %0d", chain_reads, register_name(address),
+                       chain_sum, op_data(index)[63:32]));
+      else
+        $display("cfr_tb: cycle %0d the %0d reads of %s add up to %0d", cycle, chain_reads, register_name(address),
+                 chain_sum);
+      chain_sum = 0;
+      chain_reads = 0;
+      chain_latency = -1;
+    end
+  endtask
+
+  // Fail a timed transfer that the previous one holds back
+  // A timed transfer must start at the first pclk edge of its cycle, because the case placed
+  // its clear or read in a known dsp_clk cycle from there.
+  task automatic check_timed(int completed);
+    int pending;
+    pending = completed + 1;
+    while (pending <= op_count && op_kind(pending) != OP_APB)
+      pending++;
+    if (pending <= op_count && op_flags(pending)[APB_TIMED] && op_cycle(pending) <= cycle)
+      fail($sformatf("timed APB record %0d for cycle %0d is held back until cycle %0d", pending, op_cycle(pending),
+                     cycle));
   endtask
 
   always @(posedge pclk) begin
@@ -500,6 +596,7 @@ module cfr_tb;
       apb_wait++;
       if (apb_pready) begin
         apb_complete(apb_next);
+        check_timed(apb_next);
         apb_psel <= 1'b0;
         apb_penable <= 1'b0;
         apb_access = 1'b0;
