@@ -99,6 +99,56 @@ foreach inst [$block getInsts] {
     $blockage setSoft
 }
 
+# Guide each pass to its side of the core
+# The carriers cross the block west to east twice, so pass one's units (input stage, predictor, clusterer and delay
+# line) get a region on the west side around u_dl1, and pass two's units a region on the east side around u_dl2.
+# The pool, the solver, the register file and the bridge share the middle with the kernels and the lag table. Each
+# region is as wide as its units' share of the cell and macro area, so every part of the core starts equally full.
+# Global placement keeps the members in their region and the other cells out of it, and then removes the regions.
+proc area_of {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master getWidth] * double([$master getHeight]) / pow([[ord::get_db_tech] getDbUnitsPerMicron], 2)}]
+}
+
+proc pass_members {patterns} {
+    set members {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                lappend members $inst
+                break
+            }
+        }
+    }
+    return $members
+}
+
+set total_area [expr {$cell_area + $macro_area}]
+set pass_regions [list \
+    pass_one west $delay_first {u_input.* u_pred1.* u_clus1.* u_dl1.*} \
+    pass_two east $delay_second {u_pred2.* u_clus2.* u_dl2.*}]
+foreach {name side delay_line patterns} $pass_regions {
+    set members [pass_members $patterns]
+    set area [area_of $delay_line]
+    foreach inst $members {
+        set area [expr {$area + [area_of $inst]}]
+    }
+    set width [snap [expr {$core_width * $area / $total_area}] $grid_x]
+    if {$side eq "west"} {
+        set box [list $core_left $core_bottom [expr {$core_left + $width}] $core_top]
+    } else {
+        set box [list [expr {$core_right - $width}] $core_bottom $core_right $core_top]
+    }
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region {*}[lmap value $box {microns $value}]
+    $region setRegionType INCLUSIVE
+    foreach inst $members {
+        $region addInst $inst
+    }
+    puts [format "Region %s: %d cells, %.1f um wide on the %s side" $name [llength $members] $width $side]
+}
+
 # Place taps and cut the rows around the macros
 set halo $env(CFR_MACRO_HALO)
 tapcell -distance $env(CFR_TAP_DISTANCE) -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

@@ -11,6 +11,13 @@ set_routing_layers -signal $env(CFR_SIGNAL_LAYERS)
 # Place for timing with the clocks still ideal
 global_placement -timing_driven -density $env(CFR_PLACE_DENSITY)
 
+# Remove the pass regions
+# They guide global placement only, so that repair and legalization may later put a cell wherever it fits.
+foreach region [[ord::get_db_block] getRegions] {
+    puts "Region [$region getName]: [llength [$region getRegionInsts]] cells placed, region removed"
+    odb::dbRegion_destroy $region
+}
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

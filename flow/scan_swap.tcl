@@ -23,11 +23,15 @@ foreach inst [$block getInsts] {
     set location [$inst getLocation]
     set orient [$inst getOrient]
     set status [$inst getPlacementStatus]
+    set region [$inst getRegion]
     odb::dbInst_destroy $inst
     set scan_flop [odb::dbInst_create $block $twin $inst_name]
     $scan_flop setOrient $orient
     $scan_flop setLocation {*}$location
     $scan_flop setPlacementStatus $status
+    if {$region ne "NULL"} {
+        $region addInst $scan_flop
+    }
     dict for {pin net} $nets {
         if {$net ne "NULL"} {
             [$scan_flop findITerm $pin] connect $net
