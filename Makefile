@@ -22,7 +22,7 @@ SDC_FILES = $(wildcard constraints/*.sdc)
 KIT_INPUTS = flow/settings/kit.mk tools/tools.mk $(SDC_FILES)
 LAYOUT_INPUTS = $(KIT_INPUTS) flow/common.tcl
 
-.PHONY: all synth floorplan power_grid scan global_place scan_stitch spares place cts global_route detail_route finish clean FORCE
+.PHONY: all synth floorplan power_grid scan global_place scan_stitch spares place cts global_route detail_route eco finish clean FORCE
 all: place
 
 # Stage digests
@@ -41,10 +41,11 @@ STAGE_INPUTS_global_place = $(BUILD_DIR)/scan/$(CFR_TOP).odb flow/global_place.t
 STAGE_INPUTS_scan_stitch = $(BUILD_DIR)/global_place/$(CFR_TOP).odb flow/scan_stitch.tcl $(LAYOUT_INPUTS)
 STAGE_INPUTS_spares = $(BUILD_DIR)/scan_stitch/$(CFR_TOP).odb flow/spare_cells.tcl flow/settings/place.mk $(LAYOUT_INPUTS)
 STAGE_INPUTS_place = $(BUILD_DIR)/spares/$(CFR_TOP).odb flow/detail_place.tcl flow/settings/place.mk $(LAYOUT_INPUTS)
-STAGE_INPUTS_cts = $(BUILD_DIR)/place/$(CFR_TOP).odb flow/cts.tcl flow/settings/cts.mk flow/settings/place.mk $(LAYOUT_INPUTS)
+STAGE_INPUTS_cts = $(BUILD_DIR)/place/$(CFR_TOP).odb flow/cts.tcl flow/scan_order.tcl flow/settings/cts.mk flow/settings/place.mk $(LAYOUT_INPUTS)
 STAGE_INPUTS_global_route = $(BUILD_DIR)/cts/$(CFR_TOP).odb flow/global_route.tcl flow/settings/route.mk flow/settings/cts.mk flow/settings/place.mk $(LAYOUT_INPUTS)
 STAGE_INPUTS_detail_route = $(BUILD_DIR)/global_route/$(CFR_TOP).odb flow/detail_route.tcl flow/settings/route.mk $(LAYOUT_INPUTS)
-STAGE_INPUTS_finish = $(BUILD_DIR)/detail_route/$(CFR_TOP).odb flow/finish.tcl flow/merge_gds.py flow/settings/finish.mk $(LAYOUT_INPUTS)
+STAGE_INPUTS_eco = $(BUILD_DIR)/detail_route/$(CFR_TOP).odb flow/eco.tcl flow/settings/route.mk flow/settings/cts.mk $(LAYOUT_INPUTS)
+STAGE_INPUTS_finish = $(BUILD_DIR)/eco/$(CFR_TOP).odb flow/finish.tcl flow/merge_gds.py flow/settings/finish.mk $(LAYOUT_INPUTS)
 
 # Each digest needs the stage before it built
 $(BUILD_DIR)/floorplan/inputs.sha256: $(SYNTH_DIR)/$(CFR_TOP).v
@@ -57,7 +58,8 @@ $(BUILD_DIR)/place/inputs.sha256: $(BUILD_DIR)/spares/$(CFR_TOP).odb
 $(BUILD_DIR)/cts/inputs.sha256: $(BUILD_DIR)/place/$(CFR_TOP).odb
 $(BUILD_DIR)/global_route/inputs.sha256: $(BUILD_DIR)/cts/$(CFR_TOP).odb
 $(BUILD_DIR)/detail_route/inputs.sha256: $(BUILD_DIR)/global_route/$(CFR_TOP).odb
-$(BUILD_DIR)/finish/inputs.sha256: $(BUILD_DIR)/detail_route/$(CFR_TOP).odb
+$(BUILD_DIR)/eco/inputs.sha256: $(BUILD_DIR)/detail_route/$(CFR_TOP).odb
+$(BUILD_DIR)/finish/inputs.sha256: $(BUILD_DIR)/eco/$(CFR_TOP).odb
 
 # Synthesis
 synth: $(SYNTH_DIR)/$(CFR_TOP).v
@@ -111,6 +113,11 @@ detail_route: $(BUILD_DIR)/detail_route/$(CFR_TOP).odb
 $(BUILD_DIR)/detail_route/$(CFR_TOP).odb: $(BUILD_DIR)/detail_route/inputs.sha256
 	$(PNR_RUN) -log $(BUILD_DIR)/detail_route/detail_route.log flow/detail_route.tcl
 
+# Repair on the routed database
+eco: $(BUILD_DIR)/eco/$(CFR_TOP).odb
+$(BUILD_DIR)/eco/$(CFR_TOP).odb: $(BUILD_DIR)/eco/inputs.sha256
+	$(PNR_RUN) -log $(BUILD_DIR)/eco/eco.log flow/eco.tcl
+
 # Fill, final database and GDS
 finish: $(BUILD_DIR)/finish/$(CFR_TOP).gds
 $(BUILD_DIR)/finish/$(CFR_TOP).odb: $(BUILD_DIR)/finish/inputs.sha256
@@ -122,10 +129,10 @@ $(BUILD_DIR)/finish/$(CFR_TOP).gds: $(BUILD_DIR)/finish/$(CFR_TOP).odb
 
 # Stages after placement run on a fixed thread count
 $(BUILD_DIR)/cts/$(CFR_TOP).odb $(BUILD_DIR)/global_route/$(CFR_TOP).odb $(BUILD_DIR)/detail_route/$(CFR_TOP).odb \
-	$(BUILD_DIR)/finish/$(CFR_TOP).odb: CFR_THREADS = $(CFR_ROUTE_THREADS)
+	$(BUILD_DIR)/eco/$(CFR_TOP).odb $(BUILD_DIR)/finish/$(CFR_TOP).odb: CFR_THREADS = $(CFR_ROUTE_THREADS)
 
 clean:
-	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/power_grid $(BUILD_DIR)/scan $(BUILD_DIR)/global_place $(BUILD_DIR)/scan_stitch $(BUILD_DIR)/spares $(BUILD_DIR)/place $(BUILD_DIR)/cts $(BUILD_DIR)/global_route $(BUILD_DIR)/detail_route $(BUILD_DIR)/finish
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/power_grid $(BUILD_DIR)/scan $(BUILD_DIR)/global_place $(BUILD_DIR)/scan_stitch $(BUILD_DIR)/spares $(BUILD_DIR)/place $(BUILD_DIR)/cts $(BUILD_DIR)/global_route $(BUILD_DIR)/detail_route $(BUILD_DIR)/eco $(BUILD_DIR)/finish
 
 # Checks of the placed design
 PLACED_DEF = $(BUILD_DIR)/place/$(CFR_TOP).def

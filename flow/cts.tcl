@@ -11,6 +11,7 @@ file mkdir [file join $env(CFR_BUILD_DIR) cts]
 
 # Move each clock gate to the middle of its registers
 # The gate's own branch then starts where its registers are, so the tree balances it against the free branches.
+# A gate that clocks an SRAM goes beside the macro's clock pin.
 set moved 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -19,7 +20,12 @@ foreach inst [$block getInsts] {
     set ys {}
     foreach iterm [$net getITerms] {
         if {[$iterm getIoType] ne "INPUT"} continue
-        lassign [centre [$iterm getInst]] x y
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set box [$iterm getBBox]
+            lassign [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] x y
+        } else {
+            lassign [centre [$iterm getInst]] x y
+        }
         lappend xs $x
         lappend ys $y
     }
@@ -34,13 +40,18 @@ foreach inst [$block getInsts] {
 detailed_placement
 puts "Moved $moved clock gates towards their registers"
 
-# Take the SRAM clock pins off the clock
-# The tree builder would put the SRAMs on a macro tree of their own, clocked well before the registers, so they join the register tree afterwards.
+# Take the SRAM clocks off the clock
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well before the registers, so they join
+# the register tree afterwards. An SRAM behind its own clock gate leaves with its gate.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
-    dict set macro_clocks [$inst getName] [[$pin getNet] getName]
+    set driver [driver_of [$pin getNet]]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set pin [[$driver getInst] findITerm CLK]
+    }
+    dict set macro_clocks [$inst getName] [list [[$pin getNet] getName] $pin]
     $pin disconnect
 }
 
@@ -94,14 +105,43 @@ proc leaf_nets {net} {
     return $leaves
 }
 
+# Collect the nets of a clock's tree that buffers drive, behind no clock gate
+proc tree_nets {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set driver [driver_of $net]
+        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            lappend found $net
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_arrival {net scene} {
+    return [clock_arrival [get_pins [[[driver_of $net] getInst] getName]/Y] dsp_clk $scene]
+}
+
 # Hang each SRAM on the nearest leaf of the register tree
 # Only leaves behind no clock gate qualify, because the SRAMs were clocked straight from the port.
-dict for {name net_name} $macro_clocks {
-    set inst [$block findInst $name]
-    set pin [$inst findITerm clk]
-    set box [$pin getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+set sram_leaves {}
+dict for {name clock} $macro_clocks {
+    lassign $clock net_name pin
+    lassign [pin_centre $pin] x y
     set best NULL
     set best_distance inf
     foreach leaf [leaf_nets [$block findNet $net_name]] {
@@ -117,6 +157,7 @@ dict for {name net_name} $macro_clocks {
         exit 1
     }
     $pin connect $best
+    dict set sram_leaves $name $best
     puts [format "SRAM %s clocked from %s, %.1f um from its driver" $name [$best getName] \
         [expr {$best_distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
 }
@@ -126,12 +167,67 @@ set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
 
+# Move each SRAM clock gate up the tree
+# A gate adds its own delay to the macro's clock, so its clock input moves to the tree net, within reach, whose
+# arrival plus that delay comes nearest to the arrival at the leaf's registers at SS and FF alike. The SRAM pin then
+# stays inside the register spread, and the paths into the macro need no more hold delay than in release 1.x. An
+# early pin costs setup on the macro's read paths, a late one hold on its inputs, so lateness counts double.
+set reach [microns $env(CFR_SRAM_GATE_REACH)]
+dict for {name clock} $macro_clocks {
+    lassign $clock net_name pin
+    if {[[$pin getInst] getName] eq $name} continue
+    set leaf [dict get $sram_leaves $name]
+    set macro_pin [get_pins $name/clk]
+    set targets {}
+    set delays {}
+    foreach scene {func_ss func_ff} {
+        set leaf_arrival [net_arrival $leaf $scene]
+        dict set targets $scene $leaf_arrival
+        dict set delays $scene [expr {[clock_arrival $macro_pin dsp_clk $scene] - $leaf_arrival}]
+    }
+    lassign [pin_centre $pin] x y
+    set best $leaf
+    set best_error inf
+    foreach net [concat [list $leaf] [tree_nets [$block findNet $net_name]]] {
+        lassign [centre [[driver_of $net] getInst]] net_x net_y
+        if {$net ne $leaf && abs($net_x - $x) + abs($net_y - $y) > $reach} continue
+        set error 0
+        foreach scene {func_ss func_ff} {
+            set arrival [net_arrival $net $scene]
+            if {$arrival eq ""} {
+                set error inf
+                break
+            }
+            set miss [expr {$arrival + [dict get $delays $scene] - [dict get $targets $scene]}]
+            set error [expr {max($error, $miss > 0 ? 2 * $miss : -$miss)}]
+        }
+        if {$error < $best_error} {
+            set best $net
+            set best_error $error
+        }
+    }
+    $pin disconnect
+    $pin connect $best
+    estimate_parasitics -placement
+    puts [format "SRAM %s: gate of %.1f ps at SS clocked from %s; macro pin at %.1f ps (SS) and %.1f ps (FF), leaf registers at %.1f and %.1f ps" \
+        $name [dict get $delays func_ss] [$best getName] [clock_arrival $macro_pin dsp_clk func_ss] \
+        [clock_arrival $macro_pin dsp_clk func_ff] [dict get $targets func_ss] [dict get $targets func_ff]]
+}
+
+# Order the scan chains by clock leaf
+source [file join [file dirname [info script]] scan_order.tcl]
+order_scan_chains
+
 # Measure insertion delay and skew at the registers
 report_clock_tree [file join $env(CFR_BUILD_DIR) cts clocks_before_repair.rpt]
 
 # Repair setup, then hold at both corners
+# Hold repair alone may use the kit's hold buffer, which gives about 35 ps at FF in the area of a BUFx4, against
+# about 14 ps from the BUFx2 that it would take otherwise.
 repair_timing -setup -setup_margin $env(CFR_SETUP_MARGIN)
+unset_dont_use $env(CFR_HOLD_BUFFER)
 repair_timing -hold -hold_margin $env(CFR_HOLD_MARGIN)
+set_dont_use $env(CFR_HOLD_BUFFER)
 
 # Legalize
 detailed_placement

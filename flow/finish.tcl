@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_kit
-read_db [stage_file detail_route odb]
+read_db [stage_file eco odb]
 
 # Fill the rows
 # Plain fillers only, because decap cells placed after routing can break spacing to the wires over them.

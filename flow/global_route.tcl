@@ -17,7 +17,9 @@ report_corners global_route before_repair
 # Repair with the routed estimates
 repair_design
 repair_timing -setup -setup_margin $env(CFR_SETUP_MARGIN)
+unset_dont_use $env(CFR_HOLD_BUFFER)
 repair_timing -hold -hold_margin $env(CFR_HOLD_MARGIN)
+set_dont_use $env(CFR_HOLD_BUFFER)
 detailed_placement
 check_placement -verbose
 
@@ -27,5 +29,6 @@ global_route -congestion_report_file $dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 write_stage global_route
+write_verilog [stage_file global_route v]
 report_stage global_route
 report_corners global_route

@@ -24,7 +24,7 @@ foreach sdc $sdc_files {
 source $env(CFR_RC_FILE)
 
 # Take placement wires before the tree, and the extracted wires and built tree after routing
-if {$stage in {detail_route finish}} {
+if {$stage in {detail_route eco finish}} {
     set_propagated_clock [all_clocks]
     extract_parasitics -ext_model_file $env(CFR_RC_RULES)
 } else {
