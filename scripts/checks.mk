@@ -4,7 +4,7 @@
 # These targets read what the flow left and never rebuild a stage, so a missing file fails the check.
 CHECK_NETLIST = $(BUILD_DIR)/finish/$(CFR_TOP).v
 CHECK_LAYOUT_DEF = $(BUILD_DIR)/finish/$(CFR_TOP).def
-CLOCK_TREE_DB = $(BUILD_DIR)/detail_route/$(CFR_TOP).odb
+CLOCK_TREE_DB = $(BUILD_DIR)/eco/$(CFR_TOP).odb
 CHECK_LEFS = $(CFR_TECH_LEF) $(CFR_CELL_LEFS) $(CFR_MACRO_LEFS)
 CHECK_DIR = $(BUILD_DIR)/checks
 
@@ -18,7 +18,7 @@ UTILIZATION_MAX_PCT = 70
 
 .PHONY: checks check-slvt test-check-slvt check-clock-tree test-check-clock-tree check-utilization \
 	test-check-utilization scan-shift test-scan-shift power-sources check-handoff test-check-handoff
-checks: check-slvt check-clock-tree check-utilization scan-shift
+checks: check-slvt check-clock-tree check-utilization scan-shift hold-cells
 
 # SLVT share
 check-slvt:
@@ -135,3 +135,65 @@ test-check-models:
 		&& grep -q "s_axis_tdata\[5\]: setup slack .* beyond" $(MODEL_BAD_LOG) && grep -q "Model check FAILED" $(MODEL_BAD_LOG); then \
 		echo "The model check failed on the damaged model, as it must"; \
 	else echo "The model check failed without the expected errors"; exit 1; fi
+
+# Hold repair cells by endpoint
+# Each hold cell is credited to the first stage netlist that has it, and a cell in none of them to the checked
+# netlist's stage. A stage that left no netlist (global routing before release 2.0 kept only its database) is
+# skipped, so its cells go to the next stage that has one.
+HOLD_CELLS_MAX = 2600
+HOLD_CELLS_LEFS = $(CFR_CELL_LEFS) $(CFR_MACRO_LEFS)
+HOLD_CELLS_STAGES = cts=$(BUILD_DIR)/cts/$(CFR_TOP).v global_route=$(BUILD_DIR)/global_route/$(CFR_TOP).v \
+	detail_route=$(BUILD_DIR)/detail_route/$(CFR_TOP).v eco=$(BUILD_DIR)/eco/$(CFR_TOP).v
+HOLD_CELLS = python3 scripts/hold_cells.py --netlist $(CHECK_NETLIST) --lef $(HOLD_CELLS_LEFS)
+.PHONY: hold-cells test-hold-cells power-classes test-power-classes
+hold-cells:
+	@stages=""; \
+	for stage in $(HOLD_CELLS_STAGES); do \
+		if [ -f $${stage#*=} ]; then stages="$$stages --stage $$stage"; \
+		else echo "Hold cells: stage $${stage%%=*} has no netlist ($${stage#*=}), so its cells go to a later stage"; fi; \
+	done; \
+	$(HOLD_CELLS)$$stages --max $(HOLD_CELLS_MAX)
+
+# Show that the check fails on a low limit, on a netlist cut inside a hold cell and on hold cells under another name
+HOLD_CELLS_BAD = $(CHECK_DIR)/hold_cells_bad
+test-hold-cells:
+	@mkdir -p $(CHECK_DIR)
+	@if $(HOLD_CELLS) --max 10 > $(HOLD_CELLS_BAD)_limit.log; then \
+		cat $(HOLD_CELLS_BAD)_limit.log; echo "The hold cell check passed a limit of 10"; exit 1; fi; \
+	tail -2 $(HOLD_CELLS_BAD)_limit.log; \
+	grep -q "Hold cell check FAILED: .* above 10" $(HOLD_CELLS_BAD)_limit.log \
+		&& echo "The hold cell check failed on a limit of 10, as it must"
+	awk -f tests/cases/hold_cells_bad/cut_in_hold_cell.awk $(CHECK_NETLIST) > $(HOLD_CELLS_BAD)_cut.v
+	@if python3 scripts/hold_cells.py --netlist $(HOLD_CELLS_BAD)_cut.v --lef $(HOLD_CELLS_LEFS) \
+		> $(HOLD_CELLS_BAD)_cut.log; then \
+		cat $(HOLD_CELLS_BAD)_cut.log; echo "The hold cell check passed a netlist cut inside a hold cell"; exit 1; fi; \
+	grep "^Error\|FAILED" $(HOLD_CELLS_BAD)_cut.log; \
+	grep -q "hold[0-9]* is cut off" $(HOLD_CELLS_BAD)_cut.log \
+		&& echo "The hold cell check failed on the netlist cut inside a hold cell, as it must"
+	sed -f tests/cases/hold_cells_bad/rename_hold_cells.sed $(CHECK_NETLIST) > $(HOLD_CELLS_BAD)_renamed.v
+	@if python3 scripts/hold_cells.py --netlist $(HOLD_CELLS_BAD)_renamed.v --lef $(HOLD_CELLS_LEFS) \
+		--stage cts=$(BUILD_DIR)/cts/$(CFR_TOP).v > $(HOLD_CELLS_BAD)_renamed.log; then \
+		cat $(HOLD_CELLS_BAD)_renamed.log; echo "The hold cell check passed a netlist whose hold cells it did not find"; exit 1; fi; \
+	grep "^Error\|FAILED" $(HOLD_CELLS_BAD)_renamed.log; \
+	grep -q "has no hold repair cell, while stage cts has" $(HOLD_CELLS_BAD)_renamed.log \
+		&& echo "The hold cell check failed on hold cells under another name, as it must"
+
+# Power of the sign-off workload by class
+POWER_INSTANCES = $(BUILD_DIR)/signoff/$(CFR_TOP)/power/instances.tsv
+SRAM_FIXED_MW = 8.5
+power-classes:
+	python3 scripts/power_classes.py $(POWER_INSTANCES) --netlist $(CHECK_NETLIST) --macro-mw $(SRAM_FIXED_MW)
+
+# Show that the sum fails on a short row and on an instance that the netlist lacks
+# The damaged reports are piped in, so nothing is written to the build.
+test-power-classes:
+	@test -f $(POWER_INSTANCES) || { echo "No power report at $(POWER_INSTANCES)"; exit 1; }
+	@for fault in short stranger; do \
+		case $$fault in short) expected="fields, expected 6";; stranger) expected="is not in";; esac; \
+		if output=$$(awk -v fault=$$fault -f tests/cases/power_classes_bad/damage.awk $(POWER_INSTANCES) \
+			| python3 scripts/power_classes.py - --netlist $(CHECK_NETLIST)); then \
+			echo "$$output"; echo "The power classes passed a report with a $$fault row"; exit 1; fi; \
+		echo "$$output" | grep "^Error\|FAILED"; \
+		echo "$$output" | grep -q "$$expected" && echo "$$output" | grep -q "Power classes FAILED" \
+			&& echo "The power classes failed on the report with a $$fault row, as it must" || exit 1; \
+	done

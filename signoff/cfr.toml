@@ -69,3 +69,16 @@ reason = "both resets are asynchronous pins, each synchronized in its own domain
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are 32-bit words, so the byte offset within a word is ignored, as the interface states"
+
+# Release 2.0 goals, against release 1.0's whole sign-off (run 9: 49.47 mW, 12,088 um2 of cells, 62.3% routed)
+[[goal]]
+figure = "power_mw"
+max = 44.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 12088
+
+[[goal]]
+figure = "utilisation_pct"
+max = 62.2
