@@ -129,6 +129,7 @@ module cfr
     .clk            (dsp_clk),
     .rst_n          (rst_n),
     .flush          (flush),
+    .scan_en        (scan_en),
     .c_valid        (c1_valid),
     .c_index        (c1_index),
     .c_mag          (c1_mag),
@@ -168,6 +169,7 @@ module cfr
     .clk      (dsp_clk),
     .rst_n    (rst_n),
     .flush    (flush),
+    .scan_en  (scan_en),
     .slot     (slot),
     .ph       (ph),
     .wr_tick  (smp_tick),
@@ -231,6 +233,7 @@ module cfr
     .clk            (dsp_clk),
     .rst_n          (rst_n),
     .flush          (flush),
+    .scan_en        (scan_en),
     .c_valid        (c2_valid),
     .c_index        (c2_index),
     .c_mag          (c2_mag),
@@ -268,6 +271,7 @@ module cfr
     .clk      (dsp_clk),
     .rst_n    (rst_n),
     .flush    (flush),
+    .scan_en  (scan_en),
     .slot     (slot),
     .ph       (ph),
     .wr_tick  (pass1_sample),
@@ -311,6 +315,7 @@ module cfr
     .clk             (dsp_clk),
     .rst_n           (rst_n),
     .flush           (flush),
+    .scan_en         (scan_en),
     .slot            (slot),
     .ph              (ph),
     .cl1_valid       (cl1_valid),
@@ -417,30 +422,36 @@ module cfr
   logic [27:0] lag_ram_wdata;
 
   cfr_sram_256x32 u_krn0 (
-    .clk   (dsp_clk),
-    .ce    (krn0_ram_ce),
-    .we    (krn0_ram_we),
-    .addr  (krn0_ram_addr),
-    .wdata (krn0_ram_wdata),
-    .rdata (krn_rdata[0])
+    .clk     (dsp_clk),
+    .reset   (!rst_n),
+    .scan_en (scan_en),
+    .ce      (krn0_ram_ce),
+    .we      (krn0_ram_we),
+    .addr    (krn0_ram_addr),
+    .wdata   (krn0_ram_wdata),
+    .rdata   (krn_rdata[0])
   );
 
   cfr_sram_256x32 u_krn1 (
-    .clk   (dsp_clk),
-    .ce    (krn1_ram_ce),
-    .we    (krn1_ram_we),
-    .addr  (krn1_ram_addr),
-    .wdata (krn1_ram_wdata),
-    .rdata (krn_rdata[1])
+    .clk     (dsp_clk),
+    .reset   (!rst_n),
+    .scan_en (scan_en),
+    .ce      (krn1_ram_ce),
+    .we      (krn1_ram_we),
+    .addr    (krn1_ram_addr),
+    .wdata   (krn1_ram_wdata),
+    .rdata   (krn_rdata[1])
   );
 
   cfr_sram_64x28 u_lag (
-    .clk   (dsp_clk),
-    .ce    (lag_ram_ce),
-    .we    (lag_ram_we),
-    .addr  (lag_ram_addr),
-    .wdata (lag_ram_wdata),
-    .rdata (lag_rdata)
+    .clk     (dsp_clk),
+    .reset   (!rst_n),
+    .scan_en (scan_en),
+    .ce      (lag_ram_ce),
+    .we      (lag_ram_we),
+    .addr    (lag_ram_addr),
+    .wdata   (lag_ram_wdata),
+    .rdata   (lag_rdata)
   );
 
   // Register file

@@ -6,6 +6,7 @@ module cfr_clusterer #(
     input  logic                     clk,
     input  logic                     rst_n,
     input  logic                     flush,
+    input  logic                     scan_en,
 
     input  logic                     c_valid,
     input  logic [15:0]              c_index,
@@ -316,7 +317,18 @@ module cfr_clusterer #(
     end
 
     // Take the window's thresholds and the regularization of its last sample
-    always_ff @(posedge clk) begin
+    // Gate them on sample_close, a register ahead of the insertion loop, so that no
+    // gate enable depends on the loop decision.
+    logic close_clk;
+
+    cfr_clock_gate u_close_gate (
+        .clk         (clk),
+        .enable      (sample_close || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (close_clk)
+    );
+
+    always_ff @(posedge close_clk) begin
         if (sample_close) begin
             cl_threshold_early <= window_threshold;
             cl_threshold_late <= current_threshold;

@@ -7,6 +7,7 @@ module cfr_delay_line #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             flush,
+  input  logic             scan_en,
 
   input  logic [15:0]      slot,
   input  logic [2:0]       ph,
@@ -87,12 +88,14 @@ module cfr_delay_line #(
   assign ram_address = wr_tick ? write_address : read_address;
 
   cfr_sram_128x64 u_sram (
-    .clk   (clk),
-    .ce    (ram_ce),
-    .we    (wr_tick),
-    .addr  (ram_address),
-    .wdata (wr_data),
-    .rdata (ram_rdata)
+    .clk     (clk),
+    .reset   (!rst_n || flush),
+    .scan_en (scan_en),
+    .ce      (ram_ce),
+    .we      (wr_tick),
+    .addr    (ram_address),
+    .wdata   (wr_data),
+    .rdata   (ram_rdata)
   );
 
   // Carry the read's flags to the subtract at phase 4, when the slot's

@@ -6,6 +6,7 @@ module cfr_pool #(
     input  logic                     clk,
     input  logic                     rst_n,
     input  logic                     flush,
+    input  logic                     scan_en,
 
     input  logic [15:0]              slot,
     input  logic [2:0]               ph,
@@ -100,9 +101,19 @@ module cfr_pool #(
         end
     end
 
+    // Gate the capture registers
     // The capture registers hold until the next delivery, 24 cycles or more later, so
     // the later booking stages index them instead of copying the entries.
-    always_ff @(posedge clk) begin
+    logic capture_clk;
+
+    cfr_clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (cl1_valid || cl2_valid || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
         if (cl1_valid || cl2_valid) begin
             capture_pass <= cl2_valid;
             capture_entry_valid <= cl2_valid ? cl2_entry_valid : cl1_entry_valid;
@@ -164,7 +175,19 @@ module cfr_pool #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Gate the ranked stage
+    // Each booking stage is read only by the next stage, in that stage's valid cycle,
+    // so its registers load only in the cycle in which their own input is valid.
+    logic ranked_clk;
+
+    cfr_clock_gate u_ranked_gate (
+        .clk         (clk),
+        .enable      (capture_valid || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (ranked_clk)
+    );
+
+    always_ff @(posedge ranked_clk) begin
         ranked_start <= start_now;
         ranked_rank <= rank_now;
     end
@@ -211,7 +234,17 @@ module cfr_pool #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Gate the sorted stage
+    logic sorted_clk;
+
+    cfr_clock_gate u_sorted_gate (
+        .clk         (clk),
+        .enable      (ranked_valid || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (sorted_clk)
+    );
+
+    always_ff @(posedge sorted_clk) begin
         sorted_entry_valid <= sort_valid_now;
         sorted_entry <= sort_entry_now;
         sorted_start <= sort_start_now;
@@ -275,7 +308,17 @@ module cfr_pool #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Gate the chosen stage
+    logic chosen_clk;
+
+    cfr_clock_gate u_chosen_gate (
+        .clk         (clk),
+        .enable      (sorted_valid || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (chosen_clk)
+    );
+
+    always_ff @(posedge chosen_clk) begin
         chosen <= picked;
         chosen_entry <= sorted_entry;
         chosen_generator <= picked_generator;
@@ -310,8 +353,17 @@ module cfr_pool #(
     // The solver takes the peaks in the bk_valid cycle, while the capture registers
     // still hold them, so only the order is registered here.
     logic [3:0][1:0] booked_entry;
+    logic            booked_clk;
 
-    always_ff @(posedge clk) begin
+    // Gate the booked order
+    cfr_clock_gate u_booked_gate (
+        .clk         (clk),
+        .enable      (chosen_valid || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (booked_clk)
+    );
+
+    always_ff @(posedge booked_clk) begin
         if (chosen_valid) begin
             logic [1:0] position;
             position = '0;
@@ -367,6 +419,7 @@ module cfr_pool #(
                 .clk             (clk),
                 .rst_n           (rst_n),
                 .flush           (flush),
+                .scan_en         (scan_en),
                 .book            (book[g]),
                 .book_start      (book_start[g]),
                 .book_phase      (book_phase[g]),
@@ -473,25 +526,21 @@ module cfr_pool #(
     end
 
     // Take the weights a cycle after the read, so that a weight written in the read cycle counts
-    always_ff @(posedge clk) begin
+    // Gate them with the kernel word on kernel_valid, not read_valid, because the word
+    // leaves the SRAM in the cycle after the read, and the SRAM clock stops between reads.
+    logic kernel_clk;
+
+    cfr_clock_gate u_kernel_gate (
+        .clk         (clk),
+        .enable      (kernel_valid || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (kernel_clk)
+    );
+
+    always_ff @(posedge kernel_clk) begin
         kernel_word <= krn_rdata;
         kernel_weight_re <= generator_re[kernel_generator];
         kernel_weight_im <= generator_im[kernel_generator];
-    end
-
-    // Multiply, one product per carrier and cycle
-    logic signed [1:0][17:0] contribution_re;
-    logic signed [1:0][17:0] contribution_im;
-
-    for (genvar c = 0; c < 2; c++) begin : gen_carrier
-        cfr_pool_tap u_tap (
-            .clk             (clk),
-            .weight_re       (kernel_weight_re[c]),
-            .weight_im       (kernel_weight_im[c]),
-            .kernel          (kernel_word[c]),
-            .contribution_re (contribution_re[c]),
-            .contribution_im (contribution_im[c])
-        );
     end
 
     // Follow each tap through the weight, product and rounding registers
@@ -508,6 +557,25 @@ module cfr_pool #(
 
     always_ff @(posedge clk) begin
         stage_pass <= {stage_pass[1:0], kernel_pass};
+    end
+
+    // Multiply, one product per carrier and cycle
+    logic signed [1:0][17:0] contribution_re;
+    logic signed [1:0][17:0] contribution_im;
+
+    for (genvar c = 0; c < 2; c++) begin : gen_carrier
+        cfr_pool_tap u_tap (
+            .clk             (clk),
+            .rst_n           (rst_n),
+            .scan_en         (scan_en),
+            .product_load    (stage_valid[0]),
+            .round_load      (stage_valid[1]),
+            .weight_re       (kernel_weight_re[c]),
+            .weight_im       (kernel_weight_im[c]),
+            .kernel          (kernel_word[c]),
+            .contribution_re (contribution_re[c]),
+            .contribution_im (contribution_im[c])
+        );
     end
 
     // Accumulate per pass and carrier, from generator 0 at ph 4 to generator 7 at ph 3
@@ -568,6 +636,10 @@ module cfr_pool #(
             if (kernel_valid && kernel_first) begin
                 assert (generator_loaded[kernel_generator])
                     else $error("generator %0d starts a pulse before its weights are loaded", kernel_generator);
+            end
+            if (stage_valid[0]) begin
+                assert (kernel_word == $past(krn_rdata))
+                    else $error("kernel word %h is not the word %h read out in the previous cycle", kernel_word, $past(krn_rdata));
             end
         end
     end

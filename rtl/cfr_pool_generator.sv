@@ -4,6 +4,7 @@ module cfr_pool_generator (
     input  logic                     clk,
     input  logic                     rst_n,
     input  logic                     flush,
+    input  logic                     scan_en,
 
     input  logic                     book,
     input  logic [15:0]              book_start,
@@ -92,18 +93,55 @@ module cfr_pool_generator (
         end
     end
 
-    always_ff @(posedge clk) begin
-        for (int d = 0; d < 2; d++) begin
-            if (book && target == 1'(d)) begin
-                descriptor_start[d] <= book_start;
-                descriptor_phase[d] <= book_phase;
-                descriptor_pass[d] <= book_pass;
-            end
-            if (weight_write && newest == 1'(d)) begin
-                descriptor_re[d] <= weight_write_re;
-                descriptor_im[d] <= weight_write_im;
+    // Gate each descriptor's fields on a booking or a weight write into it
+    for (genvar d = 0; d < 2; d++) begin : gen_descriptor
+        logic                    book_load;
+        logic                    weight_load;
+        logic                    book_clk;
+        logic                    weight_clk;
+        logic [15:0]             start;
+        logic [2:0]              phase;
+        logic                    pass;
+        logic signed [1:0][17:0] re;
+        logic signed [1:0][17:0] im;
+
+        assign book_load = book && target == 1'(d);
+        assign weight_load = weight_write && newest == 1'(d);
+
+        cfr_clock_gate u_book_gate (
+            .clk         (clk),
+            .enable      (book_load || !rst_n),
+            .test_enable (scan_en),
+            .gated_clk   (book_clk)
+        );
+
+        cfr_clock_gate u_weight_gate (
+            .clk         (clk),
+            .enable      (weight_load || !rst_n),
+            .test_enable (scan_en),
+            .gated_clk   (weight_clk)
+        );
+
+        always_ff @(posedge book_clk) begin
+            if (book_load) begin
+                start <= book_start;
+                phase <= book_phase;
+                pass <= book_pass;
             end
         end
+
+        always_ff @(posedge weight_clk) begin
+            if (weight_load) begin
+                re <= weight_write_re;
+                im <= weight_write_im;
+            end
+        end
+
+        assign descriptor_start[d] = start;
+        assign descriptor_phase[d] = phase;
+        assign descriptor_pass[d] = pass;
+        assign descriptor_re[d] = re;
+        assign descriptor_im[d] = im;
     end
 
     always_ff @(posedge clk) begin

@@ -2,6 +2,10 @@
 
 module cfr_pool_tap (
     input  logic                clk,
+    input  logic                rst_n,
+    input  logic                scan_en,
+    input  logic                product_load,
+    input  logic                round_load,
 
     input  logic signed [17:0]  weight_re,
     input  logic signed [17:0]  weight_im,
@@ -32,7 +36,17 @@ module cfr_pool_tap (
     assign kernel_re_low = {1'b0, kernel_re[7:0]};
     assign kernel_im_low = {1'b0, kernel_im[7:0]};
 
-    always_ff @(posedge clk) begin
+    // Gate the products on the valid of the kernel word
+    logic product_clk;
+
+    cfr_clock_gate u_product_gate (
+        .clk         (clk),
+        .enable      (product_load || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (product_clk)
+    );
+
+    always_ff @(posedge product_clk) begin
         part_re_high <= 27'(weight_re * kernel_re_high) - 27'(weight_im * kernel_im_high);
         part_re_low <= 28'(weight_re * kernel_re_low) - 28'(weight_im * kernel_im_low);
         part_im_high <= 27'(weight_re * kernel_im_high) + 27'(weight_im * kernel_re_high);
@@ -60,7 +74,17 @@ module cfr_pool_tap (
     assign sum_re = {part_re_high, 8'd0} + 35'(part_re_low);
     assign sum_im = {part_im_high, 8'd0} + 35'(part_im_low);
 
-    always_ff @(posedge clk) begin
+    // Gate the rounding on the valid of the products
+    logic round_clk;
+
+    cfr_clock_gate u_round_gate (
+        .clk         (clk),
+        .enable      (round_load || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (round_clk)
+    );
+
+    always_ff @(posedge round_clk) begin
         contribution_re <= narrow(sum_re);
         contribution_im <= narrow(sum_im);
     end

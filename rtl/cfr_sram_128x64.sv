@@ -2,6 +2,8 @@
 
 module cfr_sram_128x64 (
   input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [6:0]  addr,
@@ -9,8 +11,20 @@ module cfr_sram_128x64 (
   output logic [63:0] rdata
 );
 
+  // Gate the macro clock
+  // The macro reads or writes only on an edge with ce high and holds rd_out
+  // otherwise, so the edges that the gate removes are idle ones.
+  logic macro_clk;
+
+  cfr_clock_gate #(.SRAM(1'b1)) u_gate (
+    .clk         (clk),
+    .enable      (ce || reset),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_128x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

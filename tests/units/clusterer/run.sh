@@ -13,6 +13,7 @@ for offset in 0 32; do
         stem=$work/$1_${offset}_$2
         python3 "$here/make_vectors.py" "$offset" "$1" "$2" "$stem"
         "$root/tools/unit_sim.sh" tb_clusterer "$2" -G WINDOW_OFFSET="$offset" -G STEM=\""$stem"\" \
+            "$root/rtl/cfr_clock_gate.sv" "$root/tests/units/solver/icg_model.sv" \
             "$root/rtl/cfr_clusterer.sv" "$here/tb_clusterer.sv"
     done
 done

@@ -8,6 +8,7 @@ module tb_clusterer;
     logic clk = 1'b0;
     logic rst_n = 1'b0;
     logic flush = 1'b0;
+    logic scan_en = 1'b0;
     logic c_valid = 1'b0;
     logic [15:0] c_index = '0;
     logic [15:0] c_mag = '0;

@@ -12,7 +12,8 @@ for run in "1 8" "2 8" "3 4" "4 5"; do
     stem=$work/pool_$2_$1
     python3 "$here/make_vectors.py" "$1" "$stem" "$2"
     "$root/tools/unit_sim.sh" tb_pool "$1" -G POOL_SIZE="$2" -G STEM=\""$stem"\" \
-        "$root/rtl/cfr_pkg.sv" "$root/rtl/cfr_pool.sv" "$root/rtl/cfr_pool_generator.sv" "$root/rtl/cfr_pool_tap.sv" \
+        "$root/rtl/cfr_pkg.sv" "$root/rtl/cfr_clock_gate.sv" "$root/tests/units/solver/icg_model.sv" \
+        "$root/rtl/cfr_pool.sv" "$root/rtl/cfr_pool_generator.sv" "$root/rtl/cfr_pool_tap.sv" \
         "$here/tb_pool.sv"
 done
 echo "pool: all runs passed"

@@ -8,6 +8,7 @@ module tb_pool;
     logic clk = 1'b0;
     logic rst_n = 1'b0;
     logic flush = 1'b0;
+    logic scan_en = 1'b0;
     logic [15:0] slot = '0;
     logic [2:0] ph = '0;
 

@@ -1,6 +1,25 @@
-// Clock gate cell model
+// Clock gate cell models
 
 module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
+
+module ICGx8DC_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,
   input  logic SE,
