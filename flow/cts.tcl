@@ -168,10 +168,24 @@ read_modes
 estimate_parasitics -placement
 
 # Move each SRAM clock gate up the tree
-# A gate adds its own delay to the macro's clock, so its clock input moves to the tree net, within reach, whose
-# arrival plus that delay comes nearest to the arrival at the leaf's registers at SS and FF alike. The SRAM pin then
-# stays inside the register spread, and the paths into the macro need no more hold delay than in release 1.x. An
-# early pin costs setup on the macro's read paths, a late one hold on its inputs, so lateness counts double.
+# A gate adds its own delay to the macro's clock, so its clock input is tried on every tree net within reach, and
+# stays on the one that brings the macro pin nearest to the arrival at the leaf's registers at SS and FF alike. The
+# SRAM pin then stays inside the register spread, and the paths into the macro need no more hold delay than in
+# release 1.x. An early pin costs setup on the macro's read paths, a late one hold on its inputs, so lateness
+# counts double.
+proc sram_pin_error {macro_pin targets} {
+    set error 0
+    foreach scene {func_ss func_ff} {
+        set arrival [clock_arrival $macro_pin dsp_clk $scene]
+        if {$arrival eq ""} {
+            return inf
+        }
+        set miss [expr {$arrival - [dict get $targets $scene]}]
+        set error [expr {max($error, $miss > 0 ? 2 * $miss : -$miss)}]
+    }
+    return $error
+}
+
 set reach [microns $env(CFR_SRAM_GATE_REACH)]
 dict for {name clock} $macro_clocks {
     lassign $clock net_name pin
@@ -179,28 +193,22 @@ dict for {name clock} $macro_clocks {
     set leaf [dict get $sram_leaves $name]
     set macro_pin [get_pins $name/clk]
     set targets {}
-    set delays {}
     foreach scene {func_ss func_ff} {
-        set leaf_arrival [net_arrival $leaf $scene]
-        dict set targets $scene $leaf_arrival
-        dict set delays $scene [expr {[clock_arrival $macro_pin dsp_clk $scene] - $leaf_arrival}]
+        dict set targets $scene [net_arrival $leaf $scene]
     }
     lassign [pin_centre $pin] x y
     set best $leaf
-    set best_error inf
-    foreach net [concat [list $leaf] [tree_nets [$block findNet $net_name]]] {
+    set best_error [sram_pin_error $macro_pin $targets]
+    set tried 1
+    foreach net [tree_nets [$block findNet $net_name]] {
+        if {$net eq $leaf} continue
         lassign [centre [[driver_of $net] getInst]] net_x net_y
-        if {$net ne $leaf && abs($net_x - $x) + abs($net_y - $y) > $reach} continue
-        set error 0
-        foreach scene {func_ss func_ff} {
-            set arrival [net_arrival $net $scene]
-            if {$arrival eq ""} {
-                set error inf
-                break
-            }
-            set miss [expr {$arrival + [dict get $delays $scene] - [dict get $targets $scene]}]
-            set error [expr {max($error, $miss > 0 ? 2 * $miss : -$miss)}]
-        }
+        if {abs($net_x - $x) + abs($net_y - $y) > $reach} continue
+        $pin disconnect
+        $pin connect $net
+        estimate_parasitics -placement
+        set error [sram_pin_error $macro_pin $targets]
+        incr tried
         if {$error < $best_error} {
             set best $net
             set best_error $error
@@ -209,9 +217,9 @@ dict for {name clock} $macro_clocks {
     $pin disconnect
     $pin connect $best
     estimate_parasitics -placement
-    puts [format "SRAM %s: gate of %.1f ps at SS clocked from %s; macro pin at %.1f ps (SS) and %.1f ps (FF), leaf registers at %.1f and %.1f ps" \
-        $name [dict get $delays func_ss] [$best getName] [clock_arrival $macro_pin dsp_clk func_ss] \
-        [clock_arrival $macro_pin dsp_clk func_ff] [dict get $targets func_ss] [dict get $targets func_ff]]
+    puts [format "SRAM %s: gate clocked from %s of %d nets tried; macro pin at %.1f ps (SS) and %.1f ps (FF), leaf at %.1f and %.1f ps" \
+        $name [$best getName] $tried [clock_arrival $macro_pin dsp_clk func_ss] [clock_arrival $macro_pin dsp_clk func_ff] \
+        [dict get $targets func_ss] [dict get $targets func_ff]]
 }
 
 # Order the scan chains by clock leaf

@@ -13,7 +13,7 @@ export CFR_HOLD_MARGIN = 10
 export CFR_HOLD_BUFFER = HB4xp67_ASAP7_75t_R
 
 # An SRAM clock gate may hang on a tree net whose driver is this close, in um
-export CFR_SRAM_GATE_REACH = 30
+export CFR_SRAM_GATE_REACH = 50
 
 # Scan chains are ordered again after the tree; a step onto another clock leaf counts as this many um of wire
 export CFR_SCAN_LEAF_PENALTY = 15
