@@ -22,6 +22,18 @@ given the requirements, the specification and the change alone. The reviewer
 worked each case in simulation of the patched register file and timed trial
 rewirings of release 1.0's routed layout.
 
+Rows R26 to R31 come from a review of the release 2.0 power changes (gated SRAM
+clocks and gated register groups) before their RTL was written, given the
+requirements, the specification, the interface and the planned changes. The
+reviewer worked the cases on the release 1.1 RTL, the kit's Liberty tables and
+the reports of release 1.0's layout. These cases came out without a fault: a
+reset or a realignment flush while a gate is closed (the enable takes the
+registered reset, and flush edges find ``ce`` low), the first edge after a gate
+opens (the latch passes the same edge on which release 1.1 acts), read data
+held after an SRAM's clock stops (every reader takes it at the next edge or
+two cycles later with no edge between), scan shift and capture through every
+gate, and the ``pclk`` paths, which get no gate.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 34 8 30 23
@@ -342,4 +354,66 @@ moved the RTL freeze to commit 8f19eae (run 7).
        0x04D. Release 1.0's bench keeps the old rule, because it is frozen.
      - run ``clear_input``. A copy whose decode refuses byte offsets fails it
        at the read of 0x04E.
-
+   * - R26
+     - The SRAM gate was planned as the wrapper's ``ICGx1``, which would drive
+       the macro's 25 fF clock pin with no buffer after it. Its output
+       transition is 357 to 399 ps at SS and 220 to 246 ps at TT, against the
+       macro's 227 ps limit and the 60 ps that ``clocks`` allows at TT.
+     - high
+     - ``cfr_clock_gate`` takes a parameter that selects ``ICGx8DC`` for a gate
+       that drives an SRAM clock pin (55 ps transition and 45 ps delay at SS,
+       34 ps and 31 ps at TT).
+     - ``electrical`` and ``clocks`` of the whole sign-off (run 13)
+   * - R27
+     - Hung on the leaf that clocked its SRAM in release 1.x, an ``ICGx1`` puts
+       the macro pin 30 to 82 ps late, so ``u_lag`` to ``u_solver.row_sum``
+       (+60 ps at SS) could fail and hold into the macro inputs would need
+       more delay. No single tree net matches both corners with that cell.
+     - high
+     - With the strong gate, the clock tree script hangs each SRAM gate on the
+       tree net, within 30 um, whose arrival plus the gate's delay comes
+       nearest to the leaf's arrival at SS and FF, lateness counting double
+       (specification, section Clock tree).
+     - the clock tree stage's report of each SRAM pin; ``check-clock-tree``
+       and ``slack`` (run 13)
+   * - R28
+     - The clock tree script moved every clock gate to the middle of its
+       sinks' outlines, which for an SRAM gate is the macro's middle, 13 to
+       27 um from its clock pin, and then took the macro's own clock pin off
+       the tree, which would leave the gate's net with no leaf to join.
+     - medium
+     - A gate that clocks an SRAM goes beside the macro's clock pin, and the
+       gate's clock input, not the macro pin, is taken off the tree and hung
+       back after it.
+     - the clock tree stage's log, one line for each SRAM gate (run 13)
+   * - R29
+     - A gate on the clusterer's table entries would move the end of the
+       insertion loop to the gate's enable pin, which the loop report does not
+       time, so the report would lose the write decision.
+     - medium
+     - No gate is put on the table. The entries stay free-running, and the
+       only clusterer gate loads the delivered settings at window close, ahead
+       of the loop.
+     - ``loop-slack`` and ``loop-slack-routed`` (run 13)
+   * - R30
+     - Gating every entry field on a write to that entry would also gate the
+       pairwise order bits, which change when the other entry is written. A
+       full table with 100, 200, 300 and 400 that takes 500 in place of the
+       first entry then keeps the old order, and a later 250 is dropped where
+       release 1.1 keeps it.
+     - medium
+     - As R29, no table field is gated.
+     - runs ``clusters`` and ``workload``, which match the release 1.1 RTL
+       port for port in every cycle
+   * - R31
+     - Gating the kernel word on the read's own valid loads the word one edge
+       early, when the stopped SRAM still holds the previous slot's word, so
+       each tap would be multiplied by the word of the tap before it.
+     - low
+     - Each register of the kernel pipeline loads on the valid of the stage
+       that feeds it (kernel word and weights on ``kernel_valid``, tap products
+       on ``stage_valid[0]``, rounded contributions on ``stage_valid[1]``), and
+       an assertion in ``u_pool`` checks the kernel word against the SRAM's
+       output one cycle later.
+     - runs ``workload`` and ``pass_two``; a copy that gates on the read's
+       valid fails the assertion and the workload run

@@ -10,8 +10,10 @@ the block when new settings apply. This document gives everything that can be
 seen at the ports. The function behind them is in *Greenstone-CFR
 specification*.
 
-This document describes release 1.1. Release 1.0 differs only in its
-counters and ``CAP``, as listed under Differences from release 1.0 at the end.
+This document describes release 2.0, which behaves at every port and register
+exactly as release 1.1 except that ``CAP[31:24]`` reads 0x02. Release 1.0
+differs in its counters and ``CAP``, as listed under Differences between
+releases at the end.
 
 Ports
 -----
@@ -182,7 +184,7 @@ Register map
      - ``CAP``
      - read only
      - [3:0] ``POOL_SIZE``, [15:8] taps per phase of the interpolator (12),
-       [23:16] kernel taps (32), [31:24] release (0x01)
+       [23:16] kernel taps (32), [31:24] release (0x02)
    * - 0x004
      - ``CTRL``
      - staged
@@ -274,7 +276,7 @@ Register map
      - the same for carrier 1
 
 After ``dsp_rst_n`` every register reads 0 except two. ``CAP`` reads
-0x01200C00 plus ``POOL_SIZE``, which is 0x01200C04 with the four generators
+0x02200C00 plus ``POOL_SIZE``, which is 0x02200C04 with the four generators
 of this design, and ``STATUS`` reads 0x5 (``IDLE`` and ``MARK_BUSY``). The
 tables keep their contents through any reset and must be loaded once after
 power-up.
@@ -452,11 +454,13 @@ the clock must run while the reset is asserted.
 Delay-line words written before a ``dsp_rst_n`` are never read as data,
 because every sample carries a valid bit that the reset clears.
 
-Differences from release 1.0
+Differences between releases
 ----------------------------
 
 Release 1.0 is the first tape-out of the block, and release 1.1 is a metal
-change of it. Ports, timing and every function not listed here are the same.
+change of it. Release 2.0 is a new layout of release 1.1's function with clock
+gating added, and differs from release 1.1 only in ``CAP[31:24]``. Ports,
+timing and every function not listed here are the same in all three.
 
 .. list-table::
    :header-rows: 1
@@ -464,10 +468,11 @@ change of it. Ports, timing and every function not listed here are the same.
 
    * - item
      - release 1.0
-     - release 1.1
+     - releases 1.1 and 2.0
    * - ``CAP[31:24]``
      - 0x00, so ``CAP`` reads 0x00200C04 after reset
-     - 0x01, so ``CAP`` reads 0x01200C04 after reset
+     - 0x01 in release 1.1 and 0x02 in release 2.0, so ``CAP`` reads
+       0x01200C04 or 0x02200C04 after reset
    * - counter event and a clearing write in the same cycle
      - The clear wins and the event is lost.
      - The counter reads the events of that cycle after the clear.

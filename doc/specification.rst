@@ -385,13 +385,63 @@ contents survive every reset. Their Liberty views are typical only, so timing
 through them carries a 10% derate, and every figure that depends on them is an
 estimate.
 
+Each wrapper clocks its macro through a clock gate that is open in a cycle with
+``ce`` high, during the unit's reset (and flush, for the delay lines) and in
+scan shift. A macro reads or writes only on an edge with ``ce`` high and holds
+its read data otherwise, so the gate removes only edges on which nothing
+happens, and a reader that takes the data a cycle or more after the read sees
+the same word as with a free-running clock. The macro's Liberty view charges
+1.345 pJ on each clock edge whatever ``ce`` is, so with a free-running clock
+every macro drew about 2.78 mW. The delay lines now see two edges in eight
+cycles, the kernels one edge in each cycle whose generator has a pulse in hand,
+and the lag table seven edges per cluster. The gate is the kit's ``ICGx8DC``,
+because the macro's clock pin is 25 fF and the gate drives it with no buffer
+after it (about 45 ps delay and 55 ps transition at SS).
+
 Clocks and resets
 -----------------
 
 The datapath is clocked by ``dsp_clk`` alone. Work at the carrier rate is
 done with enables and with clock gates (the ``cfr_clock_gate`` wrapper around
 the kit's ICG cell) rather than with a divided clock. The only registers on
-``pclk`` are those of the bridge's APB side.
+``pclk`` are those of the bridge's APB side, and none of them is gated.
+
+A group of registers that loads only under a condition and holds otherwise
+sits behind a clock gate whose enable is that condition or the unit's reset,
+and whose test enable is ``scan_en``. The registers keep their own load
+condition, so the extra edges during reset change nothing. These groups are
+gated:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - registers
+     - load condition
+     - flip-flops
+   * - ``u_pool`` capture of a delivered cluster
+     - a cluster delivered by either clusterer
+     - 367
+   * - ``u_pool`` booking stages (ranked, sorted, chosen, booked)
+     - the valid of the stage before
+     - 227
+   * - ``u_pool`` kernel word and weights
+     - ``kernel_valid``
+     - 136
+   * - ``u_pool`` tap products and rounded contributions, per carrier
+     - ``stage_valid[0]``, ``stage_valid[1]``
+     - 292
+   * - each generator descriptor's start, phase and pass, and its weights
+     - a booking into it, a weight write into it
+     - 736
+   * - each clusterer's delivered threshold and ``LAMBDA``
+     - window close
+     - 92
+
+The 28 gates cover 1,850 flip-flops. The clusterer's table is not gated,
+because it sits in the single-cycle insertion loop, and a gate there would end
+the loop at the gate's enable pin, outside the loop report. The predictors'
+registers change every cycle and stay free-running.
 The bridge crosses each transfer with a four-phase request and acknowledge,
 two synchronizer flops in each direction, while the address, write data,
 direction and read data are held stable.
@@ -558,6 +608,22 @@ of 2.16 um on each side the die is 179.712 x 129.600 um. After placement, the
 clock tree, hold repair and the spare cells, the routed layout of run 9 stands
 at 62.3%, below the 70% that the floorplan check allows for that growth.
 
+Each pass has a region of its own for global placement, because the carriers
+cross the block west to east twice. Pass one's input stage, predictor,
+clusterer and delay line are placed in a region on the west side, around
+``u_dl1``, and pass two's predictor, clusterer and delay line in one on the
+east side, around ``u_dl2``. The pool, the solver, the register file and the
+bridge share the middle with the kernels and the lag table. Each region is as
+wide as its units' share of the cell and macro area, 44.9 um in the west and
+43.6 um in the east, so every part of the core starts about equally full. The
+floorplan script finds the members by their instance names, and global
+placement removes the regions once it has placed, so that repair and
+legalization can later put a cell wherever it fits. Release 1.x had no regions,
+and its placer put pass two's rotator between the kernel RAMs, both clusterers
+in the north-west and pass one's delay-line logic in the south-east.
+``doc/images/cfr_units.png`` (``make unit-picture``) shows the placement by
+unit.
+
 RTL freeze
 ~~~~~~~~~~
 
@@ -675,32 +741,36 @@ the register's own offset from the mean.
 The trees are built from SLVT ``BUFx12f`` buffers with a ``BUFx16f`` root and a
 skew bound of 40 ps, which leaves half of the limit to routing and the fast
 corner. Before the tree is built, each clock gate is moved to the middle of the
-registers it drives, which keeps the gated and the free branches balanced. The
-five SRAM clock pins then join the nearest leaf of the register tree that sits
-behind no clock gate. In run 3 the ``dsp_clk`` tree had 359 buffers in 8
-levels and the ``pclk`` tree 6 buffers in 2.
-
-The table gives the routed trees of run 9 with the flow's own extraction.
-Insertion is the mean, over the register and SRAM clock pins, of the midpoint
-of early and late arrival.
-
-===========  ======  ==========  ========
-Clock        Corner  Insertion   Skew
-===========  ======  ==========  ========
-``dsp_clk``  SS      200.2 ps    21.8 ps
-``dsp_clk``  FF      127.8 ps    20.3 ps
-``pclk``     SS      64.7 ps     2.4 ps
-``pclk``     FF      38.9 ps     2.6 ps
-===========  ======  ==========  ========
+registers it drives, which keeps the gated and the free branches balanced, and
+each SRAM clock gate is moved beside its macro's clock pin. The SRAM gates'
+clock inputs are taken off the clock while the tree is built, because the tree
+builder would give the macros a tree of their own, clocked well before the
+registers. Each gate is then hung on the nearest leaf of the register tree
+that sits behind no clock gate, and tried on every tree net within 50 um of it.
+It stays on the net that brings the macro's clock pin nearest to the leaf's
+arrival at both SS and FF, with a late pin counted double, because a late pin
+needs hold delay on the macro's inputs and an early one costs setup on its
+read paths. In run 14 every SRAM pin came 1 to 8 ps before its leaf at both
+corners. In run 3 the ``dsp_clk`` tree had 359 buffers in 8 levels and the
+``pclk`` tree 6 buffers in 2.
 
 The project's clock-tree check takes the late arrival of the rising edge at
-all 9,836 sinks of ``dsp_clk`` instead, the 32 spare flip-flops and the five
-SRAMs included. On the same layout it reads at most 233.5 ps with 23.7 ps of
-skew at SS, and 151.0 ps with 21.0 ps at FF, and the SRAM clock pins are among
-the latest sinks. The ``dsp_clk`` tree is thus well
-inside both limits at both corners. It is shorter than the 350 ps that the
-neighbours are assumed to have, so *Greenstone-CFR integration notes*, section
-Clocks, says how the edges are lined up at the carrier ports.
+every sink of ``dsp_clk``, the spare flip-flops and the five SRAM pins
+included. On the routed layout of run 14 it reads:
+
+===========  ======  ==============  ============  ========
+Clock        Corner  Mean insertion  Latest sink   Skew
+===========  ======  ==============  ============  ========
+``dsp_clk``  SS      228.1 ps        242.4 ps      33.1 ps
+``dsp_clk``  FF      142.0 ps        151.0 ps      21.2 ps
+===========  ======  ==============  ============  ========
+
+The SRAM pins arrive at 209.3 to 223.8 ps at SS and 129.8 to 135.9 ps at FF,
+among the earliest sinks. Release 1.0 read at most 233.5 ps with 23.7 ps of
+skew at SS, with the SRAM pins among the latest sinks. The ``dsp_clk`` tree is
+thus well inside both limits at both corners. It is shorter than the 350 ps
+that the neighbours are assumed to have, so *Greenstone-CFR integration
+notes*, section Clocks, says how the edges are lined up at the carrier ports.
 
 Timing
 ------
@@ -730,32 +800,97 @@ reset inputs and the bridge's crossings are bounded by a maximum delay instead
 of a port budget. The clusterer's loop has no exception, and its worst setup
 slack is reported at both corners and must not be negative.
 
-The routed layout of run 9 gives these figures with propagated clocks and the
+The routed layout of run 14 gives these figures with propagated clocks and the
 flow's own extraction, in both modes. Paths into or out of an SRAM rest on its
 typical-only view and are estimates.
 
 ===================================  ==========  ==========
 Figure                               SS          FF
 ===================================  ==========  ==========
-Setup WNS                            +19.0 ps    +331.4 ps
-Hold WNS                             +20.4 ps    +9.4 ps
+Setup WNS                            +17.1 ps    +326.3 ps
+Hold WNS                             +17.5 ps    +10.2 ps
 Setup and hold TNS                   0           0
-Clusterer loop, into the table       +290.7 ps   +652.3 ps
-Clusterer loop, out of the table     +254.3 ps   +622.3 ps
-SLVT share of cells                  26.7%
+Clusterer loop, into the table       +295.3 ps   +647.4 ps
+Clusterer loop, out of the table     +263.8 ps   +617.0 ps
+SLVT share of cells                  30.9%
 ===================================  ==========  ==========
 
-The tightest paths at SS run into the solver's complex products (+19.0 ps)
-and through pass two's interpolator from its phase register (+19.7 ps). The
-whole sign-off run on run 9 read +27.3 ps of setup at SS and +6.3 ps of
-hold at FF with its own extraction.
+The tightest paths at SS run into the solver's diagonal and complex products
+(+17.1 ps) and into the pool's tap products from the kernel weights
+(+18.4 ps). The SLVT share rose from release 1.0's 26.7%, because timing
+repair now closes the longer wires between the pass regions and the middle with
+faster cells.
+
+Hold repair
+~~~~~~~~~~~
 
 The 250 ps of ``pclk`` uncertainty applies to hold as well, so the ``pclk``
-paths, the APB ports and the ``pclk`` scan chain need hold delay at FF. The
-plan budgeted about 1,000 hold buffers. Run 9 added 4,316 after the clock
-tree, 853 after global routing and 120 after detailed routing, most of them
-on ``pclk`` paths and on the scan inputs of the chains, which ``func`` times
-too.
+paths, the APB ports and the ``pclk`` scan chain need about 250 ps of hold
+delay at FF, and the scan inputs of the ``dsp_clk`` chains need some wherever a
+shift path crosses from one clock leaf to a later one. The plan budgeted about
+1,000 hold cells. Release 1.0 ended with 5,289, in chains of ``BUFx2`` cells of
+about 14 ps each, most of them on ``pclk`` paths (2,925) and on the scan inputs
+of ``dsp_clk`` chains whose neighbours sat on different clock leaves (1,597).
+
+Release 2.0 attacks both causes. Hold repair may use the kit's hold buffer
+``HB4xp67`` (RVT), which gives about 35 ps at FF in the area of a ``BUFx4``,
+and only hold repair may use it, because it is slow for anything else. The
+scan chains are ordered again after the clock tree (section Test), which cut
+the steps between clock leaves along the chains from 4,819 to 648. Repair
+runs after the clock tree and after global routing on estimated wires, each
+over the four scenes (``func`` and ``shift`` at SS and FF) with a margin of
+10 ps, and the last repair runs in a stage of its own on the routed and
+extracted database with a margin of 5 ps, routing only the nets that it
+changed. ``scripts/hold_cells.py`` counts the hold cells of a netlist by where
+their chains end and by the stage that added them (``make hold-cells``), and
+the release 2.0 goal is at most 2,600.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12
+
+   * - where the chains end
+     - release 1.0
+     - release 2.0
+     - cells per chain in 2.0
+   * - ``pclk`` scan inputs (``shift``)
+     - 1,214
+     - 467
+     - 5.9
+   * - ``pclk`` data inputs in ``u_apb`` (``func``)
+     - 1,078
+     - 454
+     - 6.9
+   * - APB output ports, directly or through their port buffer
+     - 633
+     - 275
+     - 5.0
+   * - ``dsp_clk`` scan inputs (``shift``)
+     - 1,597
+     - 319
+     - 1.1
+   * - ``dsp_clk`` data inputs of ``u_input`` (carrier input ports)
+     - 185
+     - 136
+     - 2.0
+   * - SRAM inputs
+     - 493
+     - 90
+     - 1.0
+   * - other ``dsp_clk`` data inputs
+     - 89
+     - 143
+     - 1.0
+   * - all
+     - 5,289
+     - 1,884
+     -
+
+In run 14 the clock tree stage added 1,404 of them, global routing 466 and the
+routed repair 14. The ``pclk`` chains are less than half as long because each
+cell gives more delay. The ``dsp_clk`` scan inputs need a tenth as many, because
+most shift paths now stay on one leaf. The other ``dsp_clk`` data inputs rose
+from 89 to 143, 74 of them into pass two's predictor.
 
 Power
 -----
@@ -876,6 +1011,12 @@ east half, so it starts and ends near the scan pins on the south edge. In run
 7 the ``dsp_clk`` chains hold 652 to 654 flip-flops each. Each synchronizer's second stage follows its first stage in the
 chain, so a first stage drives only the flop that resolves it.
 
+After the clock tree is built, each chain is ordered again within its stripe
+(section Timing). It keeps its flip-flops and its ends, and the flip-flops are
+chained by nearest neighbour from the chain's input, with a step onto another
+leaf of the clock tree counted as 15 um longer. Most shift paths then launch
+and capture on one leaf net and need no hold delay.
+
 In mode ``shift``, ``scan_en`` is high and both clocks run at 100 MHz. Every
 clock gate takes ``scan_en`` on its test enable, through a tree of 585 buffers
 in four levels (run 3). The SRAMs are not in the chains.
@@ -982,106 +1123,42 @@ netlists with them in. The spare flip-flops carry the slowest clock edge of the
 block, 53.4 ps at TT against the sign-off limit of 60 ps, because they hang on
 the tree's leaves wherever their groups fall.
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 changes two things that software sees and nothing else. A
-clearing write to a counter loads the events of its own cycle instead of 0, and
-a write to ``SOLVER_WORST`` loads the latency of a cluster whose last weight is
-written in that cycle. ``CAP[31:24]`` reads the release, 0x01. *Greenstone-CFR
-interface* gives the new behaviour and, in one table, what release 1.0 does
-differently. Ports, pins, timing budgets, the datapath and its latency are
-release 1.0's.
+Release 1.0 is the first tape-out of the block. Release 1.1 changed two things
+that software sees: a clearing write to a counter loads the events of its own
+cycle instead of 0, a write to ``SOLVER_WORST`` loads the latency of a cluster
+whose last weight is written in that cycle, and ``CAP[31:24]`` reads 0x01. It
+was made as a metal-only change of release 1.0's routed database, with 73 of
+the spare cells and no cell added, moved or resized, and its RTL, model and
+testbench changes were patches applied to a copy of release 1.0's sources. That
+ECO stage and its patches are part of commit ce5c6f7, from which both releases
+are rebuilt, and its records are runs 11 and 12.
 
-The change is made as a block owner makes one after tape-out. Release 1.0 stays
-as it is and is rebuilt by the same flow from the same commit. Its RTL, model,
-testbench and scripts are not edited. The RTL change (``eco/rtl.patch``) and the
-model and testbench changes (``eco/model.patch``, ``eco/tb.patch``) are applied
-by make to a copy in ``build/eco1/src``, and that copy is synthesized, simulated
-and proved. The layout of release 1.1 is then made from release 1.0's routed
-database by an ECO stage that uses only the spare cells and changes only metal
-and via shapes.
+Release 2.0 is a full-layer revision of release 1.1. It takes release 1.1's
+function into the sources, reads 0x02 in ``CAP[31:24]`` and otherwise behaves
+exactly as release 1.1 at every port and register. It draws less power and
+needs fewer cells, and it stays a drop-in replacement: the outline, the pins
+(names, layers, shapes, places and order), the port budgets and the supply pins
+are those of release 1.x. These are the changes:
 
-The logic of the change
-~~~~~~~~~~~~~~~~~~~~~~~
+- Clock gates on the five SRAMs and on 1,850 register flip-flops that hold
+  (sections Memories and Clocks and resets), reviewed before the RTL was
+  written (*Greenstone-CFR design review*, rows R26 to R31).
+- A placement region for each pass (section Floorplan).
+- Scan chains ordered by clock leaf after the tree, and hold repair with the
+  kit's hold buffer (section Hold repair).
+- The last hold and setup repair in a stage of its own on the routed database.
+- The spare cells by the same scheme as in release 1.x, placed where the new
+  placement puts the logic.
 
-On a clearing write each changed register bit in release 1.0 already loads 0,
-so release 1.1 needs its data input to become the old data OR an enable AND the
-new value. Nothing else of the netlist changes.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 36 40
-
-   * - registers
-     - enable
-     - value ORed in
-   * - ``count_peaks1`` to ``count_dropped`` bits 0 to 2, ``count_cadence``
-       and ``count_realign`` bit 0
-     - a clearing write to the counter, out of reset
-     - the cycle's event count, bit by bit
-   * - ``count_sat`` bits 0 to 2
-     - a clearing write to ``CNT_SAT``, out of reset
-     - the number of the four saturation flags set in the cycle
-   * - ``solver_worst`` bits 0 to 7
-     - a write to ``SOLVER_WORST`` in a cycle with ``solve_done``, out of reset
-     - ``solve_cycles``
-   * - ``bus_rdata[24]``
-     - a register read of ``CAP``, out of reset and with no table read pending
-     - 1
-
-Each enable is one ``NOR2x1`` of nets that exist in release 1.0 (the counter's
-own "neither cleared nor reset" net and the inverted reset), and each bit takes
-an ``AO22x1`` (old data on one pair, enable and value on the other), or an
-``OAI21x1`` with two inverters where only the inverted value exists. The
-saturation count needs ten gates, because synthesis merged the sum of the four
-flags into the counter's adder. It reuses the adder's parity of three flags and
-of one pair, and adds the missing pair, the both-set terms, the two-or-more term
-and the all-four term. ``SOLVER_WORST`` and ``CAP`` each need a small enable of
-two or three gates. The change takes 64 gates, and with the buffers of the
-ECO stage below, 73 spares.
-
-The ECO stage
-~~~~~~~~~~~~~
-
-``make eco1`` runs the stage in three steps.
-
-1. ``eco/eco1_plan.py`` reads the routed netlist and DEF of release 1.0. It
-   finds each net that the change needs by its logic function, not its name:
-   every net of the netlist is simulated on 8,192 random vectors, with the APB
-   address biased to the register addresses, and a net is taken when its
-   values equal the wanted function or its complement. Each gate goes to the
-   nearest free spare of its kind, the gates at a register first, then each
-   gate amid the spares that it drives and the drivers of the nets it reads.
-   A net of release 1.0 that would gain a branch of more than 20 um is
-   tapped through a spare ``BUFx2`` instead, if one lies within 15 um of its
-   driver, because a long branch on a weak driver (a ``SDFHx1`` output)
-   slows the paths that the net already carries. The plan then simulates the
-   patched netlist against the synthesized patched RTL on every register and
-   stops if any differs.
-2. ``eco/eco1.tcl`` reads release 1.0's routed database, clears ``dont_touch``
-   on each spare and its tie net while it moves the spare's pins from the tie
-   net to the logic, moves the 23 registers' data pins to their new nets,
-   removes the wires of every net whose pins changed, and routes those nets
-   again with an incremental global route and a detailed route on eight
-   threads. No cell is added, removed, moved or resized, and the fillers stay.
-3. The GDS is merged as for release 1.0.
-
-The plan, the list of spares used and left, and the nets rerouted are written
-to ``build/eco1/plan`` and ``build/eco1/finish``, and ``eco/compare_layers.py``
-lists the layers whose shapes changed. ``doc/images/cfr_eco1.png`` (``make
-eco1-picture``) shows the changed registers, the spares used and their nets.
-
-In run 11 the ECO used 73 spares, moved 23 registers' data pins, and rerouted
-154 nets, and the router moved the wiring of 3 neighbouring nets. The stage
-took under a minute. Wire length grew by 2,792 um (0.6%), and setup and hold
-stayed within 0.5 ps of release 1.0's at every corner, because no changed path
-is near critical. The slowest changed path, into ``count_sat[2]``, keeps
-44.4 ps of setup slack at SS in the flow's own timing. Release 1.1 is signed
-off as ``cfr_eco1`` with the same limits as release 1.0, a ``[frozen]`` table
-that keeps ports, pins, pin order, outline, placement, base layers and the
-clock tree of release 1.0, and goals of no cell added, removed, moved or
-resized.
+The power report by unit of release 1.0's whole sign-off gave the reason for
+the RTL change after the freeze: the five SRAM views drew 13.9 mW with a clock
+that runs every cycle, and 2,233 flip-flops of the pool drew 2.72 mW while they
+mostly held. Each gate opens in scan shift and during every reset, keeps the
+carrier latency at 631 cycles, and leaves the clusterer's loop without a gate
+or an exception.
 
 Verification
 ------------
