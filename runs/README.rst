@@ -25,6 +25,10 @@ Run    RTL         Stage reached        WNS (ps)   TNS (ps)      Hold (ps)  Over
 12     8f19eae     GDS and ECO GDS,     +19.0      0             +9.4       0         0      13,687        r12_release11
        and         SIGNOFF PASS (cfr
        rtl.patch   and cfr_eco1)
+13     trials of   GDS, not signed off  +17.1      0             +10.2      0         0      13,513        r13_release20_trials
+       release
+       2.0
+14     4eafdf7     GDS, SIGNOFF PASS    +17.1      0             +10.2      0         0      13,513        r14_release20
 =====  ==========  ===================  =========  ============  =========  ========  =====  ============  ==================
 
 Runs 1 and 2 report hold before the clock tree, which repairs it. From run 3 on, hold is
@@ -75,3 +79,13 @@ The routed netlists of runs 6, 8 and 9 (``build/finish/cfr.v``) were also proved
 equivalent to the RTL by ``make equivalence EQ_NETLIST=build/finish/cfr.v``, in 364 s,
 389 s and 341 s from a reset of both domains, with the same settings as run 4 (excerpts
 in tools/logs/).
+
+Run 13 is a set of trial layouts of release 2.0 in build folders of their own,
+which decided the pass regions, the scan order and the place of the SRAM clock
+gates; its row gives the last trial. Run 14 built the same commit in the
+project's build folder and gave the same layout bit for bit. ``make
+signoff-record`` on it (record r14_release20) read +26.3 ps of setup at SS,
++10.0 ps of hold at FF and 35.95 mW of workload power, passed every check and
+every goal of release 2.0, and wrote its figures to runs/signoff.csv under
+``cfr`` in place of release 1.0's. Release 1.0's recorded figures stay in the
+file at commit 0a773c4 and in record r10_release.
