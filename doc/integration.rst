@@ -8,12 +8,11 @@ Settings reach it over APB, and a slot strobe from the SoC's slot timer says
 when they apply. The ports and registers are described in *Greenstone-CFR
 interface*, and the function and budgets in *Greenstone-CFR specification*.
 
-These notes go with release 1.0, whose sources are commit 7e6d9d6, and with
-release 1.1, whose sources are commit ce5c6f7, a metal-only change of release
-1.0 described under Release 1.1 and released by run 12. Release
-1.0's release run, run 10, rebuilt the layout from a fresh clone, and every
-figure below names the run that measured it. Run 10's layout is identical to
-run 9's, so the figures of either hold for release 1.0.
+These notes go with release 2.0, a new layout of release 1.1's function that
+draws less power, and say under Release 2.0 what changes for you against
+release 1.x. Every figure below names the run that measured it: run 14 is
+release 2.0's recorded sign-off, and runs 9 and 10 are release 1.0's. Releases
+1.0 and 1.1 are rebuilt from commit ce5c6f7, as the README says.
 
 Restarting the upconverter's NCOs
 ---------------------------------
@@ -96,14 +95,14 @@ at 100 MHz.
 
 The neighbours are assumed to reach their registers 350 ps after their clock
 pins, which is also the specification's limit for the block. The block's
-routed tree is shorter. The table compares the routed ``dsp_clk`` tree of run 9,
-with the flow's own extraction, against that 350 ps.
+routed tree is shorter. The table compares the routed ``dsp_clk`` tree of run
+14, with the flow's own extraction, against that 350 ps.
 
 ======  ==========  ========  ===========================
 Corner  Insertion   Skew      Earlier than 350 ps by
 ======  ==========  ========  ===========================
-SS      200.2 ps    21.8 ps   149.8 ps
-FF      127.8 ps    20.3 ps   222.2 ps
+SS      209.4 ps    27.3 ps   140.6 ps
+FF      131.5 ps    19.9 ps   218.5 ps
 ======  ==========  ========  ===========================
 
 You should balance the block's ``dsp_clk`` pin in the SoC's tree with these
@@ -111,9 +110,9 @@ insertion delays, so that the block's registers and the neighbours' are
 clocked together. If the pin is balanced as a 350 ps sink instead, the block's
 edge comes early by the difference. The channel filter then loses that much of
 its 400 ps input budget, and the upconverter's capture registers need that
-much more hold margin on ``m_axis``. The whole sign-off run on run 9 read a
-mean ``dsp_clk`` arrival of 200.2 ps at SS and 128.1 ps at FF at the 163 port
-registers, on its own extraction, with none more than 9.4 ps from the mean.
+much more hold margin on ``m_axis``. The whole sign-off run on run 14 read a
+mean ``dsp_clk`` arrival of 209.4 ps at SS and 131.7 ps at FF at the 163 port
+registers, on its own extraction, with none more than 8.5 ps from the mean.
 The Liberty models carry the same insertion as their clock tree paths.
 
 Resets
@@ -227,9 +226,12 @@ configuration feeds the grid at the worst of them.
      - 1.08%
      - run 9, ``ir``
 
-One block draws 49.5 mW on the testbench's workload (run 9, whole
-sign-off), and eight draw about 0.40 W. The power and IR figures are
-estimates, because the SRAM views are typical only.
+The table comes from release 1.0's layout (run 9), whose grid release 2.0
+keeps. Release 2.0 was signed off at the first alignment only, where it reads
+1.58% on VDD and 0.86% on VSS (run 14). One block of release 2.0 draws 36.0 mW
+on the testbench's workload (run 14, whole sign-off), and eight draw about
+0.29 W, against 49.5 mW and 0.40 W for release 1.x. The power and IR figures
+are estimates, because the SRAM views are typical only.
 
 Spare cells
 -----------
@@ -254,474 +256,64 @@ connect them and its output to the logic, then reroute the changed nets. The
 kit has no multiplexer cell, so use an ``AO22x1`` with one of the group's
 inverters on the select.
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 changes what software reads in two places, as *Greenstone-CFR
-interface* lists under Differences from release 1.0: a clearing write keeps
-the events of its own cycle, and ``CAP[31:24]`` reads 0x01. Software should
-tell the releases apart by that field. It is made from release 1.0's routed
-layout by rewiring spare cells, so every cell, the placement, the clock tree,
-the outline and the pins are those of release 1.0, and only metal and via
-shapes differ.
+Release 2.0 behaves at every port and register exactly as release 1.1, except
+that ``CAP[31:24]`` reads 0x02. Software should tell the releases apart by
+that field (*Greenstone-CFR interface*, section Differences between releases).
+Its layout is new: clock gates stop the SRAMs and the pool's registers when
+they have nothing to do, each pass is placed on its own side of the core, and
+the hold repair is about a third of release 1.0's.
 
-Take these views of release 1.1 from ``build/eco1/handoff/`` (``make
-eco1-handoff``), in place of release 1.0's:
+It is a drop-in replacement for release 1.x in the SoC's floorplan. The die
+is 179.712 x 129.600 um as before, and the 251 pins of its LEF have the names,
+directions, uses, layers, shapes, places and order of release 1.0's LEF, pin
+for pin. Only the obstructions differ, 81,371 rectangles against 83,001 on the
+same layers, because the cells and wires underneath moved. The port budgets,
+the SDC of both modes and the supply pins are those of release 1.x.
 
-- ``cfr.gds``, with the changed wiring.
-- ``cfr.v``, the netlist, in which 73 spares now drive logic.
-- ``cfr_ss.spef`` and ``cfr_ff.spef``.
-- the four Liberty models, whose arcs moved by the extraction of the new
-  wires only.
-- ``cfr.lef``. Its pins and outline are release 1.0's, pin for pin, and only
-  the obstructions follow the new wiring, so it drops into the same place in
-  the floorplan.
-
-The SDC of both modes is release 1.0's, apart from the register that
-``at_mean_arrival`` takes as the reference pin of the port budgets. No port,
-clock or budget changes. In run 11 the workload power read 49.47 mW against
-49.47 mW, the drop 2.36% of VDD at the worst bump alignment as before (both
-estimates), ``dsp_clk`` insertion 233.6 ps with 23.8 ps of skew at SS, and
-setup and hold moved by less than 0.5 ps, so the integration figures above
-hold for release 1.1 too.
-
-The change rewired 73 spares, as counted here by kind.
+Take every view of release 2.0 anew from ``build/handoff/`` (``make
+handoff``), as listed under Hand-off views: the GDS, LEF, netlist, SPEF and the
+four Liberty models all describe the new layout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 14 14
+   :widths: 40 30 30
 
-   * - kind
-     - in all
-     - used
-     - left
-   * - ``INVx2``
-     - 128
-     - 20
-     - 108
-   * - ``NAND2x1``
-     - 128
-     - 7
-     - 121
-   * - ``NOR2x1``
-     - 128
-     - 12
-     - 116
-   * - ``AOI21x1``
-     - 64
-     - 2
-     - 62
-   * - ``OAI21x1``
-     - 64
-     - 14
-     - 50
-   * - ``AOI22x1``
-     - 64
-     - 0
-     - 64
-   * - ``OAI22x1``
-     - 64
-     - 0
-     - 64
-   * - ``AO22x1``
-     - 64
-     - 9
-     - 55
-   * - ``BUFx2``
-     - 64
-     - 9
-     - 55
-   * - ``SDFHx1``
-     - 32
-     - 0
-     - 32
+   * - what you see
+     - release 1.x
+     - release 2.0 (run 14)
+   * - workload power, one block (estimate)
+     - 49.5 mW
+     - 36.0 mW
+   * - static IR drop at the worst bump alignment (estimate)
+     - 2.36% VDD, 1.04% VSS
+     - 1.58% VDD, 0.86% VSS
+   * - mean ``dsp_clk`` arrival at the port registers, SS and FF
+     - 200.2 ps, 128.1 ps
+     - 209.4 ps, 131.7 ps
+   * - scan chains
+     - 15 on ``dsp_clk`` of 652 to 654 flip-flops, chain 15 on ``pclk``
+     - the same chains and lengths, in a new order
+   * - spare cells
+     - 864, ``spare_gNN_KIND_M``
+     - 864 by the same scheme and names, at new places
 
-The used spares lie in groups 11, 13 and 20 to 30 around the register file,
-33 and 39 to 41 along the saturation flags' way, and 50 and 51 next to the
-second delay line's flags. A later ECO in the register file will find the
-nearest groups partly used and should look one group further out. Each spare
-used, with the place of its origin and the net that it now drives (``make
-eco1`` writes the same list to ``build/eco1/plan/spares_used.rpt``):
+Balance the block's ``dsp_clk`` pin for the new arrival (section Clocks), about
+9 ps later at SS and 4 ps at FF than for release 1.x. The order of the flops
+in each chain is listed in ``build/cts/chains.txt``, from ``scan_in`` to
+``scan_out``. Release 1.1's change is already part of release 2.0's RTL, so
+none of its spares is used.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 24 10 10 30
+Releases 1.0 and 1.1
+--------------------
 
-   * - spare
-     - cell
-     - x (um)
-     - y (um)
-     - drives
-   * - ``spare_g11_ao22_0``
-     - ``AO22x1_ASAP7_75t_R``
-     - 45.52
-     - 77.22
-     - ``eco1_solver_worst_1_d``
-   * - ``spare_g11_inv_0``
-     - ``INVx2_ASAP7_75t_R``
-     - 41.20
-     - 77.49
-     - ``eco1_count_peaks1_0_old_n``
-   * - ``spare_g11_inv_1``
-     - ``INVx2_ASAP7_75t_R``
-     - 41.58
-     - 77.22
-     - ``eco1_count_peaks1_1_old_n``
-   * - ``spare_g11_oai21_0``
-     - ``OAI21x1_ASAP7_75t_R``
-     - 43.42
-     - 77.49
-     - ``eco1_count_dropped_1_d``
-   * - ``spare_g13_ao22_0``
-     - ``AO22x1_ASAP7_75t_R``
-     - 44.60
-     - 91.53
-     - ``eco1_solver_worst_2_d``
-   * - ``spare_g13_inv_1``
-     - ``INVx2_ASAP7_75t_R``
-     - 41.15
-     - 91.80
-     - ``eco1_cadence_clear_n``
-   * - ``spare_g13_oai21_0``
-     - ``OAI21x1_ASAP7_75t_R``
-     - 43.09
-     - 91.53
-     - ``eco1_count_cadence_0_d``
-   * - ``spare_g20_inv_0``
-     - ``INVx2_ASAP7_75t_R``
-     - 52.38
-     - 55.08
-     - ``eco1_peaks1_clear_n``
-   * - ``spare_g20_oai21_0``
-     - ``OAI21x1_ASAP7_75t_R``
-     - 54.49
-     - 55.08
-     - ``eco1_count_peaks2_1_d``
-   * - ``spare_g21_buf_0``
-     - ``BUFx2_ASAP7_75t_R``
-     - 66.85
-     - 58.86
-     - ``eco1_tap_0125``
-   * - ``spare_g21_inv_0``
-     - ``INVx2_ASAP7_75t_R``
-     - 62.37
-     - 59.40
-     - ``eco1_count_peaks2_1_old_n``
-   * - ``spare_g21_inv_1``
-     - ``INVx2_ASAP7_75t_R``
-     - 62.59
-     - 59.40
-     - ``eco1_peaks2_clear_n``
-   * - ``spare_g21_oai21_0``
-     - ``OAI21x1_ASAP7_75t_R``
-     - 64.48
-     - 59.13
-     - ``eco1_count_peaks1_2_d``
-   * - ``spare_g22_ao22_0``
-     - ``AO22x1_ASAP7_75t_R``
-     - 54.70
-     - 74.25
-     - ``eco1_solver_worst_0_d``
-   * - ``spare_g22_buf_0``
-     - ``BUFx2_ASAP7_75t_R``
-     - 54.92
-     - 73.71
-     - ``eco1_tap_0126``
-   * - ``spare_g22_inv_0``
-     - ``INVx2_ASAP7_75t_R``
-     - 51.03
-     - 74.52
-     - ``eco1_count_dropped_1_old_n``
-   * - ``spare_g22_inv_1``
-     - ``INVx2_ASAP7_75t_R``
-     - 51.52
-     - 74.79
-     - ``eco1_count_cadence_0_old_n``
-   * - ``spare_g22_nor2_0``
-     - ``NOR2x1_ASAP7_75t_R``
-     - 52.06
-     - 73.98
-     - ``eco1_peaks1_clear``
-   * - ``spare_g22_nor2_1``
-     - ``NOR2x1_ASAP7_75t_R``
-     - 52.43
-     - 74.25
-     - ``eco1_peaks2_clear``
-   * - ``spare_g22_oai21_0``
-     - ``OAI21x1_ASAP7_75t_R``
-     - 53.19
-     - 74.25
-     - ``eco1_count_peaks1_0_d``
-   * - ``spare_g23_ao22_0``
-     - ``AO22x1_ASAP7_75t_R``
-     - 66.26
-     - 81.00
-     - ``eco1_count_realign_0_d``
-   * - ``spare_g23_buf_0``
-     - ``BUFx2_ASAP7_75t_R``
-     - 67.07
-     - 81.00
-     - ``eco1_tap_u_pred1_01811``
-   * - ``spare_g23_inv_0``
-     - ``INVx2_ASAP7_75t_R``
-     - 62.80
-     - 81.54
-     - ``eco1_dropped_clear_n``
-   * - ``spare_g23_inv_1``
-     - ``INVx2_ASAP7_75t_R``
-     - 62.69
-     - 81.27
-     - ``eco1_count_peaks1_2_old_n``
-   * - ``spare_g23_nor2_0``
-     - ``NOR2x1_ASAP7_75t_R``
-     - 63.88
-     - 81.54
-     - ``eco1_realign_clear``
-   * - ``spare_g23_nor2_1``
-     - ``NOR2x1_ASAP7_75t_R``
-     - 63.77
-     - 81.27
-     - ``eco1_cadence_clear``
-   * - ``spare_g23_oai21_0``
-     - ``OAI21x1_ASAP7_75t_R``
-     - 65.02
-     - 81.54
-     - ``eco1_count_peaks1_1_d``
-   * - ``spare_g24_ao22_0``
-     - ``AO22x1_ASAP7_75t_R``
-     - 55.62
-     - 103.41
-     - ``eco1_solver_worst_4_d``
-   * - ``spare_g24_inv_0``
-     - ``INVx2_ASAP7_75t_R``
-     - 51.68
-     - 103.14
-     - ``eco1_solver_worst_6_old_n``
-   * - ``spare_g24_inv_1``
-     - ``INVx2_ASAP7_75t_R``
-     - 51.89
-     - 103.14
-     - ``eco1_solver_worst_7_old_n``
-   * - ``spare_g24_nand2_0``
-     - ``NAND2x1_ASAP7_75t_R``
-     - 52.16
-     - 102.87
-     - ``eco1_worst_clear_n``
-   * - ``spare_g24_nor2_1``
-     - ``NOR2x1_ASAP7_75t_R``
-     - 53.08
-     - 103.14
-     - ``eco1_worst_load``
-   * - ``spare_g24_oai21_0``
-     - ``OAI21x1_ASAP7_75t_R``
-     - 53.84
-     - 103.14
-     - ``eco1_solver_worst_6_d``
-   * - ``spare_g25_ao22_0``
-     - ``AO22x1_ASAP7_75t_R``
-     - 66.53
-     - 105.30
-     - ``eco1_solver_worst_5_d``
-   * - ``spare_g25_nand2_0``
-     - ``NAND2x1_ASAP7_75t_R``
-     - 63.88
-     - 105.57
-     - ``eco1_cap_hit_n``
-   * - ``spare_g25_nand2_1``
-     - ``NAND2x1_ASAP7_75t_R``
-     - 64.21
-     - 105.57
-     - ``eco1_cap_busy``
-   * - ``spare_g25_oai21_0``
-     - ``OAI21x1_ASAP7_75t_R``
-     - 65.02
-     - 105.30
-     - ``eco1_count_dropped_2_d``
-   * - ``spare_g26_ao22_0``
-     - ``AO22x1_ASAP7_75t_R``
-     - 60.37
-     - 112.86
-     - ``eco1_bus_rdata_24_d``
-   * - ``spare_g26_buf_0``
-     - ``BUFx2_ASAP7_75t_R``
-     - 60.53
-     - 113.13
-     - ``eco1_tap_2348``
-   * - ``spare_g26_inv_1``
-     - ``INVx2_ASAP7_75t_R``
-     - 56.59
-     - 112.59
-     - ``eco1_worst_load_n``
-   * - ``spare_g26_nor2_1``
-     - ``NOR2x1_ASAP7_75t_R``
-     - 57.78
-     - 112.32
-     - ``eco1_cap_read``
-   * - ``spare_g26_oai21_0``
-     - ``OAI21x1_ASAP7_75t_R``
-     - 57.94
-     - 112.59
-     - ``eco1_solver_worst_7_d``
-   * - ``spare_g27_ao22_0``
-     - ``AO22x1_ASAP7_75t_R``
-     - 84.51
-     - 46.44
-     - ``eco1_count_sat_0_d``
-   * - ``spare_g27_inv_1``
-     - ``INVx2_ASAP7_75t_R``
-     - 81.22
-     - 46.71
-     - ``eco1_count_sat_1_old_n``
-   * - ``spare_g27_nand2_0``
-     - ``NAND2x1_ASAP7_75t_R``
-     - 81.43
-     - 46.71
-     - ``eco1_sat_two_up``
-   * - ``spare_g27_nand2_1``
-     - ``NAND2x1_ASAP7_75t_R``
-     - 81.76
-     - 46.71
-     - ``eco1_sat_two_n``
-   * - ``spare_g27_nor2_0``
-     - ``NOR2x1_ASAP7_75t_R``
-     - 82.08
-     - 46.71
-     - ``eco1_sat_neither``
-   * - ``spare_g27_oai21_0``
-     - ``OAI21x1_ASAP7_75t_R``
-     - 83.16
-     - 46.71
-     - ``eco1_count_sat_1_d``
-   * - ``spare_g28_buf_0``
-     - ``BUFx2_ASAP7_75t_R``
-     - 77.60
-     - 66.42
-     - ``eco1_tap_1972``
-   * - ``spare_g28_inv_0``
-     - ``INVx2_ASAP7_75t_R``
-     - 73.06
-     - 66.42
-     - ``eco1_count_peaks2_0_old_n``
-   * - ``spare_g28_inv_1``
-     - ``INVx2_ASAP7_75t_R``
-     - 73.71
-     - 66.42
-     - ``eco1_count_peaks2_2_old_n``
-   * - ``spare_g28_nor2_1``
-     - ``NOR2x1_ASAP7_75t_R``
-     - 74.74
-     - 66.42
-     - ``eco1_sat_clear``
-   * - ``spare_g28_oai21_0``
-     - ``OAI21x1_ASAP7_75t_R``
-     - 75.38
-     - 66.42
-     - ``eco1_count_peaks2_0_d``
-   * - ``spare_g29_oai21_0``
-     - ``OAI21x1_ASAP7_75t_R``
-     - 86.51
-     - 75.06
-     - ``eco1_count_peaks2_2_d``
-   * - ``spare_g30_ao22_0``
-     - ``AO22x1_ASAP7_75t_R``
-     - 80.14
-     - 88.83
-     - ``eco1_solver_worst_3_d``
-   * - ``spare_g30_buf_0``
-     - ``BUFx2_ASAP7_75t_R``
-     - 80.62
-     - 88.83
-     - ``eco1_tap_1967``
-   * - ``spare_g30_inv_0``
-     - ``INVx2_ASAP7_75t_R``
-     - 75.87
-     - 88.29
-     - ``eco1_count_dropped_2_old_n``
-   * - ``spare_g30_inv_1``
-     - ``INVx2_ASAP7_75t_R``
-     - 76.09
-     - 88.29
-     - ``eco1_count_dropped_0_old_n``
-   * - ``spare_g30_nor2_0``
-     - ``NOR2x1_ASAP7_75t_R``
-     - 77.11
-     - 88.29
-     - ``eco1_dropped_clear``
-   * - ``spare_g30_oai21_0``
-     - ``OAI21x1_ASAP7_75t_R``
-     - 77.87
-     - 88.56
-     - ``eco1_count_dropped_0_d``
-   * - ``spare_g33_inv_0``
-     - ``INVx2_ASAP7_75t_R``
-     - 99.58
-     - 50.76
-     - ``eco1_count_sat_2_old_n``
-   * - ``spare_g33_inv_1``
-     - ``INVx2_ASAP7_75t_R``
-     - 99.90
-     - 50.22
-     - ``eco1_sat_clear_n``
-   * - ``spare_g33_nand2_0``
-     - ``NAND2x1_ASAP7_75t_R``
-     - 100.01
-     - 49.95
-     - ``eco1_sat_all_n``
-   * - ``spare_g33_nand2_1``
-     - ``NAND2x1_ASAP7_75t_R``
-     - 100.44
-     - 50.22
-     - ``eco1_sat_mixed_n``
-   * - ``spare_g33_oai21_0``
-     - ``OAI21x1_ASAP7_75t_R``
-     - 101.20
-     - 50.22
-     - ``eco1_count_sat_2_d``
-   * - ``spare_g39_buf_0``
-     - ``BUFx2_ASAP7_75t_R``
-     - 132.19
-     - 22.14
-     - ``eco1_tap_0124``
-   * - ``spare_g40_aoi21_0``
-     - ``AOI21x1_ASAP7_75t_R``
-     - 120.80
-     - 43.74
-     - ``eco1_sat_parity``
-   * - ``spare_g40_nor2_0``
-     - ``NOR2x1_ASAP7_75t_R``
-     - 119.83
-     - 43.20
-     - ``eco1_sat_both_ab``
-   * - ``spare_g40_nor2_1``
-     - ``NOR2x1_ASAP7_75t_R``
-     - 120.15
-     - 43.20
-     - ``eco1_sat_both_cd``
-   * - ``spare_g41_aoi21_0``
-     - ``AOI21x1_ASAP7_75t_R``
-     - 130.73
-     - 39.42
-     - ``eco1_sat_pair_ab``
-   * - ``spare_g41_nor2_1``
-     - ``NOR2x1_ASAP7_75t_R``
-     - 130.57
-     - 39.96
-     - ``eco1_sat_parity_nor``
-   * - ``spare_g50_buf_0``
-     - ``BUFx2_ASAP7_75t_R``
-     - 147.91
-     - 40.50
-     - ``eco1_tap_0121``
-   * - ``spare_g51_buf_0``
-     - ``BUFx2_ASAP7_75t_R``
-     - 150.39
-     - 45.90
-     - ``eco1_tap_0122``
-
-The ECO rerouted 154 nets, and the router moved the wiring of 3 neighbouring
-nets, so 157 nets changed. Their shapes changed on M1 to M7 and V1 to V6
-(``build/eco1/finish/layers.rpt``), so those are the masks that release 1.1
-changes. M8, M9, V7, V8 and every base layer are release 1.0's.
+Release 1.1 is a metal-only change of release 1.0, made by rewiring 73 of its
+spare cells. Both are rebuilt from commit ce5c6f7 with ``make signoff``, and
+release 1.1's views are then in ``build/eco1/handoff/``. These notes at that
+commit, section Release 1.1, list the spares it used and the nets and masks it
+changed.
 
 What the SoC must provide
 -------------------------
@@ -892,11 +484,11 @@ hold uncertainty of ``dsp_clk`` (8 ps) fails.
 Results
 ~~~~~~~
 
-The figures below come from ``make handoff`` on the routed layout of run 9.
+The figures below come from ``make handoff`` on the routed layout of run 14.
 Every difference is the model's slack less the block's, and the largest of
 each bus is given. The port and clock wires that the tolerance names were
-measured on run 8's layout, on which the check gave the same largest
-difference of 1.6 ps.
+measured on run 8's layout. Release 1.0's models (run 9) differed by at most
+1.6 ps.
 
 .. list-table::
    :header-rows: 1
@@ -908,20 +500,20 @@ difference of 1.6 ps.
      - largest hold difference
    * - func SS
      - 212
-     - -1.6 ps (``apb_prdata``)
-     - -0.8 ps (``apb_prdata``)
+     - -2.2 ps (``apb_prdata``)
+     - -1.2 ps (``apb_prdata``)
    * - func FF
      - 212
+     - -1.0 ps (``apb_prdata``)
      - -0.9 ps (``apb_prdata``)
-     - +0.4 ps (``s_axis_tvalid``)
    * - shift SS
      - 244
-     - -1.6 ps (``apb_prdata``)
-     - +1.2 ps (``scan_in``)
+     - -2.2 ps (``apb_prdata``)
+     - -1.2 ps (``apb_prdata``)
    * - shift FF
      - 244
-     - -1.6 ps (``scan_in``)
-     - +1.1 ps (``scan_in``)
+     - -1.0 ps (``apb_prdata``)
+     - -0.9 ps (``apb_prdata``)
 
 The other ports of the 247 data ports (``apb_paddr[0]`` and ``apb_paddr[1]``,
 ``scan_en``, and in func the scan ports) are timed in neither session. The

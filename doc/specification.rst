@@ -605,8 +605,9 @@ The height is rounded to a multiple of eight rows and the width to the 0.432 um
 grid on which the macros are also placed. The core is thus 175.392 x 125.280 um
 (21,973 um2, 3,248 sites by 464 rows), 54.3% full at synthesis. With a margin
 of 2.16 um on each side the die is 179.712 x 129.600 um. After placement, the
-clock tree, hold repair and the spare cells, the routed layout of run 9 stands
-at 62.3%, below the 70% that the floorplan check allows for that growth.
+clock tree, hold repair and the spare cells, the routed layout of release 2.0
+(run 14) stands at 61.5%, and release 1.0's stood at 62.3%, below the 70% that
+the floorplan check allows for that growth.
 
 Each pass has a region of its own for global placement, because the carriers
 cross the block west to east twice. Pass one's input stage, predictor,
@@ -709,23 +710,25 @@ At a pitch of 0.864 um the carrier pins take 56 um of the 129.6 um west and
 east edges. The floorplan routes as planned. Global routing of run 3 ended with
 no overflow, with M4 the busiest layer at 33% and the tightest gcell at 96% of
 what detailed routing can fill. Runs 5 and 7 routed with no overflow and no
-router violation, and so did run 9 with the spare cells and the denser grid.
+router violation, and so did run 9 with the spare cells and the denser grid,
+and run 14 with the pass regions.
 
 .. figure:: images/cfr_units.png
    :width: 100%
 
-   Placement of run 9 by unit, with the spare cells (``make unit-picture``).
+   Placement of run 14 by unit, with the spare cells (``make unit-picture``).
 
-The placement of run 9 follows the data flow in its main lines. The input
-stage's registers sit on the west edge, pass one's predictor fills the west
-half and pass two's the east half, the solver runs across the north with the
-lag table inside it, and the pool lies between and east of the kernel RAMs.
-Two parts depart from the plan. Both clusterers sit together in the north-west,
-next to the register file that both read, rather than one in each half, and
-pass two's rotator fills the gap between the kernel RAMs, where the plan put
-the pool's tap multipliers. Those lie east of ``u_krn1`` instead. Neither
-costs timing, since every path meets at SS and the clusterer loop has 254 ps
-to spare (section Timing).
+The placement of run 14 follows the data flow. The input stage's registers sit
+on the west edge, pass one's predictor fills the west region with its
+clusterer in the north and its delay-line logic beside ``u_dl1``, and pass
+two's predictor fills the east region with its clusterer in the north and its
+delay-line logic beside ``u_dl2``. In the middle the solver lies around the
+lag table in the north, the register file and the bridge next to the APB pins,
+and the pool along the west side of the middle and between and beside the
+kernel RAMs. The layout carries 9% more wire than release 1.0 (486 mm against
+445 mm), because the scan chains now follow the clock leaves (section Hold
+repair) and because each clusterer's delivered cluster crosses from its pass
+region into the pool.
 
 Clock tree
 ----------
@@ -918,11 +921,12 @@ Static IR drop must stay at or below 3% of the supply on each rail, at the
 workload's power. This is the block's own share. The drop in the SoC's bumps,
 package and mesh above the pads adds to it.
 
-The workload drew 49.5 mW in the whole sign-off run on run 9, of which 22.4 mW
-is in the SRAMs (13.9 mW from their Liberty views and the specification's
-8.5 mW). This replaces the plan's estimate of about 32 mW, and like every
-power and IR figure here it is an estimate, because the SRAM views are
-typical only.
+The workload drew 35.95 mW in the whole sign-off of release 2.0 (run 14), of
+which 11.4 mW is in the SRAMs (2.9 mW from their Liberty views and the
+specification's 8.5 mW). Release 1.0 drew 49.5 mW (run 9), of which 13.9 mW
+came from the SRAM views with a free-running clock. Like every power and IR
+figure here these are estimates, because the SRAM views are typical only.
+The record of run 14 gives the power by class before and after.
 
 Bump alignment
 ~~~~~~~~~~~~~~
@@ -942,8 +946,8 @@ allows (about 45 um). The alignments that leave a kernel RAM or the lag table
 farthest from a VDD bump, and the one that the plan assumed, with the bump grid
 centred on the die, are listed for comparison.
 
-The sign-off check ``ir`` was run on the routed layout of run 9 at each of
-these alignments, each in a run of its own. The SRAMs' power comes from their
+The sign-off check ``ir`` was run on the routed layout of release 1.0 (run 9)
+at each of these alignments, each in a run of its own. The SRAMs' power comes from their
 typical Liberty views and the specification's figures together, so every
 figure below is an estimate.
 
@@ -999,6 +1003,11 @@ array. With the grid of run 8 (M8 and M9 every 10.8 um and no straps of the
 SRAMs' own), the same alignments reached 4.75% on VDD and 4.82% on VSS, so the
 denser mesh and the SRAM grids are needed.
 
+Release 2.0 keeps this grid and draws 27% less power. Its whole sign-off (run
+14), fed at the first alignment, read 11.0 mV (1.58%) on VDD at ``u_dl1`` and
+6.0 mV (0.86%) on VSS. The other alignments were not run again on release
+2.0's layout.
+
 Test
 ----
 
@@ -1025,7 +1034,7 @@ Note that the kit's scan flip-flops have only an inverted output, so each stage
 stores the complement of the stage before it. A pattern shifted through a chain
 of odd length comes out inverted.
 
-A simulation of the final netlist of run 9 without timing shifts a random
+A simulation of the final netlist of run 14 without timing shifts a random
 pattern through each of the sixteen chains in mode ``shift``, and found none of
 the 1,024 bits it compares wrong. Shift-mode hold is left to sign-off's timing.
 
@@ -1114,14 +1123,15 @@ in the group. The tie cell is ``spare_gNN_tielo`` and its net
 ``spare_gNN_tie``. ``get_cells spare_*`` finds them all, and
 ``get_cells spare_*_nand2_*`` one kind. The stage writes the group centres to
 ``spares/spares.txt`` in the build folder, and ``doc/images/cfr_spares.png``
-(``make spare-picture``) shows the groups on the placement of run 9.
+(``make spare-picture``) shows the groups on the placement of run 14.
 
-In run 9 all 864 spares reached the routed netlist. Sign-off's structure,
-equivalence and netlist checks pass with them and need no entry, because no
-output depends on them, and the equivalence job proves the placed and routed
-netlists with them in. The spare flip-flops carry the slowest clock edge of the
-block, 53.4 ps at TT against the sign-off limit of 60 ps, because they hang on
-the tree's leaves wherever their groups fall.
+In runs 9 and 14 all 864 spares reached the routed netlist. Sign-off's
+structure, equivalence and netlist checks pass with them and need no entry,
+because no output depends on them, and the equivalence job proves the placed
+and routed netlists with them in. In release 1.0 the spare flip-flops carried
+the slowest clock edge of the block, 53.4 ps at TT against the sign-off limit
+of 60 ps, because they hang on the tree's leaves wherever their groups fall.
+In release 2.0 the slowest clock edge is 33.6 ps at TT.
 
 Releases
 --------
