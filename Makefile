@@ -128,8 +128,9 @@ $(BUILD_DIR)/finish/$(CFR_TOP).gds: $(BUILD_DIR)/finish/$(CFR_TOP).odb
 		--lef $(CFR_TECH_LEF) $(CFR_CELL_LEFS) $(CFR_MACRO_LEFS) --gds $(CFR_CELL_GDS) --top $(CFR_TOP) --out $@
 
 # Stages after placement run on a fixed thread count
+# The setting is private, so the stages that make builds first for them keep their own thread count.
 $(BUILD_DIR)/cts/$(CFR_TOP).odb $(BUILD_DIR)/global_route/$(CFR_TOP).odb $(BUILD_DIR)/detail_route/$(CFR_TOP).odb \
-	$(BUILD_DIR)/eco/$(CFR_TOP).odb $(BUILD_DIR)/finish/$(CFR_TOP).odb: CFR_THREADS = $(CFR_ROUTE_THREADS)
+	$(BUILD_DIR)/eco/$(CFR_TOP).odb $(BUILD_DIR)/finish/$(CFR_TOP).odb: private CFR_THREADS = $(CFR_ROUTE_THREADS)
 
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/power_grid $(BUILD_DIR)/scan $(BUILD_DIR)/global_place $(BUILD_DIR)/scan_stitch $(BUILD_DIR)/spares $(BUILD_DIR)/place $(BUILD_DIR)/cts $(BUILD_DIR)/global_route $(BUILD_DIR)/detail_route $(BUILD_DIR)/eco $(BUILD_DIR)/finish
