@@ -1,8 +1,9 @@
 Run 14: release 2.0 signed off and recorded
 ===========================================
 
-Run 14 builds release 2.0 from commit c05431f (RTL of commit 4eafdf7) in the project's build folder and
-records its sign-off figures with ``make signoff-record``. The RTL is release
+Run 14 builds release 2.0 from commit c05431f (RTL of commit 4eafdf7) in the
+project's build folder and records its sign-off figures with ``make
+signoff-record``. The RTL is release
 1.1's function with the clock gates of the SRAMs and of 1,850 register
 flip-flops, and the flow has the pass regions, the scan order by clock leaf,
 the hold buffer and the routed repair stage (*Greenstone-CFR specification*,
@@ -32,8 +33,8 @@ setup path at SS runs from the pool's kernel weights into a tap product
 The project's own checks passed on the same layout: the floorplan, the SLVT
 share (30.9%), the clock tree, the utilization (61.5%), the scan shift through
 all sixteen chains, the loop slack placed and routed, and the hold cell count
-(1,884, at most 2,600). The equivalence checker proved the routed netlist of
-the second trial of run 13, which has the same RTL, equal to the RTL in 309 s.
+(1,884, at most 2,600). The equivalence checker proved the routed netlist equal
+to the RTL in 279 s (``make equivalence EQ_NETLIST=build/finish/cfr.v``).
 
 Before and after
 ----------------
@@ -132,6 +133,6 @@ Not checked
 -----------
 
 The IR drop was read at the signed-off bump alignment only; the other
-alignments of release 1.x were not run again on this layout. The equivalence
-proof ran on the second trial's routed netlist, not on run 14's, and the next
-``make signoff`` does not run it.
+alignments of release 1.x were not run again on this layout. ``make signoff``
+does not run the equivalence proof of the routed netlist; it was run once, by
+hand, on this layout.

@@ -9,41 +9,82 @@ with five SRAM macros, and is configured over APB.
 
 ![Routed layout](doc/images/cfr_routed_small.png)
 
-Release 1.0 is **signed off**. From a fresh clone of commit 7e6d9d6 and an empty build
-folder, `make signoff` gave SIGNOFF PASS in both modes at SS, TT and FF, with the outline
-goal and the record check passing, and every check of the project's own passed. The
-release bars of the sign-off command (`make release`) passed on the same layout, and the
-hand-off views of both modes passed their check against the block's own timing (run 10,
-runs/r10_release.rst). Release 1.1, a metal-only change of release 1.0 built from its
-spare cells, is signed off as well (section Release 1.1).
+## Release 2.0
+
+Release 2.0 is a full-layer revision of release 1.1. It behaves at every port and register
+exactly as release 1.1, except that `CAP[31:24]` reads 0x02, and it draws 27% less power
+with a third of the hold repair cells. The outline, the pins, the port budgets and the
+supply pins are release 1.x's, so it replaces release 1.x in the SoC without a floorplan
+change. Release 2.0 is **signed off**: the whole sign-off of run 14 (commit c05431f) gave
+SIGNOFF PASS in both modes at SS, TT and FF, with every goal of release 2.0 met, and every
+check of the project's own passed (runs/r14_release20.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| dsp_clk at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1017.25 ps | +27.3 ps setup slack (func); shift +728.3 ps | run 10, whole sign-off |
-| hold at SS and FF, both modes | at least 0 | +6.3 ps at FF (shift), +8.1 ps at FF (func), +20.6 ps at SS | run 10, whole sign-off |
-| clusterer loop setup slack, no exception | at least 0 at SS and FF | +254.3 ps SS, +622.3 ps FF routed; +163.2 ps, +565.4 ps placed | run 10, `make loop-slack-routed`, `make loop-slack` |
-| dsp_clk insertion delay and skew | at most 350 ps, 80 ps | 233.5 ps max, 23.7 ps skew at SS; 151.0 ps, 21.0 ps at FF | run 10, `make check-clock-tree` |
-| carrier latency, the same for every beat | at most 640 cycles | 631 cycles, spread 0 | run 10, bench, every run |
-| solver latency, window close to weights | at most 96 cycles (40 by the latency budget) | 33 to 36 cycles, 35 in the workload | run 10, bench, SOLVER_WORST |
-| pool size | 4 to 8 | 4 | run 10, bench, CAP |
-| peak interval, pool size times interval | at most 64, at most 256 | 64 cycles, 256 | run 10, bench, `+test=workload` |
-| static IR drop per rail, bumps every 50 um, at the worst alignment | at most 3% | 2.36% VDD, 1.04% VSS at 49.5 mW workload power (estimates) | run 10, whole sign-off; other alignments run 9 |
-| SLVT share of cells | at most 35% | 26.7% | run 10, `make check-slvt` |
-| outline | 1.4:1, die at most 23,291 um2 | 179.712 x 129.600 um, 23,291 um2 | run 10, goal `die_area_um2` |
-| utilization | 54% at the start | 54.3% at synthesis, 62.3% routed | runs 2 and 10 |
-| cells (planned about 52,000) | estimate | 74,789 synthesized; 85,155 routed with the tree, repair, port buffers and 864 spare cells, taps and fillers left out | run 10 |
-| routing | M1 to M7 for signals | no overflow, no router violation | run 10 |
+| dsp_clk at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1017.25 ps | +26.3 ps setup slack (func); shift +140.0 ps | run 14, whole sign-off |
+| hold at SS and FF, both modes | at least 0 | +10.0 ps at FF (func and shift), +17.7 ps at SS | run 14, whole sign-off |
+| clusterer loop setup slack, no exception | at least 0 at SS and FF | +263.8 ps SS, +617.0 ps FF routed; +195.6 ps, +589.4 ps placed | run 14, `make loop-slack-routed`, `make loop-slack` |
+| dsp_clk insertion delay and skew, SRAM pins included | at most 350 ps, 80 ps | 242.4 ps max, 33.1 ps skew at SS; 151.0 ps, 21.2 ps at FF | run 14, `make check-clock-tree` |
+| carrier latency, the same for every beat | at most 640 cycles | 631 cycles, spread 0 | run 14, bench, every run |
+| solver latency, window close to weights | at most 96 cycles (40 by the latency budget) | 33 to 36 cycles, 35 in the workload | run 14, bench, SOLVER_WORST |
+| pool size; peak interval, pool size times interval | 4 to 8; at most 64, at most 256 | 4; 64 cycles, 256 | run 14, bench |
+| static IR drop per rail, bumps every 50 um, worst alignment | at most 3% | 1.58% VDD, 0.86% VSS at 35.95 mW (estimates) | run 14, whole sign-off |
+| SLVT share of cells | at most 35% | 30.9% | run 14, `make check-slvt` |
+| outline | 1.4:1, die at most 23,291 um2 | 179.712 x 129.600 um, 23,291 um2 | run 14, goal `die_area_um2` |
+| routing | M1 to M7 for signals | no overflow, no router violation | run 14 |
+| workload power (release 2.0 goal) | at most 44.5 mW | 35.95 mW (estimate; release 1.x 49.47 mW) | run 14, goal `power_mw` |
+| hold repair cells (release 2.0 goal) | at most 2,600 | 1,884 (release 1.x 5,289) | run 14, `make hold-cells` |
+| standard-cell area, routed utilization (release 2.0 goals) | below release 1.0's 12,088 um2, 62.3% | 11,914 um2, 61.5% | run 14, goals `cell_area_um2`, `utilisation_pct` |
+| cells (planned about 52,000) | estimate | 75,090 synthesized; 82,811 placed with the tree, repair, port buffers and 864 spare cells, taps and fillers left out | run 14 |
 
 Figures on paths through the SRAMs, and the power and IR figures, rest on the typical-only
-SRAM views and are estimates. The table's figures come from run 10, the flow and checks of
-commit 7e6d9d6 on the RTL frozen at commit 8f19eae. runs/README.rst lists every run and
-its record, and runs/signoff.csv holds the figures that every whole sign-off is held to.
+SRAM views and are estimates. The table's figures come from run 14, the flow and checks of
+commit c05431f on the RTL of commit 4eafdf7. runs/README.rst lists every run and its
+record, and runs/signoff.csv holds the figures that every whole sign-off is held to.
 
-## Release 1.0
+What changed against release 1.1:
 
-The sources of release 1.0 are commit 7e6d9d6. The records of its release run, run 10,
-are in the commit that adds runs/r10_release.rst, which changes only documents and run
-records.
+- Clock gates stop the five SRAMs in every cycle in which they neither read nor write, and
+  1,850 flip-flops of the pool and the clusterers while they hold. The SRAM views drew
+  13.9 mW with a free-running clock and draw 2.9 mW now. The changes were reviewed before
+  the RTL was written (design review rows R26 to R31).
+- Each pass has a placement region on its own side of the core, so the placement follows
+  the data flow (picture below).
+- The scan chains are ordered by clock leaf after the tree is built, and hold repair uses
+  the kit's hold buffer, which gives more than twice the delay of a `BUFx2` per cell.
+- The last hold and setup repair runs in a stage of its own (`make eco`) on the routed
+  database and routes only what it changed.
+- `scripts/hold_cells.py` counts the hold and timing repair cells by class, and
+  `scripts/power_classes.py` the power by class.
+
+Closed: the sources with release 1.1's function and twelve bench runs, the review of the
+power changes, the gated RTL (the twelve runs match the release 1.1 RTL port for port in
+every cycle), coverage 99.2% of lines and 98.0% of branches, mutants 29 of 30 and 19 of
+20, the four-state check, the equivalence of the routed netlist with the RTL, the flow
+with its new stages, the whole sign-off with the release 2.0 goals, the project's own
+checks, and the hand-off views of both modes with their checks; the LEF's pins are release
+1.0's pin for pin.
+
+Open: the release run from a fresh clone has not been made yet. Timing repair cells rose
+from 3,469 to 4,142, mostly after the clusterers' outputs, which now cross from the pass
+regions to the pool; that cause was not repaired. The wire length grew by 9%, partly
+because the scan chains follow the clock leaves. IR drop was read at the signed-off bump
+alignment only. The open items of release 1.0 below hold for release 2.0 too. No sign-off
+item is pending, so signoff/pending does not exist.
+
+## Releases 1.0 and 1.1
+
+Release 1.0 was signed off from a fresh clone of commit 7e6d9d6 (run 10), and release 1.1
+from a fresh clone of commit ce5c6f7 (run 12). Both are rebuilt from commit ce5c6f7: take a
+fresh clone, check out ce5c6f7, link `build/` to an empty folder and run `make signoff`,
+which builds release 1.0, signs it off as `cfr`, builds release 1.1 from its routed
+database and signs it off as `cfr_eco1`; `make release` then applies the release bars to
+both. The figures below are those of that commit.
+
+### Release 1.0
+
+The records of release 1.0's release run, run 10, are in the commit that adds
+runs/r10_release.rst, which changes only documents and run records.
 
 Closed: the specification, interface, integration notes and design review (doc/); the
 bit-exact model (model/); the whole RTL at full size, frozen at commit 8f19eae; its
@@ -73,15 +114,16 @@ LEF, the netlist, SPEF at SS and FF, the SDC of each mode, and Liberty models of
 `shift` at SS and FF, each written in a session of its own. *Greenstone-CFR integration
 notes* describes each view and what the SoC must add.
 
-## Release 1.1
+### Release 1.1
 
 Release 1.1 is a metal-only change of release 1.0. A clearing write to a counter keeps the
 events of its own cycle instead of losing them, a write to `SOLVER_WORST` keeps the latency
 delivered in its cycle, and `CAP[31:24]` reads the release (0x01). *Greenstone-CFR
-interface* lists what release 1.0 does differently. Release 1.0 stays as it is and is
-rebuilt by the same flow. The RTL, model and testbench changes are patches in `eco/` that
-make applies to a copy, and `make eco1` builds release 1.1 from release 1.0's routed
-database by rewiring 73 of the 864 spare cells, with no cell added, moved or resized.
+interface* lists what release 1.0 does differently. At commit ce5c6f7 the RTL,
+model and testbench changes are patches in `eco/` that make applies to a copy, and `make
+eco1` builds release 1.1 from release 1.0's routed database by rewiring 73 of the 864
+spare cells, with no cell added, moved or resized. Release 2.0 takes the change into its
+sources, and the ECO stage is no longer in the tree.
 
 ![Release 1.1 ECO](doc/images/cfr_eco1.png)
 
@@ -109,8 +151,8 @@ Closed: the patches and their bench (twelve runs, which the frozen RTL fails), t
 of the change (design review rows R19 to R25), the ECO stage and its plan, its
 equivalence with the patched RTL, the whole sign-off of `cfr_eco1` with its `[frozen]`
 table and goals, the project's own checks on the release 1.1 layout, and its hand-off
-views with their checks (`make eco1-handoff`). *Greenstone-CFR integration notes* say which
-views to take for release 1.1 and list the spares used and left.
+views with their checks (`make eco1-handoff`). *Greenstone-CFR integration notes* at
+commit ce5c6f7 say which views to take for release 1.1 and list the spares used and left.
 
 Open: the ECO changes 13 masks, because every net it taps is rerouted whole. A read and a
 clearing write still lose the events between the two transfers, as the interface says.
@@ -128,18 +170,18 @@ sign-off; only its SIGNOFF PASS signs the block off.
 |---|---|
 | `make ci` | the test command: model tests, sign-off of lock, design, bench, coverage and mutants, the flow through detailed placement with the floorplan, scan-stitch and early sign-off checks, equivalence, and the four-state check with its failing case |
 | `make finish` | the whole flow to the routed database, netlist and GDS in build/finish/, each stage restarted only when its inputs change |
-| `make signoff` | the flow to GDS, the whole sign-off held to runs/signoff.csv, then the project's own checks and the hand-off views, first of release 1.0 and then of release 1.1 |
-| `make signoff-record`, `make eco1-signoff-record` | the whole sign-off of release 1.0 or 1.1, writing its figures to runs/signoff.csv; only after a change that moves them |
-| `make release` | the sign-off command's release bars on the layouts that `make signoff` left, then the hand-off views again, for both releases |
-| `make eco1` | release 1.1: the patched sources, their synthesis, the ECO plan and the ECO on release 1.0's routed database, in build/eco1/ |
-| `make eco1-equivalence`, `make eco1-checks`, `make eco1-handoff` | release 1.1's equivalence with its patched RTL, the project's own checks on its layout, and its hand-off views |
+| `make eco` | the repair on the routed database, the stage between detailed routing and fill |
+| `make signoff` | the flow to GDS, the whole sign-off held to runs/signoff.csv, then the project's own checks and the hand-off views |
+| `make signoff-record` | the whole sign-off, writing its figures to runs/signoff.csv; only after a change that moves them |
+| `make release` | the sign-off command's release bars on the layout that `make signoff` left, then the hand-off views again |
 | `make handoff` | the hand-off views of the routed layout, then `make check-handoff` and `make check-models` |
-| `make checks` | SLVT share, clock tree, utilization and scan shift on the routed layout |
+| `make checks` | SLVT share, clock tree, utilization, scan shift and the hold cell count on the routed layout |
+| `make hold-cells`, `make power-classes` | the hold repair cells by where their chains end, and the sign-off's power by class |
 | `make loop-slack`, `make loop-slack-routed` | the clusterer loop's worst setup slack at SS and FF, placed or routed |
+| `make bench-cases` | copies the bench cases to build/eco1/src/tests/cases, where the testbench reads them |
 | `make power-sources` | the IR check's feed points at the signed-off bump alignment |
-| `make unit-picture`, `make spare-picture`, `make eco1-picture` | the placement by unit, the spare cells, and the spares and registers of release 1.1 |
-| `signoff run signoff/cfr.toml` | the whole sign-off of build/finish/ alone; `-D bumps=FILE` feeds another bump alignment |
-| `signoff run signoff/cfr_eco1.toml` | the whole sign-off of release 1.1 in build/eco1/finish/ alone |
+| `make unit-picture`, `make spare-picture` | the placement by unit and the spare cells |
+| `signoff run signoff/cfr.toml` | the whole sign-off of build/finish/ alone, after `make bench-cases`; `-D bumps=FILE` feeds another bump alignment |
 | `python3 tests/gen_cases.py` | regenerates the bench cases from the model |
 
 The build folder `build/` can be a link to a cache folder of your choice. `.ci/run` took
@@ -149,11 +191,10 @@ the early sign-off and equivalence.
 
 ![Placement by unit](doc/images/cfr_units.png)
 
-The placement follows the data flow only in part. Pass one's predictor fills the west
-half and pass two's the east, with the solver across the north and the pool between and
-east of the kernel RAMs. Both clusterers sit together in the north-west next to the
-register file, and pass two's rotator fills the gap between the kernel RAMs, where the
-floorplan planned the pool's tap multipliers. The spare cells are shown in
+The placement follows the data flow. Pass one's input stage, predictor, clusterer and
+delay-line logic fill the west region, pass two's the east region, and the solver, the
+pool, the register file and the bridge share the middle, with the solver around the lag
+table in the north and the pool between the kernel RAMs. The spare cells are shown in
 doc/images/cfr_spares.png.
 
 ## Contents
@@ -169,5 +210,4 @@ doc/images/cfr_spares.png.
 | scripts/ | the project's own checks of the layout and the hand-off views |
 | signoff/ | sign-off configuration, limits and feed points |
 | runs/ | the table of runs and a record of each run that decided something |
-| eco/ | release 1.1: the patches of the RTL, model and testbench, the ECO plan and stage, and their make include |
 | tools/ | everything specific to the installed tools |
