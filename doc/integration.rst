@@ -227,8 +227,9 @@ configuration feeds the grid at the worst of them.
      - run 9, ``ir``
 
 The table comes from release 1.0's layout (run 9), whose grid release 2.0
-keeps. Release 2.0 was signed off at the first alignment only, where it reads
-1.58% on VDD and 0.86% on VSS (run 14). One block of release 2.0 draws 36.0 mW
+keeps. Release 2.0 was signed off at the first alignment, where it reads
+1.58% on VDD and 0.86% on VSS, and reads 0.79% and 1.28% at the third, the
+worst for VSS (run 14, ``ir``). The other alignments were not run again. One block of release 2.0 draws 36.0 mW
 on the testbench's workload (run 14, whole sign-off), and eight draw about
 0.29 W, against 49.5 mW and 0.40 W for release 1.x. The power and IR figures
 are estimates, because the SRAM views are typical only.

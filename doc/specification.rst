@@ -1005,8 +1005,9 @@ denser mesh and the SRAM grids are needed.
 
 Release 2.0 keeps this grid and draws 27% less power. Its whole sign-off (run
 14), fed at the first alignment, read 11.0 mV (1.58%) on VDD at ``u_dl1`` and
-6.0 mV (0.86%) on VSS. The other alignments were not run again on release
-2.0's layout.
+6.0 mV (0.86%) on VSS. An ``ir`` run on the same layout at the third alignment,
+the worst for VSS, read 5.5 mV (0.79%) on VDD and 8.9 mV (1.28%) on VSS at
+``u_dl1``. The other alignments were not run again on release 2.0's layout.
 
 Test
 ----
@@ -1176,10 +1177,11 @@ Verification
 The Python model in ``model/`` is bit-exact to the RTL and is written from
 this document. A floating-point path in the same model measures the peak
 reduction and the EVM. The self-checking testbench drives only the ports and
-reads its figures from the registers. Its ten runs (``workload``,
+reads its figures from the registers. Its twelve runs (``workload``,
 ``dsp_reset``, ``apb_reset``, ``strobe``, ``tables``, ``cadence``,
-``fullscale``, ``clusters``, ``realign`` and ``pass_two``) pass on the RTL of
-run 7, and they print these lines:
+``fullscale``, ``clusters``, ``realign``, ``pass_two``, ``clear_datapath`` and
+``clear_input``) are release 1.1's and pass on the RTL of release 2.0, and they
+print these lines:
 
 .. list-table::
    :header-rows: 1

@@ -132,7 +132,9 @@ clusterers' output flops was not tried.
 Not checked
 -----------
 
-The IR drop was read at the signed-off bump alignment only; the other
-alignments of release 1.x were not run again on this layout. ``make signoff``
+The IR drop was read at the signed-off bump alignment and, in an ``ir`` run of
+its own, at the alignment that is worst for VSS (VSS bumps farthest from
+``u_dl1``: 0.79% on VDD, 1.28% on VSS at ``u_dl1``, against 0.99% and 1.92% in
+release 1.0). The other five alignments of release 1.x were not run again. ``make signoff``
 does not run the equivalence proof of the routed netlist; it was run once, by
 hand, on this layout.
