@@ -82,3 +82,7 @@ max = 12088
 [[goal]]
 figure = "utilisation_pct"
 max = 62.2
+
+[[extra_bench]]
+top = "cfr_gating_tb"
+files = ["tb/cfr_gating_tb.sv"]
