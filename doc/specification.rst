@@ -1212,20 +1212,21 @@ The ``realign`` run reads 0 from ``SOLVER_WORST``, because every cluster it
 delivers is cut by a realignment before it is solved. The solver's own bound
 of 40 cycles (section Solver) therefore holds with 4 cycles to spare.
 
-Sign-off's coverage check reads 99.2% of the RTL's lines and 97.8% of its
-branches, against 90%. Its mutant check catches 28 of 30 mutants over all
-modules and 18 of 20 in control logic, against 85% and 70%. The four
-survivors cannot be seen at the ports, and *Testbench*, section Mutants that
-no test can catch, gives the reason for each. Two earlier survivors of the
-RTL of run 7 are caught by the ``pass_two`` run and by the ``strobe`` run's
-four-peak window (section Mutants answered with tests).
+Sign-off's coverage check reads 99.2% of the RTL's lines and 98.0% of its
+branches with the testbench alone, against 90%. Its mutant check catches 26 of
+30 mutants over all modules and 18 of 20 in control logic with the testbench
+alone, against 85% and 70%, and 29 of 30 and 20 of 20 with the clock gating
+bench added (*Testbench*, section Clock gating bench). The survivors that no
+port-level test can see, and the extra draws with other seeds, are given in
+*Testbench*, sections Mutants that no test can catch and Mutants answered with
+tests.
 
 A four-state simulation from unknown SRAM contents finds no unknown control
-output after reset. The equivalence checker proved the placed netlist of run 3
-equal to the RTL, from a reset of both domains (run 4), and proves the placed
-netlist of every CI run. It also proved the routed netlists of runs 8 and 9,
-the latter with the spare cells. The router reports no violation. The whole
-sign-off run on run 10, a rebuild of run 9 from a fresh clone, passed all ten
-runs of the testbench on the synthesized and final netlists, timing on its own
-extraction in both modes at SS, TT and FF, DRC and LVS, and held its figures to
-those that run 9 recorded (record r10_release).
+output after reset, with the release 2.0 gates in. The equivalence checker
+proved the placed netlist of run 3 equal to the RTL, from a reset of both
+domains (run 4), and proves the placed netlist of every CI run. It also proved
+the routed netlists of runs 8, 9 and 14, the last two with the spare cells and
+run 14 with the 94 clock gates. The router reports no violation. The whole
+sign-off of run 14 passed all twelve runs of the testbench on the synthesized
+and final netlists, timing on its own extraction in both modes at SS, TT and
+FF, DRC and LVS, and every goal of release 2.0.

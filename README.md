@@ -59,13 +59,16 @@ What changed against release 1.1:
 
 Closed: the sources with release 1.1's function and twelve bench runs, the review of the
 power changes, the gated RTL (the twelve runs match the release 1.1 RTL port for port in
-every cycle), coverage 99.2% of lines and 98.0% of branches, mutants 29 of 30 and 19 of
-20, the four-state check, the equivalence of the routed netlist with the RTL, the flow
+every cycle), a second bench that checks every clock gate against its rule, coverage 99.2%
+of lines and 98.0% of branches, mutants 29 of 30 and 20 of 20 with both benches (26 and 18
+with the testbench alone, which the release bars count), the four-state check, the equivalence of the routed netlist with the RTL, the flow
 with its new stages, the whole sign-off with the release 2.0 goals, the project's own
 checks, and the hand-off views of both modes with their checks; the LEF's pins are release
 1.0's pin for pin.
 
-Open: the release run from a fresh clone has not been made yet. Timing repair cells rose
+Open: the release run from a fresh clone has not been made yet. The mutant draw of
+`--seed 3` catches 25 of 30, under the bar, as on release 1.1, and the reasons of its
+survivors and those of `--seed 2` were not worked out (tb/README.rst). Timing repair cells rose
 from 3,469 to 4,142, mostly after the clusterers' outputs, which now cross from the pass
 regions to the pool; that cause was not repaired. The wire length grew by 9%, partly
 because the scan chains follow the clock leaves. IR drop was read at the signed-off bump
