@@ -29,7 +29,7 @@ frequencies.
 The upconverter must set each carrier's phase to ``OFFSET_c`` at the output
 beat of the marked sample, which leaves ``m_axis`` L = 631 cycles after the
 input beat of that sample. The specification derives this latency, and the
-testbench measures 631 cycles for every beat in each of its ten runs, so the
+testbench measures 631 cycles for every beat in each of its twelve runs, so the
 restart offset is a constant. If you drive ``slot_strobe`` in the same cycle as a
 beat, that beat is the marked sample, and the restart falls exactly 631 cycles
 after the strobe. A strobe between beats marks the next beat instead. The

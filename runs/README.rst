@@ -29,6 +29,7 @@ Run    RTL         Stage reached        WNS (ps)   TNS (ps)      Hold (ps)  Over
        release
        2.0
 14     4eafdf7     GDS, SIGNOFF PASS    +17.1      0             +10.2      0         0      13,513        r14_release20
+15     4eafdf7     GDS, SIGNOFF PASS    +17.1      0             +10.2      0         0      13,513        r15_release20_release
 =====  ==========  ===================  =========  ============  =========  ========  =====  ============  ==================
 
 Runs 1 and 2 report hold before the clock tree, which repairs it. From run 3 on, hold is
@@ -89,3 +90,9 @@ signoff-record`` on it (record r14_release20) read +26.3 ps of setup at SS,
 every goal of release 2.0, and wrote its figures to runs/signoff.csv under
 ``cfr`` in place of release 1.0's. Release 1.0's recorded figures stay in the
 file at commit 0a773c4 and in record r10_release.
+
+Run 15 is the release run of release 2.0: a fresh clone of commit 4b1c648 with an
+empty build folder gave run 14's layout again, bit for bit, and ``make signoff``
+passed every check with the record check holding all 21 figures to run 14's.
+``make release`` then applied the release bars to the same layout (record
+r15_release20_release).

@@ -15,9 +15,15 @@ Release 2.0 is a full-layer revision of release 1.1. It behaves at every port an
 exactly as release 1.1, except that `CAP[31:24]` reads 0x02, and it draws 27% less power
 with a third of the hold repair cells. The outline, the pins, the port budgets and the
 supply pins are release 1.x's, so it replaces release 1.x in the SoC without a floorplan
-change. Release 2.0 is **signed off**: the whole sign-off of run 14 (commit c05431f) gave
-SIGNOFF PASS in both modes at SS, TT and FF, with every goal of release 2.0 met, and every
-check of the project's own passed (runs/r14_release20.rst).
+change. Release 2.0 is **signed off**. Its sources are commit 4b1c648, and the records of
+its release run are in the commits after it, which change only documents and run records.
+From a fresh clone of 4b1c648 and an empty build folder, `make signoff` gave SIGNOFF PASS
+in both modes at SS, TT and FF with the locked testbench, every goal of release 2.0 met and
+the record check holding all figures to run 14's, and every check of the project's own
+passed; `make release` then passed the release bars, and the hand-off views of both modes
+passed `make check-handoff` and `make check-models` (run 15, runs/r15_release20_release.rst).
+The layout is bit for bit that of run 14, which recorded the figures
+(runs/r14_release20.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -39,7 +45,7 @@ check of the project's own passed (runs/r14_release20.rst).
 
 Figures on paths through the SRAMs, and the power and IR figures, rest on the typical-only
 SRAM views and are estimates. The table's figures come from run 14, the flow and checks of
-commit c05431f on the RTL of commit 4eafdf7. runs/README.rst lists every run and its
+commit c05431f on the RTL of commit 4eafdf7, and run 15 gave them again from commit 4b1c648. runs/README.rst lists every run and its
 record, and runs/signoff.csv holds the figures that every whole sign-off is held to.
 
 What changed against release 1.1:
@@ -66,9 +72,9 @@ with its new stages, the whole sign-off with the release 2.0 goals, the project'
 checks, and the hand-off views of both modes with their checks; the LEF's pins are release
 1.0's pin for pin.
 
-Open: the release run from a fresh clone has not been made yet. The mutant draw of
-`--seed 3` catches 25 of 30, under the bar, as on release 1.1, and the reasons of its
-survivors and those of `--seed 2` were not worked out (tb/README.rst). Timing repair cells rose
+Open: the mutant draw of `--seed 3` catches 25 of 30, under the bar, as on release 1.1,
+and the reasons of its survivors and those of `--seed 2` were not worked out
+(tb/README.rst). Timing repair cells rose
 from 3,469 to 4,142, mostly after the clusterers' outputs, which now cross from the pass
 regions to the pool; that cause was not repaired. The wire length grew by 9%, partly
 because the scan chains follow the clock leaves. IR drop was read at the signed-off bump
@@ -188,9 +194,9 @@ sign-off; only its SIGNOFF PASS signs the block off.
 | `python3 tests/gen_cases.py` | regenerates the bench cases from the model |
 
 The build folder `build/` can be a link to a cache folder of your choice. `.ci/run` took
-836 s on 15 cores from a fresh clone of commit ce5c6f7 with an empty HOME, while
-the release run of release 1.1 went on beside it. Most of that time goes to the mutant check, placement,
-the early sign-off and equivalence.
+865 s on 15 cores from a fresh clone of commit 4b1c648 with an empty HOME, while the
+release run of release 2.0 went on beside it. Most of that time goes to the mutant check,
+placement, the early sign-off and equivalence.
 
 ![Placement by unit](doc/images/cfr_units.png)
 
