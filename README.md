@@ -34,7 +34,7 @@ The layout is bit for bit that of run 14, which recorded the figures
 | carrier latency, the same for every beat | at most 640 cycles | 631 cycles, spread 0 | run 14, bench, every run |
 | solver latency, window close to weights | at most 96 cycles (40 by the latency budget) | 33 to 36 cycles, 35 in the workload | run 14, bench, SOLVER_WORST |
 | pool size; peak interval, pool size times interval | 4 to 8; at most 64, at most 256 | 4; 64 cycles, 256 | run 14, bench |
-| static IR drop per rail, bumps every 50 um, worst alignment | at most 3% | 1.58% VDD, 0.86% VSS at 35.95 mW (estimates) | run 14, whole sign-off |
+| static IR drop per rail, bumps every 50 um, worst alignment | at most 3% | 1.58% VDD at the signed-off alignment, 1.28% VSS at the one worst for VSS, at 35.95 mW (estimates) | run 14, whole sign-off and an `ir` run |
 | SLVT share of cells | at most 35% | 30.9% | run 14, `make check-slvt` |
 | outline | 1.4:1, die at most 23,291 um2 | 179.712 x 129.600 um, 23,291 um2 | run 14, goal `die_area_um2` |
 | routing | M1 to M7 for signals | no overflow, no router violation | run 14 |
