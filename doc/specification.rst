@@ -9,7 +9,7 @@ eight times the carrier rate, groups them into clusters, solves for cancelling
 weights and subtracts weighted pulses from each carrier. It does this twice,
 and the second pass works on the output of the first. The block is hardened
 flat on ASAP7 as the level ``cfr`` with the top module ``cfr``. Synthesis maps
-it to 74,789 cells with four pulse generators (run 7), and it holds five SRAM
+it to 75,090 cells with four pulse generators (run 14), and it holds five SRAM
 macros.
 
 Everything that can be seen at the ports and registers is given in
@@ -583,7 +583,9 @@ dd7d859), which runs 3 to 6 keep. Its synthesis gave 75,747 cells and the same
 9,791 registers (9,705 on ``dsp_clk`` and 86 on ``pclk``), with 61 clock gates.
 Run 7 took the RTL of commit 8f19eae, in which each clusterer switches its
 settings at the marked composite (finding R15 in *Greenstone-CFR design
-review*). Its synthesis gave 74,789 cells and 9,885 registers.
+review*). Its synthesis gave 74,789 cells and 9,885 registers. Release 2.0's
+RTL (run 14) gives 75,090 cells, the same 9,885 registers and 94 clock gates,
+33 of them new.
 
 Floorplan
 ---------
@@ -1018,7 +1020,8 @@ flip-flops are split west to east into 15 stripes, one chain each (chains 0 to
 14), and the 86 ``pclk`` flip-flops form chain 15, so each chain stays on one
 clock. A ``dsp_clk`` chain runs up the west half of its stripe and down the
 east half, so it starts and ends near the scan pins on the south edge. In run
-7 the ``dsp_clk`` chains hold 652 to 654 flip-flops each. Each synchronizer's second stage follows its first stage in the
+7 the ``dsp_clk`` chains hold 652 to 654 flip-flops each, and in run 14 653 to
+654. Each synchronizer's second stage follows its first stage in the
 chain, so a first stage drives only the flop that resolves it.
 
 After the clock tree is built, each chain is ordered again within its stripe
