@@ -105,3 +105,9 @@ max = 32
 figure = "pool_interval_product"
 value = "bench_peak_interval_cycles * bench_pool_size"
 max = 256
+
+# Outline, from the derivative's first synthesis at 54% starting utilization, 1.4:1:
+# core 181.440 x 129.600 um inside a 2.16 um margin, die 185.760 x 133.920 um
+[[goal]]
+figure = "die_area_um2"
+max = 24877
