@@ -70,7 +70,7 @@ module cfr_regs
 );
 
   // Release number in CAP
-  localparam logic [7:0] RELEASE = 8'h02;
+  localparam logic [7:0] RELEASE = 8'h03;
 
   // Decode the word address, the byte offset is ignored
   logic [11:2] word;

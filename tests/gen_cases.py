@@ -1760,6 +1760,7 @@ class TimedGroup:
     shifts: range
     accesses: list = field(default_factory=list)
     train: EventTrain = None
+    per_period: int = None
 
 
 def chain_layout(first_edge, period):
@@ -1874,6 +1875,7 @@ def fill_groups(case, segments, events):
         per_period = sum(table.get(when, 0) for when in range(low, low + period))
         if not per_period:
             raise ValueError(f"{where}: no event to count")
+        group.per_period = per_period
         totals = {sum(answer) for answer in answers}
         if len(totals) != 1:
             raise ValueError(f"{where}: the reads add up to {sorted(totals)} depending on the latencies")
@@ -1910,6 +1912,10 @@ WINDOW_SAMPLES = WINDOW // SAMPLE_CYCLES
 SATURATING_WINDOW = (((0, 0), (0, 0)), ((31610, -3861), (30968, 1844)), ((0, 0), (0, 0)),
                      ((24386, -25135), (25196, 25075)), ((0, 0), (0, 0)), ((32632, -5363), (0, 0)),
                      ((0, 0), (0, 0)), ((0, 0), (0, 0)))
+
+# Sample 7 of that window for eight generators, near full scale on both carriers so that the pulses on
+# either side of it drive it into saturation while its own peak finds no generator
+SATURATING_SEVENTH = ((31200, -2400), (30800, 2100))
 
 
 def window_train(samples, first_window, last_window, every, fill):
@@ -1961,9 +1967,11 @@ def clear_datapath(case):
     ramp_windows = 5
 
     # Eight generators free two a window, so they book the peak at sample 3 and the next block's at sample 1,
-    # drop the one at 5 and leave one saturated sample. They settle there only when that pair fills them
+    # which corrects sample 1 out of saturation. A fourth entry at sample 7 brings the count back to three
+    # saturated samples and two dropped peaks a window. They settle there only when that pair fills them
     # first, and any other start repeats every four windows.
     if case.pool_size == 8:
+        saturating[7] = SATURATING_SEVENTH
         alone[1] = saturating[1]
         ramp_windows = 4
     window = regime(case, samples, mark // WINDOW_SAMPLES + 4, 1, lambda w, ramp: alone if ramp else saturating,
@@ -2001,7 +2009,21 @@ def clear_datapath(case):
         case.write(address, 0)
     end = closing_reads(case, sample_cycle(total - 60))
     case.finish(max(end, sample_cycle(total - 1)) + 8)
+    case.check = check_clear_datapath
     return case
+
+
+def check_clear_datapath(case, segments):
+    """Hold every cell's chain on CNT_SAT to three saturated samples a window, two of them in one cycle."""
+    for group in case.groups:
+        if group.address != CNT_SAT:
+            continue
+        where = f"{case.name}: chain on 0x{CNT_SAT:03x} from cycle {group.accesses[0].cycle}"
+        if group.per_period * WINDOW < 3 * group.period:
+            raise ValueError(f"{where} counts {group.per_period} in every {group.period} cycles, "
+                             f"fewer than 3 a window")
+        if max(group.train.amounts) < 2:
+            raise ValueError(f"{where}: no cycle holds two saturated samples")
 
 
 # From the edge that samples dsp_rst_n high to the first setup edge that the bridge must serve

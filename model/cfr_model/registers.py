@@ -6,7 +6,7 @@ from itertools import accumulate
 from .pool import PULSE_LENGTH
 from .tables import TAPS_PER_PHASE
 
-RELEASE = 2
+RELEASE = 3
 COUNTER_LIMIT = 0xFFFF
 WORST_LIMIT = 0xFF
 

@@ -4,8 +4,8 @@ from cfr_model import Counter, WorstLatency, capability, replay
 
 
 def test_capability_carries_the_release():
-    assert capability(4) == 0x02200C04
-    assert capability(8) >> 24 == 2
+    assert capability(4) == 0x03200C04
+    assert capability(8) == 0x03200C08
 
 
 def test_clear_keeps_the_events_of_its_cycle():
