@@ -200,6 +200,7 @@ dict for {name clock} $macro_clocks {
     set best $leaf
     set best_error [sram_pin_error $macro_pin $targets]
     set tried 1
+    set early {}
     foreach net [tree_nets [$block findNet $net_name]] {
         if {$net eq $leaf} continue
         lassign [centre [[driver_of $net] getInst]] net_x net_y
@@ -213,12 +214,85 @@ dict for {name clock} $macro_clocks {
             set best $net
             set best_error $error
         }
+        set arrival [clock_arrival $macro_pin dsp_clk func_ss]
+        if {$arrival ne "" && $arrival < [dict get $targets func_ss]} {
+            lappend early [list $arrival $net]
+        }
     }
     $pin disconnect
     $pin connect $best
+
+    # Delay the gate's clock where no tree net lands it on time
+    # The tree's levels lie about 55 ps apart at SS, and the gate adds 40 ps of its own, so the net one level above
+    # the leaves can leave the macro pin 30 ps early. A short chain of buffers between that net and the gate takes up
+    # the difference, tried on the two nets that bring the macro pin nearest without being late.
+    set chain_best {}
+    foreach candidate [lrange [lsort -real -decreasing -index 0 $early] 0 1] {
+        set net [lindex $candidate 1]
+        foreach master_name $env(CFR_SRAM_DELAY_BUFFERS) {
+            set master [[ord::get_db] findMaster $master_name]
+            for {set length 1} {$length <= 3} {incr length} {
+                $pin disconnect
+                set chain {}
+                set feed $net
+                for {set index 0} {$index < $length} {incr index} {
+                    set buffer [odb::dbInst_create $block $master "[[$pin getInst] getName]_delay$index"]
+                    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+                    $buffer setPlacementStatus PLACED
+                    [$buffer findITerm A] connect $feed
+                    set feed [odb::dbNet_create $block "[[$pin getInst] getName]_delay$index"]
+                    $feed setSigType CLOCK
+                    [$buffer findITerm Y] connect $feed
+                    lappend chain $buffer $feed
+                }
+                $pin connect $feed
+                estimate_parasitics -placement
+                set error [sram_pin_error $macro_pin $targets]
+                incr tried
+                if {$error < $best_error} {
+                    set best $net
+                    set best_error $error
+                    set chain_best [list $master_name $length]
+                }
+                $pin disconnect
+                foreach {buffer feed} $chain {
+                    odb::dbInst_destroy $buffer
+                    odb::dbNet_destroy $feed
+                }
+            }
+        }
+    }
+
+    # Build the chosen connection
+    $pin connect $best
+    set delay_cells 0
+    set delay_buffers {}
+    if {[llength $chain_best] > 0} {
+        lassign $chain_best master_name length
+        set master [[ord::get_db] findMaster $master_name]
+        $pin disconnect
+        set feed $best
+        for {set index 0} {$index < $length} {incr index} {
+            set buffer [odb::dbInst_create $block $master "[[$pin getInst] getName]_delay$index"]
+            $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $feed
+            set feed [odb::dbNet_create $block "[[$pin getInst] getName]_delay$index"]
+            $feed setSigType CLOCK
+            [$buffer findITerm Y] connect $feed
+            lappend delay_buffers $buffer
+        }
+        $pin connect $feed
+        set delay_cells $length
+    }
+
+    # Keep timing repair off the chain
+    foreach buffer $delay_buffers {
+        $buffer setDoNotTouch 1
+    }
     estimate_parasitics -placement
-    puts [format "SRAM %s: gate clocked from %s of %d nets tried; macro pin at %.1f ps (SS) and %.1f ps (FF), leaf at %.1f and %.1f ps" \
-        $name [$best getName] $tried [clock_arrival $macro_pin dsp_clk func_ss] [clock_arrival $macro_pin dsp_clk func_ff] \
+    puts [format "SRAM %s: gate clocked from %s through %d delay buffers, %d connections tried; macro pin at %.1f ps (SS) and %.1f ps (FF), leaf at %.1f and %.1f ps" \
+        $name [$best getName] $delay_cells $tried [clock_arrival $macro_pin dsp_clk func_ss] [clock_arrival $macro_pin dsp_clk func_ff] \
         [dict get $targets func_ss] [dict get $targets func_ff]]
 }
 
@@ -232,17 +306,26 @@ report_clock_tree [file join $env(CFR_BUILD_DIR) cts clocks_before_repair.rpt]
 # Give each clock crossing a path of its own
 # Where a crossing signal also feeds logic of its own domain, hold repair for that logic puts its delay cells ahead
 # of the fork, on the wire that the crossing's maximum delay bounds (in release 2.0 the request kept 140 ps of its
-# 1,017 ps). Each gate from the launching register to the capturing one is copied, fed from the same side inputs,
-# and the copies drive only the crossing. Hold repair buffers only the loads that need it, so it leaves them alone.
-proc crossing_path {pin} {
+# 1,017 ps). Every gate on any path from the other clock to the capturing register is copied, the copies feed each
+# other and take the remaining inputs from the original nets, and they drive only the crossing. Copying only the
+# worst path left a second launching register behind a side input, and its hold buffers there took 951 ps of a
+# held address bit's 1,017 ps in shift. Hold repair buffers only the loads that need it, so it leaves the copies alone.
+proc crossing_gates {pin} {
+    set gates {}
     foreach clock {pclk dsp_clk} {
-        foreach path_end [find_timing_paths -from [get_clocks $clock] -to $pin -path_delay max -group_path_count 1] {
-            if {[get_name [get_property $path_end endpoint_clock]] ne $clock} {
-                return [lmap point [get_property $path_end points] {get_property $point pin}]
+        foreach path_end [find_timing_paths -from [get_clocks $clock] -to $pin -path_delay max -group_path_count 200 \
+                              -endpoint_path_count 200 -unique_paths_to_endpoint] {
+            if {[get_name [get_property $path_end endpoint_clock]] eq $clock} continue
+            foreach point [get_property $path_end points] {
+                set iterm [sta::sta_to_db_pin [get_property $point pin]]
+                if {$iterm eq "NULL" || $iterm eq ""} continue
+                set gate [$iterm getInst]
+                if {[[$gate getMaster] isSequential] || [lsearch -exact $gates $gate] >= 0} continue
+                lappend gates $gate
             }
         }
     }
-    return {}
+    return $gates
 }
 
 proc remove_if_unread {net} {
@@ -265,35 +348,66 @@ proc remove_if_unread {net} {
     }
 }
 
+proc unused_name {name} {
+    set block [ord::get_db_block]
+    set candidate $name
+    set index 1
+    while {[$block findInst $candidate] ne "NULL" || [$block findNet $candidate] ne "NULL"} {
+        set candidate ${name}_$index
+        incr index
+    }
+    return $candidate
+}
+
 set crossing_sinks [get_pins -hierarchical {*stage1*/D *bus_addr*/D *bus_write*/D *bus_wdata*/D *apb_prdata*/D *apb_pslverr*/D}]
 set crossing_nets {}
 set copied 0
 foreach sink $crossing_sinks {
-    set pins [crossing_path $sink]
-    if {[llength $pins] < 4} continue
-    set dbpins [lmap pin $pins {sta::sta_to_db_pin $pin}]
-    set net [[lindex $dbpins 0] getNet]
-    foreach {input output} [lrange $dbpins 1 end-1] {
-        set gate [$input getInst]
-        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_crossing"]
-        foreach gate_iterm [$gate getITerms] {
-            if {[$gate_iterm getIoType] ne "INPUT" || [$gate_iterm getNet] eq "NULL"} continue
-            if {[[$gate_iterm getMTerm] getSigType] in {POWER GROUND}} continue
-            set side_net [expr {$gate_iterm eq $input ? $net : [$gate_iterm getNet]}]
-            [$copy findITerm [[$gate_iterm getMTerm] getName]] connect $side_net
-        }
-        set net [odb::dbNet_create $block "[[$output getNet] getName]_crossing"]
-        [$copy findITerm [[$output getMTerm] getName]] connect $net
-        lappend crossing_nets $net
+    set gates [crossing_gates $sink]
+    if {[llength $gates] == 0} continue
+
+    # Copy the gates, each with new output nets
+    set copies {}
+    set copy_nets {}
+    foreach gate $gates {
+        set copy [odb::dbInst_create $block [$gate getMaster] [unused_name "[$gate getName]_crossing"]]
         set box [$gate getBBox]
         $copy setLocation [$box xMin] [$box yMin]
         $copy setPlacementStatus PLACED
+        dict set copies $gate $copy
+        foreach iterm [$gate getITerms] {
+            if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+            set net [odb::dbNet_create $block [unused_name "[[$iterm getNet] getName]_crossing"]]
+            [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+            dict set copy_nets [[$iterm getNet] getName] $net
+            lappend crossing_nets $net
+        }
         incr copied
     }
-    set sink_iterm [lindex $dbpins end]
+
+    # Feed each copy from the copies before it, or else from the original net
+    foreach gate $gates {
+        set copy [dict get $copies $gate]
+        foreach iterm [$gate getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {[dict exists $copy_nets [$net getName]]} {
+                set net [dict get $copy_nets [$net getName]]
+            }
+            [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+        }
+    }
+
+    # Move the capturing register onto the copies
+    set sink_iterm [sta::sta_to_db_pin $sink]
     set old_net [$sink_iterm getNet]
+    if {![dict exists $copy_nets [$old_net getName]]} {
+        puts "Error: the crossing into [get_full_name $sink] is not driven by a copied gate"
+        exit 1
+    }
     $sink_iterm disconnect
-    $sink_iterm connect $net
+    $sink_iterm connect [dict get $copy_nets [$old_net getName]]
     remove_if_unread $old_net
 }
 foreach net $crossing_nets {

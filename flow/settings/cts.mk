@@ -17,3 +17,6 @@ export CFR_SRAM_GATE_REACH = 50
 
 # Scan chains are ordered again after the tree; a step onto another clock leaf counts as this many um of wire
 export CFR_SCAN_LEAF_PENALTY = 15
+
+# Buffers that may delay an SRAM clock gate's input, in chains of up to three
+export CFR_SRAM_DELAY_BUFFERS = BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
