@@ -271,7 +271,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "Sign-off failed for:$$failed"; exit 1; fi
 
 signoff-cell: finish
-	$(MAKE) -k signoff-run loop-slack loop-slack-routed check-floorplan checks xcheck handoff
+	$(MAKE) -k signoff-run loop-slack loop-slack-routed check-floorplan checks xcheck handoff equivalence-routed
 
 signoff-run:
 	signoff run signoff/$(CFR_TOP).toml -j $(SIGNOFF_JOBS)
@@ -283,10 +283,14 @@ signoff-record: finish
 
 # Release
 # The release bars on the layout that make signoff left, in a report folder of their own, then the hand-off views
-# and their checks again.
+# and their checks again, for both cells in turn.
 RELEASE_DIR = $(BUILD_DIR)/signoff/release
-.PHONY: release
+.PHONY: release release-cell
 release:
+	@failed=; for cell in $(CELLS); do $(MAKE) CELL=$$cell release-cell || failed="$$failed $$cell"; done; \
+	if [ -n "$$failed" ]; then echo "Release bars failed for:$$failed"; exit 1; fi
+
+release-cell:
 	signoff run signoff/$(CFR_TOP).toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_DIR)
 	$(MAKE) handoff
 
