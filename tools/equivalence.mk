@@ -16,3 +16,9 @@ equivalence-bad: $(BUILD_DIR)/place/$(CFR_TOP).odb
 	if [ $$status -eq 1 ] && grep -Eq '"verdict": ?"NOT-EQUIVALENT"' $(BUILD_DIR)/eqcheck_bad/report.json; then \
 		echo "equivalence-bad: the broken netlist was found not equivalent, as it must"; \
 	else echo "equivalence-bad: expected the answer not equivalent (exit 1), got exit $$status"; exit 1; fi
+
+# Equivalence of the routed netlist, which make signoff proves for each cell
+# The routed netlist carries the clock tree, the repair and hold cells and the spares, so it gets twice the time.
+.PHONY: equivalence-routed
+equivalence-routed: $(BUILD_DIR)/finish/$(CFR_TOP).odb
+	EQ_WALL_SECONDS=1200 tools/eqcheck.sh $(BUILD_DIR)/eqcheck_routed $(BUILD_DIR)/finish/$(CFR_TOP).v
