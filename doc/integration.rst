@@ -316,6 +316,150 @@ release 1.1's views are then in ``build/eco1/handoff/``. These notes at that
 commit, section Release 1.1, list the spares it used and the nets and masks it
 changed.
 
+Errata
+------
+
+Releases 1.0, 1.1 and 2.0 have the faults below. Release 2.1 corrects all of
+them, holds both cells and reads 0x03 in ``CAP[31:24]``. Read ``CAP[31:24]``
+once after reset, and apply the avoidance of every fault whose releases include
+the value that you read. ``cfr_pool8`` exists from release 2.1 on, so it has
+none of these faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 26 18
+
+   * - id
+     - fault
+     - releases (``CAP[31:24]``)
+     - corrected in
+   * - E1
+     - ``STATUS.IDLE`` rises in the cycle of the pool's last kernel read
+     - 1.0, 1.1, 2.0 (0x00 to 0x02)
+     - release 2.1
+   * - E2
+     - a strobe accepted soon after a realignment switches the clusterers'
+       settings before its marked sample
+     - 1.0, 1.1, 2.0 (0x00 to 0x02)
+     - release 2.1
+   * - E3
+     - a clearing write to a counter loses the events of its own cycle
+     - 1.0 (0x00)
+     - release 1.1
+   * - E4
+     - a write to ``SOLVER_WORST`` loses the latency of a cluster whose last
+       weight is written in its cycle
+     - 1.0 (0x00)
+     - release 1.1
+
+E1: ``STATUS.IDLE`` and the last kernel read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A generator reads the last kernel word of its pulse (tap 31) in the cycle after
+it frees, and the pool's busy flag leaves that read out. When the block drains
+after CFR is turned off, ``STATUS.IDLE`` therefore first reads 1 in the cycle of
+the drain's last kernel read, and a table access is granted in that cycle. If
+the access goes to ``KERNEL0`` or ``KERNEL1``, the RAM serves the APB access
+instead of the pool's read, and the pool multiplies its last tap by some other
+word. The last output sample of that pulse comes out wrong on that carrier. The
+APB access itself completes without an error, and a read returns the addressed
+word. The lag table is not affected, because the solver's busy flag covers its
+reads.
+
+To meet the fault, an access must be performed in that one cycle without a read
+of ``STATUS`` before it. In practice that is a driver that repeats a rejected
+kernel access until it completes without an error, which lands in the cycle
+about once in 47 tries (*Greenstone-CFR design review*, row R32).
+
+To avoid it when ``CAP[31:24]`` reads 0x02 or less, follow the procedure of
+*Greenstone-CFR interface*, section Tables. Read ``STATUS`` until ``IDLE`` reads
+1 before the first table access after CFR has been on, and if an access
+completes with ``apb_pslverr``, read ``IDLE`` again instead of repeating the
+access. No wait is needed after the read. ``IDLE`` reads 1 in the cycle of the
+last kernel read at the earliest, an access performed one ``dsp_clk`` cycle
+later or more is safe, and the bridge performs the next transfer at least 47
+``dsp_clk`` cycles after the read of ``STATUS``. Tables loaded after a reset,
+before CFR is first turned on, are never at risk.
+
+Release 2.1 counts the read as activity of the pool, so ``IDLE`` rises one cycle
+after it. The draining bound of 94 samples is the same in every release.
+
+E2: settings switched early after a realignment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a realignment, each predictor also sends a mark with its first composite
+of sample 0 (tau = 0), and each clusterer loads the committed ``ENABLE``,
+threshold and ``LAMBDA`` there once more. The clusterers already took the
+committed set at the flush, so this second load matters only if a strobe has
+been accepted in between. A strobe is accepted in the cycle that produces its
+marked sample m_s, 8 m_s ``dsp_clk`` cycles after the cycle that produces sample
+0. The composite at tau = 0 reaches pass one's clusterer 57 cycles after that
+cycle, and pass two's 373 cycles after it. A strobe that marks sample 1 to 7 of
+the new alignment therefore switches both passes early, and one that marks
+sample 8 to 46 switches pass two early. At the pins, this is a strobe driven 1
+to 368 cycles after the realigning beat, the fourth beat at the new phase.
+
+In the pass concerned, samples 0 to m_s - 1 of the new alignment are qualified
+with the new ``ENABLE`` and threshold instead of the old ones, and a cluster
+that closes in that span takes the new ``LAMBDA``. Peaks there are corrected,
+cut or left alone as the new slot's settings say, so the output samples around
+them differ from those specified, and so do ``CNT_PEAKS1``, ``CNT_PEAKS2`` and
+``CNT_DROPPED``. In the testbench's realignment cases, one such peak changed 17
+output samples in pass one and 20 in pass two. From the marked sample on, the
+block behaves as specified.
+
+A strobe driven with the realigning beat itself marks sample 0 and is handled
+correctly. After a reset the fault cannot occur, because the first strobe is
+accepted only for sample 128 or later.
+
+To avoid it when ``CAP[31:24]`` reads 0x02 or less, keep ``slot_strobe`` low
+from 1 to 368 ``dsp_clk`` cycles after a realigning beat whenever the staged
+``CTRL``, ``THRESH1``, ``THRESH2`` or ``LAMBDA`` differ from the committed set.
+A realignment follows a change of the upstream beat phase, so a slot timer that
+knows of the change can hold its strobe from the first beat at the new phase on.
+A strobe that leaves these four registers as they were committed is harmless,
+because the early load then takes the same values. ``CNT_REALIGN`` tells
+software that a realignment took place, but only afterwards.
+
+Release 2.1 sends a mark only with a marked sample, so each clusterer loads at
+the flush and at marks only.
+
+E3: events lost at a counter's clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 a write to a counter clears it to 0 in the cycle in which the
+write is performed, and the events of that cycle are lost. That is up to four
+events for ``CNT_PEAKS1``, ``CNT_PEAKS2``, ``CNT_DROPPED`` and ``CNT_SAT``, and
+one for ``CNT_CADENCE`` and ``CNT_REALIGN``. Release 1.1 loads the counter with
+the events of that cycle instead. Note that in every release the events between
+a read and the clearing write after it are counted before the clear and never
+read. That is the specified behaviour (*Greenstone-CFR interface*, section
+Status and counters), not a fault.
+
+To avoid it when ``CAP[31:24]`` reads 0x00, do not clear a counter while CFR is
+on if you must not lose an event. Leave it running and take the difference of
+successive reads until it stops at 0xFFFF. ``CNT_PEAKS1``, ``CNT_PEAKS2``,
+``CNT_DROPPED`` and ``CNT_SAT`` count only while pulses are booked or applied,
+and the last pulse's last output sample is made within two samples of ``IDLE``
+rising. A clear performed after ``STATUS.IDLE`` has read 1, with no strobe that
+turns CFR on in between, therefore loses nothing, because the bridge performs it
+at least 47 ``dsp_clk`` cycles after that read. ``CNT_CADENCE`` and
+``CNT_REALIGN`` count input events at any time, so read them by differences
+only.
+
+E4: latency lost at a write to ``SOLVER_WORST``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 a write to ``SOLVER_WORST`` sets it to 0 even if a cluster's last
+weight is written in the same cycle, so that cluster's latency is lost and
+``SOLVER_WORST`` can read less than the worst latency since the write. Release
+1.1 loads that cluster's latency.
+
+To avoid it when ``CAP[31:24]`` reads 0x00, write ``SOLVER_WORST`` only after
+``STATUS.IDLE`` has read 1, with no strobe that turns CFR on in between, when no
+weight can be written. Otherwise leave it uncleared, so that it holds the worst
+latency since reset.
+
 The derivative ``cfr_pool8``
 ----------------------------
 

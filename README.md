@@ -83,6 +83,10 @@ hold for release 2.0 too. The sources after release 2.0 repair the repair cells'
 request's causes, correct both faults, and work out every survivor of the `--seed 2` and
 `--seed 3` mutant draws, where `--seed 3` had caught 25 of 30 (tb/README.rst).
 
+*Greenstone-CFR integration notes*, section Errata, lists every fault of releases 1.0 to
+2.0 with its trigger, what the SoC sees and how software avoids it on a cell whose
+`CAP[31:24]` reads 0x02 or less.
+
 ## The derivative cfr_pool8
 
 `cfr_pool8` is `cfr` with `POOL_SIZE` at 8 under a top of its own name (`rtl/cfr_pool8.sv`),
