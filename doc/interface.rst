@@ -10,10 +10,11 @@ the block when new settings apply. This document gives everything that can be
 seen at the ports. The function behind them is in *Greenstone-CFR
 specification*.
 
-This document describes release 2.0, which behaves at every port and register
-exactly as release 1.1 except that ``CAP[31:24]`` reads 0x02. Release 1.0
-differs in its counters and ``CAP``, as listed under Differences between
-releases at the end.
+This document describes release 2.1, in which ``CAP[31:24]`` reads 0x03.
+It corrects two faults of release 2.0 and otherwise behaves at every port and
+register exactly as releases 2.0 and 1.1. Release 1.0 differs in its counters
+as well. Every difference is listed under Differences between releases at the
+end.
 
 The block comes as two cells from the same RTL. ``cfr`` has four pulse
 generators and ``cfr_pool8`` has eight. They have the same ports, pins, timing
@@ -188,7 +189,7 @@ Register map
      - ``CAP``
      - read only
      - [3:0] ``POOL_SIZE``, [15:8] taps per phase of the interpolator (12),
-       [23:16] kernel taps (32), [31:24] release (0x02)
+       [23:16] kernel taps (32), [31:24] release (0x03)
    * - 0x004
      - ``CTRL``
      - staged
@@ -280,7 +281,7 @@ Register map
      - the same for carrier 1
 
 After ``dsp_rst_n`` every register reads 0 except two. ``CAP`` reads
-0x02200C00 plus ``POOL_SIZE``, which is 0x02200C04 in ``cfr`` and 0x02200C08 in
+0x03200C00 plus ``POOL_SIZE``, which is 0x03200C04 in ``cfr`` and 0x03200C08 in
 ``cfr_pool8``, and ``STATUS`` reads 0x5 (``IDLE`` and ``MARK_BUSY``). The
 tables keep their contents through any reset and must be loaded once after
 power-up.
@@ -464,38 +465,51 @@ Differences between releases
 
 Release 1.0 is the first tape-out of the block, and release 1.1 is a metal
 change of it. Release 2.0 is a new layout of release 1.1's function with clock
-gating added, and differs from release 1.1 only in ``CAP[31:24]``. Ports,
-timing and every function not listed here are the same in all three.
+gating added, and differs from release 1.1 only in ``CAP[31:24]``. Release 2.1
+holds both cells and corrects two faults of release 2.0. Ports, pins, timing
+and every function not listed here are the same in all four.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 25 25 25 25
 
    * - item
      - release 1.0
      - releases 1.1 and 2.0
+     - release 2.1
    * - ``CAP[31:24]``
-     - 0x00, so ``CAP`` reads 0x00200C04 after reset
-     - 0x01 in release 1.1 and 0x02 in release 2.0, so ``CAP`` reads
+     - 0x00, so ``cfr`` reads 0x00200C04 after reset
+     - 0x01 in release 1.1 and 0x02 in release 2.0, so ``cfr`` reads
        0x01200C04 or 0x02200C04 after reset
+     - 0x03, so ``cfr`` reads 0x03200C04 and ``cfr_pool8`` 0x03200C08 after
+       reset
    * - counter event and a clearing write in the same cycle
      - The clear wins and the event is lost.
      - The counter reads the events of that cycle after the clear.
+     - as in releases 1.1 and 2.0
    * - last weight written in the cycle of a write to ``SOLVER_WORST``
      - The write wins and ``SOLVER_WORST`` reads 0.
      - ``SOLVER_WORST`` reads that cluster's latency.
+     - as in releases 1.1 and 2.0
    * - ``IDLE`` in the cycle of a pulse's last kernel read
      - 1, so a kernel access performed in that cycle takes the kernel RAM
        from the last tap and one output sample is wrong
-     - the same in releases 1.1 and 2.0; the sources after release 2.0 hold
-       ``IDLE`` at 0 until the cycle after the read
+     - as in release 1.0
+     - 0, and ``IDLE`` rises in the cycle after the read
+   * - strobe accepted for sample 1 to 46 after a realignment
+     - Each clusterer loads the committed ``ENABLE``, threshold and
+       ``LAMBDA`` at the first composite after the realignment, so the new
+       slot's set applies before the marked sample.
+     - as in release 1.0
+     - Each clusterer loads its settings at the flush and at the marked
+       sample only.
 
 Software that reads ``IDLE`` as 1 before it accesses a table never meets the
-fault of releases 1.x and 2.0, because the read and the access are two
+``IDLE`` fault of releases 1.x and 2.0, because the read and the access are two
 transfers and the second is performed at least 47 ``dsp_clk`` cycles after the
-first. Only
-a driver that repeats a table access until it completes without an error can
-meet it.
+first. Only a driver that repeats a table access until it completes without an
+error can meet it. *Greenstone-CFR integration notes*, section Errata, gives
+the trigger and the avoidance of each fault.
 
 Cells
 -----
@@ -508,8 +522,8 @@ Cells
      - ``cfr``
      - ``cfr_pool8``
    * - ``CAP[3:0]``, ``POOL_SIZE``
-     - 4, so ``CAP`` reads 0x02200C04
-     - 8, so ``CAP`` reads 0x02200C08
+     - 4, so ``CAP`` reads 0x03200C04
+     - 8, so ``CAP`` reads 0x03200C08
    * - peaks applied when the pool is kept full
      - one per 64 composite samples (``dsp_clk`` cycles)
      - one per 32 composite samples

@@ -655,8 +655,14 @@ A_cell = 10,404 um2 and the same outline.
 Release 2.0 lifted the freeze for its clock gates (commit 4eafdf7), and the
 sources after release 2.0 changed the RTL twice more, each for a fault that a
 review or a test showed (section Changes after release 2.0). The RTL of both
-cells is now frozen at commit da2a1ee. Its synthesis of ``cfr`` (run 19) gives
+cells was frozen at commit da2a1ee. Its synthesis of ``cfr`` (run 19) gives
 A_cell = 10,427 um2, which the same derivation rounds to the same outline.
+
+Release 2.1 changed the RTL once after that freeze, at commit 3c8cb6f, for a
+reason from its review: ``CAP[31:24]`` still read 0x02, so software could not
+tell a cell with the faults of release 2.0 from one without them. The field now
+reads 0x03 in both cells, and nothing else in ``rtl/`` changed. The RTL of
+release 2.1 is frozen at commit 3c8cb6f.
 
 Because the data crosses the block from west to east twice, pass one is
 placed in the west half, the shared solver and pool in the middle, and pass
@@ -1473,9 +1479,11 @@ delay line's SRAM farthest from a VDD bump mirror each other and read the same
 RTL freeze
 ~~~~~~~~~~
 
-The derivative's RTL is frozen at commit da2a1ee, which both cells share. A
-later change to ``rtl/`` needs a reason from a report, a review finding or a
-failing test, written in its commit. The full pass of run 18 called for no RTL
+The derivative's RTL was frozen at commit da2a1ee, which both cells share, and
+is frozen for release 2.1 at commit 3c8cb6f, which changes only the release
+field ``CAP[31:24]`` to 0x03 (section Floorplan, RTL freeze). A later change to
+``rtl/`` needs a reason from a report, a review finding or a failing test,
+written in its commit. The full pass of run 18 called for no RTL
 change. Two changes came after the first synthesis and before the freeze,
 both corrections of faults that ``cfr`` shares (section Changes after release
 2.0).
