@@ -240,7 +240,7 @@ dict for {name clock} $macro_clocks {
                     $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
                     $buffer setPlacementStatus PLACED
                     [$buffer findITerm A] connect $feed
-                    set feed [odb::dbNet_create $block "[[$pin getInst] getName]_delay$index"]
+                    set feed [odb::dbNet_create $block "[[$pin getInst] getName]_delayed$index"]
                     $feed setSigType CLOCK
                     [$buffer findITerm Y] connect $feed
                     lappend chain $buffer $feed
@@ -277,7 +277,7 @@ dict for {name clock} $macro_clocks {
             $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
             $buffer setPlacementStatus PLACED
             [$buffer findITerm A] connect $feed
-            set feed [odb::dbNet_create $block "[[$pin getInst] getName]_delay$index"]
+            set feed [odb::dbNet_create $block "[[$pin getInst] getName]_delayed$index"]
             $feed setSigType CLOCK
             [$buffer findITerm Y] connect $feed
             lappend delay_buffers $buffer
