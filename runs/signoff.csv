@@ -3,21 +3,21 @@ cfr,bench_latency_cycles,631
 cfr,bench_peak_interval_cycles,64
 cfr,bench_pool_size,4
 cfr,bench_solver_latency_cycles,35
-cfr,cell_area_um2,11925.5
+cfr,cell_area_um2,11840.8
 cfr,core_area_um2,21973.1
 cfr,die_area_um2,23290.7
 cfr,excepted_endpoints,364
 cfr,exceptions,14
-cfr,hold_slack_ns,0.009184
+cfr,hold_slack_ns,0.01001
 cfr,latency_spread_cycles,0
 cfr,max_delays_ns,9.01725
 cfr,period_ns,1.01725
 cfr,pool_interval_product,256
-cfr,power_mw,35.5564
-cfr,setup_slack_ns,0.0277
-cfr,synth_cells,75393
+cfr,power_mw,35.4217
+cfr,setup_slack_ns,0.018943
+cfr,synth_cells,75177
 cfr,timed_endpoints,40418
-cfr,wire_length_um,501641
+cfr,wire_length_um,485670
 cfr_eco1,bench_latency_cycles,631
 cfr_eco1,bench_peak_interval_cycles,64
 cfr_eco1,bench_pool_size,4
@@ -41,18 +41,18 @@ cfr_pool8,bench_latency_cycles,631
 cfr_pool8,bench_peak_interval_cycles,32
 cfr_pool8,bench_pool_size,8
 cfr_pool8,bench_solver_latency_cycles,35
-cfr_pool8,cell_area_um2,12634.1
+cfr_pool8,cell_area_um2,12618.4
 cfr_pool8,core_area_um2,23514.6
 cfr_pool8,die_area_um2,24877
 cfr_pool8,excepted_endpoints,364
 cfr_pool8,exceptions,14
-cfr_pool8,hold_slack_ns,0.0097
+cfr_pool8,hold_slack_ns,0.00949
 cfr_pool8,latency_spread_cycles,0
 cfr_pool8,max_delays_ns,9.01725
 cfr_pool8,period_ns,1.01725
 cfr_pool8,pool_interval_product,256
-cfr_pool8,power_mw,37.7389
-cfr_pool8,setup_slack_ns,0.032668
-cfr_pool8,synth_cells,80257
+cfr_pool8,power_mw,37.5358
+cfr_pool8,setup_slack_ns,0.033809
+cfr_pool8,synth_cells,80511
 cfr_pool8,timed_endpoints,43746
-cfr_pool8,wire_length_um,518900
+cfr_pool8,wire_length_um,513299
