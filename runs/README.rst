@@ -41,6 +41,9 @@ Run    RTL         Stage reached        WNS (ps)   TNS (ps)      Hold (ps)  Over
 20     da2a1ee     GDS, SIGNOFF PASS    +16.5      0             +9.6       0         0      13,524        r20_rebuild
                    (both cells, as      +25.8      0             +10.0      0         0      14,238
                    runs 19 and 18)
+21     3c8cb6f     GDS, SIGNOFF PASS    +13.7      0             +10.2      0         0      13,439        r21_release21
+22     3c8cb6f     cfr_pool8: GDS,      +23.6      0             +9.9       0         0      14,222        r21_release21
+                   SIGNOFF PASS
 =====  ==========  ===================  =========  ============  =========  ========  =====  ============  ==================
 
 Runs 1 and 2 report hold before the clock tree, which repairs it. From run 3 on, hold is
@@ -131,3 +134,12 @@ signoff`` rebuilt both cells bit for bit as runs 19 and 18, and both whole sign-
 passed with the record check holding all 21 figures of each cell to the recorded ones,
 as did every check of the project's own and both cells' hand-off checks (record
 r20_rebuild).
+
+Runs 21 and 22 are release 2.1's record runs of ``cfr`` and ``cfr_pool8``, on the
+RTL of commit 3c8cb6f (``CAP[31:24]`` at 0x03) and a clock tree stage that lands
+each SRAM's clock pin among its registers and copies every gate of each clock
+crossing (record r21_release21). ``make signoff-record`` read +18.9 ps of setup at
+SS, +10.0 ps of hold at FF and 35.42 mW for ``cfr``, and ``make CELL=cfr_pool8
+signoff-record`` +33.8 ps, +9.5 ps and 37.54 mW for ``cfr_pool8``, whose locked
+outline goal passed. Both passed every check and wrote their figures to
+runs/signoff.csv, and the skew at SS fell to 25.0 ps and 32.2 ps.
