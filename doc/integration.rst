@@ -8,11 +8,16 @@ Settings reach it over APB, and a slot strobe from the SoC's slot timer says
 when they apply. The ports and registers are described in *Greenstone-CFR
 interface*, and the function and budgets in *Greenstone-CFR specification*.
 
-These notes go with release 2.0, a new layout of release 1.1's function that
-draws less power, and say under Release 2.0 what changes for you against
-release 1.x. Every figure below names the run that measured it: run 14 is
-release 2.0's recorded sign-off, and runs 9 and 10 are release 1.0's. Releases
-1.0 and 1.1 are rebuilt from commit ce5c6f7, as the README says.
+These notes go with release 2.1, which holds two cells from one RTL: ``cfr``,
+with four pulse generators, and the derivative ``cfr_pool8``, with eight. Both
+are used as described here, and section The derivative ``cfr_pool8`` gives
+what differs for it. Section Release 2.1 says what changes for you against
+release 2.0, and section Errata lists the faults of the earlier releases and
+how software avoids them. Every figure below names the run that measured it:
+runs 21 and 22 are release 2.1's recorded sign-offs of ``cfr`` and
+``cfr_pool8``, run 14 is release 2.0's, and runs 9 and 10 are release 1.0's.
+Release 2.0 is rebuilt from commit 4b1c648, and releases 1.0 and 1.1 from
+commit ce5c6f7, as the README says.
 
 Restarting the upconverter's NCOs
 ---------------------------------
@@ -186,53 +191,55 @@ the SoC's and adds to it.
 You may place each instance at any offset under the bump array. The block was
 checked at the alignments that give the most drop, those with six bumps of one
 rail on the die and the nearest bump farthest from an SRAM in a south corner
-(*Greenstone-CFR specification*, section Bump alignment). The sign-off
-configuration feeds the grid at the worst of them.
+(*Greenstone-CFR specification*, section Bump alignment), and at the
+alignments that leave a kernel RAM or the lag table farthest from a VDD bump.
+Each row below is an ``ir`` run of the sign-off command on the layout of run
+21, with the feed points of that alignment (``-D bumps=FILE``, written by
+``scripts/bump_sources.py``). The block is signed off at the alignment that
+reads the most drop among them, the first row.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 34 14 26 26
 
    * - alignment (one VDD bump from the die centre)
+     - bumps on the die (VDD, VSS)
      - VDD drop
      - VSS drop
-     - run
-   * - +7.6, -23.0 um, the worst, signed off
-     - 2.36%
-     - 1.04%
-     - run 9, ``ir``
+   * - +7.6, -23.0 um, signed off
+     - 6, 12
+     - 10.8 mV, 1.54%, at ``u_dl1``
+     - 5.5 mV, 0.78%
    * - -7.4, -23.0 um
-     - 2.05%
-     - 1.04%
-     - run 9, ``ir``
+     - 6, 12
+     - 10.1 mV, 1.44%, at ``u_dl2``
+     - 5.5 mV, 0.79%
    * - -20.2, +2.0 um
-     - 0.99%
-     - 1.92%
-     - run 9, ``ir``
+     - 12, 6
+     - 4.9 mV, 0.70%
+     - 8.8 mV, 1.26%, next to ``u_dl1``
    * - +20.2, +2.0 um
-     - 0.99%
-     - 1.69%
-     - run 9, ``ir``
+     - 12, 6
+     - 5.0 mV, 0.71%
+     - 8.3 mV, 1.18%, at ``u_dl2``
    * - +11.6, -18.8 um
-     - 1.06%
-     - 1.09%
-     - run 9, ``ir``
+     - 12, 12
+     - 6.2 mV, 0.89%
+     - 6.0 mV, 0.85%
    * - +22.4, +6.2 um
-     - 1.03%
-     - 1.23%
-     - run 9, ``ir``
+     - 12, 9
+     - 5.4 mV, 0.77%
+     - 6.5 mV, 0.93%
    * - -12.5, -12.5 um, grid centred on the die
-     - 1.28%
-     - 1.08%
-     - run 9, ``ir``
+     - 12, 12
+     - 7.0 mV, 1.01%
+     - 6.2 mV, 0.88%
 
-The table comes from release 1.0's layout (run 9), whose grid release 2.0
-keeps. Release 2.0 was signed off at the first alignment, where it reads
-1.58% on VDD and 0.86% on VSS, and reads 0.79% and 1.28% at the third, the
-worst for VSS (run 14, ``ir``). The other alignments were not run again. One block of release 2.0 draws 36.0 mW
-on the testbench's workload (run 14, whole sign-off), and eight draw about
-0.29 W, against 49.5 mW and 0.40 W for release 1.x. The power and IR figures
-are estimates, because the SRAM views are typical only.
+Every alignment stays within the 3% limit on both rails. One block of release
+2.1 draws 35.4 mW on the testbench's workload (run 21, whole sign-off), and
+eight draw about 0.28 W. ``cfr_pool8`` has alignments of its own, given in its
+section. The power and IR figures are estimates, because the SRAM views are
+typical only.
 
 Spare cells
 -----------
@@ -256,6 +263,58 @@ rewires. To use a gate, disconnect its inputs from ``spare_gNN_tie`` and
 connect them and its output to the logic, then reroute the changed nets. The
 kit has no multiplexer cell, so use an ``AO22x1`` with one of the group's
 inverters on the select.
+
+Release 2.1
+-----------
+
+Release 2.1 corrects the faults E1 and E2 of release 2.0 (section Errata), and
+its ``CAP[31:24]`` reads 0x03, so ``cfr`` reads 0x03200C04 after reset. Apart
+from the two corrections, ``cfr`` behaves at every port and register exactly as
+release 2.0. Software that keeps the avoidance of E1 and E2 works unchanged
+on it.
+
+It is a drop-in replacement for release 2.0 in the SoC's floorplan. The die is
+179.712 x 129.600 um, and the 251 pins of its LEF have the names, directions,
+uses, layers, shapes, places and order of release 2.0's, pin for pin. Only the
+obstructions differ, 84,138 rectangles against 81,371. The port budgets, the
+SDC of both modes and the supply pins are those of release 2.0. Take every
+view anew from ``build/cfr/handoff/``, because the layout is new: the clock
+tree stage lands each SRAM's clock pin among its registers' arrivals, the
+clusterers sit at the pool's edges, and each clock crossing has gates of its
+own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - what you see
+     - release 2.0 (run 14)
+     - release 2.1 (run 21)
+   * - ``CAP`` after reset
+     - 0x02200C04
+     - 0x03200C04
+   * - workload power, one block (estimate)
+     - 36.0 mW
+     - 35.4 mW
+   * - static IR drop at the worst bump alignment (estimate)
+     - 1.58% VDD, 0.86% VSS
+     - 1.54% VDD, 0.78% VSS
+   * - mean ``dsp_clk`` arrival at the port registers, SS and FF
+     - 209.4 ps, 131.7 ps
+     - 201.9 ps, 129.0 ps
+   * - ``dsp_clk`` skew at SS and FF, SRAM pins included
+     - 33.1 ps, 21.2 ps
+     - 25.0 ps, 18.8 ps
+   * - scan chains
+     - 15 on ``dsp_clk`` of 652 to 654 flip-flops, chain 15 on ``pclk``
+     - 15 on ``dsp_clk`` of 653 or 654 flip-flops, chain 15 on ``pclk``
+       with 86, in a new order
+   * - spare cells
+     - 864, ``spare_gNN_KIND_M``
+     - 864 by the same scheme and names, at new places
+
+Balance the block's ``dsp_clk`` pin for the new arrival (section Clocks),
+about 7 ps earlier at SS and 3 ps at FF than for release 2.0.
 
 Release 2.0
 -----------

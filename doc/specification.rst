@@ -654,7 +654,7 @@ A_cell = 10,404 um2 and the same outline.
 
 Release 2.0 lifted the freeze for its clock gates (commit 4eafdf7), and the
 sources after release 2.0 changed the RTL twice more, each for a fault that a
-review or a test showed (section Changes after release 2.0). The RTL of both
+review or a test showed (section Release 2.1). The RTL of both
 cells was frozen at commit da2a1ee. Its synthesis of ``cfr`` (run 19) gives
 A_cell = 10,427 um2, which the same derivation rounds to the same outline.
 
@@ -782,25 +782,38 @@ that sits behind no clock gate, and tried on every tree net within 50 um of it.
 It stays on the net that brings the macro's clock pin nearest to the leaf's
 arrival at both SS and FF, with a late pin counted double, because a late pin
 needs hold delay on the macro's inputs and an early one costs setup on its
-read paths. In run 14 every SRAM pin came 1 to 8 ps before its leaf at both
-corners. In run 3 the ``dsp_clk`` tree had 359 buffers in 8 levels and the
-``pclk`` tree 6 buffers in 2.
+read paths.
+
+The tree's levels lie about 55 ps apart at SS, and the gate adds about 40 ps
+of its own, so a net one level above the leaves can leave the pin about 30 ps
+early while a leaf leaves it late. Runs 18 and 19 met this at one SRAM each,
+whose pin then set the skew (53.7 ps and 46.4 ps at SS). The stage therefore
+also tries a chain of one to three SLVT buffers (``BUFx2`` or ``BUFx4f``)
+between the gate and each of the two nets that leave the pin early by the
+least, and keeps the connection with the smallest miss. In run 3 the
+``dsp_clk`` tree had 359 buffers in 8 levels and the ``pclk`` tree 6 buffers
+in 2.
 
 The project's clock-tree check takes the late arrival of the rising edge at
 every sink of ``dsp_clk``, the spare flip-flops and the five SRAM pins
-included. On the routed layout of run 14 it reads:
+included. On the routed layouts of release 2.1 (run 21) and release 2.0 (run
+14) it reads:
 
-===========  ======  ==============  ============  ========
-Clock        Corner  Mean insertion  Latest sink   Skew
-===========  ======  ==============  ============  ========
-``dsp_clk``  SS      228.1 ps        242.4 ps      33.1 ps
-``dsp_clk``  FF      142.0 ps        151.0 ps      21.2 ps
-===========  ======  ==============  ============  ========
+===========  ======  =====  ==============  ============  ========
+Clock        Corner  Run    Mean insertion  Latest sink   Skew
+===========  ======  =====  ==============  ============  ========
+``dsp_clk``  SS      21     219.7 ps        233.3 ps      25.0 ps
+``dsp_clk``  FF      21     138.9 ps        147.5 ps      18.8 ps
+``dsp_clk``  SS      14     228.1 ps        242.4 ps      33.1 ps
+``dsp_clk``  FF      14     142.0 ps        151.0 ps      21.2 ps
+===========  ======  =====  ==============  ============  ========
 
-The SRAM pins arrive at 209.3 to 223.8 ps at SS and 129.8 to 135.9 ps at FF,
-among the earliest sinks. Release 1.0 read at most 233.5 ps with 23.7 ps of
-skew at SS, with the SRAM pins among the latest sinks. The ``dsp_clk`` tree is
-thus well inside both limits at both corners. It is shorter than the 350 ps
+In run 21 the SRAM pins arrive at 210.4 to 220.8 ps at SS, inside the
+registers' 208.3 to 233.3 ps, and at 128.7 to 135.6 ps at FF, where the
+earliest (``u_krn0``) comes 1.2 ps before the earliest register. One SRAM
+gate took one delay buffer (``u_dl2``) and one took two (``u_krn1``). Release 1.0 read at most
+233.5 ps with 23.7 ps of skew at SS. The ``dsp_clk`` tree is thus well inside
+both limits at both corners. It is shorter than the 350 ps
 that the neighbours are assumed to have, so *Greenstone-CFR integration
 notes*, section Clocks, says how the edges are lined up at the carrier ports.
 
@@ -930,12 +943,15 @@ flop of chain 15, and hold repair for those paths put its delay cells ahead of
 the fork, on the wire that the crossing's maximum delay bounds. In release 2.0
 six hold buffers sat on the request ahead of its synchronizer, and the
 crossing kept 140 ps of its 1,017 ps at SS. Before hold repair the clock tree
-stage therefore copies every gate on the path from the launching register to
-each first stage and to each request and answer word of the bridge, and the
-copies drive only the crossing. Hold repair buffers only the loads that need
-it, so it leaves the copies alone. In runs 18 and 19 the stage copied 155
-gates for 81 crossing sinks in each cell, and the tightest crossing kept
-732.9 ps at SS in run 18 and 718.9 ps in run 19.
+stage therefore copies every gate on any path from the other clock to each
+first stage and to each request and answer word of the bridge. The copies feed
+each other, take their other inputs from the original nets and drive only the
+crossing. Hold repair buffers only the loads that need it, so it leaves the
+copies alone. Copying only the worst path, as runs 18 and 19 did, left one
+held address bit of a later placement behind a side input with six hold
+buffers, and that crossing kept 33.5 ps at the clock tree stage. In runs 21
+and 22 the stage copied 155 gates for 81 crossing sinks in each cell, and the
+tightest crossing kept 749.2 ps at SS in run 21 and 735.4 ps in run 22.
 
 Power
 -----
@@ -1214,12 +1230,13 @@ mostly held. Each gate opens in scan shift and during every reset, keeps the
 carrier latency at 631 cycles, and leaves the clusterer's loop without a gate
 or an exception.
 
-Changes after release 2.0
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 2.1
+~~~~~~~~~~~
 
-The sources after release 2.0 serve both cells (section Derivative
-``cfr_pool8``) and correct two faults of releases 1.x and 2.0, which are also
-listed in *Greenstone-CFR interface*, section Differences between releases:
+Release 2.1 holds both cells (section Derivative ``cfr_pool8``), reads 0x03 in
+``CAP[31:24]`` and corrects two faults of releases 1.x and 2.0, which are also
+listed in *Greenstone-CFR interface*, section Differences between releases,
+and in *Greenstone-CFR integration notes*, section Errata:
 
 - ``STATUS.IDLE`` rose in the cycle of the pool's last kernel read, so a kernel
   access performed in that cycle could take the RAM from the last tap. The
@@ -1230,12 +1247,15 @@ listed in *Greenstone-CFR interface*, section Differences between releases:
   the thresholds before the marked sample. The clusterers now load at the
   flush and at marks only, as section Settings and the mark states.
 
-Three flow changes move the layout of ``cfr`` as well. The clusterers leave
+Four flow changes move the layout of ``cfr`` as well. The clusterers leave
 the pass regions, and the pool's capture registers are held at the middle of
-the core (section Floorplan). Every path of a clock crossing gets its own
-copies of the gates from the launching register to the capturing one before
-hold repair (section Hold repair). Outline, pins, port budgets and supply pins
-stay those of release 2.0. Run 19 signed off ``cfr`` from these sources.
+the core (section Floorplan). Every gate on a path of a clock crossing gets a
+copy of its own before hold repair (section Hold repair). Each SRAM clock gate
+may take a short chain of delay buffers, so that its macro pin lands among the
+registers' arrivals (section Clock tree). Outline, pins, port budgets and
+supply pins stay those of release 2.0. Run 19 signed off ``cfr`` from the
+sources after release 2.0 with the first three changes, and run 21 signed off
+release 2.1.
 
 Derivative ``cfr_pool8``
 ------------------------
@@ -1485,8 +1505,7 @@ field ``CAP[31:24]`` to 0x03 (section Floorplan, RTL freeze). A later change to
 ``rtl/`` needs a reason from a report, a review finding or a failing test,
 written in its commit. The full pass of run 18 called for no RTL
 change. Two changes came after the first synthesis and before the freeze,
-both corrections of faults that ``cfr`` shares (section Changes after release
-2.0).
+both corrections of faults that ``cfr`` shares (section Release 2.1).
 
 Verification
 ------------
