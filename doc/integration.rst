@@ -100,25 +100,28 @@ at 100 MHz.
 
 The neighbours are assumed to reach their registers 350 ps after their clock
 pins, which is also the specification's limit for the block. The block's
-routed tree is shorter. The table compares the routed ``dsp_clk`` tree of run
-14, with the flow's own extraction, against that 350 ps.
+routed tree is shorter. The table gives the mean ``dsp_clk`` arrival at the
+163 port registers of each cell's routed layout of release 2.1, with the
+flow's own extraction, and the skew over every sink from the project's
+clock-tree check, against that 350 ps.
 
-======  ==========  ========  ===========================
-Corner  Insertion   Skew      Earlier than 350 ps by
-======  ==========  ========  ===========================
-SS      209.4 ps    27.3 ps   140.6 ps
-FF      131.5 ps    19.9 ps   218.5 ps
-======  ==========  ========  ===========================
+=============  ======  =====  ===============  ========  =======================
+Cell           Corner  Run    Port registers   Skew      Earlier than 350 ps by
+=============  ======  =====  ===============  ========  =======================
+``cfr``        SS      21     201.9 ps         25.0 ps   148.1 ps
+``cfr``        FF      21     129.0 ps         18.8 ps   221.0 ps
+``cfr_pool8``  SS      22     203.3 ps         32.2 ps   146.7 ps
+``cfr_pool8``  FF      22     128.4 ps         23.7 ps   221.6 ps
+=============  ======  =====  ===============  ========  =======================
 
-You should balance the block's ``dsp_clk`` pin in the SoC's tree with these
-insertion delays, so that the block's registers and the neighbours' are
+You should balance each block's ``dsp_clk`` pin in the SoC's tree with its
+cell's insertion delays, so that the block's registers and the neighbours' are
 clocked together. If the pin is balanced as a 350 ps sink instead, the block's
 edge comes early by the difference. The channel filter then loses that much of
 its 400 ps input budget, and the upconverter's capture registers need that
-much more hold margin on ``m_axis``. The whole sign-off run on run 14 read a
-mean ``dsp_clk`` arrival of 209.4 ps at SS and 131.7 ps at FF at the 163 port
-registers, on its own extraction, with none more than 8.5 ps from the mean.
-The Liberty models carry the same insertion as their clock tree paths.
+much more hold margin on ``m_axis``. The Liberty models carry the
+same insertion as their clock tree paths. Release 2.0's ``cfr`` (run 14) read
+209.4 ps at SS and 131.7 ps at FF at the same registers.
 
 Resets
 ------
@@ -523,22 +526,149 @@ The derivative ``cfr_pool8``
 ----------------------------
 
 ``cfr_pool8`` is the block with eight pulse generators, which applies one peak
-per 32 composite samples where ``cfr`` applies one per 64. It is not released
-yet: its RTL is frozen and its first full pass to GDS has been signed off as a
-whole (run 18), but its hand-off views have not been checked. For planning:
+per 32 composite samples where ``cfr`` applies one per 64. It is released for
+the first time in release 2.1 and is used as ``cfr`` is, with the differences
+below. Its figures come from run 22, its recorded sign-off, beside ``cfr``'s
+run 21. You build it with ``make CELL=cfr_pool8 finish`` and take its views
+from ``build/cfr_pool8/handoff/`` (``make CELL=cfr_pool8 handoff``), named
+after the cell, as listed under Hand-off views.
 
-- The die is 185.760 x 133.920 um (``cfr``: 179.712 x 129.600 um), with
-  the same 251 pins on the same sides, in the same order and on the same
-  layers, spread over the larger edges by the same rule.
-- The ports, their budgets, the SDC of both modes, the carrier latency of 631
-  cycles and every register but ``CAP`` (which reads 0x02200C08) are those of
-  ``cfr``. Software tells the cells apart by ``CAP[3:0]``.
-- Its workload draws 37.7 mW (run 18, an estimate), because both kernel RAMs are read
-  in every cycle while the pool is full.
-- Its own bump alignment worst for IR differs from ``cfr``'s, because the die
-  is larger (*Greenstone-CFR specification*, section Derivative ``cfr_pool8``).
-- You build it with ``make CELL=cfr_pool8 finish`` and its views with ``make
-  CELL=cfr_pool8 handoff``, named after the cell in ``build/cfr_pool8/handoff/``.
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 185.760 x 133.920 um (24,877 um2), against ``cfr``'s 179.712 x
+129.600 um, with the core 2.16 um inside it on every side. The 251 pins of its
+LEF have ``cfr``'s names, directions, uses, layers and order, pin for pin, on
+the same sides. The carrier pins keep their pitch of 0.864 um and are spread
+over the middle of the longer west and east edges by the same rule, and the
+north and south pins likewise, so each pin sits at another place than on
+``cfr``. ``dsp_clk`` is at the middle of the north edge in both cells.
+
+The supply pins ``VDD`` (power) and ``VSS`` (ground) follow ``cfr``'s pattern
+of 1.6 um straps every 5.4 um for each rail, with the two rails interleaved.
+In the LEF each rail has its M9 straps across the whole die height as pins
+(33 of ``VDD`` and 34 of ``VSS``, against 32 and 33 on ``cfr``), and the ends
+of its M8 straps at the west and east edges (24 straps of each rail, against
+23). The SoC's bumps meet the M9 straps as section Power describes.
+
+Registers and function
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every register, field, address, reset value and access is ``cfr``'s except
+``CAP``, which reads 0x03200C08 (``CAP[3:0]`` = 8, the pool size) where
+``cfr`` reads 0x03200C04. Software tells the cells apart by ``CAP[3:0]`` and
+the releases by ``CAP[31:24]`` (*Greenstone-CFR interface*, section Cells).
+The ports, their budgets, the SDC of both modes, the carrier latency of 631
+cycles and the draining bound of ``STATUS.IDLE`` are ``cfr``'s. With the pool
+kept full, the counters of applied peaks advance twice as fast, and both
+kernel RAMs are read in every cycle.
+
+Clock tree
+~~~~~~~~~~
+
+Balance the derivative's ``dsp_clk`` pin with its own figures from section
+Clocks: a mean arrival at the port registers of 203.3 ps at SS and 128.4 ps at
+FF (run 22), 1.4 ps later and 0.6 ps earlier than ``cfr``'s. The project's
+clock-tree check over every sink reads:
+
+=============  =====  ======  ==============  ============  ========
+Cell           Run    Corner  Mean insertion  Latest sink   Skew
+=============  =====  ======  ==============  ============  ========
+``cfr``        21     SS      219.7 ps        233.3 ps      25.0 ps
+``cfr``        21     FF      138.9 ps        147.5 ps      18.8 ps
+``cfr_pool8``  22     SS      222.2 ps        243.4 ps      32.2 ps
+``cfr_pool8``  22     FF      138.8 ps        154.0 ps      23.7 ps
+=============  =====  ======  ==============  ============  ========
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The derivative takes the same bump array and mesh as ``cfr`` (section Power).
+Its own alignments were run on the layout of run 22, each as an ``ir`` run of
+the sign-off command, and the block is signed off at the first row, which
+reads the most drop among them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - alignment (one VDD bump from the die centre)
+     - bumps on the die (VDD, VSS)
+     - VDD drop
+     - VSS drop
+   * - +5.5, -25.0 um, signed off
+     - 6, 12
+     - 10.2 mV, 1.46%, at ``u_dl1``
+     - 5.2 mV, 0.74%
+   * - -5.0, -25.0 um
+     - 6, 12
+     - 10.1 mV, 1.45%, at ``u_dl2``
+     - 5.2 mV, 0.74%
+   * - -22.0, 0.0 um
+     - 12, 6
+     - 4.7 mV, 0.67%
+     - 8.1 mV, 1.16%, at ``u_dl1``
+   * - +22.5, 0.0 um
+     - 12, 6
+     - 4.8 mV, 0.68%
+     - 7.8 mV, 1.12%, at ``u_dl2``
+   * - +10.0, -19.0 um
+     - 12, 12
+     - 6.6 mV, 0.94%
+     - 5.3 mV, 0.76%
+   * - -25.0, +8.0 um
+     - 12, 9
+     - 5.8 mV, 0.83%
+     - 7.2 mV, 1.03%
+   * - -12.5, -12.5 um, grid centred on the die
+     - 12, 12
+     - 5.9 mV, 0.85%
+     - 5.8 mV, 0.83%
+
+Every alignment stays within the 3% limit on both rails. The workload draws
+37.5 mW in the derivative (run 22) against 35.4 mW in ``cfr`` (run 21). Each
+cell runs its own cases, and in the derivative's the pool is kept full, so
+both kernel RAMs are read in every cycle. The table gives the power by class
+(``make power-classes``). Like every power and IR figure here, these are
+estimates, because the SRAM views are typical only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - class (estimates)
+     - ``cfr``, run 21
+     - ``cfr_pool8``, run 22
+   * - workload power, total
+     - 35.42 mW
+     - 37.54 mW
+   * - SRAM views, of them the two kernel RAMs
+     - 2.91 mW, 1.14 mW
+     - 3.78 mW, 1.98 mW
+   * - SRAM power fixed per macro
+     - 8.50 mW
+     - 8.50 mW
+   * - clock gates and tree buffers
+     - 2.90 mW
+     - 2.98 mW
+   * - registers, of them the pool's
+     - 6.80 mW, 0.75 mW
+     - 7.31 mW, 1.02 mW
+   * - hold repair buffers, timing repair buffers
+     - 0.08 mW, 2.10 mW
+     - 0.06 mW, 2.17 mW
+   * - predictors' logic
+     - 11.01 mW
+     - 11.21 mW
+   * - other logic: the combinational cells of every other unit, and the
+       spare cells
+     - 1.12 mW
+     - 1.53 mW
+
+The derivative draws 2.1 mW more: 0.85 mW in the kernel RAMs, which it reads
+twice as often, 0.27 mW in the pool's registers, 0.40 mW in the other logic,
+which holds the four more generators, and the rest spread over the clock, the
+predictors and the repair buffers. Eight derivatives would draw about 0.30 W.
 
 What the SoC must provide
 -------------------------
@@ -566,7 +696,10 @@ Hand-off views
 ``make handoff`` writes the views of the routed layout into
 ``build/cfr/handoff/``. It reads what the flow left in ``build/cfr/finish/`` and stops
 if the layout has not been finished, and it runs ``make check-handoff`` and
-``make check-models`` on what it wrote.
+``make check-models`` on what it wrote. ``make CELL=cfr_pool8 handoff`` does the
+same for the derivative in ``build/cfr_pool8/``, and its files carry the cell's
+name in place of ``cfr`` (``cfr_pool8_func_ss.lib``). The table names the files
+of ``cfr``.
 
 .. list-table::
    :header-rows: 1
@@ -613,7 +746,8 @@ Their port budgets count from the clock arrival at one named register, the one
 nearest the mean arrival at SS, and serve both corners. Each Liberty model was
 written in a session of its own, with one corner's libraries loaded, so the
 fast models hold the fast delays. The library is named after the mode and
-corner (``cfr_func_ss``), and the cell is ``cfr`` in every one.
+corner (``cfr_func_ss``), and the cell is named after the block (``cfr`` or
+``cfr_pool8``) in every one.
 
 In ``func`` the scan ports are cut, so the func models hold no arc on
 ``scan_in`` or ``scan_out``. Time scan shift at 100 MHz with the shift models,
@@ -709,40 +843,67 @@ hold uncertainty of ``dsp_clk`` (8 ps) fails.
 Results
 ~~~~~~~
 
-The figures below come from ``make handoff`` on the routed layout of run 14.
-Every difference is the model's slack less the block's, and the largest of
-each bus is given. The port and clock wires that the tolerance names were
-measured on run 8's layout. Release 1.0's models (run 9) differed by at most
-1.6 ps.
+The figures below come from ``make handoff`` and ``make CELL=cfr_pool8
+handoff`` in run 23, which rebuilt the layouts of runs 21 and 22 from a fresh
+clone of release 2.1's commit. Runs 21 and 22 read the same largest
+differences. Every difference is the model's slack less the block's, and the
+largest of each bus is given. The port and clock wires that the tolerance
+names were measured on run 8's layout. Release 2.0's models (run 14) differed
+by at most 2.2 ps, and release 1.0's (run 9) by at most 1.6 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 34 34
+   :widths: 14 12 12 31 31
 
-   * - view
+   * - cell
+     - view
      - timed ports
      - largest setup difference
      - largest hold difference
-   * - func SS
+   * - ``cfr``
+     - func SS
      - 212
      - -2.2 ps (``apb_prdata``)
      - -1.2 ps (``apb_prdata``)
-   * - func FF
+   * - ``cfr``
+     - func FF
      - 212
-     - -1.0 ps (``apb_prdata``)
-     - -0.9 ps (``apb_prdata``)
-   * - shift SS
+     - -1.2 ps (``apb_prdata``)
+     - -0.3 ps (``apb_paddr``)
+   * - ``cfr``
+     - shift SS
      - 244
      - -2.2 ps (``apb_prdata``)
      - -1.2 ps (``apb_prdata``)
-   * - shift FF
+   * - ``cfr``
+     - shift FF
      - 244
-     - -1.0 ps (``apb_prdata``)
-     - -0.9 ps (``apb_prdata``)
+     - -1.2 ps (``apb_prdata``)
+     - +0.6 ps (``scan_in``)
+   * - ``cfr_pool8``
+     - func SS
+     - 212
+     - -1.8 ps (``apb_prdata``)
+     - -1.6 ps (``apb_prdata``)
+   * - ``cfr_pool8``
+     - func FF
+     - 212
+     - -1.5 ps (``s_axis_tvalid``)
+     - +1.2 ps (``s_axis_tvalid``)
+   * - ``cfr_pool8``
+     - shift SS
+     - 244
+     - -1.8 ps (``apb_prdata``)
+     - -1.6 ps (``apb_prdata``)
+   * - ``cfr_pool8``
+     - shift FF
+     - 244
+     - -1.5 ps (``s_axis_tvalid``)
+     - +1.2 ps (``s_axis_tvalid``)
 
 The other ports of the 247 data ports (``apb_paddr[0]`` and ``apb_paddr[1]``,
 ``scan_en``, and in func the scan ports) are timed in neither session. The
-reset inputs agree within 0.7 ps once their latency is added. With the derate
+reset inputs agree within 0.9 ps once their latency is added (run 23). With the derate
 left out of the model session, the outputs' slacks came out 17 to 48 ps too
 good at SS while the inputs stayed within 1 ps. This shows that the
 clock-to-output arcs are nominal and the check arcs are not.

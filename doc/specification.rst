@@ -737,27 +737,28 @@ east edges. The floorplan routes as planned. Global routing of run 3 ended with
 no overflow, with M4 the busiest layer at 33% and the tightest gcell at 96% of
 what detailed routing can fill. Runs 5 and 7 routed with no overflow and no
 router violation, and so did run 9 with the spare cells and the denser grid,
-and run 14 with the pass regions, and runs 18 and 19 with the clusterers'
-boxes and the capture registers' square.
+and run 14 with the pass regions, runs 18 and 19 with the clusterers'
+boxes and the capture registers' square, and runs 21 and 22 of release 2.1.
 
 .. figure:: images/cfr_units.png
    :width: 100%
 
-   Placement of run 19 by unit, with the spare cells (``make unit-picture``).
+   Placement of run 21 (release 2.1) by unit, with the spare cells (``make
+   unit-picture``).
 
-The placement of run 19 follows the data flow in the passes. The input stage's
+The placement of run 21 follows the data flow in the passes. The input stage's
 registers sit on the west edge, pass one's predictor fills the west region
 with its delay-line logic beside ``u_dl1``, pass two's predictor fills the east
 region with its delay-line logic beside ``u_dl2``, and each clusterer sits in
 its box at the pool's edge. In the middle the register file and the bridge lie
 next to the APB pins, the solver around the lag table and down into the gap
-between the kernel RAMs, and the pool west and east of the kernel RAMs, with
-its tap products north-west of ``u_krn0``. In release 2.0 (run 14) the pool
-filled the gap. A box for the tap products around the kernel RAMs put them back
+between the kernel RAMs, and the pool west and east of the kernel RAMs and
+north of the gap. In release 2.0 (run 14) the pool filled the gap. A box for the tap products around the kernel RAMs put them back
 there but missed setup at placement by 10.3 ps, so it was not taken (record
-r19_cfr_head). The layout carries 501.6 mm of wire, against 486.2 mm in release
-2.0 and 444.8 mm in release 1.0, because the scan chains follow the clock
-leaves (section Hold repair) and the clusterers sit at the pool's edges.
+r19_cfr_head). The layout of run 21 carries 485.7 mm of wire, against
+501.6 mm in run 19, 486.2 mm in release 2.0 and 444.8 mm in release 1.0. The
+growth over release 1.0 comes from the scan chains, which follow the clock
+leaves (section Hold repair), and the clusterers at the pool's edges.
 
 Clock tree
 ----------
@@ -979,9 +980,10 @@ Static IR drop must stay at or below 3% of the supply on each rail, at the
 workload's power. This is the block's own share. The drop in the SoC's bumps,
 package and mesh above the pads adds to it.
 
-The workload drew 35.95 mW in the whole sign-off of release 2.0 (run 14), of
-which 11.4 mW is in the SRAMs (2.9 mW from their Liberty views and the
-specification's 8.5 mW). Release 1.0 drew 49.5 mW (run 9), of which 13.9 mW
+The workload draws 35.42 mW in the whole sign-off of release 2.1 (run 21), of
+which 11.4 mW is in the SRAMs (2.9 mW from their Liberty views and the 8.5 mW
+fixed per macro: 2 mW for each of the four larger SRAMs and 0.5 mW for the lag
+table). Release 2.0 drew 35.95 mW (run 14). Release 1.0 drew 49.5 mW (run 9), of which 13.9 mW
 came from the SRAM views with a free-running clock. Like every power and IR
 figure here these are estimates, because the SRAM views are typical only.
 The record of run 14 gives the power by class before and after.
@@ -1254,8 +1256,9 @@ copy of its own before hold repair (section Hold repair). Each SRAM clock gate
 may take a short chain of delay buffers, so that its macro pin lands among the
 registers' arrivals (section Clock tree). Outline, pins, port budgets and
 supply pins stay those of release 2.0. Run 19 signed off ``cfr`` from the
-sources after release 2.0 with the first three changes, and run 21 signed off
-release 2.1.
+sources after release 2.0 with the first three changes, runs 21 and 22 recorded
+the sign-off of both cells of release 2.1, and run 23 rebuilt both from a fresh
+clone of the release commit, signed them off and passed the release bars.
 
 Derivative ``cfr_pool8``
 ------------------------
@@ -1285,8 +1288,8 @@ depend on the pool size, because the last pulse of either pass still ends by
 slot m_s + 92.
 
 The testbench runs the same twelve runs on the derivative with cases that the
-model generates for eight generators (``tests/cases/pool8``). Run 18's whole
-sign-off read these figures:
+model generates for eight generators (``tests/cases/pool8``). The whole
+sign-offs of release 2.1 (runs 21 and 22) read these figures:
 
 =====================================  ==============  ==============
 Figure                                 ``cfr``         ``cfr_pool8``
@@ -1307,31 +1310,33 @@ Size
 ~~~~
 
 The derivative's first synthesis (run 16) took release 2.0's RTL with
-``POOL_SIZE`` at 8, and run 18 took the frozen RTL. The table gives both beside
-``cfr`` from the frozen RTL (run 19), with cell areas by the LEF outlines.
+``POOL_SIZE`` at 8, and run 22 took release 2.1's RTL. The table gives both
+beside ``cfr`` of release 2.1 (run 21), with cell areas by the LEF outlines.
 
 ==============  ==============  ==============  ==============
 Unit            ``cfr``,        ``cfr_pool8``,  ``cfr_pool8``,
-                run 19          run 16          run 18
+                run 21          run 16          run 22
 ==============  ==============  ==============  ==============
-``u_solver``    19,831          20,185          20,218
+``u_solver``    19,738          20,185          20,145
 ``u_pred1``     16,626          16,710          16,843
 ``u_pred2``     16,626          16,710          16,843
-``u_pool``      14,419          18,729          18,581
-``u_regs``      1,899           1,930           1,848
-``u_clus1``     1,391           1,336           1,331
-``u_clus2``     1,391           1,361           1,358
-top level       1,133           1,079           1,109
-others          2,082           2,172           2,131
-total           75,398          80,212          80,262
+``u_pool``      14,287          18,729          18,888
+``u_regs``      1,922           1,930           1,874
+``u_clus1``     1,380           1,336           1,333
+``u_clus2``     1,379           1,361           1,366
+top level       1,161           1,079           1,079
+others          2,063           2,172           2,145
+total           75,182          80,212          80,516
 registers       9,885           10,701          10,701
-cell area       10,427 um2      11,004 um2      11,020 um2
+cell area       10,396 um2      11,004 um2      11,045 um2
 ==============  ==============  ==============  ==============
 
-The four more generators add 4,162 cells to the pool, about 1,040 a generator,
+The four more generators add 4,601 cells to the pool, about 1,150 a generator,
 and 816 registers. The derivative has 110 clock gates, 16 more than ``cfr``,
 because each generator's two descriptors each have a booking gate and a weight
-gate: 44 register gates over 2,586 flip-flops, and the five SRAM gates.
+gate: 44 register gates over 2,586 flip-flops, and the five SRAM gates. The
+totals count five cells more than the sign-off's ``synth_cells`` (75,177 and
+80,511), which leaves out the constant drivers.
 
 Outline
 ~~~~~~~
@@ -1370,7 +1375,7 @@ square of 13.0 um at the middle of the core.
 .. figure:: images/cfr_pool8_units.png
    :width: 100%
 
-   Placement of run 18 by unit, with the spare cells (``make CELL=cfr_pool8
+   Placement of run 22 by unit, with the spare cells (``make CELL=cfr_pool8
    unit-picture``).
 
 The placement follows the data flow: pass one's predictor fills the west
@@ -1393,59 +1398,108 @@ Clock tree
 
 The tree is built as in section Clock tree. It clocks 816 more registers than
 ``cfr``'s on a die 6.0 um wider and 4.3 um taller, and the project's check on
-the routed layout of run 18 reads:
+the routed layouts of run 22 (release 2.1) and run 18 reads:
 
-===========  ======  ==============  ============  ========
-Clock        Corner  Mean insertion  Latest sink   Skew
-===========  ======  ==============  ============  ========
-``dsp_clk``  SS      223.9 ps        237.4 ps      53.7 ps
-``dsp_clk``  FF      140.2 ps        148.7 ps      34.6 ps
-===========  ======  ==============  ============  ========
+===========  ======  =====  ==============  ============  ========
+Clock        Corner  Run    Mean insertion  Latest sink   Skew
+===========  ======  =====  ==============  ============  ========
+``dsp_clk``  SS      22     222.2 ps        243.4 ps      32.2 ps
+``dsp_clk``  FF      22     138.8 ps        154.0 ps      23.7 ps
+``dsp_clk``  SS      18     223.9 ps        237.4 ps      53.7 ps
+``dsp_clk``  FF      18     140.2 ps        148.7 ps      34.6 ps
+===========  ======  =====  ==============  ============  ========
 
-The skew comes from ``u_dl2``'s clock pin, which arrives at 174.5 ps at SS
-against 208.1 ps at its leaf: no tree net within 50 um of its gate brought it
-nearer. The other four SRAM pins arrive 3 ps late to 8 ps early against their
-leaves at both corners.
+In run 18 the skew came from ``u_dl2``'s clock pin, which arrived at 174.5 ps
+at SS against 208.1 ps at its leaf, because no tree net within 50 um of its
+gate brought it nearer. In run 22 ``u_dl2``'s gate hangs on its leaf through
+two delay buffers (section Clock tree), and the SRAM pins arrive at 213.0 to
+223.7 ps at SS, inside the registers' 211.2 to 243.4 ps. At FF the earliest
+(``u_dl1``, 130.3 ps) comes 0.3 ps before the earliest register. The skew is
+thus set by the register leaves at both corners.
 
 Sign-off figures
 ~~~~~~~~~~~~~~~~
 
-The whole sign-off of run 18 (``make CELL=cfr_pool8 signoff-record``) gave
-SIGNOFF PASS: every check passed in both modes at SS, TT and FF, with the
-derivative's goals, and it wrote its figures to ``runs/signoff.csv``, which
-later whole runs of the derivative are held to. The project's own checks
-passed on the same layout. Paths through the SRAMs, the power and the IR drop
-rest on the SRAMs' typical-only views and are estimates.
+The whole sign-off of run 22 (``make CELL=cfr_pool8 signoff-record``) gave
+SIGNOFF PASS: every check passed in both modes at SS, TT and FF, with every
+goal of the derivative's limits, the outline goal of at most 24,877 um2 among
+them, and it wrote its figures to ``runs/signoff.csv``, which later whole runs
+of the derivative are held to. The project's own checks passed on the same
+layout, and the equivalence checker proved its routed netlist equal to the RTL.
+Paths through the SRAMs, the power and the IR drop rest on the SRAMs'
+typical-only views and are estimates.
 
 ======================================  ==========================================
-Figure                                  Run 18
+Figure                                  Run 22
 ======================================  ==========================================
-setup WNS, ``func`` at SS               +32.7 ps (into pass one's composite sum)
-hold WNS, ``func`` at FF                +9.7 ps (a scan input in the solver)
-setup WNS, ``shift`` at SS              +732.9 ps (a request word of the bridge)
-clusterer loop, placed                  +189.1 ps at SS, +568.7 ps at FF
-clusterer loop, routed                  +262.6 ps at SS, +626.8 ps at FF
-workload power                          37.74 mW, of which 12.29 mW in the SRAMs
-IR drop at the signed-off alignment     1.46% on VDD at ``u_dl1``, 0.71% on VSS
-cell area, routed utilization           12,634 um2, 60.5%
-SLVT share                              24.0%
-hold cells, timing repair cells         1,738, 3,853
-wire length                             518,900 um, no router violation
+setup WNS, ``func`` at SS               +33.8 ps (in the solver)
+hold WNS, ``func`` at FF                +9.5 ps
+setup WNS, ``shift`` at SS              +735.4 ps (a held write data bit of the
+                                        bridge, a bounded crossing)
+clusterer loop, placed                  +177.8 ps at SS, +563.1 ps at FF
+clusterer loop, routed                  +271.0 ps at SS, +630.1 ps at FF
+workload power                          37.54 mW, of which 12.28 mW in the SRAMs
+IR drop at the signed-off alignment     1.457% on VDD at ``u_dl1``, 0.74% on VSS
+die area                                24,877 um2 (goal at most 24,877 um2)
+cell area, routed utilization           12,618 um2, 60.5%
+SLVT share                              23.9%
+hold cells, timing repair cells         1,790, 4,213
+wire length                             513,300 um, no router violation
 coverage, testbench alone               99.4% of lines, 98.2% of branches
-mutants, both benches                   30 of 30 and 20 of 20 (27 and 19 with the
+mutants, both benches                   30 of 30 and 20 of 20 (27 of 30 and 19 of 20 with the
                                         testbench alone)
 ======================================  ==========================================
 
-The derivative draws 37.74 mW against ``cfr``'s 35.56 mW at the head (run 19).
-The kernel RAMs' views draw 1.99 mW against 1.14 mW, because they are read in
-every cycle while the pool is full, and the pool's registers 1.03 mW against
-0.76 mW (``make power-classes``). Every figure meets its target, and the derivative's limits
-hold no outline goal yet.
+Against ``cfr``
+~~~~~~~~~~~~~~~
+
+The table sets the derivative of release 2.1 (run 22) beside ``cfr`` of
+release 2.1 (run 21). Both are built by the same flow, each with its own
+floorplan settings and bump alignment. The power classes come from ``make
+power-classes`` on each run's whole sign-off and the workload of each cell's
+own cases, in which the derivative's kernel RAMs are read in every cycle while
+the pool is full. They are estimates.
+
+==========================================  ====================  ====================
+Figure                                      ``cfr``, run 21       ``cfr_pool8``, run 22
+==========================================  ====================  ====================
+synthesized cells, of them in ``u_pool``    75,182, 14,287        80,516, 18,888
+routed cell area (standard cells)           11,841 um2            12,618 um2
+routed utilization                          61.2%                 60.5%
+die area                                    23,291 um2            24,877 um2
+wire length                                 485,670 um            513,300 um
+timing repair cells                         4,043                 4,213
+hold cells                                  1,778                 1,790
+SLVT share of cells                         26.2%                 23.9%
+clusterer loop placed, SS and FF            +140.5, +530.0 ps     +177.8, +563.1 ps
+clusterer loop routed, SS and FF            +252.8, +628.9 ps     +271.0, +630.1 ps
+``dsp_clk`` mean insertion, SS and FF       219.7, 138.9 ps       222.2, 138.8 ps
+``dsp_clk`` latest sink, SS and FF          233.3, 147.5 ps       243.4, 154.0 ps
+``dsp_clk`` skew, SS and FF                 25.0, 18.8 ps         32.2, 23.7 ps
+mean arrival at port registers, SS and FF   201.9, 129.0 ps       203.3, 128.4 ps
+workload power, total                       35.42 mW              37.54 mW
+SRAM views, of them the kernel RAMs         2.91, 1.14 mW         3.78, 1.98 mW
+SRAM power fixed per macro                  8.50 mW               8.50 mW
+clock gates and tree buffers                2.90 mW               2.98 mW
+registers, of them the pool's               6.80, 0.75 mW         7.31, 1.02 mW
+hold and timing repair buffers              0.08, 2.10 mW         0.06, 2.17 mW
+predictors' logic                           11.01 mW              11.21 mW
+other logic                                 1.12 mW               1.53 mW
+==========================================  ====================  ====================
+
+The cells by unit are in section Size. The loop slack, clock tree, hold cell,
+SLVT and utilization figures come from the project's own checks on each run's
+layout, the port register arrival, area, wire and power from the whole
+sign-off.
+
+Bump alignment
+~~~~~~~~~~~~~~
 
 The bump alignments were searched again on this die (design review R33), on a
 grid of 0.5 um over one pitch, for those that leave each SRAM farthest from a
-bump of either rail. The derivative is signed off at the first row of the
-table. Each other row is an ``ir`` run of its own on the layout of run 18.
+bump of either rail. Each row is an ``ir`` run of its own on the layout of
+run 22, and the first row is the alignment of the sign-off configuration,
+which reads the most drop of every rail and alignment.
 
 .. list-table::
    :header-rows: 1
@@ -1459,42 +1513,44 @@ table. Each other row is an ``ir`` run of its own on the layout of run 18.
    * - VDD farthest from ``u_dl1``, signed off
      - +5.5, -25.0
      - 6, 12
-     - 10.2 mV, 1.46%, at ``u_dl1``
-     - 5.0 mV, 0.71%
+     - 10.2 mV, 1.457%, at ``u_dl1``
+     - 5.2 mV, 0.74%
    * - VDD farthest from ``u_dl2``
      - -5.0, -25.0
      - 6, 12
-     - 10.2 mV, 1.46%, at ``u_dl2``
-     - 5.1 mV, 0.73%
+     - 10.1 mV, 1.446%, at ``u_dl2``
+     - 5.2 mV, 0.74%
    * - VSS farthest from ``u_dl1``
      - -22.0, 0.0
      - 12, 6
-     - 5.0 mV, 0.71%
+     - 4.7 mV, 0.67%
      - 8.1 mV, 1.16%, at ``u_dl1``
    * - VSS farthest from ``u_dl2``
      - +22.5, 0.0
      - 12, 6
-     - 5.0 mV, 0.72%
-     - 7.9 mV, 1.13%, at ``u_dl2``
+     - 4.8 mV, 0.68%
+     - 7.8 mV, 1.12%, at ``u_dl2``
    * - VDD farthest from ``u_krn0``
      - +10.0, -19.0
      - 12, 12
-     - 6.1 mV, 0.87%
-     - 5.1 mV, 0.73%
+     - 6.6 mV, 0.94%
+     - 5.3 mV, 0.76%
    * - VDD farthest from ``u_lag``
      - -25.0, +8.0
      - 12, 9
-     - 5.7 mV, 0.82%
-     - 7.0 mV, 1.01%
+     - 5.8 mV, 0.83%
+     - 7.2 mV, 1.03%
    * - grid centred on the die
      - -12.5, -12.5
      - 12, 12
-     - 5.5 mV, 0.78%
-     - 5.6 mV, 0.80%
+     - 5.9 mV, 0.85%
+     - 5.8 mV, 0.83%
 
-Every alignment stays within the 3% limit. The two alignments that leave a
-delay line's SRAM farthest from a VDD bump mirror each other and read the same
-10.2 mV (1.462% and 1.463%), and the derivative is signed off at the first.
+Every alignment stays within the 3% limit. On run 18's layout the two
+alignments that leave a delay line's SRAM farthest from a VDD bump read
+1.462% and 1.463%, and the derivative was signed off at the one that read
+less. On run 22's layout the alignment of the sign-off configuration reads
+1.457% and its mirror 1.446%, so the configuration stands.
 
 RTL freeze
 ~~~~~~~~~~
@@ -1503,8 +1559,8 @@ The derivative's RTL was frozen at commit da2a1ee, which both cells share, and
 is frozen for release 2.1 at commit 3c8cb6f, which changes only the release
 field ``CAP[31:24]`` to 0x03 (section Floorplan, RTL freeze). A later change to
 ``rtl/`` needs a reason from a report, a review finding or a failing test,
-written in its commit. The full pass of run 18 called for no RTL
-change. Two changes came after the first synthesis and before the freeze,
+written in its commit. The full pass of run 18 and the release runs 21 and 22
+called for no RTL change. Two changes came after the first synthesis and before the freeze,
 both corrections of faults that ``cfr`` shares (section Release 2.1).
 
 Verification
@@ -1562,12 +1618,14 @@ port-level test can see, and the extra draws with other seeds, are given in
 *Testbench*, sections Mutants that no test can catch and Mutants answered with
 tests.
 
-At the head the coverage and mutant figures of ``cfr`` are those of run 19
+In release 2.1 the coverage and mutant figures of ``cfr`` are those of run 21
 (99.4% of lines and 98.2% of branches with the testbench alone; 29 of 30 and
-20 of 20 mutants with both benches, 26 and 18 with the testbench alone), and the
-two extra draws were worked out: ``--seed 2`` catches
-28 of 30 and 19 of 20 and ``--seed 3`` 27 of 30 and 19 of 20 with both benches,
-and *Testbench* gives the reason for each survivor.
+20 of 20 mutants with both benches, 26 and 18 with the testbench alone), as in
+run 19. The two extra draws were worked out on the sources of run 19:
+``--seed 2`` catches 28 of 30 and 19 of 20 and ``--seed 3`` 27 of 30 and 19 of
+20 with both benches, and *Testbench* gives the reason for each survivor. They
+were not run again on the release 2.1 RTL, which differs from run 19's only in
+the release field.
 
 The RTL's own assertions hold from any start. They skip the first four edges
 after a reset, while ``rst_n`` still holds the synchronizer's start value, and
@@ -1580,7 +1638,10 @@ output after reset, with the release 2.0 gates in. The equivalence checker
 proved the placed netlist of run 3 equal to the RTL, from a reset of both
 domains (run 4), and proves the placed netlist of every CI run. It also proved
 the routed netlists of runs 8, 9 and 14, the last two with the spare cells and
-run 14 with the 94 clock gates. The router reports no violation. The whole
+run 14 with the 94 clock gates, and ``make signoff`` proves the routed netlist
+of each cell: runs 21 and 22 in 83 s and 54 s, with the crossing copies and
+the SRAM gates' delay buffers in. The router reports no violation. The whole
 sign-off of run 14 passed all twelve runs of the testbench on the synthesized
 and final netlists, timing on its own extraction in both modes at SS, TT and
-FF, DRC and LVS, and every goal of release 2.0.
+FF, DRC and LVS, and every goal of release 2.0, and those of runs 21 and 22
+passed the same for each cell of release 2.1 with its own goals.

@@ -273,7 +273,8 @@ Not checked
 -----------
 
 The hand-off views were written and checked from the flow's own extraction,
-as in every release. The DRC deck ran on its own draw of 47 of the die's 234
-windows in each cell, and release 1.0's 13 windows that no draw has reached
-stay unchecked. The SRAMs are empty cells in the GDS. Power, IR drop and the
+as in every release. The DRC deck ran on its own draw of the die's windows,
+47 of 234 on ``cfr`` and 54 of 266 on ``cfr_pool8`` (as read again in run 23),
+and release 1.0's 13 windows of ``cfr`` that no draw has reached stay
+unchecked. No further draws were run on either layout. The SRAMs are empty cells in the GDS. Power, IR drop and the
 paths through the SRAMs rest on their typical-only views and are estimates.
