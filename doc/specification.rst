@@ -9,8 +9,8 @@ eight times the carrier rate, groups them into clusters, solves for cancelling
 weights and subtracts weighted pulses from each carrier. It does this twice,
 and the second pass works on the output of the first. The block is hardened
 flat on ASAP7 as the level ``cfr`` with the top module ``cfr``. Synthesis maps
-it to 75,090 cells with four pulse generators (run 14), and it holds five SRAM
-macros. The same RTL also gives the cell ``cfr_pool8``, with eight pulse
+it to 75,177 cells with four pulse generators in release 2.1 (run 21), and it
+holds five SRAM macros. The same RTL also gives the cell ``cfr_pool8``, with eight pulse
 generators, which section Derivative ``cfr_pool8`` describes.
 
 Everything that can be seen at the ports and registers is given in
@@ -867,6 +867,12 @@ The tightest paths at SS run into the solver's diagonal and complex products
 repair now closes the longer wires between the pass regions and the middle with
 faster cells.
 
+Release 2.1 (run 21) reads +18.9 ps of setup at SS and +10.0 ps of hold at FF,
++252.8 ps at SS and +628.9 ps at FF on the routed clusterer loop, and an SLVT
+share of 26.2%. Its tightest path at SS runs from ``u_pred1.nco_freq[0]`` into
+the NCO's phase accumulator (record r21_release21), and section Derivative
+``cfr_pool8``, Against ``cfr``, gives its other figures.
+
 Hold repair
 ~~~~~~~~~~~
 
@@ -933,7 +939,8 @@ the release 2.0 goal is at most 2,600.
      -
 
 In run 14 the clock tree stage added 1,404 of them, global routing 466 and the
-routed repair 14. The ``pclk`` chains are less than half as long because each
+routed repair 14. In run 21 (release 2.1) they added 1,328, 426 and 24, 1,778
+in all. The ``pclk`` chains are less than half as long because each
 cell gives more delay. The ``dsp_clk`` scan inputs need a tenth as many, because
 most shift paths now stay on one leaf. The other ``dsp_clk`` data inputs rose
 from 89 to 143, 74 of them into pass two's predictor.
