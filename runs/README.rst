@@ -44,6 +44,10 @@ Run    RTL         Stage reached        WNS (ps)   TNS (ps)      Hold (ps)  Over
 21     3c8cb6f     GDS, SIGNOFF PASS    +13.7      0             +10.2      0         0      13,439        r21_release21
 22     3c8cb6f     cfr_pool8: GDS,      +23.6      0             +9.9       0         0      14,222        r21_release21
                    SIGNOFF PASS
+23     3c8cb6f     GDS, SIGNOFF PASS,   +13.7      0             +10.2      0         0      13,439        r23_release21_release
+                   release bars (both   +23.6      0             +9.9       0         0      14,222
+                   cells, as runs 21
+                   and 22)
 =====  ==========  ===================  =========  ============  =========  ========  =====  ============  ==================
 
 Runs 1 and 2 report hold before the clock tree, which repairs it. From run 3 on, hold is
@@ -143,3 +147,9 @@ SS, +10.0 ps of hold at FF and 35.42 mW for ``cfr``, and ``make CELL=cfr_pool8
 signoff-record`` +33.8 ps, +9.5 ps and 37.54 mW for ``cfr_pool8``, whose locked
 outline goal passed. Both passed every check and wrote their figures to
 runs/signoff.csv, and the skew at SS fell to 25.0 ps and 32.2 ps.
+
+Run 23 is the release run of release 2.1: a fresh clone of commit 27c9f57 with an empty
+build folder, where ``make signoff`` passed every check of both cells with the record
+check holding all 21 figures of each to runs 21 and 22, and ``make release`` then passed
+the release bars and the hand-off checks of both. A second build of both cells from the
+head gave the same routed DEFs and netlists byte for byte (record r23_release21_release).

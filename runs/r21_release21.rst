@@ -276,5 +276,5 @@ The hand-off views were written and checked from the flow's own extraction,
 as in every release. The DRC deck ran on its own draw of the die's windows,
 47 of 234 on ``cfr`` and 54 of 266 on ``cfr_pool8`` (as read again in run 23),
 and release 1.0's 13 windows of ``cfr`` that no draw has reached stay
-unchecked. No further draws were run on either layout. The SRAMs are empty cells in the GDS. Power, IR drop and the
+unchecked. Run 23 ran four more draws of each cell on the same layouts. The SRAMs are empty cells in the GDS. Power, IR drop and the
 paths through the SRAMs rest on their typical-only views and are estimates.
