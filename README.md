@@ -9,9 +9,138 @@ with five SRAM macros, and is configured over APB. The same RTL also gives the d
 `cfr_pool8`, with eight pulse generators in place of four, for an SoC that needs twice the
 pulse throughput.
 
-![Routed layout](doc/images/cfr_routed_small.png)
+![Routed layout of cfr](doc/images/cfr_routed_small.png) ![Routed layout of cfr_pool8](doc/images/cfr_pool8_routed_small.png)
+
+## Release 2.1
+
+Release 2.1 holds both cells from one commit: `cfr` with four pulse generators, released
+again with two corrections as a drop-in replacement for release 2.0, and the derivative
+`cfr_pool8` with eight, in its first release. Both read 0x03 in `CAP[31:24]`, so software
+can tell release 2.1 from the releases whose faults it must avoid (*Greenstone-CFR
+integration notes*, section Errata). Release 2.1 is **signed off** for both cells. Its
+sources are commit 27c9f57 (RTL frozen at 3c8cb6f), and the records of its runs are in the
+commits after it, which change only documents, pictures and run records.
+
+From a fresh clone of 27c9f57 and an empty build folder, `make signoff` gave SIGNOFF PASS
+for both cells in both modes at SS, TT and FF with the locked limits, every goal met (the
+derivative's outline goal of at most 24,877 um2 among them) and the record check holding
+all 21 figures of each cell to runs 21 and 22, and every check of the project's own passed,
+the equivalence of both routed netlists with the RTL among them; `make release` then passed
+the release bars for both cells, and the hand-off views of both modes passed `make
+check-handoff` and `make check-models` for each (run 23, runs/r23_release21_release.rst). A
+second build from the head gave the same routed DEFs and netlists byte for byte. The
+records of release 2.1 begin at commit fff93b5 (runs 21 and 22), and the record of run 23
+is the commit that adds runs/r23_release21_release.rst.
+
+| target | specification | `cfr`, run 21 | `cfr_pool8`, run 22 |
+|---|---|---|---|
+| dsp_clk at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1017.25 ps | +18.9 ps setup slack (func); shift +749.2 ps | +33.8 ps (func); shift +735.4 ps |
+| hold at SS and FF, both modes | at least 0 | +10.0 ps at FF | +9.5 ps at FF |
+| clusterer loop setup slack, no exception | at least 0 at SS and FF | +252.8 ps SS, +628.9 ps FF routed; +140.5 ps, +530.0 ps placed | +271.0 ps, +630.1 ps routed; +177.8 ps, +563.1 ps placed |
+| dsp_clk insertion delay and skew, SRAM pins included | at most 350 ps, 80 ps | 233.3 ps latest, 25.0 ps skew at SS; 147.5 ps, 18.8 ps at FF | 243.4 ps, 32.2 ps at SS; 154.0 ps, 23.7 ps at FF |
+| carrier latency, the same for every beat | at most 640 cycles | 631 cycles, spread 0 | 631 cycles, spread 0 |
+| solver latency, window close to weights | at most 96 cycles (40 by the latency budget) | 33 to 36 cycles, 35 in the workload | 33 to 36 cycles, 35 in the workload |
+| pool size; peak interval; their product | `cfr` 4 to 8, at most 64; `cfr_pool8` 8, at most 32; at most 256 | 4; 64 cycles; 256 | 8; 32 cycles; 256 |
+| static IR drop per rail, bumps every 50 um, worst alignment | at most 3% | 1.54% VDD at the signed-off alignment, the worst of seven run; 1.26% VSS at the one worst for VSS (estimates) | 1.46% VDD at the signed-off alignment, the worst of seven; 1.16% VSS (estimates) |
+| SLVT share of cells | at most 35% | 26.2% | 23.9% |
+| outline | 1.4:1; `cfr` die at most 23,291 um2, `cfr_pool8` at most 24,877 um2 | 179.712 x 129.600 um, 23,291 um2 | 185.760 x 133.920 um, 24,877 um2 |
+| routing | M1 to M7 for signals | no overflow, no router violation | no overflow, no router violation |
+| workload power | `cfr` at most 44.5 mW (release 2.0 goal) | 35.42 mW (estimate) | 37.54 mW (estimate) |
+| hold repair cells | `cfr` at most 2,600 (release 2.0 goal) | 1,778 | 1,790 |
+| standard-cell area, routed utilization | `cfr` below release 1.0's 12,088 um2, 62.3% (release 2.0 goals) | 11,841 um2, 61.2% | 12,618 um2, 60.5% |
+| cells (planned about 52,000 for `cfr`) | estimate | 75,177 synthesized; 82,140 placed with the tree, repair, port buffers and 864 spare cells, fill and tap cells left out (run 23) | 80,511 synthesized; 87,903 placed (run 23) |
+
+The table's figures come from runs 21 and 22 (`make signoff-record` and `make
+CELL=cfr_pool8 signoff-record` on commit 27c9f57's sources, record
+runs/r21_release21.rst): the whole sign-off for timing, power, IR at the signed-off
+alignment, area, outline and routing, the bench for latencies and the pool, and the
+project's own checks for the loop slack, clock tree, SLVT share and hold cells. The other
+alignments are `ir` runs of their own on the same layouts. Figures on paths through the
+SRAMs, and the power and IR figures, rest on the typical-only SRAM views and are
+estimates. runs/README.rst lists every run and its record, and runs/signoff.csv holds the
+figures that every whole sign-off of each cell is held to.
+
+What changed against release 2.0:
+
+- `STATUS.IDLE` no longer rises in the cycle of the pool's last kernel read (erratum E1,
+  design review R32), and a strobe accepted soon after a realignment no longer switches the
+  clusterers' settings before its marked sample (erratum E2). `CAP[31:24]` reads 0x03.
+- The derivative `cfr_pool8` (`rtl/cfr_pool8.sv`): `cfr` with `POOL_SIZE` at 8 under a top
+  of its own name, so that an SoC can hold both cells, on an outline derived from its first
+  synthesis and locked as a goal. Every other RTL file is shared, and its ports, pin order,
+  clocks, modes, port budgets, memories and targets are `cfr`'s. Its twelve bench cases are
+  generated by the model for eight generators (tests/cases/pool8).
+- The clusterers sit at the pool's edges and the pool's capture registers at the middle of
+  the core, which cut the timing repair cells after the clusterers' registers from 566 to
+  113 (run 19).
+- Every gate on any path of a clock crossing is copied before hold repair, so no hold buffer
+  sits on a bounded crossing wire. The bridge's request kept 140 ps of its 1,017 ps in
+  `shift` in release 2.0 and keeps 749 ps now.
+- Each SRAM clock gate may take a chain of one to three delay buffers, so that its macro pin
+  lands among its registers' arrivals. One SRAM pin set the skew in runs 18 and 19 (46.4 ps
+  on `cfr`, 53.7 ps on `cfr_pool8`); now the register leaves do (25.0 ps and 32.2 ps), and
+  `cfr` needs 102 fewer hold cells than in run 19.
+- `make signoff` proves each routed netlist against the RTL with the equivalence checker,
+  and `make release` applies the release bars to both cells.
+
+| figure | `cfr` release 2.0 (run 14) | `cfr` release 2.1 (run 21) | `cfr_pool8` release 2.1 (run 22) |
+|---|---|---|---|
+| setup at SS, hold at FF | +26.3 ps, +10.0 ps | +18.9 ps, +10.0 ps | +33.8 ps, +9.5 ps |
+| setup in shift at SS (the bridge's bounded crossings) | +140.0 ps | +749.2 ps | +735.4 ps |
+| dsp_clk latest sink and skew at SS | 242.4 ps, 33.1 ps | 233.3 ps, 25.0 ps | 243.4 ps, 32.2 ps |
+| mean dsp_clk arrival at the port registers, SS and FF | 209.4 ps, 131.7 ps | 201.9 ps, 129.0 ps | 203.3 ps, 128.4 ps |
+| timing repair cells, hold cells | 4,142, 1,884 | 4,043, 1,778 | 4,213, 1,790 |
+| workload power, IR drop on VDD (estimates) | 35.95 mW, 1.58% | 35.42 mW, 1.54% | 37.54 mW, 1.46% |
+| cell area, utilization, wire length | 11,914 um2, 61.5%, 486,164 um | 11,841 um2, 61.2%, 485,670 um | 12,618 um2, 60.5%, 513,300 um |
+| SLVT share | 30.9% | 26.2% | 23.9% |
+
+*Greenstone-CFR specification*, section Derivative `cfr_pool8`, sets the derivative beside
+`cfr` by unit, power class, loop slack and clock tree, and *Greenstone-CFR integration
+notes* give what the SoC needs for each cell: section Release 2.1 for `cfr` against release
+2.0, section The derivative `cfr_pool8` for its outline, pins, clock, supply and registers.
+
+![cfr_pool8 placement by unit](doc/images/cfr_pool8_units.png)
+
+Closed in release 2.1: the two corrections and the release field, with the interface,
+model, cases and both benches; the derivative's review before design work (design review
+rows R32 to R36), its top, outline, floorplan and cases; the whole sign-off of both cells
+with the locked limits, the derivative's outline goal among them, recorded in runs 21 and
+22; the project's own checks on both layouts; the equivalence of both routed netlists with
+the RTL (83 s and 54 s); the `CNT_SAT` chain of `clear_datapath` driven as hard on the
+derivative as on `cfr` (three saturated samples a window, 375 over the run); the SRAM clock
+pins inside the register arrivals in both cells; the bump alignment that reads the most
+drop, signed off in both cells, with seven alignments run on each layout; the hand-off views
+of both modes at SS and FF for both cells with `make check-handoff` and `make
+check-models`; the errata of releases 1.0 to 2.0 in the integration notes; the release run
+from a fresh clone of the release commit, `make signoff` and `make release` for both cells
+(run 23), with four more DRC draws on each layout; CI for both cells in 989 s.
+
+Open in release 2.1:
+
+- Hold at FF stays near +10 ps in both cells (+9.5 ps on `cfr_pool8`, +9.7 ps in run 18),
+  because hold repair stops at its own margin of 10 ps; the smaller skew shows as fewer hold
+  cells instead of more margin.
+- `cfr`'s setup slack at SS fell from +27.7 ps (run 19) to +18.9 ps, on a path into pass
+  one's NCO phase accumulator, and its timing repair cells rose by 384, spread over the
+  predictors and the solver. Both stay within the period with the uncertainty and OCV.
+- One mutant of `cfr`'s sign-off draw survives both benches (`rtl/cfr_solver.sv:96`), and
+  with the testbench alone the sign-off draws catch 26 of 30 on `cfr` and 27 of 30 on
+  `cfr_pool8` over all modules (the bar is 26), and the release draws of run 23 catch 28
+  of 30 and 30 of 30. The extra draws with `--seed 2` and `--seed 3` were
+  worked out on the sources of run 19 and not run again on release 2.1's RTL; with the
+  testbench alone both stay under the bar over all modules (tb/README.rst).
+- Release 1.0's open items below hold for both cells: the SRAMs are empty cells in the GDS,
+  figures through them are estimates, and the DRC deck checks one draw of windows per run,
+  47 of 234 on `cfr` and 54 of 266 on `cfr_pool8`. Four more draws of each passed on
+  release 2.1's layouts (`--seed 2` to `5`), but which windows the five draws reached
+  together was not worked out; on release 1.0's layout 13 windows of `cfr`'s die were never
+  drawn.
+- No sign-off item is pending, so signoff/pending does not exist.
 
 ## Release 2.0
+
+Release 2.0 has two faults that software must avoid, errata E1 and E2 of *Greenstone-CFR
+integration notes*, section Errata; release 2.1 corrects them.
 
 Release 2.0 is a full-layer revision of release 1.1. It behaves at every port and register
 exactly as release 1.1, except that `CAP[31:24]` reads 0x02, and it draws 27% less power
@@ -78,107 +207,17 @@ Open in release 2.0: timing repair cells rose from 3,469 to 4,142, mostly after 
 clusterers' outputs, which cross from the pass regions to the pool, and hold buffers sit on
 the bridge's request ahead of its synchronizer. The wire length grew by 9%, partly because
 the scan chains follow the clock leaves. IR drop was read at the signed-off bump alignment
-only. Two faults were found after the release (below). The open items of release 1.0 below
-hold for release 2.0 too. The sources after release 2.0 repair the repair cells' and the
-request's causes, correct both faults, and work out every survivor of the `--seed 2` and
-`--seed 3` mutant draws, where `--seed 3` had caught 25 of 30 (tb/README.rst).
+only. Two faults were found after the release, errata E1 and E2 below. The open items of
+release 1.0 below hold for release 2.0 too. Release 2.1 repairs the repair cells' and the
+request's causes and corrects both faults, and the survivors of the `--seed 2` and `--seed
+3` mutant draws, where `--seed 3` had caught 25 of 30, were worked out after release 2.0
+(tb/README.rst).
 
-*Greenstone-CFR integration notes*, section Errata, lists every fault of releases 1.0 to
-2.0 with its trigger, what the SoC sees and how software avoids it on a cell whose
-`CAP[31:24]` reads 0x02 or less.
-
-## The derivative cfr_pool8
-
-`cfr_pool8` is `cfr` with `POOL_SIZE` at 8 under a top of its own name (`rtl/cfr_pool8.sv`),
-so that an SoC can hold both cells. It applies one peak per 32 composite samples instead of
-64, and keeps `cfr`'s ports, pin order, clocks, modes, port budgets, memories and targets on
-an outline of its own. It has reached its RTL freeze and a first full pass to GDS with a
-whole sign-off; its closure and release are the next work, once its outline has joined the
-locked limits.
-
-| target | specification | `cfr_pool8`, run 18 |
-|---|---|---|
-| dsp_clk at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1017.25 ps | +32.7 ps setup slack (func); shift +732.9 ps |
-| hold at SS and FF, both modes | at least 0 | +9.7 ps at FF, +24.0 ps at SS |
-| clusterer loop setup slack, no exception | at least 0 at SS and FF | +262.6 ps SS, +626.8 ps FF routed; +189.1 ps, +568.7 ps placed |
-| dsp_clk insertion delay and skew, SRAM pins included | at most 350 ps, 80 ps | 237.4 ps max, 53.7 ps skew at SS; 148.7 ps, 34.6 ps at FF |
-| carrier latency, the same for every beat | at most 640 cycles | 631 cycles, spread 0 |
-| solver latency | at most 96 cycles (40 by the latency budget) | 33 to 36 cycles, 35 in the workload |
-| pool size; peak interval | 8; at most 32 cycles | 8; 32 cycles (256 with the pool size) |
-| static IR drop per rail, bumps every 50 um, worst alignment | at most 3% | 1.46% VDD at `u_dl1` at the signed-off alignment and the same at its mirror, 1.16% VSS at the alignment worst for VSS; seven alignments run (estimates) |
-| SLVT share of cells | at most 35% | 24.0% |
-| outline | 1.4:1, 54% at synthesis (no locked goal yet) | core 181.440 x 129.600 um, die 185.760 x 133.920 um (24,877 um2) |
-| routing | M1 to M7 for signals | no overflow, no router violation |
-| workload power | estimate | 37.74 mW |
-| cells (planned about 52,000) | estimate | 80,262 synthesized (80,212 in the first synthesis) |
-
-Run 18 (`make CELL=cfr_pool8 signoff-record`) gave SIGNOFF PASS with every goal of the
-derivative's limits and wrote its figures to runs/signoff.csv, and every check of the
-project's own passed on the same layout (runs/r18_pool8_full_pass.rst). Its hand-off views
-were written and passed `make CELL=cfr_pool8 check-handoff` and `check-models`; their 251
-LEF pins have the names, order, layers and sides of `cfr`'s. The sources of run 18 are commit
-19f5e10 (RTL frozen at da2a1ee).
-
-![cfr_pool8 placement by unit](doc/images/cfr_pool8_units.png)
-
-Closed: the review of the derivative before design work (design review rows R32 to R36),
-its top, design file and sign-off configuration, its twelve bench cases generated by the
-model for eight generators, the bench passing on it, coverage and mutants, its outline
-derived from its first synthesis (core 181.440 x 129.600 um, die 185.760 x 133.920 um), the
-floorplan by query with the pass regions, the clusterers at the pool's edges and the pool's
-capture registers at the middle, placed timing within the period (+12.0 ps at SS), the
-first full pass to GDS with a whole sign-off recorded (run 18), the project's own checks
-on it, the RTL freeze at commit da2a1ee, and CI for both cells side by side.
-
-Open: the outline is not yet among the locked limits, so the release bars have not
-been applied to the derivative. `u_dl2`'s clock pin arrives 34 ps before its leaf at SS,
-which sets the derivative's skew at 53.7 ps (`cfr`'s `u_dl1` likewise sets 46.4 ps), within
-the 80 ps limit. The two alignments that leave a delay line farthest from a VDD bump read
-the same drop, and the derivative is signed off at one of them. On the derivative the
-`CNT_SAT` chain of `clear_datapath` sees one saturated sample per window instead of three.
-The routed netlists of runs 18 and 19 were not proved with the equivalence checker; the
-sign-off's `equiv` and `rtl` checks passed on both. Release 1.0's open items hold for both
-cells. No sign-off item is pending, so signoff/pending does not exist.
-
-### The sources after release 2.0
-
-The sources after release 2.0 correct two faults that both cells share, and change three
-things in the flow, so `cfr` was signed off again at the head (run 19).
-
-- `STATUS.IDLE` no longer rises in the cycle of the pool's last kernel read, where a
-  kernel access could take the RAM from the last tap (design review R32).
-- A strobe accepted a few samples after a realignment no longer switches the clusterers'
-  thresholds before its marked sample.
-- The clusterers sit at the pool's edges and the pool's capture registers at the middle of
-  the core, which cut the timing repair cells after the clusterers' registers from 566 to
-  113.
-- Every path of a clock crossing gets gates of its own before hold repair, so no hold
-  buffer sits on a bounded crossing wire. The bridge's request had kept 140 ps of its
-  1,017 ps in release 2.0.
-- Two cells build side by side (`make CELL=cfr_pool8 ...`), each in `build/CELL/`.
-
-| figure | release 2.0 (run 14) | `cfr` at the head (run 19) |
-|---|---|---|
-| setup at SS, hold at FF | +26.3 ps, +10.0 ps | +27.7 ps, +9.2 ps |
-| setup in shift at SS (the bridge's bounded crossings) | +140.0 ps | +718.9 ps |
-| loop slack routed, SS and FF | +263.8 ps, +617.0 ps | +240.9 ps, +625.4 ps |
-| dsp_clk insertion and skew at SS | 242.4 ps, 33.1 ps | 235.8 ps, 46.4 ps |
-| timing repair cells, of them after the clusterers' registers | 4,142, 566 | 3,659, 113 |
-| hold cells | 1,884 | 1,880 |
-| workload power, IR drop (estimates) | 35.95 mW, 1.58% | 35.56 mW, 1.54% |
-| cell area, utilization, wire length | 11,914 um2, 61.5%, 486,164 um | 11,926 um2, 61.5%, 501,641 um |
-| SLVT share | 30.9% | 23.9% |
-
-Run 19 (`make signoff-record`) gave SIGNOFF PASS with every goal of release 2.0, wrote
-`cfr`'s figures to runs/signoff.csv in place of run 14's, and every check of the project's
-own and both hand-off checks passed (runs/r19_cfr_head.rst). The sources of runs 18 and 19
-are commit 19f5e10. From a fresh clone of commit e4dc7c6 and an empty build folder, `make
-signoff` rebuilt both cells bit for bit and gave SIGNOFF PASS for each, with the record
-check holding every figure to runs 18 and 19, and every check of the project's own and both
-cells' hand-off checks passed (run 20, runs/r20_rebuild.rst).
-
-Release 2.0 stays as released: its sources are commit 4b1c648, from which a fresh clone
-rebuilds it with `make signoff`.
+Errata: *Greenstone-CFR integration notes*, section Errata ([doc/integration.rst](doc/integration.rst)),
+lists every fault of releases 1.0 to 2.0 with its trigger, what the SoC sees, how software
+avoids it on a cell whose `CAP[31:24]` reads 0x02 or less, and the release that corrects it.
+Release 2.0 stays as released and is rebuilt from a fresh clone of commit 4b1c648 with
+`make signoff`.
 
 ## Releases 1.0 and 1.1
 
@@ -279,26 +318,29 @@ sign-off; only its SIGNOFF PASS signs the block off.
 | `make ci` | the test command: model tests, then for both cells side by side the sign-off of lock, design, bench, coverage and mutants, the flow through detailed placement with the floorplan, scan-stitch and early sign-off checks, equivalence, and the four-state check with its failing case |
 | `make finish` | the whole flow to the routed database, netlist and GDS in build/cfr/finish/, each stage restarted only when its inputs change; `make CELL=cfr_pool8 finish` does the same for the derivative in build/cfr_pool8/, and every target below takes `CELL` too |
 | `make eco` | the repair on the routed database, the stage between detailed routing and fill |
-| `make signoff` | for each cell in turn, the flow to GDS, the whole sign-off held to runs/signoff.csv, then the project's own checks and the hand-off views |
+| `make signoff` | for each cell in turn, the flow to GDS, the whole sign-off held to runs/signoff.csv, then the project's own checks, the hand-off views and the equivalence of the routed netlist |
 | `make signoff-record` | the whole sign-off, writing its figures to runs/signoff.csv; only after a change that moves them |
-| `make release` | the sign-off command's release bars on the layout that `make signoff` left, then the hand-off views again |
+| `make release` | for each cell in turn, the sign-off command's release bars on the layout that `make signoff` left, then the hand-off views again |
 | `make handoff` | the hand-off views of the routed layout, then `make check-handoff` and `make check-models` |
 | `make checks` | SLVT share, clock tree, utilization, scan shift and the hold cell count on the routed layout |
 | `make hold-cells`, `make power-classes` | the hold repair cells by where their chains end, and the sign-off's power by class |
 | `make loop-slack`, `make loop-slack-routed` | the clusterer loop's worst setup slack at SS and FF, placed or routed |
 | `make power-sources` | the IR check's feed points at the signed-off bump alignment |
+| `make equivalence-routed` | the equivalence of the routed netlist build/CELL/finish/CELL.v with the RTL |
 | `make unit-picture`, `make spare-picture` | the placement by unit and the spare cells |
 | `signoff run signoff/CELL.toml` | the whole sign-off of build/CELL/finish/ alone; `-D bumps=FILE` feeds another bump alignment |
 | `python3 tests/gen_cases.py` | regenerates the bench cases from the model (`--pool-size 8 --out tests/cases/pool8` for the derivative) |
 
-The build folder `build/` can be a link to a cache folder of your choice. `.ci/run` took
-852 s on 15 cores from a fresh clone of commit 1d2f198 with an empty HOME, with both cells
-side by side, and 977 s from commit 19f5e10 while a whole sign-off went on beside it. Most
-of that time goes to the mutant check, placement, the early sign-off and equivalence.
+The build folder `build/` can be a link to a cache folder of your choice. `.ci/run` passed
+in 989 s on 15 cores from a fresh clone of the release commit 27c9f57 with an empty HOME,
+with both cells side by side, while the whole sign-off of run 23 went on beside it, within
+the aim of 20 minutes; it took 852 s from commit 1d2f198 with nothing beside it. Most of
+that time goes to the mutant check, placement, the early sign-off and equivalence. CI keeps
+the machine's environment, which gives the kit's place in `FLOW_HOME` (tools/README.rst).
 
 ![Placement by unit](doc/images/cfr_units.png)
 
-The placement of `cfr` at the head (run 19) follows the data flow. Pass one's input stage,
+The placement of `cfr` in release 2.1 (run 21) follows the data flow. Pass one's input stage,
 predictor and delay-line logic fill the west region, pass two's the east region, each
 clusterer sits in its box at the pool's edge, and the solver, the pool, the register file
 and the bridge share the middle, with the solver around the lag table. The solver also
