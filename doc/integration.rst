@@ -559,9 +559,11 @@ Every register, field, address, reset value and access is ``cfr``'s except
 ``cfr`` reads 0x03200C04. Software tells the cells apart by ``CAP[3:0]`` and
 the releases by ``CAP[31:24]`` (*Greenstone-CFR interface*, section Cells).
 The ports, their budgets, the SDC of both modes, the carrier latency of 631
-cycles and the draining bound of ``STATUS.IDLE`` are ``cfr``'s. With the pool
-kept full, the counters of applied peaks advance twice as fast, and both
-kernel RAMs are read in every cycle.
+cycles and the draining bound of ``STATUS.IDLE`` are ``cfr``'s. Where more
+peaks arrive than four generators can take, the derivative books up to twice
+as many, so for the same carriers ``CNT_PEAKS1`` and ``CNT_PEAKS2`` can read
+more and ``CNT_DROPPED`` less than on ``cfr``. With all eight generators busy,
+both kernel RAMs are read in every cycle.
 
 Clock tree
 ~~~~~~~~~~
