@@ -135,6 +135,9 @@ Open in release 2.1:
   release 2.1's layouts (`--seed 2` to `5`), but which windows the five draws reached
   together was not worked out; on release 1.0's layout 13 windows of `cfr`'s die were never
   drawn.
+- The mean `dsp_clk` arrivals at the port registers of runs 21 and 22 (section Clocks of
+  the integration notes) were read by a timing script outside the project, so no target
+  rebuilds them, and their spread about the mean was not given for release 2.1.
 - No sign-off item is pending, so signoff/pending does not exist.
 
 ## Release 2.0
