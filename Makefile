@@ -1,10 +1,10 @@
 # Greenstone-CFR build
 
 # Cell
-# cfr is the released cell with four pulse generators and cfr_pool8 the derivative with eight, from the same RTL.
-# Each builds in a folder of its own, as in make CELL=cfr_pool8 place.
+# cfr is the released cell with four pulse generators, cfr_pool8 the derivative with eight, and cfr_1228 the speed
+# grade of cfr at 1228.8 MHz, all from the same RTL. Each builds in a folder of its own, as in make CELL=cfr_pool8 place.
 CELL = cfr
-CELLS = cfr cfr_pool8
+CELLS = cfr cfr_pool8 cfr_1228
 BUILD_DIR = build/$(CELL)
 export CFR_BUILD_DIR = $(BUILD_DIR)
 
@@ -232,7 +232,7 @@ ci-flow: place
 	$(MAKE) equivalence
 
 early: $(PLACED_DEF)
-	signoff run signoff/$(CFR_TOP).toml --early $(PLACED_DEF)
+	signoff run signoff/$(CELL).toml --early $(PLACED_DEF)
 
 # Four-state check, and its failure on a broken copy of the RTL
 .PHONY: xcheck xcheck-bad
@@ -248,13 +248,13 @@ xcheck-bad:
 .PHONY: ci ci-cell $(addprefix ci-,$(CELLS))
 ci:
 	python3 -m pytest model/tests -q
-	$(MAKE) -j 2 --output-sync=line $(addprefix ci-,$(CELLS))
+	$(MAKE) -j 3 --output-sync=line $(addprefix ci-,$(CELLS))
 
 $(addprefix ci-,$(CELLS)): ci-%:
 	$(MAKE) CELL=$* ci-cell
 
 ci-cell:
-	signoff run signoff/$(CFR_TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci_signoff
+	signoff run signoff/$(CELL).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci_signoff
 	$(MAKE) ci-flow
 	$(MAKE) xcheck
 	$(MAKE) xcheck-bad
@@ -274,12 +274,12 @@ signoff-cell: finish
 	$(MAKE) -k signoff-run loop-slack loop-slack-routed check-floorplan checks xcheck handoff equivalence-routed
 
 signoff-run:
-	signoff run signoff/$(CFR_TOP).toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(CELL).toml -j $(SIGNOFF_JOBS)
 
 # Recorded figures
 # Renews runs/signoff.csv after a change that moves the figures; the run record of that change says why they moved.
 signoff-record: finish
-	signoff run signoff/$(CFR_TOP).toml -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/$(CELL).toml -j $(SIGNOFF_JOBS) --record
 
 # Release
 # The release bars on the layout that make signoff left, in a report folder of their own, then the hand-off views
@@ -291,7 +291,7 @@ release:
 	if [ -n "$$failed" ]; then echo "Release bars failed for:$$failed"; exit 1; fi
 
 release-cell:
-	signoff run signoff/$(CFR_TOP).toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_DIR)
+	signoff run signoff/$(CELL).toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_DIR)
 	$(MAKE) handoff
 
 # Hand-off views

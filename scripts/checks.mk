@@ -195,3 +195,8 @@ test-power-classes:
 		echo "$$output" | grep -q "$$expected" && echo "$$output" | grep -q "Power classes FAILED" \
 			&& echo "The power classes failed on the report with a $$fault row, as it must" || exit 1; \
 	done
+
+# Failing setup endpoints by unit and register, placed or, with CFR_SLACK_STAGE=finish, routed
+.PHONY: slack-by-unit
+slack-by-unit:
+	$(PNR_RUN) -log $(BUILD_DIR)/$(or $(CFR_SLACK_STAGE),place)/slack_by_unit.log scripts/slack_by_unit.tcl
