@@ -48,6 +48,8 @@ Run    RTL         Stage reached        WNS (ps)   TNS (ps)      Hold (ps)  Over
                    release bars (both   +23.6      0             +9.9       0         0      14,222
                    cells, as runs 21
                    and 22)
+24     3c8cb6f     cfr_1228: detailed   -110.3     -58,278       n/a        n/a       n/a    13,516        r24_grade_trial
+                   placement
 =====  ==========  ===================  =========  ============  =========  ========  =====  ============  ==================
 
 Runs 1 and 2 report hold before the clock tree, which repairs it. From run 3 on, hold is
@@ -153,3 +155,9 @@ build folder, where ``make signoff`` passed every check of both cells with the r
 check holding all 21 figures of each to runs 21 and 22, and ``make release`` then passed
 the release bars and the hand-off checks of both. A second build of both cells from the
 head gave the same routed DEFs and netlists byte for byte (record r23_release21_release).
+
+Run 24 is the trial of release 2.1's RTL as the speed grade ``cfr_1228``, at 813.80 ps
+through detailed placement (record r24_grade_trial). Synthesis took the clock as out of
+reach, placement read -110.3 ps and 1,076 failing endpoints in the predictors, the
+solver and the pool, and the clusterers' loop kept +65.9 ps at SS. Its synthesis
+sized the grade's outline, which came out as that of ``cfr``.

@@ -52,7 +52,7 @@ def read_liberty(path):
     return names, directions, timed, delays
 
 
-def check_sdc(path, mode):
+def check_sdc(path, mode, periods):
     """Return the faults of one mode's SDC: a helper that it needs, or a clock or scan enable of the wrong mode."""
     faults = []
     text = Path(path).read_text()
@@ -63,7 +63,7 @@ def check_sdc(path, mode):
         for word in HELPER_WORDS:
             if word in line:
                 faults.append(f"{path.name} line {number} names {word}")
-    for clock, period in PERIODS[mode].items():
+    for clock, period in periods[mode].items():
         found = re.search(rf"create_clock -name {clock} -period ([\d.]+)", text)
         if not found or abs(float(found.group(1)) - period) > 0.01:
             faults.append(f"{path.name} does not create {clock} at {period} ps")
@@ -115,11 +115,14 @@ def main():
     parser.add_argument("folder", help="folder that make handoff writes")
     parser.add_argument("--min-ratio", type=float, default=1.2,
                         help="smallest ratio of slow to fast clock-to-output delay")
+    parser.add_argument("--dsp-period", type=float, default=PERIODS["func"]["dsp_clk"],
+                        help="functional dsp_clk period of the cell in ps")
     checked_cell.add_options(parser, "top")
     options = checked_cell.settle(parser.parse_args())
     folder = Path(options.folder)
     top = options.top
     errors = []
+    periods = {"func": dict(PERIODS["func"], dsp_clk=options.dsp_period), "shift": PERIODS["shift"]}
 
     # Name the views after the cell
     liberty = tuple(f"{top}_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS)
@@ -180,7 +183,7 @@ def main():
 
     # Read each mode's SDC as plain values
     for mode in MODES:
-        faults = check_sdc(folder / f"{top}_{mode}.sdc", mode)
+        faults = check_sdc(folder / f"{top}_{mode}.sdc", mode, periods)
         errors += faults
         print(f"SDC of {mode}: {'plain, sources nothing' if not faults else f'{len(faults)} fault(s)'}")
 

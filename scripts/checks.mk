@@ -79,7 +79,7 @@ power-sources:
 
 # Hand-off views of make handoff
 check-handoff:
-	python3 scripts/check_handoff.py $(HANDOFF_DIR)
+	python3 scripts/check_handoff.py $(HANDOFF_DIR) --dsp-period $(CFR_DSP_PERIOD)
 
 # Show that the check fails on a fast view that repeats the slow delays and on an SDC that needs the helper
 HANDOFF_BAD_DIR = $(CHECK_DIR)/handoff_bad
@@ -89,7 +89,7 @@ test-check-handoff:
 	@ln -sf $$(realpath $(HANDOFF_DIR)/$(CFR_TOP)_func_ss.lib) $(HANDOFF_BAD_DIR)/$(CFR_TOP)_func_ff.lib
 	@rm $(HANDOFF_BAD_DIR)/$(CFR_TOP)_shift.sdc
 	@{ echo "source $(CFR_SDC_HELPER_DIR)/sdc.tcl"; cat $(HANDOFF_DIR)/$(CFR_TOP)_shift.sdc; } > $(HANDOFF_BAD_DIR)/$(CFR_TOP)_shift.sdc
-	@if python3 scripts/check_handoff.py $(HANDOFF_BAD_DIR) > $(HANDOFF_BAD_DIR).log; then \
+	@if python3 scripts/check_handoff.py $(HANDOFF_BAD_DIR) --dsp-period $(CFR_DSP_PERIOD) > $(HANDOFF_BAD_DIR).log; then \
 		cat $(HANDOFF_BAD_DIR).log; echo "The hand-off check passed a fast view with slow delays and an SDC that needs the helper"; exit 1; fi; \
 	grep "Error" $(HANDOFF_BAD_DIR).log | head -3; \
 	if grep -q "ratio .* below" $(HANDOFF_BAD_DIR).log && grep -q "$(CFR_TOP)_shift.sdc line 1 sources" $(HANDOFF_BAD_DIR).log \

@@ -4,6 +4,9 @@
 export CFR_TOP = cfr
 export CFR_UNIT_PREFIX =
 
+# Functional dsp_clk period in ps, as the constraints give it
+export CFR_DSP_PERIOD = 1017.25
+
 # Floorplan
 # The core of release 1.0, sized from the synthesis of run 2 at 54% utilization and 1.4:1. An empty area sizes it
 # from the current netlist.

@@ -6,9 +6,13 @@ export CFR_TOP = cfr
 export CFR_UNIT_PREFIX =
 export CFR_SDC = constraints/func_1228.sdc
 
+# Functional dsp_clk period in ps, as the constraints give it
+export CFR_DSP_PERIOD = 813.80
+
 # Floorplan
-# An empty area sizes the core from the current netlist at 54% utilization and 1.4:1.
-export CFR_CORE_AREA =
+# Sized from the grade's first synthesis, run 24: 10,473.1 um2 of cells and 1,512.3 um2 of macros at 54%
+# utilization and 1.4:1 give a core of 175.392 x 125.280 um on the 0.432 x 2.16 um grid, the outline of cfr.
+export CFR_CORE_AREA = 21973
 
 # Power feed points
 BUMP_VDD_OFFSET = 7.6 -23.0

@@ -5,6 +5,9 @@
 export CFR_TOP = cfr_pool8
 export CFR_UNIT_PREFIX = u_cfr.
 
+# Functional dsp_clk period in ps, as the constraints give it
+export CFR_DSP_PERIOD = 1017.25
+
 # Floorplan
 # Sized from the derivative's first synthesis, run 16: 11,004 um2 of cells and 1,512 um2 of macros at 54%
 # utilization and 1.4:1 give a core of 181.440 x 129.600 um.
