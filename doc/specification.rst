@@ -1570,6 +1570,85 @@ written in its commit. The full pass of run 18 and the release runs 21 and 22
 called for no RTL change. Two changes came after the first synthesis and before the freeze,
 both corrections of faults that ``cfr`` shares (section Release 2.1).
 
+Speed grade ``cfr_1228``
+------------------------
+
+``cfr_1228`` is the cell ``cfr`` closed at 1228.8 MHz, eight times a carrier rate
+of 153.6 Msps, for an SoC whose channel filters deliver the two carriers at that
+rate. Its top is ``cfr``, so the testbench and its cases test it as they test
+``cfr``, and an SoC holds one grade. The ports and their names, the pin sides and
+order, ``pclk`` and its budgets, the modes, the port budgets in picoseconds, the
+five memories, ``POOL_SIZE`` at 4, the function at every port and register in
+samples and cycles, the carrier latency of at most 640 cycles and every other
+target of ``cfr`` stay. The ``dsp_clk`` period falls from 1017.25 ps to 813.80 ps,
+the outline is the grade's own by the rule of section Floorplan, and the macro
+power for the IR analysis rises with the clock to 2.5 mW for each 128x64 and
+256x32 macro and 0.625 mW for the 64x28. The grade builds with ``make
+CELL=cfr_1228``, from the same RTL as both other cells, and its constraints are
+``constraints/func_1228.sdc``.
+
+Budget
+~~~~~~
+
+Each stage of ``dsp_clk`` must fit its logic between the launch and the capture of
+its registers. At SS with the scan flop's clock-to-output of about 54 ps, its
+setup of about 30 ps and the 30 ps of uncertainty, 813.80 ps leave about 700 ps of
+logic for each stage, against about 903 ps at 1017.25 ps. The trial of release
+2.1's RTL at the new clock (run 24, before any RTL change) read these gaps with
+ideal clocks after placement. The cycles are those that the testbench, the
+carrier latency and the throughput see, and none of them changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 14 38
+
+   * - unit
+     - cycles
+     - worst slack, run 24
+     - cure, in order
+   * - ``u_pred1``, ``u_pred2``
+     - at most 10 of the pass's latency share, margin 12 in pass one and 7 in
+       pass two
+     - -110.3 ps
+     - Booth selects decoded one cycle earlier, rotation and square split over the
+       existing registers, the NCO accumulator by the flow. A stage added here is
+       the fallback and uses one cycle of each pass's margin.
+   * - ``u_solver``
+     - 35 from a window close, at most 40 from a delivery
+     - -110.1 ps
+     - Step decodes and operand selects registered one step earlier, the lag
+       table's read data taken into a register before its sum. No cycle is added.
+   * - ``u_pool``
+     - 1 from the weight register to the first product, the subtraction by
+       ``ph`` = 6 and one output register
+     - -97.4 ps
+     - Tap products split over the existing registers, ranking one cycle earlier.
+       A stage in the subtraction path would move the carrier latency and is not
+       used.
+   * - ``u_clus1``, ``u_clus2``
+     - 1 for the insertion loop, 2 to delivery
+     - +65.9 ps
+     - none, the loop stays one cycle with no exception
+   * - delay lines, input, registers, bridge
+     - 39 slots each pass, 631 cycles in all
+     - met
+     - none
+
+The SRAM paths of the solver and the pool rest on the typical-only views with the
+10% derate of section Timing, so their slack is an estimate. The clusterers' loop
+maps faster at this clock than a scaling of ``cfr``'s placed slack foretold
+(+140.5 ps at 1017.25 ps, so about -63 ps), and has room at both corners.
+
+Outline
+~~~~~~~
+
+The grade's first synthesis (run 24) gives 10,473.1 um2 of cells by their LEF
+outlines and 1,512.3 um2 of macros, so (10,473.1 + 1,512.3) / 0.54 = 22,195 um2.
+H = sqrt(22,195 / 1.4) = 125.91 um rounds to 58 groups of eight rows
+(125.280 um), and W = 1.4 H rounds to 406 x 0.432 = 175.392 um. The settings
+freeze that core of 21,973 um2, the core of ``cfr``, and the die with its
+2.16 um margins is 179.712 x 129.600 um (23,290.7 um2).
+
 Verification
 ------------
 
