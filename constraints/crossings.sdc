@@ -1,20 +1,17 @@
 # Clock crossings and resets
 
-# One dsp_clk period of the mode
-set dsp_period [get_property [get_clocks dsp_clk] period]
-
 # Bridge handshake
-# pclk and dsp_clk are asynchronous, and the request, acknowledge and alive flags each cross through a two-flop synchronizer. Bound the wire into the first stage to one dsp_clk period and leave its hold unchecked, because no common edge exists and the second stage resolves a late change.
+# pclk and dsp_clk are asynchronous, and the request, acknowledge and alive flags each cross through a two-flop synchronizer. Bound the wire into the first stage to one functional dsp_clk period, the cell's functional_period in both modes, and leave its hold unchecked, because no common edge exists and the second stage resolves a late change.
 set first_stage [get_pins -hierarchical {*stage1*/D}]
-set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to $first_stage $dsp_period
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to $first_stage $functional_period
 set_false_path -hold -from [get_clocks pclk] -to $first_stage
-set_max_delay -ignore_clock_latency -from [get_clocks dsp_clk] -to $first_stage $dsp_period
+set_max_delay -ignore_clock_latency -from [get_clocks dsp_clk] -to $first_stage $functional_period
 set_false_path -hold -from [get_clocks dsp_clk] -to $first_stage
 
 # Bridge request words
-# Address, direction and write data are held from the request's rise until its acknowledge, and the dsp_clk side loads them two cycles after the request leaves the first stage. Bound them to one dsp_clk period, so they settle first, and leave hold unchecked for the same reason.
+# Address, direction and write data are held from the request's rise until its acknowledge, and the dsp_clk side loads them two cycles after the request leaves the first stage. Bound them to one functional dsp_clk period, so they settle first, and leave hold unchecked for the same reason.
 set request_words [get_pins -hierarchical {*bus_addr*/D *bus_write*/D *bus_wdata*/D}]
-set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to $request_words $dsp_period
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to $request_words $functional_period
 set_false_path -hold -from [get_clocks pclk] -to $request_words
 
 # Bridge answer words
@@ -28,5 +25,5 @@ set_false_path -hold -from [get_clocks dsp_clk] -to $answer_words
 set reset_inputs [get_ports {dsp_rst_n presetn}]
 set_input_delay 0 -clock dsp_clk [get_ports dsp_rst_n]
 set_input_delay 0 -clock pclk [get_ports presetn]
-set_max_delay -ignore_clock_latency -from $reset_inputs -to $first_stage $dsp_period
+set_max_delay -ignore_clock_latency -from $reset_inputs -to $first_stage $functional_period
 set_false_path -hold -from $reset_inputs

@@ -1,7 +1,8 @@
 # Functional mode at 983.04 MHz
 
 # Clocks
-create_clock -name dsp_clk -period 1017.25 [get_ports dsp_clk]
+set functional_period 1017.25
+create_clock -name dsp_clk -period $functional_period [get_ports dsp_clk]
 create_clock -name pclk -period 8000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [get_clocks dsp_clk]
 set_clock_uncertainty -hold 8 [get_clocks dsp_clk]

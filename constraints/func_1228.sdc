@@ -1,7 +1,8 @@
 # Functional mode at 1228.8 MHz, the speed grade cfr_1228
 
 # Clocks
-create_clock -name dsp_clk -period 813.80 [get_ports dsp_clk]
+set functional_period 813.80
+create_clock -name dsp_clk -period $functional_period [get_ports dsp_clk]
 create_clock -name pclk -period 8000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [get_clocks dsp_clk]
 set_clock_uncertainty -hold 8 [get_clocks dsp_clk]

@@ -20,7 +20,7 @@ sdc = ["constraints/func_1228.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift_1228.sdc"]
 
 # Memories
 [[macro]]

@@ -5,6 +5,7 @@
 export CFR_TOP = cfr
 export CFR_UNIT_PREFIX =
 export CFR_SDC = constraints/func_1228.sdc
+export CFR_SHIFT_SDC = constraints/shift_1228.sdc
 
 # Functional dsp_clk period in ps, as the constraints give it
 export CFR_DSP_PERIOD = 813.80
