@@ -271,7 +271,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "Sign-off failed for:$$failed"; exit 1; fi
 
 signoff-cell: finish
-	$(MAKE) -k signoff-run loop-slack loop-slack-routed check-floorplan checks xcheck handoff equivalence-routed
+	$(MAKE) -k signoff-run loop-slack loop-slack-routed check-floorplan checks port-arrivals xcheck handoff equivalence-routed
 
 signoff-run:
 	signoff run signoff/$(CELL).toml -j $(SIGNOFF_JOBS)

@@ -50,6 +50,28 @@ test-check-clock-tree:
 	grep "^Error\|FAILED" $(CHECK_DIR)/clock_tree_bad.log; \
 	grep -q "Clock tree check FAILED" $(CHECK_DIR)/clock_tree_bad.log && echo "The clock tree check failed on the unbuffered sink, as it must"
 
+# Clock arrival at the port registers, one session a corner
+PORT_ARRIVALS_DB = $(BUILD_DIR)/finish/$(CFR_TOP).odb
+.PHONY: port-arrivals test-port-arrivals
+port-arrivals:
+	@mkdir -p $(CHECK_DIR)
+	CFR_PORT_ARRIVALS_DB=$(PORT_ARRIVALS_DB) CFR_PORT_ARRIVALS_CORNER=ss CFR_PORT_ARRIVALS_REPORT=$(CHECK_DIR)/port_arrivals_ss.rpt \
+		$(PNR_RUN) -log $(CHECK_DIR)/port_arrivals_ss.log scripts/port_arrivals.tcl
+	CFR_PORT_ARRIVALS_DB=$(PORT_ARRIVALS_DB) CFR_PORT_ARRIVALS_CORNER=ff CFR_PORT_ARRIVALS_REPORT=$(CHECK_DIR)/port_arrivals_ff.rpt \
+		$(PNR_RUN) -log $(CHECK_DIR)/port_arrivals_ff.log scripts/port_arrivals.tcl
+
+# Show that the report fails on the placed database, which has neither routed wires nor a clock tree
+PORT_ARRIVALS_BAD = $(CHECK_DIR)/port_arrivals_bad
+test-port-arrivals:
+	@mkdir -p $(CHECK_DIR)
+	@if CFR_PORT_ARRIVALS_DB=$(BUILD_DIR)/place/$(CFR_TOP).odb CFR_PORT_ARRIVALS_CORNER=ss CFR_PORT_ARRIVALS_REPORT=$(PORT_ARRIVALS_BAD).rpt \
+		$(PNR_RUN) -log $(PORT_ARRIVALS_BAD).log scripts/port_arrivals.tcl > /dev/null; then \
+		echo "The port arrivals passed the placed database"; exit 1; fi; \
+	grep "^Error\|FAILED" $(PORT_ARRIVALS_BAD).log; \
+	if grep -q "^Error: no extracted parasitics" $(PORT_ARRIVALS_BAD).log && grep -q "Port arrivals FAILED" $(PORT_ARRIVALS_BAD).log; then \
+		echo "The port arrivals failed on the placed database, as it must"; \
+	else echo "The port arrivals failed without the expected error"; exit 1; fi
+
 # Utilization of the core by cells, taps and macros
 check-utilization:
 	python3 scripts/check_utilization.py $(CHECK_LAYOUT_DEF) --lef $(CHECK_LEFS) --max-pct $(UTILIZATION_MAX_PCT)
