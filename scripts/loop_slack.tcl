@@ -27,7 +27,19 @@ source $env(CFR_RC_FILE)
 # Take placement wires before the tree, and the extracted wires and built tree after routing
 if {$stage in {detail_route eco finish}} {
     set_propagated_clock [all_clocks]
+
+    # Read the extracted wires back, because timing sees an extraction only from a SPEF
+    set spef [file join $build $stage loop_slack.spef]
+    file delete $spef
     extract_parasitics -ext_model_file $env(CFR_RC_RULES)
+    write_spef $spef
+    if {![file exists $spef]} {
+        puts "Error: no SPEF written from the extraction of $stage"
+        exit 1
+    }
+    read_spef $spef
+    sta::with_output_to_variable annotation { report_parasitic_annotation }
+    puts $annotation
 } else {
     estimate_parasitics -placement
 }
