@@ -132,16 +132,18 @@ module cfr_pool #(
     // Place each pulse on the slot counter and rank the entries
     // The composite index wraps every 8192 samples, so the first slot is rebuilt
     // from its low 13 bits next to the slot counter, which is never far from it.
+    // Its low 13 bits are those of the index, and only the top three bits need the
+    // sign of the distance and the borrow of the subtraction.
     logic [3:0][15:0] start_now;
     logic [3:0][1:0]  rank_now;
 
     always_comb begin
         for (int i = 0; i < ENTRIES; i++) begin
             logic [12:0] start_low;
-            logic [12:0] distance;
+            logic [13:0] distance;
             start_low = capture_index[i][15:3] + (capture_pass ? START_OFFSET2 : START_OFFSET1);
-            distance = start_low - slot[12:0];
-            start_now[i] = slot + {{3{distance[12]}}, distance};
+            distance = {1'b0, start_low} - {1'b0, slot[12:0]};
+            start_now[i] = {slot[15:13] + 3'(distance[13]) - 3'(distance[12]), start_low};
         end
     end
 
@@ -200,22 +202,33 @@ module cfr_pool #(
     logic [3:0][15:0]                  sort_start_now;
     logic [3:0][GENERATORS-1:0]        sort_free_now;
 
+    // Compare every entry with every generator before the sort, so that the
+    // subtractions start from the ranked registers and only their results are sorted.
+    logic [3:0][GENERATORS-1:0] entry_free;
+
+    always_comb begin
+        for (int i = 0; i < ENTRIES; i++) begin
+            for (int g = 0; g < GENERATORS; g++) begin
+                logic [15:0] gap;
+                gap = ranked_start[i] - generator_end[g];
+                entry_free[i][g] = g < POOL_SIZE && (!generator_active[g] || (!gap[15] && gap != '0));
+            end
+        end
+    end
+
     always_comb begin
         for (int k = 0; k < ENTRIES; k++) begin
             sort_valid_now[k] = 1'b0;
             sort_entry_now[k] = '0;
             sort_start_now[k] = '0;
+            sort_free_now[k] = '0;
             for (int i = 0; i < ENTRIES; i++) begin
                 if (capture_entry_valid[i] && ranked_rank[i] == 2'(k)) begin
                     sort_valid_now[k] = 1'b1;
                     sort_entry_now[k] = 2'(i);
                     sort_start_now[k] = ranked_start[i];
+                    sort_free_now[k] = entry_free[i];
                 end
-            end
-            for (int g = 0; g < GENERATORS; g++) begin
-                logic [15:0] gap;
-                gap = sort_start_now[k] - generator_end[g];
-                sort_free_now[k][g] = g < POOL_SIZE && (!generator_active[g] || (!gap[15] && gap != '0));
             end
         end
     end
@@ -395,22 +408,76 @@ module cfr_pool #(
     end
 
     // Generators
-    logic                                evaluate_last;
-    logic [15:0]                         evaluate_slot;
-    logic [GENERATORS-1:0]               tap_hit;
-    logic [GENERATORS-1:0][7:0]          tap_address;
-    logic [GENERATORS-1:0]               tap_pass;
-    logic [GENERATORS-1:0]               tap_first;
+    logic                                    evaluate_last;
+    logic [15:0]                             evaluate_slot;
+    logic [GENERATORS-1:0][1:0]              pulse_valid;
+    logic [GENERATORS-1:0][1:0][15:0]        pulse_start;
+    logic [GENERATORS-1:0][1:0][2:0]         pulse_phase;
+    logic [GENERATORS-1:0][1:0]              pulse_pass;
     logic signed [GENERATORS-1:0][1:0][17:0] generator_re;
     logic signed [GENERATORS-1:0][1:0][17:0] generator_im;
-    logic [GENERATORS-1:0]               generator_loaded;
+    logic [GENERATORS-1:0]                   generator_loaded;
 
-    // Register the slot that the next cycle evaluates
+    // Register the slot that the next cycle evaluates, and the one after it
     // Generator 0 is evaluated at ph 7 for the slot after next, the others for the next slot.
-    assign evaluate_last = ph == 3'd6 || ph == 3'd7;
+    // The slot and the generator of the cycle after next are prepared from ph, which
+    // steps by one a cycle; a lock or realignment breaks the step only while every
+    // descriptor is empty or in the flush, whose cycle never reads the kernels.
+    logic [15:0] evaluate_ahead;
+    logic [2:0]  upcoming;
+
+    assign evaluate_last = ph == 3'd5 || ph == 3'd6 || ph == 3'd7;
 
     always_ff @(posedge clk) begin
-        evaluate_slot <= slot + (evaluate_last ? 16'd2 : 16'd1);
+        evaluate_ahead <= slot + (evaluate_last ? 16'd2 : 16'd1);
+        evaluate_slot <= evaluate_ahead;
+        upcoming <= ph + 3'd3;
+    end
+
+    // Find the pulse of the generator whose turn comes next cycle
+    // Generator upcoming is evaluated in the next cycle for evaluate_ahead, and its pulses
+    // cannot change in between. A booking now goes into a descriptor that is not valid
+    // yet, whose pulse starts at least three slots ahead, so it misses that slot anyway.
+    // The distance is split at 32 slots, so that only equalities follow the subtraction.
+    logic [10:0]      ahead_high_less;
+    logic [1:0]       upcoming_covers;
+    logic [1:0][4:0]  upcoming_tap;
+    logic             upcoming_select;
+
+    assign ahead_high_less = evaluate_ahead[15:5] - 11'd1;
+
+    always_comb begin
+        for (int d = 0; d < 2; d++) begin
+            logic [5:0] low;
+            low = {1'b0, evaluate_ahead[4:0]} - {1'b0, pulse_start[upcoming][d][4:0]};
+            upcoming_tap[d] = low[4:0];
+            upcoming_covers[d] = pulse_valid[upcoming][d]
+                                 && (low[5] ? ahead_high_less : evaluate_ahead[15:5]) == pulse_start[upcoming][d][15:5];
+        end
+    end
+
+    assign upcoming_select = upcoming_covers[1];
+
+    logic       turn_hit;
+    logic       turn_select;
+    logic [4:0] turn_tap;
+    logic [2:0] turn_phase;
+    logic       turn_pass;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || flush) begin
+            turn_hit <= 1'b0;
+            turn_select <= 1'b0;
+        end else begin
+            turn_hit <= |upcoming_covers;
+            turn_select <= upcoming_select;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        turn_tap <= upcoming_tap[upcoming_select];
+        turn_phase <= pulse_phase[upcoming][upcoming_select];
+        turn_pass <= pulse_pass[upcoming][upcoming_select];
     end
 
     for (genvar g = 0; g < GENERATORS; g++) begin : gen_generator
@@ -428,11 +495,13 @@ module cfr_pool #(
                 .weight_write_re (w_re),
                 .weight_write_im (w_im),
                 .evaluate        (ph == 3'((g + 7) % 8)),
-                .evaluate_slot   (evaluate_slot),
-                .tap_hit         (tap_hit[g]),
-                .tap_address     (tap_address[g]),
-                .tap_pass        (tap_pass[g]),
-                .tap_first       (tap_first[g]),
+                .hit             (turn_hit),
+                .hit_select      (turn_select),
+                .hit_last        (turn_tap == 5'd31),
+                .pulse_valid     (pulse_valid[g]),
+                .pulse_start     (pulse_start[g]),
+                .pulse_phase     (pulse_phase[g]),
+                .pulse_pass      (pulse_pass[g]),
                 .weight_re       (generator_re[g]),
                 .weight_im       (generator_im[g]),
                 .weight_loaded   (generator_loaded[g]),
@@ -440,10 +509,10 @@ module cfr_pool #(
                 .active          (generator_active[g])
             );
         end else begin : gen_unused
-            assign tap_hit[g] = 1'b0;
-            assign tap_address[g] = '0;
-            assign tap_pass[g] = 1'b0;
-            assign tap_first[g] = 1'b0;
+            assign pulse_valid[g] = '0;
+            assign pulse_start[g] = '0;
+            assign pulse_phase[g] = '0;
+            assign pulse_pass[g] = '0;
             assign generator_re[g] = '0;
             assign generator_im[g] = '0;
             assign generator_loaded[g] = 1'b0;
@@ -475,8 +544,8 @@ module cfr_pool #(
     logic       next_sample_ok;
 
     assign next_generator = ph + 3'd1;
-    assign next_hit = tap_hit[next_generator];
-    assign next_pass = tap_pass[next_generator];
+    assign next_hit = turn_hit;
+    assign next_pass = turn_pass;
     assign next_sample_ok = next_pass ? (sample_started[1] || evaluate_slot >= SAMPLE_START2)
                                       : (sample_started[0] || evaluate_slot >= SAMPLE_START1);
 
@@ -494,10 +563,10 @@ module cfr_pool #(
     end
 
     always_ff @(posedge clk) begin
-        krn_addr <= tap_address[next_generator];
+        krn_addr <= {turn_phase, turn_tap};
         read_generator <= next_generator;
         read_pass <= next_pass;
-        read_first <= tap_first[next_generator];
+        read_first <= turn_tap == 5'd0;
     end
 
     assign krn_ce = read_valid;

@@ -16,12 +16,14 @@ module cfr_pool_generator (
     input  logic signed [1:0][17:0]  weight_write_im,
 
     input  logic                     evaluate,
-    input  logic [15:0]              evaluate_slot,
+    input  logic                     hit,
+    input  logic                     hit_select,
+    input  logic                     hit_last,
 
-    output logic                     tap_hit,
-    output logic [7:0]               tap_address,
-    output logic                     tap_pass,
-    output logic                     tap_first,
+    output logic [1:0]               pulse_valid,
+    output logic [1:0][15:0]         pulse_start,
+    output logic [1:0][2:0]          pulse_phase,
+    output logic [1:0]               pulse_pass,
     output logic signed [1:0][17:0]  weight_re,
     output logic signed [1:0][17:0]  weight_im,
     output logic                     weight_loaded,
@@ -40,25 +42,9 @@ module cfr_pool_generator (
     logic                          newest;
     logic                          selected;
 
-    // Find the descriptor that covers the evaluated slot
-    logic [1:0]       covers;
-    logic [1:0][15:0] tap;
-    logic             hit_select;
-    logic [4:0]       hit_tap;
-
-    always_comb begin
-        for (int d = 0; d < 2; d++) begin
-            tap[d] = evaluate_slot - descriptor_start[d];
-            covers[d] = descriptor_valid[d] && tap[d][15:5] == '0;
-        end
-    end
-
-    assign hit_select = covers[1];
-    assign hit_tap = tap[hit_select][4:0];
-    assign tap_hit = evaluate && |covers;
-    assign tap_address = {descriptor_phase[hit_select], hit_tap};
-    assign tap_pass = descriptor_pass[hit_select];
-    assign tap_first = hit_tap == 5'd0;
+    // Take the hit found for this generator in the cycle before its turn
+    logic tap_hit;
+    assign tap_hit = evaluate && hit;
 
     // Book into the free descriptor
     logic target;
@@ -76,7 +62,7 @@ module cfr_pool_generator (
                     descriptor_valid[d] <= 1'b1;
                     descriptor_loaded[d] <= 1'b0;
                 end else begin
-                    if (tap_hit && hit_select == 1'(d) && hit_tap == 5'd31) begin
+                    if (tap_hit && hit_select == 1'(d) && hit_last) begin
                         descriptor_valid[d] <= 1'b0;
                     end
                     if (weight_write && newest == 1'(d)) begin
@@ -151,6 +137,11 @@ module cfr_pool_generator (
             last_end <= book_start + 16'd31;
         end
     end
+
+    assign pulse_valid = descriptor_valid;
+    assign pulse_start = descriptor_start;
+    assign pulse_phase = descriptor_phase;
+    assign pulse_pass = descriptor_pass;
 
     // Hold the weights of the descriptor that was read
     assign weight_re = descriptor_re[selected];

@@ -16,4 +16,15 @@ for run in "1 8" "2 8" "3 4" "4 5"; do
         "$root/rtl/cfr_pool.sv" "$root/rtl/cfr_pool_generator.sv" "$root/rtl/cfr_pool_tap.sv" \
         "$here/tb_pool.sv"
 done
+# Check the tap products against the reference, and that a wrong reference fails
+tap_files=("$root/rtl/cfr_clock_gate.sv" "$root/tests/units/solver/icg_model.sv" "$root/rtl/cfr_pool_tap.sv" "$here/tb_tap.sv")
+echo "running the tap products"
+"$root/tools/unit_sim.sh" tb_tap 5 "${tap_files[@]}"
+echo "running the tap products against a wrong reference, which must fail"
+if "$root/tools/unit_sim.sh" tb_tap 6 -G BAD=1 "${tap_files[@]}" > "$work/tap_bad.log" 2>&1; then
+    echo "FAIL tap: a wrong reference passed"
+    exit 1
+fi
+grep -q "FAIL tap: 1 of" "$work/tap_bad.log"
+echo "tap: the wrong reference failed as it must"
 echo "pool: all runs passed"
