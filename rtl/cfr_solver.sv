@@ -85,21 +85,55 @@ module cfr_solver (
     return result;
   endfunction
 
-  // Round half to even by the cluster shift
-  function automatic logic signed [19:0] round_scale(
-    input logic signed [19:0] value,
-    input logic [2:0]         shift
+  // Scale a Gram value v by 8 * 2^-s with s one-hot. The result is exact for
+  // s < 4, and s = 4 rounds v / 2 half to even.
+  function automatic logic signed [19:0] scale_value(
+    input logic signed [15:0] value,
+    input logic [4:0]         select
   );
-    logic signed [19:0] biased;
+    logic signed [19:0] half;
     logic signed [19:0] result;
-    logic [19:0]        mask;
-    mask = (20'd1 << shift) - 20'd1;
-    biased = value + $signed((mask >> 1) + 20'(shift != 3'd0));
-    result = biased >>> shift;
-    if (shift != 3'd0 && (biased & mask) == 0) begin
-      result[0] = 1'b0;
+    half = 20'(value >>> 1) + 20'(value[0] && value[1]);
+    result = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (select[k]) begin
+        result = result | (20'(value) <<< (3 - k));
+      end
+    end
+    if (select[4]) begin
+      result = result | half;
     end
     return result;
+  endfunction
+
+  // Round an 18-bit value half to even by s one-hot, which never overflows
+  function automatic logic signed [17:0] round_shift(
+    input logic signed [17:0] value,
+    input logic [4:0]         select
+  );
+    logic signed [17:0] shifted;
+    logic               up;
+    shifted = '0;
+    up = 1'b0;
+    for (int k = 0; k < 5; k++) begin
+      if (select[k]) begin
+        shifted = shifted | (value >>> k);
+      end
+    end
+    for (int k = 1; k < 5; k++) begin
+      if (select[k]) begin
+        up = value[k - 1] && (value[k] || (k > 1 && |(value & ((18'd1 << (k - 1)) - 18'd1))));
+      end
+    end
+    return shifted + 18'(up);
+  endfunction
+
+  function automatic logic [4:0] shift_select(input logic [2:0] value);
+    logic [4:0] select;
+    for (int k = 0; k < 5; k++) begin
+      select[k] = value == 3'(k);
+    end
+    return select;
   endfunction
 
   function automatic logic signed [17:0] saturate(input logic signed [ROUND_BITS-1:0] value);
@@ -131,6 +165,7 @@ module cfr_solver (
   logic                 start;
   logic [LAST_STEP:1]   step;
   logic [LAST_STEP:0]   at;
+  logic [LAST_STEP:0]   ahead;
 
   // Cluster as booked
   logic [5:0][5:0]      lag_distance;
@@ -147,7 +182,6 @@ module cfr_solver (
   logic signed [13:0]   lag_real;
   logic signed [13:0]   lag_imag;
   logic signed [15:0]   diagonal_sum;
-  logic [14:0]          entry_size;
   logic signed [15:0]   gram_diagonal;
   logic [3:0]           gram_row_valid;
   logic signed [13:0]   gram_re [6];
@@ -159,11 +193,12 @@ module cfr_solver (
   // Normalization and the B row of the next products
   logic [2:0]           shift_new;
   logic [2:0]           shift;
-  logic [2:0]           shift_now;
-  logic [3:0]           scale_row_select;
-  logic [1:0]           scale_row;
+  logic [4:0]           shift_now;
+  logic                 scale_first;
+  logic [3:0]           scale_row;
   logic signed [17:0]   scale_re [3];
-  logic signed [17:0]   scale_im [3];
+  logic signed [18:0]   scale_sum [3];
+  logic signed [18:0]   scale_difference [3];
   logic signed [17:0]   scale_diagonal;
 
   // Slot operands: x is a B entry or a weight factor, y a vector entry
@@ -180,7 +215,6 @@ module cfr_solver (
 
   // Excess vector
   logic                 excess_valid;
-  logic [1:0]           excess_index;
   logic signed [17:0]   excess_re;
   logic signed [17:0]   excess_im;
   logic signed [17:0]   a_re [4];
@@ -196,8 +230,7 @@ module cfr_solver (
   logic signed [35:0]   diagonal_im;
 
   // Series sums
-  logic [3:0]           sum_row_select;
-  logic [1:0]           sum_row;
+  logic [3:0]           sum_row;
   logic [1:0]           reload;
   logic signed [17:0]   sum_re;
   logic signed [17:0]   sum_im;
@@ -205,7 +238,6 @@ module cfr_solver (
   logic signed [17:0]   next_im [4];
 
   // Weight stages
-  logic [1:0]           weight_peak;
   logic signed [17:0]   weight_re;
   logic signed [17:0]   weight_im;
   logic [1:0]           unit_peak;
@@ -215,6 +247,7 @@ module cfr_solver (
   logic                 final_active;
   logic                 lookup_active;
   logic [3:0]           lookup_step;
+  logic [3:0]           excess_select;
   logic signed [11:0]   lookup_value;
   logic signed [11:0]   cosine [4][2];
   logic signed [11:0]   minus_sine [4][2];
@@ -235,6 +268,46 @@ module cfr_solver (
   end
 
   assign busy = bk_valid || |step;
+
+  // Decode the selects a cycle ahead from the next step, so that they leave
+  // registers and not the step counter's fanout
+  assign ahead = {at[LAST_STEP-1:0], 1'b0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      scale_first <= 1'b0;
+      scale_row <= '0;
+      sum_row <= '0;
+      series_product <= 1'b0;
+      lookup_active <= 1'b0;
+      lookup_step <= '0;
+    end else begin
+      scale_first <= ahead[SCALE];
+      scale_row <= '0;
+      sum_row <= '0;
+      series_product <= 1'b0;
+      for (int k = 0; k < 3; k++) begin
+        for (int j = 0; j < 4; j++) begin
+          if (ahead[SCALE + PASS * k + j]) begin
+            scale_row[(FIRST_ROW[k] + j) % 4] <= 1'b1;
+          end
+          if (ahead[SERIES + 1 + PASS * k + j]) begin
+            sum_row[(FIRST_ROW[k] + j) % 4] <= 1'b1;
+          end
+          if (ahead[SERIES + PASS * k + j]) begin
+            series_product <= 1'b1;
+          end
+        end
+      end
+      lookup_active <= |ahead[LOOKUP + 15:LOOKUP];
+      lookup_step <= '0;
+      for (int n = 0; n < 16; n++) begin
+        if (ahead[LOOKUP + n]) begin
+          lookup_step <= 4'(n);
+        end
+      end
+    end
+  end
 
   // Capture the cluster
   logic capture_clk;
@@ -284,7 +357,6 @@ module cfr_solver (
   assign lag_real = $signed(lag_rdata[13:0]);
   assign lag_imag = $signed(lag_rdata[27:14]);
   assign diagonal_sum = 16'(lag_real) + $signed({2'b00, lambda});
-  assign entry_size = magnitude(16'(lag_real)) + magnitude(16'(lag_imag));
 
   always_comb begin
     row_add = '0;
@@ -323,7 +395,9 @@ module cfr_solver (
       if (at[DIAGONAL]) begin
         row_sum[i] <= row_valid[i] ? 17'(magnitude(diagonal_sum)) : 17'd4096;
       end else if (row_add[i]) begin
-        row_sum[i] <= row_sum[i] + 17'(entry_size);
+        // Add |Re| + |Im| as one sum, each negative part inverted and its one carried in
+        row_sum[i] <= row_sum[i] + 17'(lag_rdata[13:0] ^ {14{lag_rdata[13]}}) +
+                      17'(lag_rdata[27:14] ^ {14{lag_rdata[27]}}) + 17'(lag_rdata[13]) + 17'(lag_rdata[27]);
       end
     end
   end
@@ -379,34 +453,42 @@ module cfr_solver (
     end
   end
 
-  assign shift_now = at[SCALE] ? shift_new : shift;
+  assign shift_now = scale_first ? shift_select(shift_new) : shift_select(shift);
 
-  // Form one row of B a cycle ahead of its products
-  always_comb begin
-    scale_row_select = '0;
-    for (int k = 0; k < 3; k++) begin
-      for (int j = 0; j < 4; j++) begin
-        if (at[SCALE + PASS * k + j]) begin
-          scale_row_select[(FIRST_ROW[k] + j) % 4] = 1'b1;
-        end
-      end
-    end
-  end
-
-  assign scale_row = encode(scale_row_select);
-
+  // Form one row of B a cycle ahead of its products. With S the scaled
+  // value, Re B = -S(Re G) and Im B = -S(Im G), negated back in the lower
+  // triangle, so the slot sums come from S(Re G) and S(Im G) directly.
   always_comb begin
     logic signed [15:0] entry;
     for (int m = 0; m < 3; m++) begin
-      logic [2:0] pair;
-      logic       conjugate;
-      pair = 3'(SLOT_PAIR[scale_row][m]);
-      conjugate = gram_conjugate[pair] ^ SLOT_LOWER[scale_row][m];
-      scale_re[m] = saturate(ROUND_BITS'(round_scale(-20'(gram_re[pair]) * 20'sd8, shift_now)));
-      scale_im[m] = saturate(ROUND_BITS'(round_scale((conjugate ? 20'(gram_im[pair]) : -20'(gram_im[pair])) * 20'sd8, shift_now)));
+      logic signed [13:0] pick_re;
+      logic signed [13:0] pick_im;
+      logic               conjugate;
+      logic signed [19:0] size_re;
+      logic signed [19:0] size_im;
+      pick_re = '0;
+      pick_im = '0;
+      conjugate = 1'b0;
+      for (int r = 0; r < 4; r++) begin
+        if (scale_row[r]) begin
+          pick_re = pick_re | gram_re[SLOT_PAIR[r][m]];
+          pick_im = pick_im | gram_im[SLOT_PAIR[r][m]];
+          conjugate = conjugate | (gram_conjugate[SLOT_PAIR[r][m]] ^ SLOT_LOWER[r][m]);
+        end
+      end
+      size_re = scale_value(16'(pick_re), shift_now);
+      size_im = scale_value(16'(pick_im), shift_now);
+      scale_re[m] = 18'(-size_re);
+      scale_sum[m] = conjugate ? 19'(size_im - size_re) : 19'(-size_re - size_im);
+      scale_difference[m] = conjugate ? 19'(size_re + size_im) : 19'(size_re - size_im);
     end
-    entry = gram_row_valid[scale_row] ? gram_diagonal : 16'sd4096;
-    scale_diagonal = saturate(ROUND_BITS'(32768) + ROUND_BITS'(round_scale(-20'(entry) * 20'sd8, shift_now)));
+    entry = 16'sd4096;
+    for (int r = 0; r < 4; r++) begin
+      if (scale_row[r] && gram_row_valid[r]) begin
+        entry = gram_diagonal;
+      end
+    end
+    scale_diagonal = saturate(ROUND_BITS'(32768) - ROUND_BITS'(scale_value(entry, shift_now)));
   end
 
   // Load the x operands: B rows, then the shares, then the rotations
@@ -417,14 +499,14 @@ module cfr_solver (
 
   cfr_clock_gate u_rotation_operand_gate (
     .clk         (clk),
-    .enable      (|scale_row_select || |at[UNIT + 3:UNIT]),
+    .enable      (|scale_row || |at[UNIT + 3:UNIT]),
     .test_enable (scan_en),
     .gated_clk   (rotation_operand_clk)
   );
 
   cfr_clock_gate u_share_operand_gate (
     .clk         (clk),
-    .enable      (|scale_row_select || at[SHARE - 1]),
+    .enable      (|scale_row || at[SHARE - 1]),
     .test_enable (scan_en),
     .gated_clk   (share_operand_clk)
   );
@@ -436,10 +518,10 @@ module cfr_solver (
 
     if (m < 2) begin : g_rotation
       always_ff @(posedge rotation_operand_clk) begin
-        if (|scale_row_select) begin
+        if (|scale_row) begin
           entry_re <= scale_re[m];
-          entry_sum <= 19'(scale_re[m]) + 19'(scale_im[m]);
-          entry_difference <= 19'(scale_im[m]) - 19'(scale_re[m]);
+          entry_sum <= scale_sum[m];
+          entry_difference <= scale_difference[m];
         end else begin
           entry_re <= 18'(cosine[unit_peak][m]);
           entry_sum <= 19'(cosine[unit_peak][m]) + 19'(minus_sine[unit_peak][m]);
@@ -448,10 +530,10 @@ module cfr_solver (
       end
     end else begin : g_share
       always_ff @(posedge share_operand_clk) begin
-        if (|scale_row_select) begin
+        if (|scale_row) begin
           entry_re <= scale_re[m];
-          entry_sum <= 19'(scale_re[m]) + 19'(scale_im[m]);
-          entry_difference <= 19'(scale_im[m]) - 19'(scale_re[m]);
+          entry_sum <= scale_sum[m];
+          entry_difference <= scale_difference[m];
         end else begin
           entry_re <= 18'(share[0]);
           entry_sum <= 19'(share[0]);
@@ -466,7 +548,7 @@ module cfr_solver (
   end
 
   always_ff @(posedge share_operand_clk) begin
-    operand_diagonal <= |scale_row_select ? scale_diagonal : 18'(share[1]);
+    operand_diagonal <= |scale_row ? scale_diagonal : 18'(share[1]);
   end
 
   // Excess vector
@@ -482,7 +564,7 @@ module cfr_solver (
     .sample_re (bk_re),
     .sample_im (bk_im),
     .a_valid   (excess_valid),
-    .a_index   (excess_index),
+    .a_select  (excess_select),
     .a_re      (excess_re),
     .a_im      (excess_im)
   );
@@ -492,7 +574,7 @@ module cfr_solver (
 
     cfr_clock_gate u_gate (
       .clk         (clk),
-      .enable      (excess_valid && excess_index == 2'(i)),
+      .enable      (excess_valid && excess_select[i]),
       .test_enable (scan_en),
       .gated_clk   (excess_clk)
     );
@@ -511,13 +593,6 @@ module cfr_solver (
 
   // Products: slot m takes column (i + 1 + m) mod 4 and the diagonal
   // multiplier column i, so the vector turns by one entry a row
-  always_comb begin
-    series_product = 1'b0;
-    for (int k = 0; k < 3; k++) begin
-      series_product = series_product || |at[SERIES + PASS * k + 3 -: 4];
-    end
-  end
-
   assign share_product = |at[SHARE + 3:SHARE];
   assign rotate_product = |at[ROTATE + 3:ROTATE];
 
@@ -552,29 +627,39 @@ module cfr_solver (
   end
 
   // Sum one row: v = a + B v, 2^15 = 1.0
-  always_comb begin
-    sum_row_select = '0;
-    for (int k = 0; k < 3; k++) begin
-      for (int j = 0; j < 4; j++) begin
-        if (at[SERIES + 1 + PASS * k + j]) begin
-          sum_row_select[(FIRST_ROW[k] + j) % 4] = 1'b1;
-        end
-      end
-    end
-  end
-
-  assign sum_row = encode(sum_row_select);
   assign reload = {at[SERIES + 4 + PASS], at[SERIES + 4]};
 
+  // Round half to even inside the sum: the bias 2^14 fills the empty bit 14
+  // of a * 2^15, so it costs no adder row
   always_comb begin
-    logic signed [ROUND_BITS-1:0] total_re;
-    logic signed [ROUND_BITS-1:0] total_im;
-    total_re = (ROUND_BITS'(a_re[sum_row]) <<< 15) + ROUND_BITS'(product_re[0]) + ROUND_BITS'(product_re[1]) +
-               ROUND_BITS'(product_re[2]) + ROUND_BITS'(diagonal_re);
-    total_im = (ROUND_BITS'(a_im[sum_row]) <<< 15) + ROUND_BITS'(product_im[0]) + ROUND_BITS'(product_im[1]) +
-               ROUND_BITS'(product_im[2]) + ROUND_BITS'(diagonal_im);
-    sum_re = saturate(round_even(total_re, 15));
-    sum_im = saturate(round_even(total_im, 15));
+    logic signed [17:0]           pick_re;
+    logic signed [17:0]           pick_im;
+    logic signed [ROUND_BITS-1:0] biased_re;
+    logic signed [ROUND_BITS-1:0] biased_im;
+    logic signed [ROUND_BITS-1:0] result_re;
+    logic signed [ROUND_BITS-1:0] result_im;
+    pick_re = '0;
+    pick_im = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (sum_row[i]) begin
+        pick_re = pick_re | a_re[i];
+        pick_im = pick_im | a_im[i];
+      end
+    end
+    biased_re = ROUND_BITS'($signed({pick_re, 1'b1, 14'd0})) + ROUND_BITS'(product_re[0]) + ROUND_BITS'(product_re[1]) +
+                ROUND_BITS'(product_re[2]) + ROUND_BITS'(diagonal_re);
+    biased_im = ROUND_BITS'($signed({pick_im, 1'b1, 14'd0})) + ROUND_BITS'(product_im[0]) + ROUND_BITS'(product_im[1]) +
+                ROUND_BITS'(product_im[2]) + ROUND_BITS'(diagonal_im);
+    result_re = biased_re >>> 15;
+    result_im = biased_im >>> 15;
+    if (biased_re[14:0] == 15'd0) begin
+      result_re[0] = 1'b0;
+    end
+    if (biased_im[14:0] == 15'd0) begin
+      result_im[0] = 1'b0;
+    end
+    sum_re = saturate(result_re);
+    sum_im = saturate(result_im);
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_next
@@ -582,7 +667,7 @@ module cfr_solver (
 
     cfr_clock_gate u_gate (
       .clk         (clk),
-      .enable      (sum_row_select[i]),
+      .enable      (sum_row[i]),
       .test_enable (scan_en),
       .gated_clk   (next_clk)
     );
@@ -600,9 +685,20 @@ module cfr_solver (
   end
 
   // Scale the last term back by 2^-s
-  assign weight_peak = encode(at[WEIGHT + 3:WEIGHT]);
-  assign weight_re = saturate(ROUND_BITS'(round_scale(20'(next_re[weight_peak]), shift)));
-  assign weight_im = saturate(ROUND_BITS'(round_scale(20'(next_im[weight_peak]), shift)));
+  always_comb begin
+    logic signed [17:0] pick_re;
+    logic signed [17:0] pick_im;
+    pick_re = '0;
+    pick_im = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (at[WEIGHT + i]) begin
+        pick_re = pick_re | next_re[i];
+        pick_im = pick_im | next_im[i];
+      end
+    end
+    weight_re = round_shift(pick_re, shift_select(shift));
+    weight_im = round_shift(pick_im, shift_select(shift));
+  end
 
   // Share the weight between the carriers, 2^15 = 1.0
   always_comb begin
@@ -678,17 +774,6 @@ module cfr_solver (
 
   // Look up cosine and minus sine, one value a cycle, before the next
   // cluster overwrites the phases
-  always_comb begin
-    lookup_step = '0;
-    for (int n = 0; n < 16; n++) begin
-      if (at[LOOKUP + n]) begin
-        lookup_step = 4'(n);
-      end
-    end
-  end
-
-  assign lookup_active = |at[LOOKUP + 15:LOOKUP];
-
   cfr_solver_sine u_sine (
     .angle (phase[lookup_step[3:2]][lookup_step[1]]),
     .sine  (lookup_step[0]),

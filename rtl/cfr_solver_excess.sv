@@ -14,7 +14,7 @@ module cfr_solver_excess (
   input  logic signed [3:0][12:0] sample_im,
 
   output logic                    a_valid,
-  output logic [1:0]              a_index,
+  output logic [3:0]              a_select,
   output logic signed [17:0]      a_re,
   output logic signed [17:0]      a_im
 );
@@ -28,15 +28,16 @@ module cfr_solver_excess (
   logic [LAST_STEP:0]      at;
   logic [3:0][15:0]        divisor;
   logic [3:0][15:0]        remainder;
-  logic [3:0][7:0]         quotient;
+  logic [3:0][6:0]         quotient;
   logic [3:0]              above;
   logic [3:0]              row_valid;
   logic signed [12:0]      peak_re [4];
   logic signed [12:0]      peak_im [4];
-  logic [1:0]              lookup_index;
+  logic [3:0]              lookup_select;
   logic [7:0]              ratio;
+  logic                    ratio_valid;
   logic [7:0]              fraction;
-  logic [1:0]              fraction_index;
+  logic [3:0]              fraction_select;
   logic                    fraction_valid;
 
   // Schedule, one bit per cycle since start
@@ -78,40 +79,52 @@ module cfr_solver_excess (
     end
   end
 
-  // Two quotient bits per cycle of 256 * threshold / mag, each peak with its
-  // own threshold, the first two straight from the booking bus
+  // Quotient bits of 256 * threshold / mag, each peak with its own
+  // threshold: one straight from the booking bus, then two a cycle, and the
+  // last one while the peak is looked up. The bus arrives late from the pool,
+  // so it gets a single step.
   always_ff @(posedge divide_clk) begin
     for (int i = 0; i < 4; i++) begin
       logic [16:0] partial;
       logic [15:0] rest;
-      logic [15:0] by;
       logic [1:0]  bits;
-      rest = start ? threshold[i] : remainder[i];
-      by = start ? mag[i] : divisor[i];
-      for (int k = 1; k >= 0; k--) begin
-        partial = {rest, 1'b0};
-        bits[k] = partial >= {1'b0, by};
-        if (bits[k]) begin
-          partial = partial - {1'b0, by};
+      if (start) begin
+        partial = {threshold[i], 1'b0};
+        bits[0] = partial >= {1'b0, mag[i]};
+        if (bits[0]) begin
+          partial = partial - {1'b0, mag[i]};
         end
-        rest = partial[15:0];
+        remainder[i] <= partial[15:0];
+        quotient[i] <= {quotient[i][5:0], bits[0]};
+      end else begin
+        rest = remainder[i];
+        for (int k = 1; k >= 0; k--) begin
+          partial = {rest, 1'b0};
+          bits[k] = partial >= {1'b0, divisor[i]};
+          if (bits[k]) begin
+            partial = partial - {1'b0, divisor[i]};
+          end
+          rest = partial[15:0];
+        end
+        remainder[i] <= rest;
+        quotient[i] <= {quotient[i][4:0], bits};
       end
-      remainder[i] <= rest;
-      quotient[i] <= {quotient[i][5:0], bits};
     end
   end
 
   // Look up one peak per cycle
+  assign lookup_select = at[DIVIDE_STEPS + 3:DIVIDE_STEPS];
+
   always_comb begin
-    lookup_index = '0;
+    ratio = '0;
+    ratio_valid = 1'b0;
     for (int i = 0; i < 4; i++) begin
-      if (at[DIVIDE_STEPS + i]) begin
-        lookup_index = 2'(i);
+      if (lookup_select[i]) begin
+        ratio = above[i] ? 8'd255 : {quotient[i], {remainder[i], 1'b0} >= {1'b0, divisor[i]}};
+        ratio_valid = row_valid[i];
       end
     end
   end
-
-  assign ratio = above[lookup_index] ? 8'd255 : quotient[lookup_index];
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -121,19 +134,30 @@ module cfr_solver_excess (
     end
   end
 
+  // Padding rows take a zero fraction, which rounds to a zero excess
   always_ff @(posedge clk) begin
-    fraction <= ELUT[ratio];
-    fraction_index <= lookup_index;
+    fraction <= ratio_valid ? ELUT[ratio] : 8'd0;
+    fraction_select <= lookup_select;
   end
 
   // Scale the peak by the excess fraction, 2^-4 with rounding
   always_comb begin
+    logic signed [12:0] pick_re;
+    logic signed [12:0] pick_im;
     logic signed [21:0] product_re;
     logic signed [21:0] product_im;
     logic signed [21:0] biased_re;
     logic signed [21:0] biased_im;
-    product_re = peak_re[fraction_index] * $signed({1'b0, fraction});
-    product_im = peak_im[fraction_index] * $signed({1'b0, fraction});
+    pick_re = '0;
+    pick_im = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (fraction_select[i]) begin
+        pick_re = pick_re | peak_re[i];
+        pick_im = pick_im | peak_im[i];
+      end
+    end
+    product_re = pick_re * $signed({1'b0, fraction});
+    product_im = pick_im * $signed({1'b0, fraction});
     biased_re = product_re + 22'sd8;
     biased_im = product_im + 22'sd8;
     a_re = 18'(biased_re >>> 4);
@@ -144,13 +168,9 @@ module cfr_solver_excess (
     if (biased_im[3:0] == 4'd0) begin
       a_im[0] = 1'b0;
     end
-    if (!row_valid[fraction_index]) begin
-      a_re = '0;
-      a_im = '0;
-    end
   end
 
   assign a_valid = fraction_valid;
-  assign a_index = fraction_index;
+  assign a_select = fraction_select;
 
 endmodule

@@ -1,7 +1,8 @@
 """Random clusters for the solver bench, with the model's intermediates and weights.
 
 Usage: gen_vectors.py SEED CLUSTERS FOLDER. The lag table is realistic, random
-or full scale by seed, so that saturation at every narrowing is reached.
+or full scale by seed, so that saturation at every narrowing is reached. Every
+fourth seed takes lags near full scale, which reach the largest shift s = 4.
 """
 
 import math
@@ -26,9 +27,12 @@ def lag_table(rng, mode):
         elif mode == "random":
             re = rng.randint(-8192, 8191)
             im = rng.randint(-8192, 8191)
-        else:
+        elif mode == "full":
             re = rng.choice([-8192, 8191, -8191, 0, 4096])
             im = rng.choice([-8192, 8191, 0, -1])
+        else:
+            re = 8191 if lag == 0 else rng.choice([-8192, -8191, -8190, -8189, 8188, 8189, 8190, 8191])
+            im = rng.choice([-8192, -8191, -8190, -8189, 8188, 8189, 8190, 8191])
         re = max(-8192, min(8191, re))
         im = max(-8192, min(8191, im))
         words.append((re & 0x3FFF) | ((im & 0x3FFF) << 14))
@@ -75,7 +79,7 @@ def cluster(rng):
 
 def main(seed, clusters, folder):
     rng = random.Random(seed)
-    words = lag_table(rng, ["real", "random", "full"][seed % 3])
+    words = lag_table(rng, "large" if seed % 4 == 0 else ["real", "random", "full"][seed % 3])
     shares = [rng.choice([0, 32768, 65535, rng.randint(0, 65535), rng.randint(10000, 40000)]) for _ in range(2)]
     with open(f"{folder}/lag.txt", "w") as handle:
         handle.write(" ".join(str(w) for w in words) + "\n")

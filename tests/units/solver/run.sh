@@ -5,7 +5,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 work=${CFR_UNITS_DIR:-$root/build/units}/solver
 
-for seed in ${@:-1 2 3}; do
+for seed in ${@:-1 2 3 4}; do
     mkdir -p "$work/$seed"
     echo "solver: seed $seed, 3000 clusters"
     python3 "$here/gen_vectors.py" "$seed" 3000 "$work/$seed"
