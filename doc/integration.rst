@@ -102,16 +102,21 @@ The neighbours are assumed to reach their registers 350 ps after their clock
 pins, which is also the specification's limit for the block. The block's
 routed tree is shorter. The table gives the mean ``dsp_clk`` arrival at the
 163 port registers of each cell's routed layout of release 2.1, with the
-flow's own extraction, and the skew over every sink from the project's
-clock-tree check, against that 350 ps.
+flow's own extraction (``make port-arrivals``, one corner a session), and the
+skew over every sink from the project's clock-tree check, against that 350 ps.
+The port registers lie within 194.3 to 201.4 ps of the clock at SS on
+``cfr``, a deviation of 1.2 ps, and within 196.8 to 215.9 ps on
+``cfr_pool8``, a deviation of 5.6 ps, whose slot strobe register is the
+latest. Earlier editions of this table gave the mean over every register
+(201.9 ps and 203.3 ps at SS) as the port registers' mean.
 
 =============  ======  =====  ===============  ========  =======================
 Cell           Corner  Run    Port registers   Skew      Earlier than 350 ps by
 =============  ======  =====  ===============  ========  =======================
-``cfr``        SS      21     201.9 ps         25.0 ps   148.1 ps
-``cfr``        FF      21     129.0 ps         18.8 ps   221.0 ps
-``cfr_pool8``  SS      22     203.3 ps         32.2 ps   146.7 ps
-``cfr_pool8``  FF      22     128.4 ps         23.7 ps   221.6 ps
+``cfr``        SS      21     196.1 ps         25.0 ps   153.9 ps
+``cfr``        FF      21     128.4 ps         18.8 ps   221.6 ps
+``cfr_pool8``  SS      22     201.2 ps         32.2 ps   148.8 ps
+``cfr_pool8``  FF      22     131.2 ps         23.7 ps   218.8 ps
 =============  ======  =====  ===============  ========  =======================
 
 You should balance each block's ``dsp_clk`` pin in the SoC's tree with its
@@ -304,7 +309,7 @@ own.
      - 1.54% VDD, 0.78% VSS
    * - mean ``dsp_clk`` arrival at the port registers, SS and FF
      - 209.4 ps, 131.7 ps
-     - 201.9 ps, 129.0 ps
+     - 196.1 ps, 128.4 ps
    * - ``dsp_clk`` skew at SS and FF, SRAM pins included
      - 33.1 ps, 21.2 ps
      - 25.0 ps, 18.8 ps
@@ -569,8 +574,8 @@ Clock tree
 ~~~~~~~~~~
 
 Balance the derivative's ``dsp_clk`` pin with its own figures from section
-Clocks: a mean arrival at the port registers of 203.3 ps at SS and 128.4 ps at
-FF (run 22), 1.4 ps later and 0.6 ps earlier than ``cfr``'s. The project's
+Clocks: a mean arrival at the port registers of 201.2 ps at SS and 131.2 ps at
+FF (run 22), 5.1 ps and 2.8 ps later than ``cfr``'s. The project's
 clock-tree check over every sink reads:
 
 =============  =====  ======  ==============  ============  ========

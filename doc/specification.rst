@@ -868,7 +868,9 @@ repair now closes the longer wires between the pass regions and the middle with
 faster cells.
 
 Release 2.1 (run 21) reads +18.9 ps of setup at SS and +10.0 ps of hold at FF,
-+252.8 ps at SS and +628.9 ps at FF on the routed clusterer loop, and an SLVT
++117.9 ps at SS and +526.3 ps at FF on the routed clusterer loop with its
+extracted wires (read again on run 23's identical layout, since the first
+report of +252.8 ps had timed the loop without them), and an SLVT
 share of 26.2%. Its tightest path at SS runs from ``u_pred1.nco_freq[0]`` into
 the NCO's phase accumulator (record r21_release21), and section Derivative
 ``cfr_pool8``, Against ``cfr``, gives its other figures.
@@ -1479,11 +1481,11 @@ timing repair cells                         4,043                 4,213
 hold cells                                  1,778                 1,790
 SLVT share of cells                         26.2%                 23.9%
 clusterer loop placed, SS and FF            +140.5, +530.0 ps     +177.8, +563.1 ps
-clusterer loop routed, SS and FF            +252.8, +628.9 ps     +271.0, +630.1 ps
+clusterer loop routed, SS and FF            +117.9, +526.3 ps     +155.0, +559.3 ps
 ``dsp_clk`` mean insertion, SS and FF       219.7, 138.9 ps       222.2, 138.8 ps
 ``dsp_clk`` latest sink, SS and FF          233.3, 147.5 ps       243.4, 154.0 ps
 ``dsp_clk`` skew, SS and FF                 25.0, 18.8 ps         32.2, 23.7 ps
-mean arrival at port registers, SS and FF   201.9, 129.0 ps       203.3, 128.4 ps
+mean arrival at port registers, SS and FF   196.1, 128.4 ps       201.2, 131.2 ps
 workload power, total                       35.42 mW              37.54 mW
 SRAM views, of them the kernel RAMs         2.91, 1.14 mW         3.78, 1.98 mW
 SRAM power fixed per macro                  8.50 mW               8.50 mW

@@ -36,7 +36,7 @@ is the commit that adds runs/r23_release21_release.rst.
 |---|---|---|---|
 | dsp_clk at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1017.25 ps | +18.9 ps setup slack (func); shift +749.2 ps | +33.8 ps (func); shift +735.4 ps |
 | hold at SS and FF, both modes | at least 0 | +10.0 ps at FF | +9.5 ps at FF |
-| clusterer loop setup slack, no exception | at least 0 at SS and FF | +252.8 ps SS, +628.9 ps FF routed; +140.5 ps, +530.0 ps placed | +271.0 ps, +630.1 ps routed; +177.8 ps, +563.1 ps placed |
+| clusterer loop setup slack, no exception | at least 0 at SS and FF | +117.9 ps SS, +526.3 ps FF routed (corrected, see below); +140.5 ps, +530.0 ps placed | +155.0 ps, +559.3 ps routed (corrected); +177.8 ps, +563.1 ps placed |
 | dsp_clk insertion delay and skew, SRAM pins included | at most 350 ps, 80 ps | 233.3 ps latest, 25.0 ps skew at SS; 147.5 ps, 18.8 ps at FF | 243.4 ps, 32.2 ps at SS; 154.0 ps, 23.7 ps at FF |
 | carrier latency, the same for every beat | at most 640 cycles | 631 cycles, spread 0 | 631 cycles, spread 0 |
 | solver latency, window close to weights | at most 96 cycles (40 by the latency budget) | 33 to 36 cycles, 35 in the workload | 33 to 36 cycles, 35 in the workload |
@@ -88,7 +88,7 @@ What changed against release 2.0:
 | setup at SS, hold at FF | +26.3 ps, +10.0 ps | +18.9 ps, +10.0 ps | +33.8 ps, +9.5 ps |
 | setup in shift at SS (the bridge's bounded crossings) | +140.0 ps | +749.2 ps | +735.4 ps |
 | dsp_clk latest sink and skew at SS | 242.4 ps, 33.1 ps | 233.3 ps, 25.0 ps | 243.4 ps, 32.2 ps |
-| mean dsp_clk arrival at the port registers, SS and FF | 209.4 ps, 131.7 ps | 201.9 ps, 129.0 ps | 203.3 ps, 128.4 ps |
+| mean dsp_clk arrival at the port registers, SS and FF | 209.4 ps, 131.7 ps | 196.1 ps, 128.4 ps (corrected) | 201.2 ps, 131.2 ps (corrected) |
 | timing repair cells, hold cells | 4,142, 1,884 | 4,043, 1,778 | 4,213, 1,790 |
 | workload power, IR drop on VDD (estimates) | 35.95 mW, 1.58% | 35.42 mW, 1.54% | 37.54 mW, 1.46% |
 | cell area, utilization, wire length | 11,914 um2, 61.5%, 486,164 um | 11,841 um2, 61.2%, 485,670 um | 12,618 um2, 60.5%, 513,300 um |
@@ -135,9 +135,16 @@ Open in release 2.1:
   release 2.1's layouts (`--seed 2` to `5`), but which windows the five draws reached
   together was not worked out; on release 1.0's layout 13 windows of `cfr`'s die were never
   drawn.
-- The mean `dsp_clk` arrivals at the port registers of runs 21 and 22 (section Clocks of
-  the integration notes) were read by a timing script outside the project, so no target
-  rebuilds them, and their spread about the mean was not given for release 2.1.
+- Two figures of release 2.1 were corrected after its release, on run 23's layouts, which
+  are byte-identical to those of runs 21 and 22. The routed loop slack had been timed
+  without the extracted wires, because the extraction alone does not reach timing, and
+  `make loop-slack-routed` now reads them back from a SPEF. The mean arrivals at the port
+  registers had come from a script outside the project that averaged over every register,
+  and `make port-arrivals` now reports them with their spread (196.1 ps at SS with a
+  deviation of 1.2 ps over 163 registers on `cfr`, 201.2 ps and 5.6 ps on `cfr_pool8`;
+  section Clocks of the integration notes). Neither changes a sign-off result, because the
+  sign-off's own timing and port budgets were measured on the extracted layouts. Release
+  2.0's figures came from the same script and were not measured again.
 - No sign-off item is pending, so signoff/pending does not exist.
 
 ## Release 2.0
