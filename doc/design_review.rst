@@ -509,3 +509,123 @@ outline, whose carrier pins take 55.3 um of the 133.92 um edges.
        and the floorplan check fails on a missing macro.
      - floorplan of the derivative, which prints each region's members; a
        floorplan run with a wrong prefix stops
+
+Review of the speed grade
+-------------------------
+
+Rows R37 to R45 come from a review of the speed grade ``cfr_1228`` (``cfr`` at
+1228.8 MHz) before its RTL work, given the requirements, the specification,
+the interface and the planned grade. The reviewer worked the cases on release
+2.1's RTL and run records and on the grade's trial (run 24). These cases came
+out without a fault: the clusterers' loop, which reads +65.9 ps at SS and
++428.4 ps at FF on the trial's placement instead of the -63 ps that a scaling
+of ``cfr``'s placed slack foretold; the solver's rate (a cluster every 20
+cycles against deliveries 29 and 35 cycles apart); the carrier latency of 631
+of 640 cycles; the bridge's bounded crossings (+507 ps against the bound of
+813.8 ps); the port budgets, which no placed path fails; and the IR drop,
+about 1.9% when ``cfr``'s 1.54% is scaled by the clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R37
+     - The trial's netlist is 28.4% SLVT after synthesis and 32.4% after
+       placement with 1,076 endpoints failing. On ``cfr`` the steps from
+       placement to routing added 2,707 SLVT cells, which would take the
+       grade to 34.9% before its failing paths are repaired, so a cure by the
+       flow alone spends the 35% cap.
+     - high
+     - The long paths are cured in the RTL (rows R38 and R40) rather than by
+       threshold swaps, and the SLVT share is reported at placement and on
+       the routed netlist.
+     - the SLVT check on the grade's placed and routed netlists
+   * - R38
+     - The solver's products (the complex MAC's three products and the
+       diagonal products, each with its carry-propagate addition) take about
+       850 ps at SS in one stage, against about 700 ps of logic at 813.80 ps.
+       Moving logic between the existing stages shares the deficit but cannot
+       remove it, and a second product stage would move ``SOLVER_WORST`` from
+       35 to 40 cycles, which every case reads.
+     - high
+     - The products are registered in carry-save form, as recoded rows
+       reduced by a tree, and their carry-propagate addition merges with the
+       adder of the stage that reads them, so the solver keeps its 35 cycles.
+     - the solver's unit testbench (four seeds), every testbench run of the
+       three cells, placed timing of the grade
+   * - R39
+     - The SRAM views are typical only. The kit's own cells are 1.43 to 1.47
+       times slower at SS than at TT, so an SRAM that scales the same way
+       would read about 75 to 80 ps later than the 10% derate allows, and the
+       lag table's read path into the solver failed by 75.8 ps with the derate
+       in the trial.
+     - high
+     - Not changed, because the kit has no slow view of its SRAMs: the 10%
+       derate stands, every figure on an SRAM path is an estimate, and the
+       solver's row sum after the lag read is shortened to one three-input
+       sum in the same stage.
+     - the grade's whole sign-off, with the SRAM paths reported in its run
+       record as estimates
+   * - R40
+     - A stage added to the pool's tap products would put generator 7's
+       product of ``cfr_pool8`` into the sum that is cleared at ``ph`` = 4, so
+       the derivative would lose one tap in eight in every slot with eight
+       pulses.
+     - medium
+     - No stage is added. The tap products stop at a sum and a carry whose
+       addition joins the rounding stage, and the pool's schedule is
+       unchanged.
+     - the pool's unit testbench with a test of the tap products, every
+       testbench run of ``cfr_pool8``
+   * - R41
+     - The grade has the top ``cfr``, so every RTL change for it is a change
+       of the released cells ``cfr`` and ``cfr_pool8``, whose records hold
+       their figures within 2%.
+     - medium
+     - Every change keeps the cycle counts that the ports show, both cells
+       are signed off again on the same RTL, and a figure that moves is
+       recorded anew with its cause.
+     - the whole sign-offs of ``cfr`` and ``cfr_pool8`` at the head with the
+       record check
+   * - R42
+     - The crossings took their bound from the mode's ``dsp_clk`` period,
+       which is 10 ns in shift, so the shift bound of ``cfr`` and
+       ``cfr_pool8`` would have moved from 1,017.25 ps to 10 ns and the
+       recorded sum of bounds from 9.017 to 19.017 ns.
+     - medium
+     - Each cell's constraints set its functional period, which bounds the
+       crossings in both modes: 1,017.25 ps for ``cfr`` and ``cfr_pool8``,
+       813.80 ps for the grade, with a shift file of its own.
+     - the record check of both cells' whole sign-offs
+   * - R43
+     - The grade joined the cells of ``make ci`` before its cases existed, so
+       its bench could not run, and a third cell side by side may take CI
+       past its 20-minute aim.
+     - medium
+     - The grade's twelve cases are generated by the model at its clocks
+       (``tests/cases/g1228``), and CI is timed with the three cells.
+     - CI from a fresh clone, timed
+   * - R44
+     - The grade's core area was left empty, so a later netlist would resize
+       its outline (86 um2 more cell area gives 59 row groups and a die of
+       182.576 x 131.760 um), and its bump feed points came from ``cfr``'s
+       die.
+     - low
+     - The core area is frozen at 21,973 um2 from the grade's first
+       synthesis, and the feed points are generated from the grade's own
+       layout.
+     - the floorplan check and the IR analysis of the grade
+   * - R45
+     - The interface gives ``cfr``'s figures that depend on the clock: the
+       clock itself, the latency limit of 651 ns (520.8 ns at the grade), the
+       47 or 48 cycles between a read and a clearing write, and the 133 us in
+       which ``CNT_SAT`` can reach 0xFFFF.
+     - low
+     - The interface's table of cells gives the grade's figures.
+     - the grade's cases generated at 813.80 ps (``strobe``,
+       ``clear_datapath``, ``clear_input``)
