@@ -126,6 +126,91 @@ module cfr_predictor
     localparam select_t SELECT_TWO = booth_select(2'd1);
     localparam select_t SELECT_NEGATIVE = booth_select(2'd2);
     localparam int ENGINE_BITS = engine_bits();
+
+    // Rows of the engine
+    function automatic logic digit_used(int slot, int d);
+        return (SELECT_ONE[slot][d] | SELECT_TWO[slot][d]) != 8'd0;
+    endfunction
+
+    // Position of a slot's digit among the rows, d = DIGITS for its negation row
+    function automatic int row_index(int slot, int d);
+        int index;
+        index = 0;
+        for (int s = 0; s < SLOTS; s++) begin
+            for (int k = 0; k <= DIGITS; k++) begin
+                if (s == slot && k == d) begin
+                    return index;
+                end
+                if (k == DIGITS || digit_used(s, k)) begin
+                    index++;
+                end
+            end
+        end
+        return index;
+    endfunction
+
+    localparam int ROWS = row_index(SLOTS, 0);
+
+    // Phase masks of the select lines
+    typedef logic [PHASES-1:0] mask_t;
+    typedef mask_t [3*SLOTS*DIGITS-1:0] mask_list_t;
+
+    // Phase mask of one select line, numbered by line, slot and digit
+    function automatic mask_t line_mask(int index);
+        int slot;
+        int d;
+        slot = (index / DIGITS) % SLOTS;
+        d = index % DIGITS;
+        case (index / (SLOTS * DIGITS))
+            0:       return SELECT_ONE[slot][d];
+            1:       return SELECT_TWO[slot][d];
+            default: return SELECT_NEGATIVE[slot][d];
+        endcase
+    endfunction
+
+    // Lines with the same mask share one decode register
+    function automatic mask_list_t distinct_masks();
+        mask_list_t list;
+        int         count;
+        list = '0;
+        count = 0;
+        for (int index = 0; index < 3 * SLOTS * DIGITS; index++) begin
+            logic found;
+            found = line_mask(index) == '0;
+            for (int i = 0; i < count; i++) begin
+                found |= list[i] == line_mask(index);
+            end
+            if (!found) begin
+                list[count] = line_mask(index);
+                count++;
+            end
+        end
+        return list;
+    endfunction
+
+    localparam mask_list_t MASKS = distinct_masks();
+
+    // Decode register of a mask, -1 for a line that is never selected
+    function automatic int mask_position(mask_t mask);
+        for (int i = 0; i < 3 * SLOTS * DIGITS; i++) begin
+            if (mask != '0 && MASKS[i] == mask) begin
+                return i;
+            end
+        end
+        return -1;
+    endfunction
+
+    function automatic int mask_count();
+        int count;
+        count = 0;
+        for (int i = 0; i < 3 * SLOTS * DIGITS; i++) begin
+            count += MASKS[i] != '0;
+        end
+        return count;
+    endfunction
+
+    localparam int MASK_COUNT = mask_count();
+
     localparam logic TABLE_FITS = table_fits();
 
     // Sum of the sign-bit offsets of every used row
@@ -220,6 +305,24 @@ module cfr_predictor
         end
     end
 
+    // Decode the engine's controls from the next phase
+    logic [2:0]            phase_next;
+    logic [MASK_COUNT-1:0] decoded;
+    logic                  fold_difference;
+    logic                  add_sum;
+    logic                  add_half;
+
+    assign phase_next = (clear || x_tick) ? 3'd0 : phase + 3'd1;
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < MASK_COUNT; i++) begin
+            decoded[i] <= MASKS[i][phase_next];
+        end
+        fold_difference <= phase_next == 3'd1 || phase_next == 3'd3 || phase_next == 3'd5;
+        add_sum <= phase_next == 3'd2 || phase_next == 3'd4 || phase_next == 3'd6;
+        add_half <= phase_next == 3'd2 || phase_next == 3'd4 || phase_next == 3'd6 || phase_next == 3'd7;
+    end
+
     // Check the prototype and the tick cadence
     // The cadence check passes while rst_n four edges back is low, because rst_n carries
     // the reset synchronizer's start value for the first four edges, where $past gives 0.
@@ -232,67 +335,98 @@ module cfr_predictor
 
     // Fold the history for the next job
     logic signed [12:0] folded [SLOTS][CHANNELS];
-    logic               fold_difference;
-
-    assign fold_difference = phase == 3'd1 || phase == 3'd3 || phase == 3'd5;
 
     always_ff @(posedge clk) begin
         for (int slot = 0; slot < SLOTS; slot++) begin
             for (int ch = 0; ch < CHANNELS; ch++) begin
+                logic signed [11:0] sample;
                 logic signed [11:0] mirror;
+                sample = present[slot] ? history[slot][ch] : 12'sd0;
                 mirror = present[TAPS-1-slot] ? history[TAPS-1-slot][ch] : 12'sd0;
                 if (fold_difference) begin
-                    folded[slot][ch] <= 13'(history[slot][ch]) - 13'(mirror);
+                    folded[slot][ch] <= 13'(sample) - 13'(mirror);
                 end else begin
-                    folded[slot][ch] <= 13'(history[slot][ch]) + 13'(mirror);
+                    folded[slot][ch] <= 13'(sample) + 13'(mirror);
                 end
             end
         end
     end
 
-    // Booth selects, shared by the four channels
+    // Booth selects, shared by the four channels. An absent sample is already
+    // zero in the fold, so the selects need not look at the presence.
     logic [SLOTS-1:0][DIGITS-1:0] select_one;
     logic [SLOTS-1:0][DIGITS-1:0] select_two;
     logic [SLOTS-1:0][DIGITS-1:0] select_negative;
 
-    always_comb begin
-        for (int slot = 0; slot < SLOTS; slot++) begin
-            for (int d = 0; d < DIGITS; d++) begin
-                select_one[slot][d] = SELECT_ONE[slot][d][phase] && present[slot];
-                select_two[slot][d] = SELECT_TWO[slot][d][phase] && present[slot];
-                select_negative[slot][d] = SELECT_NEGATIVE[slot][d][phase] && present[slot];
-            end
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_select
+        for (genvar d = 0; d < DIGITS; d++) begin : g_digit
+            localparam int ONE = mask_position(SELECT_ONE[slot][d]);
+            localparam int TWO = mask_position(SELECT_TWO[slot][d]);
+            localparam int NEGATIVE = mask_position(SELECT_NEGATIVE[slot][d]);
+
+            assign select_one[slot][d] = ONE >= 0 && decoded[ONE < 0 ? 0 : ONE];
+            assign select_two[slot][d] = TWO >= 0 && decoded[TWO < 0 ? 0 : TWO];
+            assign select_negative[slot][d] = NEGATIVE >= 0 && decoded[NEGATIVE < 0 ? 0 : NEGATIVE];
         end
     end
 
     // Run one job on all four channels. A difference job also adds the sum
     // job before it, and both give twice the accumulator plus the rounding half.
-    logic                   add_sum;
-    logic                   add_half;
     logic [ENGINE_BITS-1:0] engine [CHANNELS];
     logic [ENGINE_BITS-1:0] pair_sum [CHANNELS];
     logic [ENGINE_BITS-1:0] pair_total [CHANNELS];
 
-    assign add_sum = phase == 3'd2 || phase == 3'd4 || phase == 3'd6;
-    assign add_half = add_sum || phase == 3'd7;
+    // Gather the negation bits of each slot in one row
+    logic [SLOTS-1:0][ENGINE_BITS-1:0] negatives;
+
+    always_comb begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+            negatives[slot] = '0;
+            for (int d = 0; d < DIGITS; d++) begin
+                negatives[slot][2*d] = select_negative[slot][d];
+            end
+        end
+        negatives[0][11] = add_half;
+    end
+
+    // Form the rows of every slot
+    logic [ENGINE_BITS-1:0] rows [CHANNELS][ROWS];
 
     always_comb begin
         for (int ch = 0; ch < CHANNELS; ch++) begin
-            engine[ch] = ROW_CONSTANT;
-            engine[ch] += pair_sum[ch] & {ENGINE_BITS{add_sum}};
-            engine[ch] += ENGINE_BITS'(add_half) << 11;
             for (int slot = 0; slot < SLOTS; slot++) begin
+                rows[ch][row_index(slot, DIGITS)] = negatives[slot];
                 for (int d = 0; d < DIGITS; d++) begin
-                    if ((SELECT_ONE[slot][d] | SELECT_TWO[slot][d]) != 8'd0) begin
+                    if (digit_used(slot, d)) begin
                         logic [13:0] partial;
                         logic [14:0] row;
                         partial = ({14{select_one[slot][d]}} & 14'(folded[slot][ch]))
                                 | ({14{select_two[slot][d]}} & {folded[slot][ch], 1'b0});
                         row = {partial[13], partial} ^ {15{select_negative[slot][d]}};
-                        engine[ch] += ENGINE_BITS'({!row[14], row[13:0]}) << (2 * d);
-                        engine[ch] += ENGINE_BITS'(select_negative[slot][d]) << (2 * d);
+                        rows[ch][row_index(slot, d)] = ENGINE_BITS'({!row[14], row[13:0]}) << (2 * d);
                     end
                 end
+            end
+        end
+    end
+
+    // Compress the rows three to two ahead of the sum. Synthesis builds at most
+    // 29 rows into one tree and chains the others in front of it.
+    always_comb begin
+        for (int ch = 0; ch < CHANNELS; ch++) begin
+            engine[ch] = ROW_CONSTANT + (pair_sum[ch] & {ENGINE_BITS{add_sum}});
+            for (int t = 0; t < ROWS / 3; t++) begin
+                logic [ENGINE_BITS-1:0] first;
+                logic [ENGINE_BITS-1:0] second;
+                logic [ENGINE_BITS-1:0] third;
+                first = rows[ch][3*t];
+                second = rows[ch][3*t+1];
+                third = rows[ch][3*t+2];
+                engine[ch] = engine[ch] + (first ^ second ^ third);
+                engine[ch] = engine[ch] + (((first & second) | (first & third) | (second & third)) << 1);
+            end
+            for (int r = ROWS / 3 * 3; r < ROWS; r++) begin
+                engine[ch] = engine[ch] + rows[ch][r];
             end
         end
     end
@@ -488,36 +622,34 @@ module cfr_predictor
 
     // Rotate the operands by the quadrant ahead of the products. The table
     // entry of quadrant q is j^q times its first-quadrant value, so the samples
-    // are swapped and negated instead. A negated operand is inverted here and
-    // the missing one times the multiplier is added back as an extra row.
-    logic [1:0][11:0]        operand_first;
-    logic [1:0][11:0]        operand_second;
-    logic [1:0]              negate_first;
-    logic [1:0]              negate_second;
+    // are swapped and negated instead. The negation is whole here, where the
+    // interpolator leaves time, to keep correction rows out of the products.
+    logic [1:0][12:0]        operand_first;
+    logic [1:0][12:0]        operand_second;
 
     always_comb begin
         for (int c = 0; c < 2; c++) begin
-            logic [1:0] quadrant;
+            logic [1:0]         quadrant;
+            logic signed [12:0] first;
+            logic signed [12:0] second;
             quadrant = angle[c][9:8];
-            negate_first[c] = quadrant[1] ^ quadrant[0];
-            negate_second[c] = !quadrant[1];
             if (quadrant[0]) begin
-                operand_first[c] = interpolated[2*c+1] ^ {12{negate_first[c]}};
-                operand_second[c] = interpolated[2*c] ^ {12{negate_second[c]}};
+                first = 13'(interpolated[2*c+1]);
+                second = 13'(interpolated[2*c]);
             end else begin
-                operand_first[c] = interpolated[2*c] ^ {12{negate_first[c]}};
-                operand_second[c] = interpolated[2*c+1] ^ {12{negate_second[c]}};
+                first = 13'(interpolated[2*c]);
+                second = 13'(interpolated[2*c+1]);
             end
+            operand_first[c] = (quadrant[1] ^ quadrant[0]) ? -first : first;
+            operand_second[c] = quadrant[1] ? second : -second;
         end
     end
 
     // Rotate each carrier
     logic                    rotate_valid;
     logic                    rotate_mark;
-    logic [1:0][11:0]        rotate_first;
-    logic [1:0][11:0]        rotate_second;
-    logic [1:0]              rotate_negate_first;
-    logic [1:0]              rotate_negate_second;
+    logic [1:0][12:0]        rotate_first;
+    logic [1:0][12:0]        rotate_second;
     logic [1:0][10:0]        rotate_sine;
     logic [1:0][10:0]        rotate_cosine;
     logic [1:0][9:0]         rotate_angle;
@@ -535,8 +667,6 @@ module cfr_predictor
     always_ff @(posedge clk) begin
         rotate_first <= operand_first;
         rotate_second <= operand_second;
-        rotate_negate_first <= negate_first;
-        rotate_negate_second <= negate_second;
         rotate_sine <= sine;
         rotate_cosine <= cosine;
         rotate_angle <= angle;
@@ -548,21 +678,15 @@ module cfr_predictor
 
     always_comb begin
         for (int c = 0; c < 2; c++) begin
-            logic signed [11:0] second_im;
             logic signed [12:0] cosine_value;
             logic signed [12:0] sine_value;
-            second_im = ~rotate_second[c];
             cosine_value = signed'({2'b00, rotate_cosine[c]});
             sine_value = signed'({2'b00, rotate_sine[c]});
             rotated_re[c] = 24'(signed'(rotate_first[c]) * cosine_value)
                           + 24'(signed'(rotate_second[c]) * sine_value)
-                          + 24'({13{rotate_negate_first[c]}} & 13'(rotate_cosine[c]))
-                          + 24'({13{rotate_negate_second[c]}} & 13'(rotate_sine[c]))
                           + 24'd1024;
             rotated_im[c] = 24'(signed'(rotate_first[c]) * sine_value)
-                          + 24'(second_im * cosine_value)
-                          + 24'({13{rotate_negate_first[c]}} & 13'(rotate_sine[c]))
-                          + 24'({13{!rotate_negate_second[c]}} & 13'(rotate_cosine[c]))
+                          - 24'(signed'(rotate_second[c]) * cosine_value)
                           + 24'd1024;
         end
     end
