@@ -248,6 +248,7 @@ xcheck-bad:
 .PHONY: ci ci-cell $(addprefix ci-,$(CELLS))
 ci:
 	python3 -m pytest model/tests -q
+	python3 -m pytest tests/test_gen_cases.py -q
 	$(MAKE) -j 3 --output-sync=line $(addprefix ci-,$(CELLS))
 
 $(addprefix ci-,$(CELLS)): ci-%:
