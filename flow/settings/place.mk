@@ -3,6 +3,10 @@
 export CFR_PLACE_DENSITY = 0.62
 export CFR_SETUP_MARGIN = 0
 
+# Largest leakage of a resized cell over the cell it replaces, empty for no bound; a cell's settings may set it
+CFR_SIZING_LEAKAGE_LIMIT ?=
+export CFR_SIZING_LEAKAGE_LIMIT
+
 # Kit cells that the layout steps may not add
 export CFR_LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* ICG*
 
