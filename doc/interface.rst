@@ -16,9 +16,11 @@ register exactly as releases 2.0 and 1.1. Release 1.0 differs in its counters
 as well. Every difference is listed under Differences between releases at the
 end.
 
-The block comes as two cells from the same RTL. ``cfr`` has four pulse
-generators and ``cfr_pool8`` has eight. They have the same ports, pins, timing
-and registers, and differ only where the table under Cells says.
+The block comes as three cells from the same RTL. ``cfr`` has four pulse
+generators and ``cfr_pool8`` has eight, and ``cfr_1228`` is ``cfr`` at
+1228.8 MHz for carriers at 153.6 Msps. They have the same ports, pins, timing
+and registers, and differ only where the table under Cells says. Where this
+document gives a time in nanoseconds or microseconds, it is that of ``cfr``.
 
 Ports
 -----
@@ -516,17 +518,38 @@ Cells
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 28 24 24 24
 
    * - item
      - ``cfr``
      - ``cfr_pool8``
+     - ``cfr_1228``
+   * - ``dsp_clk``, carrier rate
+     - 983.04 MHz, 122.88 Msps
+     - 983.04 MHz, 122.88 Msps
+     - 1228.8 MHz, 153.6 Msps
    * - ``CAP[3:0]``, ``POOL_SIZE``
      - 4, so ``CAP`` reads 0x03200C04
      - 8, so ``CAP`` reads 0x03200C08
+     - 4, as ``cfr``
    * - peaks applied when the pool is kept full
      - one per 64 composite samples (``dsp_clk`` cycles)
      - one per 32 composite samples
+     - one per 64 composite samples
+   * - carrier latency L of 631 cycles, limit of 640 cycles
+     - 641.9 ns, 651.0 ns
+     - 641.9 ns, 651.0 ns
+     - 513.5 ns, 520.8 ns
+   * - ``dsp_clk`` cycles between a read and a clearing write, back to back
+     - 47 or 48
+     - 47 or 48
+     - 58 or 59
+   * - earliest time at which ``CNT_SAT`` can reach 0xFFFF after a clear
+     - 133 us
+     - 133 us
+     - 106 us
 
-Ports, pin places, port timing, latency, the draining bound of ``IDLE`` and
-every register but ``CAP`` are the same in both cells.
+Ports, pin places, port timing in picoseconds, latency in cycles, the draining
+bound of ``IDLE`` and every register but ``CAP`` are the same in all three
+cells. ``cfr_1228`` is ``cfr`` closed at the faster clock, under the same top
+name, so an SoC holds one of the two.
