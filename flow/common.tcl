@@ -94,11 +94,6 @@ proc check_supplies {} {
 
 proc apply_dont_use {} {
     set_dont_use $::env(CFR_LAYOUT_DONT_USE)
-
-    # Bound the leakage of a resized cell against the cell it replaces, where the cell's settings ask for it
-    if {$::env(CFR_SIZING_LEAKAGE_LIMIT) ne ""} {
-        set_opt_config -limit_sizing_leakage $::env(CFR_SIZING_LEAKAGE_LIMIT)
-    }
 }
 
 proc report_stage {stage} {

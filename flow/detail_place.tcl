@@ -10,7 +10,12 @@ set_routing_layers -signal $env(CFR_SIGNAL_LAYERS)
 buffer_ports -inputs -outputs
 
 # Repair setup with the placed wires
+# Where the cell's settings bound the leakage of a resized cell, the bound is kept in the database for the later
+# repairs too.
 estimate_parasitics -placement
+if {$env(CFR_SIZING_LEAKAGE_LIMIT) ne ""} {
+    set_opt_config -limit_sizing_leakage $env(CFR_SIZING_LEAKAGE_LIMIT)
+}
 repair_timing -setup -setup_margin $env(CFR_SETUP_MARGIN)
 
 # Legalize
