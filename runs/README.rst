@@ -50,6 +50,8 @@ Run    RTL         Stage reached        WNS (ps)   TNS (ps)      Hold (ps)  Over
                    and 22)
 24     3c8cb6f     cfr_1228: detailed   -110.3     -58,278       n/a        n/a       n/a    13,516        r24_grade_trial
                    placement
+25     88baffa     cfr_1228: GDS, not   -46.6      -16,391       +7.9       0         0      14,148        r25_grade_rtl
+                   signed off
 =====  ==========  ===================  =========  ============  =========  ========  =====  ============  ==================
 
 Runs 1 and 2 report hold before the clock tree, which repairs it. From run 3 on, hold is
@@ -161,3 +163,10 @@ through detailed placement (record r24_grade_trial). Synthesis took the clock as
 reach, placement read -110.3 ps and 1,076 failing endpoints in the predictors, the
 solver and the pool, and the clusterers' loop kept +65.9 ps at SS. Its synthesis
 sized the grade's outline, which came out as that of ``cfr``.
+
+Run 25 takes the RTL changes of the predictors, the solver and the pool that run 24
+called for, each in the stages that exist, to a first layout of ``cfr_1228`` (record
+r25_grade_rtl). Placement met the slack aim only by swapping cells to SLVT, 39.4%
+against the cap of 35%, so the grade bounds the leakage of a resized cell from the
+detailed placement on. The flow then ran to GDS with -32.3 ps placed and -46.6 ps
+routed at 30.1% SLVT, and the router left no violation.
