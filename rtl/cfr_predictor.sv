@@ -30,6 +30,7 @@ module cfr_predictor
     localparam int DIGITS = 7;
     localparam int CHANNELS = 4;
     localparam int MARK_DELAY = 6;
+    localparam int COPIES = 2;
 
     typedef logic [SLOTS-1:0][DIGITS-1:0][7:0] select_t;
 
@@ -125,6 +126,13 @@ module cfr_predictor
     localparam select_t SELECT_ONE = booth_select(2'd0);
     localparam select_t SELECT_TWO = booth_select(2'd1);
     localparam select_t SELECT_NEGATIVE = booth_select(2'd2);
+
+    // Exclusive selects of the four nonzero digits. A negative digit of zero
+    // magnitude adds nothing, so it needs no select of its own.
+    localparam select_t SELECT_PLUS_ONE = SELECT_ONE & ~SELECT_NEGATIVE;
+    localparam select_t SELECT_PLUS_TWO = SELECT_TWO & ~SELECT_NEGATIVE;
+    localparam select_t SELECT_MINUS_ONE = SELECT_ONE & SELECT_NEGATIVE;
+    localparam select_t SELECT_MINUS_TWO = SELECT_TWO & SELECT_NEGATIVE;
     localparam int ENGINE_BITS = engine_bits();
 
     // Rows of the engine
@@ -153,7 +161,7 @@ module cfr_predictor
 
     // Phase masks of the select lines
     typedef logic [PHASES-1:0] mask_t;
-    typedef mask_t [3*SLOTS*DIGITS-1:0] mask_list_t;
+    typedef mask_t [4*SLOTS*DIGITS-1:0] mask_list_t;
 
     // Phase mask of one select line, numbered by line, slot and digit
     function automatic mask_t line_mask(int index);
@@ -162,9 +170,10 @@ module cfr_predictor
         slot = (index / DIGITS) % SLOTS;
         d = index % DIGITS;
         case (index / (SLOTS * DIGITS))
-            0:       return SELECT_ONE[slot][d];
-            1:       return SELECT_TWO[slot][d];
-            default: return SELECT_NEGATIVE[slot][d];
+            0:       return SELECT_PLUS_ONE[slot][d];
+            1:       return SELECT_PLUS_TWO[slot][d];
+            2:       return SELECT_MINUS_ONE[slot][d];
+            default: return SELECT_MINUS_TWO[slot][d];
         endcase
     endfunction
 
@@ -174,7 +183,7 @@ module cfr_predictor
         int         count;
         list = '0;
         count = 0;
-        for (int index = 0; index < 3 * SLOTS * DIGITS; index++) begin
+        for (int index = 0; index < 4 * SLOTS * DIGITS; index++) begin
             logic found;
             found = line_mask(index) == '0;
             for (int i = 0; i < count; i++) begin
@@ -192,7 +201,7 @@ module cfr_predictor
 
     // Decode register of a mask, -1 for a line that is never selected
     function automatic int mask_position(mask_t mask);
-        for (int i = 0; i < 3 * SLOTS * DIGITS; i++) begin
+        for (int i = 0; i < 4 * SLOTS * DIGITS; i++) begin
             if (mask != '0 && MASKS[i] == mask) begin
                 return i;
             end
@@ -203,7 +212,7 @@ module cfr_predictor
     function automatic int mask_count();
         int count;
         count = 0;
-        for (int i = 0; i < 3 * SLOTS * DIGITS; i++) begin
+        for (int i = 0; i < 4 * SLOTS * DIGITS; i++) begin
             count += MASKS[i] != '0;
         end
         return count;
@@ -307,7 +316,7 @@ module cfr_predictor
 
     // Decode the engine's controls from the next phase
     logic [2:0]            phase_next;
-    logic [MASK_COUNT-1:0] decoded;
+    logic [MASK_COUNT-1:0] decoded [COPIES];
     logic                  fold_difference;
     logic                  add_sum;
     logic                  add_half;
@@ -315,8 +324,10 @@ module cfr_predictor
     assign phase_next = (clear || x_tick) ? 3'd0 : phase + 3'd1;
 
     always_ff @(posedge clk) begin
-        for (int i = 0; i < MASK_COUNT; i++) begin
-            decoded[i] <= MASKS[i][phase_next];
+        for (int copy = 0; copy < COPIES; copy++) begin
+            for (int i = 0; i < MASK_COUNT; i++) begin
+                decoded[copy][i] <= MASKS[i][phase_next];
+            end
         end
         fold_difference <= phase_next == 3'd1 || phase_next == 3'd3 || phase_next == 3'd5;
         add_sum <= phase_next == 3'd2 || phase_next == 3'd4 || phase_next == 3'd6;
@@ -352,21 +363,29 @@ module cfr_predictor
         end
     end
 
-    // Booth selects, shared by the four channels. An absent sample is already
-    // zero in the fold, so the selects need not look at the presence.
-    logic [SLOTS-1:0][DIGITS-1:0] select_one;
-    logic [SLOTS-1:0][DIGITS-1:0] select_two;
-    logic [SLOTS-1:0][DIGITS-1:0] select_negative;
+    // Booth selects. Each copy of the decode serves two channels, to keep the
+    // fanout low. An absent sample is already zero in the fold, so the selects
+    // need not look at the presence.
+    logic [CHANNELS-1:0][SLOTS-1:0][DIGITS-1:0] select_plus_one;
+    logic [CHANNELS-1:0][SLOTS-1:0][DIGITS-1:0] select_plus_two;
+    logic [CHANNELS-1:0][SLOTS-1:0][DIGITS-1:0] select_minus_one;
+    logic [CHANNELS-1:0][SLOTS-1:0][DIGITS-1:0] select_minus_two;
 
-    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_select
-        for (genvar d = 0; d < DIGITS; d++) begin : g_digit
-            localparam int ONE = mask_position(SELECT_ONE[slot][d]);
-            localparam int TWO = mask_position(SELECT_TWO[slot][d]);
-            localparam int NEGATIVE = mask_position(SELECT_NEGATIVE[slot][d]);
+    for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_channel
+        localparam int COPY = ch * COPIES / CHANNELS;
 
-            assign select_one[slot][d] = ONE >= 0 && decoded[ONE < 0 ? 0 : ONE];
-            assign select_two[slot][d] = TWO >= 0 && decoded[TWO < 0 ? 0 : TWO];
-            assign select_negative[slot][d] = NEGATIVE >= 0 && decoded[NEGATIVE < 0 ? 0 : NEGATIVE];
+        for (genvar slot = 0; slot < SLOTS; slot++) begin : g_select
+            for (genvar d = 0; d < DIGITS; d++) begin : g_digit
+                localparam int PLUS_ONE = mask_position(SELECT_PLUS_ONE[slot][d]);
+                localparam int PLUS_TWO = mask_position(SELECT_PLUS_TWO[slot][d]);
+                localparam int MINUS_ONE = mask_position(SELECT_MINUS_ONE[slot][d]);
+                localparam int MINUS_TWO = mask_position(SELECT_MINUS_TWO[slot][d]);
+
+                assign select_plus_one[ch][slot][d] = PLUS_ONE >= 0 && decoded[COPY][PLUS_ONE < 0 ? 0 : PLUS_ONE];
+                assign select_plus_two[ch][slot][d] = PLUS_TWO >= 0 && decoded[COPY][PLUS_TWO < 0 ? 0 : PLUS_TWO];
+                assign select_minus_one[ch][slot][d] = MINUS_ONE >= 0 && decoded[COPY][MINUS_ONE < 0 ? 0 : MINUS_ONE];
+                assign select_minus_two[ch][slot][d] = MINUS_TWO >= 0 && decoded[COPY][MINUS_TWO < 0 ? 0 : MINUS_TWO];
+            end
         end
     end
 
@@ -377,16 +396,20 @@ module cfr_predictor
     logic [ENGINE_BITS-1:0] pair_total [CHANNELS];
 
     // Gather the negation bits of each slot in one row
-    logic [SLOTS-1:0][ENGINE_BITS-1:0] negatives;
+    logic [CHANNELS-1:0][SLOTS-1:0][ENGINE_BITS-1:0] negatives;
 
     always_comb begin
         for (int slot = 0; slot < SLOTS; slot++) begin
-            negatives[slot] = '0;
-            for (int d = 0; d < DIGITS; d++) begin
-                negatives[slot][2*d] = select_negative[slot][d];
+            for (int ch = 0; ch < CHANNELS; ch++) begin
+                negatives[ch][slot] = '0;
+                for (int d = 0; d < DIGITS; d++) begin
+                    negatives[ch][slot][2*d] = select_minus_one[ch][slot][d] || select_minus_two[ch][slot][d];
+                end
             end
         end
-        negatives[0][11] = add_half;
+        for (int ch = 0; ch < CHANNELS; ch++) begin
+            negatives[ch][0][11] = add_half;
+        end
     end
 
     // Form the rows of every slot
@@ -395,14 +418,18 @@ module cfr_predictor
     always_comb begin
         for (int ch = 0; ch < CHANNELS; ch++) begin
             for (int slot = 0; slot < SLOTS; slot++) begin
-                rows[ch][row_index(slot, DIGITS)] = negatives[slot];
+                rows[ch][row_index(slot, DIGITS)] = negatives[ch][slot];
                 for (int d = 0; d < DIGITS; d++) begin
                     if (digit_used(slot, d)) begin
-                        logic [13:0] partial;
+                        logic [14:0] single;
+                        logic [14:0] double;
                         logic [14:0] row;
-                        partial = ({14{select_one[slot][d]}} & 14'(folded[slot][ch]))
-                                | ({14{select_two[slot][d]}} & {folded[slot][ch], 1'b0});
-                        row = {partial[13], partial} ^ {15{select_negative[slot][d]}};
+                        single = 15'(folded[slot][ch]);
+                        double = {single[13:0], 1'b0};
+                        row = ({15{select_plus_one[ch][slot][d]}} & single)
+                            | ({15{select_plus_two[ch][slot][d]}} & double)
+                            | ({15{select_minus_one[ch][slot][d]}} & ~single)
+                            | ({15{select_minus_two[ch][slot][d]}} & ~double);
                         rows[ch][row_index(slot, d)] = ENGINE_BITS'({!row[14], row[13:0]}) << (2 * d);
                     end
                 end
