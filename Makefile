@@ -243,8 +243,8 @@ xcheck-bad:
 	scripts/xcheck --bad
 
 # Test command
-# Runs the model's tests, the sign-off checks that need only the sources, and the flow through placement with its
-# checks, for both cells side by side. Any failure stops it.
+# Runs the model's and the case generator's tests, the sign-off checks that need only the sources, and the flow
+# through placement with its checks, for every cell side by side. Any failure stops it.
 .PHONY: ci ci-cell $(addprefix ci-,$(CELLS))
 ci:
 	python3 -m pytest model/tests -q
@@ -264,7 +264,7 @@ ci-cell:
 # Builds the layout from the sources, runs the sign-off command on it, then the project's own checks of the targets
 # that the command does not measure. The command holds the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS = 6
-# Both cells are built and judged in turn, and each runs every step even after one fails, so that a failing run
+# The cells are built and judged in turn, and each runs every step even after one fails, so that a failing run
 # still gives all its figures.
 .PHONY: signoff signoff-cell signoff-run signoff-record
 signoff:
@@ -284,7 +284,7 @@ signoff-record: finish
 
 # Release
 # The release bars on the layout that make signoff left, in a report folder of their own, then the hand-off views
-# and their checks again, for both cells in turn.
+# and their checks again, for every cell in turn.
 RELEASE_DIR = $(BUILD_DIR)/signoff/release
 .PHONY: release release-cell
 release:
