@@ -274,8 +274,10 @@ signoff:
 signoff-cell: finish
 	$(MAKE) -k signoff-run loop-slack loop-slack-routed check-floorplan checks port-arrivals xcheck handoff equivalence-routed
 
+# SIGNOFF_FLAGS=--record renews the recorded figures of every cell in the same run.
+SIGNOFF_FLAGS =
 signoff-run:
-	signoff run signoff/$(CELL).toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(CELL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Recorded figures
 # Renews runs/signoff.csv after a change that moves the figures; the run record of that change says why they moved.
