@@ -1651,6 +1651,78 @@ H = sqrt(22,195 / 1.4) = 125.91 um rounds to 58 groups of eight rows
 freeze that core of 21,973 um2, the core of ``cfr``, and the die with its
 2.16 um margins is 179.712 x 129.600 um (23,290.7 um2).
 
+Floorplan and placement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade takes ``cfr``'s floorplan unchanged, because its outline, macros, pins
+and data flow are those of ``cfr`` and run 24's gaps lay inside the units, not on
+the wires between them: pass one in the west region, pass two in the east, the
+pool between the kernel RAMs at the middle of the south edge, the solver by the
+lag table in the north half, and the clusterers at the pool's edges
+(``doc/images/cfr_1228_units.png``). The pins keep their sides, layers and order,
+and the bumps stand every 50 um.
+
+The RTL changes cure the gaps of the budget table in the stages that exist
+(section RTL freeze below). With them, placement at SS with scan flops, clock
+gates, OCV and uncertainty in reads -0.2 ps (run 26), and the clusterers' loop
++65.8 ps at SS and +410.9 ps at FF, each the worse of the paths into and out of
+its table. Unbounded, placement's timing repair had swapped cells to SLVT on
+paths that met and left 39.4% SLVT cells in run 25, so the grade bounds the
+leakage of a resized cell at four times that of the cell it replaces, from the
+detailed placement on. Run 26 places at 30.6% SLVT cells (record
+r25_grade_rtl, section SLVT share).
+
+First full pass
+~~~~~~~~~~~~~~~
+
+Run 26 takes the frozen RTL from synthesis to GDS with sixteen scan chains
+ordered by clock leaf, the clock tree, routing on M1 to M7 and the repair stage
+on the routed database:
+
+===================  ============  ============  =========  ==========
+stage                setup WNS     setup TNS     hold, FF   SLVT share
+===================  ============  ============  =========  ==========
+detailed placement   -0.2 ps       -0.2 ps       n/a        30.6%
+clock tree           -18.6 ps      -1,490 ps     +1.6 ps    n/a
+global route         -15.2 ps      -1,193 ps     +9.3 ps    n/a
+detailed route       -9.5 ps       -299 ps       +8.3 ps    n/a
+routed repair        -8.0 ps       -72 ps        +8.3 ps    30.6%
+===================  ============  ============  =========  ==========
+
+The tree reaches its latest sink at 230.8 ps with 29.7 ps of skew at SS, with
+the SRAM pins among the register arrivals, and the router leaves no violation.
+Routed utilization is 64.1%, against 61.2% for ``cfr``.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL of release 2.1 was frozen at commit 3c8cb6f. The grade's trial (run 24)
+gave the reason for four changes after that freeze, each in the stages that
+exist, and none moves a cycle that a port or register shows:
+
+=======  ========================================================================
+commit   change and the gap of run 24 that it cures
+=======  ========================================================================
+858b8f6  pool: tap products as recoded rows to a sum and a carry, whose addition
+         joins the rounding stage; ranked start and free sort shortened; the next
+         generator's turn found a cycle ahead (-97.4 ps)
+91cea19  solver: step decodes registered a step ahead, forming B without its
+         shift-round adders, the lag row sum as one three-input sum, the excess
+         division rebalanced (-110.1 ps, all but the products)
+dbe7543  predictors: Booth selects and job flags registered from the next phase,
+         one adder tree for the engine, the rotation operand negated before its
+         register (-110.3 ps)
+829acdd  predictors: four exclusive Booth selects from two copies of the decode
+         registers, for the engine's select fanout (-28.4 ps left by dbe7543)
+=======  ========================================================================
+
+The model, the cases of ``cfr`` and ``cfr_pool8`` and the benches are unchanged,
+and every run of the three cells passes on the changed RTL. The RTL of the three
+cells is frozen at commit 829acdd, because the first full pass calls for no
+further RTL change: its last paths lie in the solver's complex products and are
+within 8 ps, a gap for the flow. A later change to ``rtl/`` needs a reason from
+a report, a review finding or a failing test, written in its commit.
+
 Verification
 ------------
 
