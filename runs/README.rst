@@ -52,6 +52,8 @@ Run    RTL         Stage reached        WNS (ps)   TNS (ps)      Hold (ps)  Over
                    placement
 25     88baffa     cfr_1228: GDS, not   -46.6      -16,391       +7.9       0         0      14,148        r25_grade_rtl
                    signed off
+26     829acdd     cfr_1228: GDS, not   -8.0       -72           +8.3       0         0      14,083        r26_grade_full_pass
+                   signed off
 =====  ==========  ===================  =========  ============  =========  ========  =====  ============  ==================
 
 Runs 1 and 2 report hold before the clock tree, which repairs it. From run 3 on, hold is
@@ -170,3 +172,9 @@ r25_grade_rtl). Placement met the slack aim only by swapping cells to SLVT, 39.4
 against the cap of 35%, so the grade bounds the leakage of a resized cell from the
 detailed placement on. The flow then ran to GDS with -32.3 ps placed and -46.6 ps
 routed at 30.1% SLVT, and the router left no violation.
+
+Run 26 is the grade's first full pass on the RTL frozen at commit 829acdd, whose
+predictors drive their engine rows from exclusive Booth selects (record
+r26_grade_full_pass). Placement read -0.2 ps at 30.6% SLVT cells, and the layout
+routed with no violation to -8.0 ps at SS after the routed repair, with +8.3 ps of
+hold at FF.
