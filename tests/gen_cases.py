@@ -14,10 +14,12 @@ import numpy as np
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
+import cfr_model.pool  # noqa: E402
 import cfr_model.predictor  # noqa: E402
 import cfr_model.top  # noqa: E402
 from cfr_model.clusterer import WINDOW, Clusterer  # noqa: E402
 from cfr_model.fixed import narrow  # noqa: E402
+from cfr_model.pool import kernel_arrays  # noqa: E402
 from cfr_model.predictor import predict  # noqa: E402
 from cfr_model.registers import COUNTER_LIMIT, Counter, EventTrain, WorstLatency, capability, replay  # noqa: E402
 from cfr_model.settings import Schedule, Settings, pack_beats, pack_kernel_word, pack_lag  # noqa: E402
@@ -47,12 +49,14 @@ SAMPLE_CYCLES = 8
 RESET_IGNORED_EDGES = 5
 HOLD_OFF = 128
 STRONG_LAMBDA = 12800
+MAX_LAMBDA = 0x3FFF
 REALIGN_OFFSETS = tuple(offset for offset in range(1, 16) if offset % SAMPLE_CYCLES)
 EVENT_MARGIN = 32
 O1, O2 = 39, 78
 DRAIN_SAMPLES = 94
 REFERENCE = 24000
 PASS_TWO_THRESHOLD = 3000
+CUT_TONE_SAMPLES = 160
 
 # Carrier plan: two 100 MHz carriers 100 MHz apart, NCO words on the composite rate
 COMPOSITE_RATE_MHZ = 983.04
@@ -74,13 +78,13 @@ def pulse_shape(t, band=0.81, span=16.0):
     return band * np.sinc(band * t) * window
 
 
-def kernel_words(scale):
+def kernel_words(scale, rotation=0.0):
     """One carrier's 8 x 32 kernel, centred on tap 16 plus the phase's eighth of a sample."""
     words = []
     for phase in range(8):
         t = np.arange(32) - 16 - phase / 8.0
-        taps = np.round(pulse_shape(t) / pulse_shape(np.array([0.0]))[0] * scale * (1 << 14)).astype(int)
-        words += [pack_kernel_word(int(v), 0) for v in taps]
+        taps = pulse_shape(t) / pulse_shape(np.array([0.0]))[0] * scale * (1 << 14)
+        words += [pack_kernel_word(round(v * math.cos(rotation)), round(v * math.sin(rotation))) for v in taps]
     return words
 
 
@@ -98,7 +102,25 @@ def lag_words(rotation=0.004):
     return words
 
 
+def strained_lag_words():
+    """A negative R(0), and lags from the peak spacing on near full scale."""
+    words = list(lag_words())
+    words[0] = pack_lag(-2048, 0)
+    for lag in range(8, 64):
+        words[lag] = pack_lag(8000 - 16 * lag, 24 * lag - 8100)
+    return words
+
+
+def heavy_lag_words():
+    """R(0) = 1.0, and lags from the peak spacing on near full scale."""
+    words = list(lag_words())
+    for lag in range(8, 64):
+        words[lag] = pack_lag(8100 - 8 * lag, 7900 - 4 * lag)
+    return words
+
+
 KERNELS = (kernel_words(0.95), kernel_words(0.90))
+ROTATED_KERNELS = (kernel_words(0.95, 2.2), kernel_words(0.90, -0.7))
 LAGS = lag_words()
 
 
@@ -612,13 +634,13 @@ def sample_at(cycle):
     return max(0, -(-(cycle - FIRST_BEAT) // SAMPLE_CYCLES))
 
 
-def start(case, tables=True):
+def start(case, tables=True, lags=None, kernels=None):
     case.apb_reset(20, 1)
     case.dsp_reset(20, 1)
     case.at(120)
     case.read(CAP, expect=CAP_WORD | case.pool_size, flags=APB_POOL)
     if tables:
-        case.load_tables()
+        case.load_tables(lags=lags, kernels=kernels)
     else:
         case.lags = list(LAGS)
         case.kernels = [list(k) for k in KERNELS]
@@ -719,7 +741,24 @@ def dsp_reset(case):
     crossed = -(-(case.idle_after() + 16 - high - 5) // SAMPLE_CYCLES)
     case.strobe(high + 5 + SAMPLE_CYCLES * max(HOLD_OFF + 8, crossed))
     end = closing_reads(case, high + 5 + SAMPLE_CYCLES * (1000 - 60))
-    case.finish(max(end, high + 5 + SAMPLE_CYCLES * 999) + 8)
+    end = max(end, high + 5 + SAMPLE_CYCLES * 999)
+
+    # Pulse dsp_rst_n for three cycles between two pclk edges while a read waits for its
+    # answer. The pclk side never sees the domain go down and keeps the request, so the
+    # bridge must answer it with an error once it leaves reset, before a timed read.
+    edge = robust_edge(pclk_edge_at(end + 64), 0)
+    cycle = bench_cycle(pclk_edge_ps(edge))
+    case.at(cycle)
+    access = case.read(CAP, either=True)
+    access.timed = True
+    # Start the internal reset at the first dsp_clk edge after the request rises, which is
+    # the second pclk edge after the setup edge, and end it three cycles later
+    first = (pclk_edge_ps(edge + 2) - DSP_HALF_PS) // DSP_CYCLE_PS + 1
+    case.dsp_reset(first - 3, 0)
+    case.dsp_reset(first, 1)
+    timed_read(case, first_served_edge(first + 1), CAP, CAP_WORD | case.pool_size, flags=APB_POOL)
+    case.settle(case.idle_after() + 16)
+    case.finish(case.idle_after() + 64)
     return case
 
 
@@ -1108,7 +1147,7 @@ def check_tables(case, segments):
 
 def cadence(case):
     """Dropped and missing beats, a run that a phase 0 beat ends, and a realignment."""
-    start(case)
+    start(case, lags=strained_lag_words())
     case.settings(1, threshold1=300, threshold2=320, lam=400)
     mark = strobe_after_accesses(case, HOLD_OFF)
     total = mark + 900
@@ -1156,7 +1195,17 @@ def cadence(case):
         case.write(address, 0)
     end = closing_reads(case, shifted + SAMPLE_CYCLES * (total - k - 60))
     case.finish(max(end, shifted + SAMPLE_CYCLES * (total - k - 1)) + 8)
+    case.check = check_cadence
     return case
+
+
+def check_cadence(case, segments):
+    """Make sure that clusters meet a negative Gram diagonal without a shift and with a shift of 2."""
+    shifts = {record.solution.s for segment in segments if segment.result for record in segment.result.records
+              if record.solution is not None and record.solution.G[0, 0, 0] < 0}
+    if not {0, 2} <= shifts:
+        raise ValueError(f"cadence: clusters with a negative diagonal take the shifts {sorted(shifts)}, not 0 and 2")
+    case.note(f"cadence: clusters with a negative diagonal take the shifts {sorted(shifts)}")
 
 
 def realign_run(case, segment_cycle, samples, realign_cycle):
@@ -1326,10 +1375,11 @@ def check_early_marks(case, segments):
 
 def fullscale(case):
     """Full-scale and clipping inputs on both carriers, with saturating corrections."""
-    start(case)
+    start(case, kernels=ROTATED_KERNELS)
     case.settings(1, threshold1=1500, threshold2=1500, lam=200, share=(0x7FFF, 0x7FFF))
     mark = strobe_after_accesses(case, HOLD_OFF)
-    total = mark + 700
+    bursts = 300
+    total = mark + 660 + 8 * bursts
     samples = noise(total, 250, seed=71)
     rng = np.random.default_rng(72)
     k = mark + 20
@@ -1344,17 +1394,99 @@ def fullscale(case):
     samples[k:k + 100, 0, 1] = np.clip(np.round(40000 * np.sin(angle)), -32768, 32767)
     samples[k:k + 100, 1, 0] = -32768
     samples[k:k + 100, 1, 1] = 32767
+
+    # Place three peaks of one window on both carriers, the smallest with bit 14 of its
+    # magnitude set and within THRESH1 of 2^14, so that that bit alone decides its excess ratio
+    schedule = Schedule.from_marks(Settings(), [(mark, case.strobes[sample_cycle(mark)][0])])
+    case.large_peaks = place_large_peaks(samples, schedule, k + 150, 1500)
+
+    # Add bursts that stay in range, so that the low bits of the tap products reach the output
+    burst_train(samples, k + 200, bursts, 20000, length=3, seed=73)
     case.stream(FIRST_BEAT, samples)
     end = closing_reads(case, sample_cycle(total - 60))
     case.finish(max(end, sample_cycle(total - 1)) + 8)
+    case.check = check_fullscale
     return case
+
+
+def place_large_peaks(samples, schedule, first, threshold):
+    """Place three peaks in one pass one window whose third largest magnitude lies in 2^14 + [0, threshold]."""
+    def peak(trial, k, amplitude):
+        best = None
+        for step in range(16):
+            candidate = trial.copy()
+            for carrier, phase in ((0, 0.0), (1, step / 16)):
+                tone_burst(candidate, k, 1, amplitude, carrier=carrier, step=0.0, phase=phase + 0.125)
+            found = pass1_clusters(candidate, schedule, k)
+            height = max((entry.mag for cluster in found for entry in cluster.entries), default=0)
+            if best is None or height > best[0]:
+                best = (height, candidate)
+        return best[1]
+
+    for start in range(first, first + 8):
+        base = peak(peak(samples, start, 46000), start + 2, 45000)
+        for amplitude in range(32000, 40000, 40):
+            trial = peak(base, start + 4, amplitude)
+            found = pass1_clusters(trial, schedule, start)
+            if len(found) != 1 or len(found[0].entries) != 3:
+                continue
+            third = sorted(entry.mag for entry in found[0].entries)[0]
+            if 1 << 14 <= third <= (1 << 14) + threshold:
+                samples[:] = trial
+                print(f"gen_cases: fullscale: large peaks from sample {start}, the third at amplitude {amplitude}",
+                      flush=True)
+                return start
+    raise ValueError("fullscale: no window of three peaks with the third just above 2^14")
+
+
+def run_offset_taps(case, segment, carrier, offset):
+    """Run a segment again with one carrier's tap products offset before their rounding."""
+    exact = cfr_model.pool.pulse_contribution
+
+    def offset_contribution(pulse, kernels):
+        taps = exact(pulse, kernels)
+        kernel_re, kernel_im = kernels[carrier]
+        phase = pulse.booked.phase
+        weight_re, weight_im = (int(part) for part in pulse.weights[carrier])
+        product_re = weight_re * kernel_re[phase] - weight_im * kernel_im[phase]
+        product_im = weight_re * kernel_im[phase] + weight_im * kernel_re[phase]
+        taps[:, carrier, 0] = narrow(product_re + offset, 14, 18)
+        taps[:, carrier, 1] = narrow(product_im + offset, 14, 18)
+        return taps
+
+    cfr_model.pool.pulse_contribution = offset_contribution
+    try:
+        return run_segment(case, segment)
+    finally:
+        cfr_model.pool.pulse_contribution = exact
+
+
+def check_fullscale(case, segments):
+    """Make sure that the complex kernels drive both parts and that a small product offset shows."""
+    result = segments[0].result
+    large = [record for record in result.records if record.cluster.pass_index == 1
+             and any(abs(entry.n // 8 - 6 - case.large_peaks - 2) <= 3 for entry in record.cluster.entries)]
+    if len(large) != 1 or len(large[0].booked) != 3 or not \
+            1 << 14 <= large[0].booked[2].peak.mag <= (1 << 14) + large[0].booked[2].peak.threshold:
+        raise ValueError("fullscale: the three large peaks are not booked with the third just above 2^14")
+    case.note(f"fullscale: three large peaks booked at magnitudes {[item.peak.mag for item in large[0].booked]}")
+    for carrier in range(2):
+        kernel_re, kernel_im = kernel_arrays(case.kernels[carrier])
+        if not (kernel_re < 0).any() or not (kernel_im < 0).any() or not (kernel_im > 0).any():
+            raise ValueError(f"fullscale: carrier {carrier}'s kernel does not have taps of both signs in both parts")
+        for offset in (8, -8):
+            other = run_offset_taps(case, segments[0], carrier, offset)
+            if np.array_equal(other.pass2, result.pass2):
+                raise ValueError(f"fullscale: an offset of {offset} in carrier {carrier}'s tap products "
+                                 "does not change the output")
+    case.note("fullscale: an offset of 8 either way in either carrier's tap products changes the output")
 
 
 def clusters(case):
     """Consecutive samples over threshold, a peak across a window boundary, one free generator, four-peak clusters."""
     threshold = 600
-    start(case)
-    case.settings(1, threshold1=threshold, threshold2=0xFFFF, lam=400)
+    start(case, lags=heavy_lag_words())
+    case.settings(1, threshold1=threshold, threshold2=0xFFFF, lam=MAX_LAMBDA)
     mark = strobe_after_accesses(case, HOLD_OFF)
     total = mark + 700
     samples = noise(total, 250, seed=81)
@@ -1513,6 +1645,10 @@ def check_clusters(case, segments):
         raise ValueError("clusters: the peak near a rounding boundary was not booked alone")
     case.note("clusters: wide peak, boundary peak, one free generator, four-peak clusters and the peak near a "
               "rounding boundary seen as intended")
+    largest = [record for record in records if record.solution is not None and record.solution.s == 4]
+    if len(largest) < 4:
+        raise ValueError(f"clusters: {len(largest)} clusters are solved at a shift of 4, fewer than four")
+    case.note(f"clusters: {len(largest)} clusters are solved at a shift of 4")
 
     # Both passes deliver booked clusters at the smallest spacing, 24 and 40 composites
     # on the model's time base, which the block's later entry of pass two makes 29 and 35 cycles
@@ -1563,7 +1699,8 @@ def pass_two(case):
     case.strobe(sample_cycle(second))
     case.late_window = (late_window, second)
 
-    total = 8 * late_window + 140
+    tone = 8 * late_window + 140
+    total = tone + CUT_TONE_SAMPLES
     samples = np.zeros((total, 2, 2), dtype=np.int64)
     rng = np.random.default_rng(91)
     for k in case.bursts:
@@ -1582,9 +1719,21 @@ def pass_two(case):
     # Find four peaks before the mark, so that the last entry keeps the old threshold
     place(late_window, (8, 24, 32, 48), (24000, 21000, 18000, 15000))
 
-    case.stream(FIRST_BEAT, samples)
-    end = closing_reads(case, sample_cycle(total) - 5 * APB_CYCLES)
-    case.finish(max(end, sample_cycle(total - 1)) + 8)
+    # Cut a steady tone with a realignment, so that pass two's predictor holds composites
+    # above THRESH2 when the flush clears the clusterer. A zero input follows.
+    tone_burst(samples, tone, CUT_TONE_SAMPLES, 16000, decay=1.0)
+    realign_cycle = sample_cycle(total - 8) + 3
+    realign_run(case, FIRST_BEAT, samples, realign_cycle)
+    case.cut_tone = (tone, total - 8)
+    quiet = 200
+    case.stream(realign_cycle, np.zeros((quiet, 2, 2), dtype=np.int64))
+
+    # Clear the counts of the cut segment before pass two's first window after the flush closes
+    case.at(realign_cycle + SAMPLE_CYCLES * 8)
+    for address in (CNT_PEAKS2, SOLVER_WORST, CNT_PEAKS1, CNT_DROPPED, CNT_SAT):
+        case.write(address, 0)
+    end = closing_reads(case, realign_cycle + SAMPLE_CYCLES * (quiet - 60))
+    case.finish(max(end, realign_cycle + SAMPLE_CYCLES * (quiet - 1)) + 8)
     case.check = check_pass_two
     return case
 
@@ -1669,6 +1818,17 @@ def check_pass_two(case, segments):
         raise ValueError(f"pass_two: the marked window {window} does not end with four peaks from before its mark")
     case.note(f"pass_two: the marked window {window} holds four peaks found under THRESH2 {early}, "
               f"which is {late} at its close")
+
+    # Check that the realignment cuts pass two's composites above THRESH2 and that nothing follows
+    first, cut = case.cut_tone
+    composite = result.composite2
+    held = composite.mag[(composite.n // 8 >= first + 24) & (composite.n // 8 < cut)]
+    if len(held) < 8 * (cut - first - 24) or (held <= late).any() or segments[0].end_kind != "realign":
+        raise ValueError("pass_two: the realignment does not cut pass two's composites above THRESH2")
+    if len(segments) != 2 or segments[1].result.records:
+        raise ValueError("pass_two: the segment after the realignment delivers a cluster")
+    case.note(f"pass_two: the realignment cuts pass two's composites at {held.min()} to {held.max()}, "
+              f"above THRESH2 {late}")
 
 
 def place_peak_reads(case, events):
