@@ -4,6 +4,7 @@
 import argparse
 import math
 import re
+from pathlib import Path
 import sys
 
 import checked_cell
@@ -12,6 +13,7 @@ import checked_cell
 def read_settings(paths, top):
     """Return the settings of the flow's files, leaving out those of another cell."""
     settings = {}
+    origins = {}
     own = False
     for path in paths:
         found = {}
@@ -23,13 +25,19 @@ def read_settings(paths, top):
         if found.get("CFR_TOP", top) != top:
             print(f"Settings of {found['CFR_TOP']} in {path} left out")
             continue
-        own = own or found.get("CFR_TOP") == top
+        cell_file = found.get("CFR_TOP") == top
+        own = own or cell_file
 
         # Stop on a setting that two files give differently, since the flow would take only one of them
+        # The build includes the cell's settings right after the kit's, so the cell may override a kit setting.
         for name, value in found.items():
             if settings.get(name, value) != value:
-                raise ValueError(f"{path} sets {name} to {value}, while an earlier file sets {settings[name]}")
+                if cell_file and Path(origins[name]).name == "kit.mk":
+                    print(f"Settings: {path} overrides {name} of {origins[name]} with {value}")
+                else:
+                    raise ValueError(f"{path} sets {name} to {value}, while an earlier file sets {settings[name]}")
             settings[name] = value
+            origins[name] = path
     if not own:
         raise ValueError(f"no settings file sets CFR_TOP to {top}")
     return settings
