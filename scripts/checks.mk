@@ -199,10 +199,9 @@ test-hold-cells:
 		&& echo "The hold cell check failed on hold cells under another name, as it must"
 
 # Power of the sign-off workload by class
-POWER_INSTANCES = build/signoff/$(CFR_TOP)/power/instances.tsv
-SRAM_FIXED_MW = 8.5
+POWER_INSTANCES = build/signoff/$(CELL)/power/instances.tsv
 power-classes:
-	python3 scripts/power_classes.py $(POWER_INSTANCES) --netlist $(CHECK_NETLIST) --macro-mw $(SRAM_FIXED_MW)
+	python3 scripts/power_classes.py $(POWER_INSTANCES) --netlist $(CHECK_NETLIST) --limits signoff/$(CELL).limits.toml
 
 # Show that the sum fails on a short row and on an instance that the netlist lacks
 # The damaged reports are piped in, so nothing is written to the build.

@@ -4,6 +4,7 @@
 import argparse
 import re
 import sys
+import tomllib
 from collections import defaultdict
 
 import checked_cell
@@ -118,7 +119,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("instances", help="power per instance of the sign-off (tab separated), or - for standard input")
     parser.add_argument("--netlist", required=True, help="netlist of the same layout, for the cell of each instance")
-    parser.add_argument("--macro-mw", type=float, help="fixed SRAM power of the specification in mW, shown on its own line")
+    parser.add_argument("--limits", help="the cell's limits, whose power.macro_mw gives each SRAM's fixed power")
     checked_cell.add_options(parser, "top", "unit_prefix")
     arguments = checked_cell.settle(parser.parse_args())
 
@@ -171,9 +172,20 @@ def main():
         if group == registers[-1]:
             line("registers", sum(counts[name] for name in registers), sum(watts[name] for name in registers))
     print(f"{'total of the power report':<48} {len(rows):>9} {1e3 * total:>8.3f}")
-    if arguments.macro_mw is not None:
-        print(f"{'fixed SRAM power of the specification':<48} {'':>9} {arguments.macro_mw:>8.3f}")
-        print(f"{'total with the fixed SRAM power':<48} {'':>9} {1e3 * total + arguments.macro_mw:>8.3f}")
+    # Add each SRAM's fixed power from the limits
+    if arguments.limits:
+        with open(arguments.limits, "rb") as handle:
+            macro_mw = tomllib.load(handle).get("power", {}).get("macro_mw", {})
+        fixed = 0.0
+        for name, master, _ in rows:
+            if classify(name, master, arguments.unit_prefix).startswith("SRAM "):
+                if master not in macro_mw:
+                    print(f"Error: {arguments.limits} gives no power for the SRAM {master}")
+                    print("Power classes FAILED: an SRAM has no fixed power")
+                    return 1
+                fixed += macro_mw[master]
+        print(f"{'fixed SRAM power of the specification':<48} {'':>9} {fixed:>8.3f}")
+        print(f"{'total with the fixed SRAM power':<48} {'':>9} {1e3 * total + fixed:>8.3f}")
     return 0
 
 
