@@ -1693,6 +1693,23 @@ The tree reaches its latest sink at 230.8 ps with 29.7 ps of skew at SS, with
 the SRAM pins among the register arrivals, and the router leaves no violation.
 Routed utilization is 64.1%, against 61.2% for ``cfr``.
 
+The whole sign-off of that layout (run 27) reads -4.5 ps of setup at SS on seven
+endpoints of the solver's complex products, +8.2 ps of hold at FF, and passes
+every other check but coverage and mutants, whose clock-gating testbench fails
+at this clock (record r27_head_signoff). Its clock tree check reads 242.6 ps at
+the latest sink and 34.3 ps of skew at SS, the routed loop +55.2 ps at SS and
++401.7 ps at FF, and 30.6% of the cells are SLVT.
+
+The grade draws 44.89 mW in the workload against 34.10 mW for ``cfr`` on the same
+RTL, 1.32 times as much. The fixed SRAM power grows with the clock from 8.5 to
+10.63 mW, the registers from 7.18 to 10.50 mW, the clock tree from 3.19 to
+4.12 mW and the timing repair buffers from 1.68 to 2.83 mW. The die, floorplan and
+bumps are ``cfr``'s, so the alignment at which ``cfr`` is signed off leaves
+``u_dl1`` farthest from a VDD bump here too. It reads 1.97% on VDD, the most of the
+five alignments run on the grade's layout (1.85%, 1.59%, 1.51% and 1.00% at the
+others). All of these figures rest on the typical-only SRAM views and are
+estimates.
+
 RTL freeze
 ~~~~~~~~~~
 
