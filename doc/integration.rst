@@ -108,7 +108,10 @@ The port registers lie within 194.3 to 201.4 ps of the clock at SS on
 ``cfr``, a deviation of 1.2 ps, and within 196.8 to 215.9 ps on
 ``cfr_pool8``, a deviation of 5.6 ps, whose slot strobe register is the
 latest. Earlier editions of this table gave the mean over every register
-(201.9 ps and 203.3 ps at SS) as the port registers' mean.
+(201.9 ps and 203.3 ps at SS) as the port registers' mean. The speed grade
+``cfr_1228``, which is not yet released, reads 201.8 ps at SS and 131.4 ps at
+FF on the port registers of its first full pass (run 27), with deviations of
+3.4 ps and 3.1 ps and a skew of 34.3 ps at SS.
 
 =============  ======  =====  ===============  ========  =======================
 Cell           Corner  Run    Port registers   Skew      Earlier than 350 ps by
