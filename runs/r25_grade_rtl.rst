@@ -29,6 +29,12 @@ dbe7543  predictor: Booth selects and job flags registered   -110.3 ps    -31.0 
          register
 =======  ==================================================  ===========  ===========
 
+The NCO phase accumulator, ``cfr``'s tightest path in release 2.1 (+18.9 ps at
+1017.25 ps from ``u_pred1.nco_freq[0]``), read -73.6 ps in run 24 only because that
+synthesis relaxed the clock. With the predictors' first change in, the same 24-bit
+accumulator reads +31.4 ps in ``u_pred1`` and +36.6 ps in ``u_pred2`` placed at
+813.80 ps, and it needs no change.
+
 Each figure was read on a placement with only that change in, and synthesis still
 took the clock as out of reach in the first two, so they understate what each
 gains. The solver's change cured every path but its products, which stay at about
