@@ -54,6 +54,11 @@ Run    RTL         Stage reached        WNS (ps)   TNS (ps)      Hold (ps)  Over
                    signed off
 26     829acdd     cfr_1228: GDS, not   -8.0       -72           +8.3       0         0      14,083        r26_grade_full_pass
                    signed off
+27     829acdd     GDS, SIGNOFF PASS    +32.0      0             +9.9       0         0      13,433        r27_head_signoff
+                   cfr_pool8: GDS,      +28.3      0             +9.7       0         0      13,967
+                   SIGNOFF PASS
+                   cfr_1228: GDS,       -4.5       -11           +8.2       0         0      14,083
+                   SIGNOFF FAIL
 =====  ==========  ===================  =========  ============  =========  ========  =====  ============  ==================
 
 Runs 1 and 2 report hold before the clock tree, which repairs it. From run 3 on, hold is
@@ -178,3 +183,10 @@ predictors drive their engine rows from exclusive Booth selects (record
 r26_grade_full_pass). Placement read -0.2 ps at 30.6% SLVT cells, and the layout
 routed with no violation to -8.0 ps at SS after the routed repair, with +8.3 ps of
 hold at FF.
+
+Run 27 signs off all three cells on the frozen RTL with ``make signoff
+SIGNOFF_FLAGS=--record``, which renewed the recorded figures of each (record
+r27_head_signoff). ``cfr`` and ``cfr_pool8`` gave SIGNOFF PASS with every goal and every
+check of the project's own, at +32.0 ps and +28.3 ps of setup at SS. ``cfr_1228`` failed
+on setup at SS by 4.5 ps in the solver's complex products, and on coverage and mutants,
+whose locked clock-gating testbench fails at 813.80 ps; signoff/pending lists the three.
