@@ -254,8 +254,12 @@ ci:
 $(addprefix ci-,$(CELLS)): ci-%:
 	$(MAKE) CELL=$* ci-cell
 
+# The grade's coverage and mutant draw cannot count while the clock-gating bench fails at its clock (signoff/pending),
+# so CI leaves them to make signoff and keeps within its time with three cells side by side.
+CI_CHECKS = lock,design,bench,coverage,mutants
+CI_CHECKS_cfr_1228 = lock,design,bench
 ci-cell:
-	signoff run signoff/$(CELL).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci_signoff
+	signoff run signoff/$(CELL).toml --only $(or $(CI_CHECKS_$(CELL)),$(CI_CHECKS)) --out $(BUILD_DIR)/ci_signoff
 	$(MAKE) ci-flow
 	$(MAKE) xcheck
 	$(MAKE) xcheck-bad
