@@ -164,6 +164,16 @@ VSS farthest from ``u_dl2``         +20.2, +2.0 um    1.51%
 VDD farthest from ``u_krn0``        +11.6, -18.8 um   1.00%
 ==================================  ================  ==========
 
+CI
+--
+
+``.ci/run`` from fresh clones with an empty HOME passed in 1,343 s with the three cells
+at full CI side by side (commit e36c540), and in 1,237 s once the grade's coverage and
+mutant draw were left to ``make signoff`` (commit 00de737), 37 s over the aim of 20
+minutes. In the first, ``cfr`` and ``cfr_pool8`` passed coverage and their sign-off
+draws on the new cases, 93.3% of the draw over all modules with ``cfr_tb`` alone in
+both cells.
+
 What was not run: the grade's coverage and mutant draws cannot count while the
 clock-gating testbench fails. ``cfr``'s whole sign-off did not see the cases of
 commit a91939e; CI runs its bench, coverage and mutants on them.

@@ -399,7 +399,7 @@ sign-off; only its SIGNOFF PASS signs the block off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the model's and the case generator's tests, then for every cell side by side the sign-off of lock, design, bench, coverage and mutants, the flow through detailed placement with the floorplan, scan-stitch and early sign-off checks, equivalence, and the four-state check with its failing case |
+| `make ci` | the test command: the model's and the case generator's tests, then for every cell side by side the sign-off of lock, design, bench, coverage and mutants (lock, design and bench for `cfr_1228`), the flow through detailed placement with the floorplan, scan-stitch and early sign-off checks, equivalence, and the four-state check with its failing case |
 | `make finish` | the whole flow to the routed database, netlist and GDS in build/cfr/finish/, each stage restarted only when its inputs change; `make CELL=cfr_pool8 finish` and `make CELL=cfr_1228 finish` do the same for the derivative and the grade in build/cfr_pool8/ and build/cfr_1228/, and every target below takes `CELL` too |
 | `make eco` | the repair on the routed database, the stage between detailed routing and fill |
 | `make signoff` | for each cell in turn, the flow to GDS, the whole sign-off held to runs/signoff.csv, then the project's own checks, the hand-off views and the equivalence of the routed netlist; `SIGNOFF_FLAGS=--record` renews the recorded figures in the same run |
@@ -418,11 +418,14 @@ sign-off; only its SIGNOFF PASS signs the block off.
 | `python3 tests/gen_cases.py` | regenerates the bench cases from the model (`--pool-size 8 --out tests/cases/pool8` for the derivative, `--dsp-period-ns 0.8138 --out tests/cases/g1228` for the grade) |
 
 The build folder `build/` can be a link to a cache folder of your choice. `.ci/run` passed
-in 989 s on 15 cores from a fresh clone of the release commit 27c9f57 with an empty HOME,
-with both cells side by side, while the whole sign-off of run 23 went on beside it, within
-the aim of 20 minutes; it took 852 s from commit 1d2f198 with nothing beside it. Most of
-that time goes to the mutant check, placement, the early sign-off and equivalence. CI keeps
-the machine's environment, which gives the kit's place in `FLOW_HOME` (tools/README.rst).
+in 1,237 s on 15 cores from a fresh clone of commit 00de737 with an empty HOME, with the
+three cells side by side and nothing else on the machine, 37 s over the aim of 20 minutes.
+For `cfr_1228` it runs lock, design and bench only, and the grade's coverage and mutant
+draw run only in `make signoff`, because they cannot count while the clock-gating bench
+fails at the grade's clock. With all three cells at full CI it took 1,343 s (commit
+e36c540). Most of the time goes to the coverage and mutant checks of `cfr` and
+`cfr_pool8`, placement, the early sign-off and equivalence. CI keeps the machine's
+environment, which gives the kit's place in `FLOW_HOME` (tools/README.rst).
 
 ![Placement by unit](doc/images/cfr_units.png)
 
