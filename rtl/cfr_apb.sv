@@ -78,8 +78,9 @@ module cfr_apb (
     end
   end
 
-  // A request still open when the dsp_clk domain drops into reset is ended
-  // with an error, because that domain will never answer it.
+  // A launched request stays open until its acknowledge, because the dsp_clk
+  // domain answers a request left open across its reset with an error. The
+  // alive flag only refuses a transfer that has not been launched.
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
       request <= 1'b0;
@@ -91,7 +92,7 @@ module cfr_apb (
       apb_pready <= 1'b1;
       apb_pslverr <= answer_slverr;
       apb_prdata <= answer_rdata;
-    end else if ((request || access) && !alive_synced) begin
+    end else if (access && !request && !alive_synced) begin
       request <= 1'b0;
       apb_pready <= 1'b1;
       apb_pslverr <= 1'b1;
@@ -120,15 +121,19 @@ module cfr_apb (
 
   // A request already open when this domain leaves reset is answered with an
   // error and no effect. The bridge arms only once it has seen the request low.
+  // An acknowledge and its answer stay through the reset while the request is
+  // open, because the pclk side may already have caught the acknowledge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alive <= 1'b0;
       armed <= 1'b0;
       busy <= 1'b0;
-      ack <= 1'b0;
       bus_req <= 1'b0;
-      answer_rdata <= '0;
-      answer_slverr <= 1'b0;
+      if (!(ack && request_synced)) begin
+        ack <= 1'b0;
+        answer_rdata <= '0;
+        answer_slverr <= 1'b0;
+      end
     end else begin
       alive <= 1'b1;
       bus_req <= start;

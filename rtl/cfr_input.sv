@@ -121,6 +121,9 @@ module cfr_input (
   assign realign_event = flush;
 
   // Strobe hold-off
+  // Every phase 0 produces a sample, counts for the hold-off and takes a
+  // pending strobe. A phase 0 in the cycle of a realigning decision at the pins
+  // is flushed in the next cycle, so its sample and mark go no further.
   logic       produce_kept;
   logic       strobe_pending;
   logic [7:0] holdoff_count;
@@ -135,7 +138,7 @@ module cfr_input (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       strobe_pending <= 1'b0;
-    end else if (produce_kept) begin
+    end else if (produce) begin
       strobe_pending <= 1'b0;
     end else if (strobe_seen) begin
       strobe_pending <= 1'b1;
@@ -146,7 +149,7 @@ module cfr_input (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       holdoff_count <= 8'd0;
-    end else if (produce_kept) begin
+    end else if (produce) begin
       if (mark_now) begin
         holdoff_count <= 8'd1;
       end else if (!holdoff_done) begin
@@ -174,6 +177,8 @@ module cfr_input (
     end
   end
 
-  assign strobe_accept = smp_mark;
+  // Copy the staged settings in the cycle of the marked phase 0, so that the
+  // committed set is in place when a flush one cycle later loads it.
+  assign strobe_accept = produce && mark_now;
 
 endmodule
