@@ -701,6 +701,11 @@ def retime(case, first_cycle, samples, period=SAMPLE_CYCLES):
     return case.stream(first_cycle, samples, period)
 
 
+READ_FALL_FIRST_PS = 8000
+READ_FALL_STEPS = 56
+ALIVE_FALL_OFFSETS_PS = (2000, 3500, 5000)
+
+
 def dsp_reset(case):
     """dsp_rst_n alone in mid-traffic, then new NCO words at the first strobe after it."""
     start(case)
@@ -757,6 +762,44 @@ def dsp_reset(case):
     case.dsp_reset(first - 3, 0)
     case.dsp_reset(first, 1)
     timed_read(case, first_served_edge(first + 1), CAP, CAP_WORD | case.pool_size, flags=APB_POOL)
+
+    # Drop dsp_rst_n for 12 cycles at every half nanosecond across a read of CAP. Wherever the fall
+    # meets the handshake, the read completes with pslverr and read data 0, or normally with CAP's word
+    # if the dsp_clk domain had answered it before the reset took effect.
+    edge = first_served_edge(first + 1) + 8
+    for step in range(READ_FALL_STEPS):
+        edge = robust_edge(edge, 0)
+        start_ps = pclk_edge_ps(edge)
+        fall = -(-(start_ps + READ_FALL_FIRST_PS + 500 * step - DSP_HALF_PS) // DSP_CYCLE_PS) + 1
+        case.at(bench_cycle(start_ps))
+        access = case.read(CAP, expect=CAP_WORD | case.pool_size, either=True)
+        access.timed = True
+        case.dsp_reset(fall, 0)
+        case.dsp_reset(fall + 12, 1)
+        edge = first_served_edge(fall + 12)
+    case.note(f"dsp_reset: {READ_FALL_STEPS} reads of CAP, each met by a 12-cycle reset from "
+              f"{READ_FALL_FIRST_PS / 1000:g} ns after its first edge on, half a nanosecond later each time")
+
+    # Drop dsp_rst_n for 8 cycles so that the dsp_clk domain's alive flag falls 2 to 5 ns after a write's
+    # first pclk edge. The pclk side samples the flag high there and launches the write at its access
+    # edge; it learns of the fall one edge later, while the write is still crossing. The dsp_clk domain
+    # has left reset and armed before the request reaches it, so it performs the write, and the write
+    # must complete without an error. Reads of LAMBDA after the reset show that it took effect.
+    for index, offset_ps in enumerate(ALIVE_FALL_OFFSETS_PS):
+        edge = robust_edge(edge, 0)
+        start_ps = pclk_edge_ps(edge)
+        # The flag falls at the fourth edge after the one that first samples dsp_rst_n low
+        fall = -(-(start_ps + offset_ps - DSP_HALF_PS) // DSP_CYCLE_PS) - 4
+        case.dsp_reset(fall, 0)
+        case.dsp_reset(fall + 8, 1)
+        case.at(bench_cycle(start_ps))
+        access = case.write(LAMBDA, 0x116 + index, slverr=False)
+        access.timed = True
+        case.at(bench_cycle(pclk_edge_ps(first_served_edge(fall + 8))))
+        case.read(LAMBDA, expect=0x116 + index)
+        edge = pclk_edge_at(case.idle_after()) + 2
+    case.note(f"dsp_reset: {len(ALIVE_FALL_OFFSETS_PS)} writes of LAMBDA launched as an 8-cycle reset's alive flag "
+              f"falls {', '.join(f'{o / 1000:g}' for o in ALIVE_FALL_OFFSETS_PS)} ns after their first edge")
     case.settle(case.idle_after() + 16)
     case.finish(case.idle_after() + 64)
     return case
@@ -1293,6 +1336,47 @@ def realign(case):
     samples = noise(204, 250, seed=95)
     tone_burst(samples, 1, 1, 30000)
     case.strobe(segment_cycle + SAMPLE_CYCLES * 3)
+    realign_cycle = segment_cycle + SAMPLE_CYCLES * 200 + 5
+    realign_run(case, segment_cycle, samples, realign_cycle)
+
+    # Commit both thresholds at 0xFFFF at sample g0, then realign at phase 1 about 20 samples later,
+    # with no beat at the last three old phase 0s
+    segment_cycle = realign_cycle
+    case.at(segment_cycle + SAMPLE_CYCLES * 20)
+    case.write(THRESH1, 0xFFFF)
+    case.write(THRESH2, 0xFFFF)
+    g0 = 60
+    case.strobe(segment_cycle + SAMPLE_CYCLES * g0)
+    case.at(segment_cycle + SAMPLE_CYCLES * (g0 + 4))
+    case.write(THRESH1, 150)
+    slots = g0 + 21
+    samples = noise(slots + 3, 250, seed=96)
+    realign_cycle = segment_cycle + SAMPLE_CYCLES * (slots - 1) + 1
+    realign_run(case, segment_cycle, samples, realign_cycle)
+
+    # Strobe with the sample 128 samples after g0, counting each old phase 0 and the realigning beat as
+    # one sample, which lowers THRESH1 to 150 ahead of a peak
+    segment_cycle = realign_cycle
+    marked = HOLD_OFF - (slots - g0)
+    case.holdoff_strobe = (g0, slots, marked)
+    case.strobe(segment_cycle + SAMPLE_CYCLES * marked)
+    samples = noise(marked + 170, 250, seed=97)
+    tone_burst(samples, marked + 10, 3, 20000)
+
+    # Stage THRESH1 0xFFFF and THRESH2 150, and strobe in the last old phase 0 of a realignment at
+    # phase 1 that carries a peak on its realigning beat. The strobe copies the staged set there, so
+    # both passes run the new alignment under it from its first composite.
+    case.at(segment_cycle + SAMPLE_CYCLES * (marked + 20))
+    case.write(THRESH1, 0xFFFF)
+    case.write(THRESH2, 150)
+    slots = len(samples) - 3
+    last_phase0 = segment_cycle + SAMPLE_CYCLES * (slots - 1)
+    case.strobe(last_phase0)
+    realign_cycle = last_phase0 + 1
+    realign_run(case, segment_cycle, samples, realign_cycle)
+    segment_cycle = realign_cycle
+    samples = noise(204, 250, seed=98)
+    tone_burst(samples, 0, 1, 20000)
     total = len(samples)
     case.stream(segment_cycle, samples)
     end = closing_reads(case, segment_cycle + SAMPLE_CYCLES * (total - 60))
@@ -1312,6 +1396,8 @@ class StaleBoundaryClusterer(Clusterer):
 
 def check_realign(case, segments):
     """Check the cut clusters, the quiet segment, the window after its realignment and the early marks."""
+    check_phase_one_strobes(case, segments[-3:])
+    segments = segments[:-3]
     check_early_marks(case, segments[-2:])
     segments = segments[:-2]
     for segment in segments[:-2]:
@@ -1339,6 +1425,43 @@ def check_realign(case, segments):
     if (cut <= 600).any():
         raise ValueError(f"realign: the fourteenth realignment cuts composites {list(cut)}, not all above THRESH1")
     case.note(f"realign: the fourteenth realignment cuts pass one's composites at {min(cut)} to {max(cut)}")
+
+
+def check_phase_one_strobes(case, segments):
+    """Check the strobes around the two realignments at phase 1."""
+    before, between, after = segments
+    g0, slots, marked = case.holdoff_strobe
+    if [m for m, _ in before.marks] != [g0] or len(before.samples) != slots or before.end_kind != "realign":
+        raise ValueError("realign: the segment before the first realignment at phase 1 is not as planned")
+    if [m for m, _ in between.marks] != [marked, len(between.samples) - 1] or between.end_kind != "realign":
+        raise ValueError("realign: the strobes 128 samples after g0 and in the last old phase 0 are not both taken")
+    if len(before.samples) - g0 + marked != HOLD_OFF:
+        raise ValueError("realign: the strobe after the first realignment at phase 1 is not 128 samples after g0")
+
+    # Ignoring the strobe at 128 samples must change the output that leaves before the next flush
+    kept = len(between.samples) - (O2 + 2)
+    ignored = run_segment(case, between, marks=between.marks[1:])
+    changed = np.flatnonzero(np.any(ignored.pass2[:kept] != between.result.pass2[:kept], axis=(1, 2)))
+    if not len(changed):
+        raise ValueError("realign: ignoring the strobe 128 samples after g0 gives the same output")
+    case.note(f"realign: the strobe at sample {marked} after a realignment at phase 1, 128 samples after g0, "
+              f"changes {len(changed)} output samples")
+
+    # Starting the alignment after the second one under the old set, with the strobe's set from tau = 0
+    # as if it marked sample 0, must change the output
+    if after.marks or after.initial != commit_settings(commit_settings(between.initial, between.marks[0][1]),
+                                                        between.marks[1][1]):
+        raise ValueError("realign: the alignment after the strobe in the last old phase 0 does not start "
+                         "from the set it copied")
+    late = replace(after, initial=commit_settings(between.initial, between.marks[0][1]))
+    delayed = run_segment(case, late, marks=[(0, between.marks[1][1])])
+    changed = np.flatnonzero(np.any(delayed.pass2 != after.result.pass2, axis=(1, 2)))
+    if not len(changed) or delayed.counters == after.result.counters:
+        raise ValueError("realign: taking the strobe in the last old phase 0 at sample 0 gives the same output "
+                         "or the same counts")
+    case.note(f"realign: in the model, taking the strobe in the last old phase 0 at sample 0 instead changes "
+              f"{len(changed)} output samples, from sample {changed[0]}, and the counts from "
+              f"{after.result.counters} to {delayed.counters}")
 
 
 class FlushLoadClusterer(Clusterer):
