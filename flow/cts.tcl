@@ -335,16 +335,21 @@ proc remove_if_unread {net} {
     if {$driver eq "NULL"} return
     set gate [$driver getInst]
     if {[[$gate getMaster] isSequential]} return
+    # Inputs by name, once each: two pins of the gate may share a net, and removing the cone of one input may
+    # remove the net of another
     set inputs {}
     foreach iterm [$gate getITerms] {
         if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
-            lappend inputs [$iterm getNet]
+            lappend inputs [[$iterm getNet] getName]
         }
     }
     odb::dbInst_destroy $gate
     odb::dbNet_destroy $net
-    foreach input $inputs {
-        remove_if_unread $input
+    foreach input [lsort -unique $inputs] {
+        set input_net [$block findNet $input]
+        if {$input_net ne "NULL"} {
+            remove_if_unread $input_net
+        }
     }
 }
 
