@@ -40,8 +40,9 @@ beat, that beat is the marked sample, and the restart falls exactly 631 cycles
 after the strobe. A strobe between beats marks the next beat instead. The
 upconverter's own interpolation delay is added on its side.
 
-A strobe is ignored when it comes less than 1024 cycles (128 samples) after the
-previous accepted strobe, or before 128 samples have been produced since
+A strobe is ignored when the sample it would mark comes less than 128 samples
+after the one that the previous accepted strobe marked (1024 cycles when no
+realignment lies between them), or before 128 samples have been produced since
 reset. An ignored strobe marks nothing, so the upconverter must not restart
 for it. Space the strobes at least 1024 cycles apart, and give the first one
 after reset at least 1024 cycles after the first beat.

@@ -129,7 +129,8 @@ phase starts a new run. The fourth beat of a run realigns the block:
 - The cycle in which that beat is sampled becomes phase 0, and the beat is
   sample 0 of the new alignment.
 - The datapath of both passes is flushed, and samples still in flight are
-  lost.
+  lost. Of the old alignment, the beats due up to the cycle after the
+  realigning beat still leave, and later ones are lost.
 - ``CNT_REALIGN`` increments.
 - ``m_axis_tvalid`` stays low until sample 0 has passed through the latency L,
   which is unchanged.
@@ -412,9 +413,12 @@ The outcome of each case below is fixed, and the testbench can check it.
        phase begins 5 ``pclk`` cycles or more after ``dsp_rst_n`` is sampled
        high are served normally.
    * - ``dsp_rst_n`` falls during an APB transfer
-     - The transfer completes with ``apb_pslverr`` high and read data 0. A table
-       write that was performed before the reset stands, because the SRAMs
-       are not reset.
+     - The transfer completes with ``apb_pslverr`` high and read data 0, or
+       normally, with its read data, if the ``dsp_clk`` domain had answered it
+       before the reset took effect. A transfer that crossed into the
+       ``dsp_clk`` domain before the bridge saw the reset, and was not answered,
+       completes once that domain has left reset. A table write that was performed before the
+       reset stands, because the SRAMs are not reset.
    * - APB transfer while the ``pclk`` side is in reset
      - ``apb_pready`` is held low, so the transfer is not accepted. It waits
        and is served once the bridge has left reset, 4 ``pclk`` edges after
@@ -423,10 +427,12 @@ The outcome of each case below is fixed, and the testbench can check it.
      - The transfer is abandoned. Its effect in the ``dsp_clk`` domain stands
        if it was already performed. The handshake recovers by itself, and the
        next transfer is served normally.
-   * - strobe in the slot of a realigning beat
+   * - strobe after the last phase 0 of the old alignment, up to and with the
+       realigning beat
      - If accepted, the strobe copies the staged settings and marks sample 0 of
        the new alignment. The units start from the set committed before the
-       strobe and switch at its mark, as for any mark.
+       strobe and switch at its mark, as for any mark. A strobe in that last
+       phase-0 cycle marks the sample produced there, as any strobe does.
    * - realignment while ``IDLE`` is 0
      - Clusters, pulses and weights in flight are discarded. Each clusterer
        takes the committed settings at the flush, so ``IDLE`` stays 0 while CFR

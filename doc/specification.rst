@@ -102,9 +102,11 @@ Input rounding and interpolation:
 
 H holds 96 signed 13-bit coefficients with 2^11 = 1.0. Phase p is the 12-tap
 least-squares filter that reproduces a delay of 6 - p/8 carrier samples over
-0.4 of the carrier rate (98.3 MHz), so phase 0 is a pure delay with H[48] =
-2048 and the prototype is symmetric about tap 48. y(n) therefore stands for the
-carrier at composite time tau = n - 48, a group delay of 48 composite samples.
+0.4 of the carrier rate (98.3 MHz): the squared error is integrated over that
+band with unit weight, and each coefficient is rounded to the nearest integer.
+Phase 0 is a pure delay with H[48] = 2048 and the prototype is symmetric about
+tap 48. y(n) therefore stands for the carrier at composite time tau = n - 48, a
+group delay of 48 composite samples.
 The model's table generator (``model/gen_tables.py``) designs H and writes the
 constants into ``rtl/cfr_tables_pkg.sv``. It reports a worst peak magnitude
 error of 0.042 dB over the largest 1% of samples of band-limited noise.
@@ -154,7 +156,9 @@ window after a reset or realignment is partial (n = 0 to 31). The settings
 Settings and the mark), and ``EN`` is 0 after reset.
 
 A composite sample qualifies when ``EN`` is 1, the sample is valid and
-``mag`` > ``THR``, with ``EN`` and ``THR`` as they stand for that sample. A
+``mag`` > ``THR``, with ``EN`` and ``THR`` as they stand for that sample. Every
+composite from the first sample after a reset or realignment on is valid, those
+at tau < 0 included. A
 window that holds a mark can therefore qualify its earlier samples with the
 old threshold and its later ones with the new. Marks are at least 1024
 composites apart, so a window holds at most one.
