@@ -1738,11 +1738,16 @@ dbe7543  predictors: Booth selects and job flags registered from the next phase,
 =======  ========================================================================
 
 The model, the cases of ``cfr`` and ``cfr_pool8`` and the benches are unchanged,
-and every run of the three cells passes on the changed RTL. The RTL of the three
-cells is frozen at commit 829acdd, because the first full pass calls for no
-further RTL change: its last paths lie in the solver's complex products and are
-within 8 ps, a gap for the flow. A later change to ``rtl/`` needs a reason from
-a report, a review finding or a failing test, written in its commit.
+and every run of the three cells passes on the changed RTL. The first full pass
+calls for no further RTL change for the grade: its last paths lie in the
+solver's complex products and are within 8 ps, a gap for the flow. Commit
+4ba378e then mends three faults that the three cells share, each shown by a
+failing run of ``dsp_reset`` or ``realign``: the bridge's answer to a read met
+by a ``dsp_rst_n`` fall, the bridge's error for a write launched just before it
+sees a short reset, and the strobe at a realignment one cycle after phase 0.
+The RTL of the three cells is frozen at commit 4ba378e. A later change to
+``rtl/`` needs a reason from a report, a review finding or a failing test,
+written in its commit.
 
 Verification
 ------------
