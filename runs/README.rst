@@ -59,6 +59,11 @@ Run    RTL         Stage reached        WNS (ps)   TNS (ps)      Hold (ps)  Over
                    SIGNOFF PASS
                    cfr_1228: GDS,       -4.5       -11           +8.2       0         0      14,083
                    SIGNOFF FAIL
+28     4ba378e     GDS, SIGNOFF PASS    +31.9      0             +9.6       0         0      13,303        r28_mends
+                   cfr_pool8: GDS,      +27.9      0             +9.3       0         0      14,009
+                   SIGNOFF PASS
+                   cfr_1228: GDS,       +6.8       0             +9.2       0         0      14,178
+                   SIGNOFF OPEN
 =====  ==========  ===================  =========  ============  =========  ========  =====  ============  ==================
 
 Runs 1 and 2 report hold before the clock tree, which repairs it. From run 3 on, hold is
@@ -190,3 +195,13 @@ r27_head_signoff). ``cfr`` and ``cfr_pool8`` gave SIGNOFF PASS with every goal a
 check of the project's own, at +32.0 ps and +28.3 ps of setup at SS. ``cfr_1228`` failed
 on setup at SS by 4.5 ps in the solver's complex products, and on coverage and mutants,
 whose locked clock-gating testbench fails at 813.80 ps; signoff/pending lists the three.
+
+Run 28 lays out all three cells again from an empty build folder on the RTL of commit
+4ba378e, which mends three faults of release 2.1 that each has a failing test, and signs
+each off whole with the recorded figures renewed (record r28_mends). ``cfr`` and
+``cfr_pool8`` gave SIGNOFF PASS with every goal and every check of the project's own. The
+grade met setup at SS for the first time (+6.8 ps) but failed electrical on its scan enable
+tree, which sizing had shrunk because both modes hold ``scan_en`` constant; the routed
+repair now sizes that tree, which changes nothing in the other two cells, and the grade's
+rebuilt layout passed every check but coverage and mutants, which the clock-gating
+testbench holds open (SIGNOFF OPEN).

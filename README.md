@@ -8,9 +8,72 @@ with a fixed carrier latency. It is hardened flat on ASAP7 as the level `cfr` at
 with five SRAM macros, and is configured over APB. The same RTL also gives the derivative
 `cfr_pool8`, with eight pulse generators in place of four, for an SoC that needs twice the
 pulse throughput, and the speed grade `cfr_1228`, the cell `cfr` at 1228.8 MHz for carriers
-at 153.6 Msps, which has reached its first full pass and is not yet signed off.
+at 153.6 Msps, which meets every target of its own but is not yet signed off.
 
 ![Routed layout of cfr](doc/images/cfr_routed_small.png) ![Routed layout of cfr_pool8](doc/images/cfr_pool8_routed_small.png)
+
+Routed layouts of run 28: `cfr` (left) and `cfr_pool8` (right).
+
+## Head: three faults of release 2.1 mended
+
+Release 2.1 has three faults that the head mends in all three cells, each with a run of the
+testbench that fails on release 2.1's RTL and passes on the head's (RTL of commit 4ba378e,
+cases `dsp_reset` and `realign`):
+
+- A read met by a `dsp_rst_n` fall could complete without `apb_pslverr` and with read data
+  0. The bridge's `dsp_clk` side now keeps its acknowledge and answer word through its reset
+  while the request is open.
+- A write launched just before the bridge sees a short `dsp_rst_n` could complete with
+  `apb_pslverr` and still take effect. A launched request now stays open until the
+  `dsp_clk` domain answers it.
+- A realignment one cycle after phase 0 left that phase 0 out of the strobe hold-off, and a
+  strobe there waited for sample 0. Every phase 0 now counts and takes a strobe, and the
+  copy of the staged settings is made in the strobe's own cycle.
+
+`CAP[31:24]` still reads 0x03, so software cannot tell the head's RTL from release 2.1's by
+the release field. From an empty build folder, `make signoff SIGNOFF_FLAGS=--record` (run
+28, runs/r28_mends.rst) gave SIGNOFF PASS for `cfr` and `cfr_pool8` with every goal and
+every check of the project's own, on the sources of commit 019f9c4; the routed repair stage
+added after it (commit 6a7cbe4) leaves both layouts byte for byte as they were. The grade's
+layout, rebuilt with that stage and signed off whole on commit f0677de, met every check
+but the two that the clock-gating testbench holds open (SIGNOFF OPEN).
+
+| target | `cfr` | `cfr_pool8` | `cfr_1228` |
+|---|---|---|---|
+| setup at SS (func), shift; hold at FF | +31.9 ps, +744.1 ps; +9.6 ps | +27.9 ps, +736.9 ps; +9.3 ps | +6.8 ps, +518.2 ps; +9.2 ps |
+| clusterer loop routed at SS and FF | +153.7 ps, +546.9 ps | +101.4 ps, +509.8 ps | +50.1 ps, +391.3 ps |
+| dsp_clk latest sink and skew at SS | 231.7 ps, 26.3 ps | 240.3 ps, 31.6 ps | 230.5 ps, 27.5 ps |
+| workload power, IR drop on VDD (estimates) | 33.97 mW, 1.49% | 35.71 mW, 1.41% | 44.86 mW, 2.08% |
+| cell area, routed utilization | 11,705 um2, 60.5% | 12,405 um2, 59.6% | 12,579 um2, 64.5% |
+| SLVT share, hold repair cells | 16.6%, 1,893 | 15.4%, 1,794 | 33.5%, 1,736 |
+| coverage; mutants caught | 100% of lines, 99.5% of branches; 30 of 30, 20 of 20 | 100%, 99.5%; 30 of 30, 20 of 20 | cannot count (clock-gating testbench) |
+| carrier latency; solver latency; pool and peak interval | 631 cycles; 33 to 36 cycles; 4 and 64 cycles | 631; 33 to 36; 8 and 32 | 631; 36; 4 and 64 |
+
+The table's figures come from run 28's whole sign-offs and the project's own checks on the
+same layouts. Every routed netlist is equivalent to the RTL, and no layout has overflow or a
+router violation.
+
+Closed: the three mends with their tests, the documents that state the mended behaviour
+(*Greenstone-CFR interface*, section Where requests meet), the new layouts of all three
+cells and their whole sign-offs with the recorded figures renewed, the clock tree stage's
+handling of a crossing gate whose inputs share a net (commit 5db6829), and the scan enable
+tree's slew in the routed repair (commit 6a7cbe4).
+
+Open:
+
+- The release field does not change with the mends, so release 2.1's faults cannot be told
+  from the head's behaviour by `CAP`, and the integration notes' errata list no fault of
+  release 2.1. Whether the head becomes a release, and what `CAP[31:24]` then reads, is not
+  decided here.
+- A table write performed in the one or two cycles between the SRAM write and the bridge's
+  acknowledge, when `dsp_rst_n` falls there, stands while its transfer completes with
+  `apb_pslverr`, as the interface states.
+- The grade's coverage and mutant draw cannot count while the locked clock-gating testbench
+  fails at 813.80 ps (signoff/pending), and hold at FF stays under the flow's 10 ps margin
+  in all three cells (+9.2 to +9.6 ps).
+- The extra mutant draws with `--seed 2` and `--seed 3`, the IR drop at other bump
+  alignments and the power by class were not run again on run 28's layouts. Every power,
+  IR and SRAM-path figure rests on the typical-only SRAM views and is an estimate.
 
 ## Release 2.1
 
