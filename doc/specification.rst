@@ -1103,7 +1103,10 @@ and capture on one leaf net and need no hold delay.
 
 In mode ``shift``, ``scan_en`` is high and both clocks run at 100 MHz. Every
 clock gate takes ``scan_en`` on its test enable, through a tree of 585 buffers
-in four levels (run 3). The SRAMs are not in the chains.
+in four levels (run 3). The SRAMs are not in the chains. Both modes hold
+``scan_en`` constant, so timing gives the tree no slew; the routed repair times
+it with ``scan_en`` free in ``shift`` at SS and steps up each tree buffer that
+drives a pin above 256 ps, 80% of the kit's limit of 320 ps (run 28).
 
 Note that the kit's scan flip-flops have only an inverted output, so each stage
 stores the complement of the stage before it. A pattern shifted through a chain
@@ -1702,7 +1705,10 @@ endpoints of the solver's complex products, +8.2 ps of hold at FF, and passes
 every other check but coverage and mutants, whose clock-gating testbench fails
 at this clock (record r27_head_signoff). Its clock tree check reads 242.6 ps at
 the latest sink and 34.3 ps of skew at SS, the routed loop +55.2 ps at SS and
-+401.7 ps at FF, and 30.6% of the cells are SLVT.
++401.7 ps at FF, and 30.6% of the cells are SLVT. On the RTL of commit 4ba378e
+(run 28, record r28_mends) the grade's layout reads +6.8 ps of setup at SS and
++9.2 ps of hold at FF, with 33.5% SLVT cells, and passes every check but
+coverage and mutants.
 
 The grade draws 44.89 mW in the workload against 34.10 mW for ``cfr`` on the same
 RTL, 1.32 times as much. The fixed SRAM power grows with the clock from 8.5 to
