@@ -64,6 +64,11 @@ Run    RTL         Stage reached        WNS (ps)   TNS (ps)      Hold (ps)  Over
                    SIGNOFF PASS
                    cfr_1228: GDS,       +6.8       0             +9.2       0         0      14,178
                    SIGNOFF OPEN
+29     4ba378e     GDS, SIGNOFF PASS    +31.9      0             +9.6       0         0      13,303        r29_reproduce
+                   cfr_pool8: GDS,      +27.9      0             +9.3       0         0      14,009
+                   SIGNOFF PASS
+                   cfr_1228: GDS,       +6.8       0             +9.2       0         0      14,178
+                   SIGNOFF OPEN
 =====  ==========  ===================  =========  ============  =========  ========  =====  ============  ==================
 
 Runs 1 and 2 report hold before the clock tree, which repairs it. From run 3 on, hold is
@@ -205,3 +210,10 @@ tree, which sizing had shrunk because both modes hold ``scan_en`` constant; the 
 repair now sizes that tree, which changes nothing in the other two cells, and the grade's
 rebuilt layout passed every check but coverage and mutants, which the clock-gating
 testbench holds open (SIGNOFF OPEN).
+
+Run 29 rebuilds commit cc92257 from a fresh clone and an empty build folder on a new
+machine and signs the cells off whole without renewing the recorded figures (record
+r29_reproduce). ``cfr`` and ``cfr_pool8`` gave SIGNOFF PASS with every check of the
+project's own, and sign-off's record check found every figure equal to run 28's.
+The grade gave SIGNOFF OPEN with only coverage and mutants open and its recorded figures
+equal too. ``.ci/run`` took 1,699 s on this machine, over the 20-minute aim.

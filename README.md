@@ -36,7 +36,11 @@ the release field. From an empty build folder, `make signoff SIGNOFF_FLAGS=--rec
 every check of the project's own, on the sources of commit 019f9c4; the routed repair stage
 added after it (commit 6a7cbe4) leaves both layouts byte for byte as they were. The grade's
 layout, rebuilt with that stage and signed off whole on commit f0677de, met every check
-but the two that the clock-gating testbench holds open (SIGNOFF OPEN).
+but the two that the clock-gating testbench holds open (SIGNOFF OPEN). Run 29
+(runs/r29_reproduce.rst) rebuilt commit cc92257 from a fresh clone on a new machine and
+signed it off without renewing the record: SIGNOFF PASS for `cfr` and `cfr_pool8`, every
+figure equal to run 28's. The grade gave SIGNOFF OPEN with the same two checks open and its figures
+equal to run 28's, and every check of the project's own passed.
 
 | target | `cfr` | `cfr_pool8` | `cfr_1228` |
 |---|---|---|---|
@@ -471,8 +475,10 @@ sign-off; only its SIGNOFF PASS signs the block off.
 | `python3 tests/gen_cases.py` | regenerates the bench cases from the model (`--pool-size 8 --out tests/cases/pool8` for the derivative, `--dsp-period-ns 0.8138 --out tests/cases/g1228` for the grade) |
 
 The build folder `build/` can be a link to a cache folder of your choice. `.ci/run` passed
-in 1,237 s on 15 cores from a fresh clone of commit 00de737 with an empty HOME, with the
-three cells side by side and nothing else on the machine, 37 s over the aim of 20 minutes.
+in 1,699 s on 15 cores from a fresh clone of commit cc92257 with an empty HOME, with the
+three cells side by side and nothing else on the machine, 499 s over the aim of 20 minutes
+(run 29; the same commit took 941 s on a machine that also ran the flow in 503 s against
+911 s here).
 For `cfr_1228` it runs lock, design and bench only, and the grade's coverage and mutant
 draw run only in `make signoff`, because they cannot count while the clock-gating bench
 fails at the grade's clock. With all three cells at full CI it took 1,343 s (commit
