@@ -14,6 +14,8 @@ export CFR_DSP_PERIOD = 1017.25
 export CFR_CORE_AREA = 23515
 
 # Power feed points
-# The alignment of the SoC's bumps that leaves u_dl1 farthest from a VDD bump on this die, with 6 VDD bumps on it
-BUMP_VDD_OFFSET = 5.5 -25.0
+# The alignment of the SoC's bumps that leaves u_dl2 farthest from a VDD bump on this die, with 6 VDD bumps on it.
+# Its mirror, which leaves u_dl1 farthest, reads within 0.01 points of it, and which of the two reads more changes
+# with the layout; on the head's layout this one does.
+BUMP_VDD_OFFSET = -5.0 -25.0
 BUMP_SOURCES = signoff/cfr_pool8_power_sources.toml
