@@ -69,6 +69,8 @@ Run    RTL         Stage reached        WNS (ps)   TNS (ps)      Hold (ps)  Over
                    SIGNOFF PASS
                    cfr_1228: GDS,       +6.8       0             +9.2       0         0      14,178
                    SIGNOFF OPEN
+30     4ba378e     all three: GDS, no   n/a        n/a           n/a        n/a       n/a    n/a           r30_measures
+                   whole sign-off
 =====  ==========  ===================  =========  ============  =========  ========  =====  ============  ==================
 
 Runs 1 and 2 report hold before the clock tree, which repairs it. From run 3 on, hold is
@@ -217,3 +219,13 @@ r29_reproduce). ``cfr`` and ``cfr_pool8`` gave SIGNOFF PASS with every check of 
 project's own, and sign-off's record check found every figure equal to run 28's.
 The grade gave SIGNOFF OPEN with only coverage and mutants open and its recorded figures
 equal too. ``.ci/run`` took 1,699 s on this machine, over the 20-minute aim.
+
+Run 30 rebuilds the three cells at commit 6e22d93 (the RTL and flow of run 28) and
+measures what run 28 left to earlier layouts, with sign-off runs of single checks only
+(record r30_measures): the mutant draws with ``--seed 2`` and ``--seed 3`` of ``cfr``
+and ``cfr_pool8``, which leave the survivors that the testbench notes list; the power by
+class, whose totals equal run 28's; and the IR drop at each cell's seven bump
+alignments, all within the limit. In ``cfr`` and the grade the signed-off alignment
+reads the most; in ``cfr_pool8`` its mirror reads 0.005 points more, so the derivative's
+configuration moves to the mirror. The table gives no timing for run 30, because it ran
+no timing check of the sign-off; its routed repair stage ended at the slack of run 28.
