@@ -472,8 +472,9 @@ outline, whose carrier pins take 55.3 um of the 133.92 um edges.
      - The alignments are searched again on the derivative's die, on a grid
        of 0.5 um, for the one that leaves each corner SRAM, kernel RAM and
        the lag table farthest from a bump of each rail. The derivative is
-       signed off at the worst, a VDD bump at +5.5, -25.0 um (6 VDD bumps,
-       the nearest 47.7 um from ``u_dl1``).
+       signed off at the worst on its layout: a VDD bump at +5.5, -25.0 um
+       for release 2.1 (6 VDD bumps, the nearest 47.7 um from ``u_dl1``), and
+       its mirror at -5.0, -25.0 um on the mended RTL's layout.
      - ``ir`` of the derivative's whole sign-off, and ``ir`` runs at the
        other alignments
    * - R34

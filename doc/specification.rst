@@ -1566,7 +1566,9 @@ Every alignment stays within the 3% limit. On run 18's layout the two
 alignments that leave a delay line's SRAM farthest from a VDD bump read
 1.462% and 1.463%, and the derivative was signed off at the one that read
 less. On run 22's layout the alignment of the sign-off configuration reads
-1.457% and its mirror 1.446%, so the configuration stands.
+1.457% and its mirror 1.446%, so it stands for release 2.1. On the layout of
+the mended RTL (run 30) the mirror reads 1.419% and the first row 1.414%, so
+the head's configuration takes the mirror (run 31).
 
 RTL freeze
 ~~~~~~~~~~
