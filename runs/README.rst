@@ -71,6 +71,8 @@ Run    RTL         Stage reached        WNS (ps)   TNS (ps)      Hold (ps)  Over
                    SIGNOFF OPEN
 30     4ba378e     all three: GDS, no   n/a        n/a           n/a        n/a       n/a    n/a           r30_measures
                    whole sign-off
+31     4ba378e     cfr_pool8: GDS,      +27.9      0             +9.3       0         0      14,009        r31_pool8_alignment
+                   SIGNOFF PASS
 =====  ==========  ===================  =========  ============  =========  ========  =====  ============  ==================
 
 Runs 1 and 2 report hold before the clock tree, which repairs it. From run 3 on, hold is
@@ -229,3 +231,7 @@ alignments, all within the limit. In ``cfr`` and the grade the signed-off alignm
 reads the most; in ``cfr_pool8`` its mirror reads 0.005 points more, so the derivative's
 configuration moves to the mirror. The table gives no timing for run 30, because it ran
 no timing check of the sign-off; its routed repair stage ended at the slack of run 28.
+
+Run 31 signs ``cfr_pool8`` off whole at the alignment that run 30 found to read the most
+on its layout (record r31_pool8_alignment): SIGNOFF PASS with every check of the
+project's own, 1.419% of VDD, and the recorded figures equal to run 28's.

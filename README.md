@@ -40,28 +40,38 @@ but the two that the clock-gating testbench holds open (SIGNOFF OPEN). Run 29
 (runs/r29_reproduce.rst) rebuilt commit cc92257 from a fresh clone on a new machine and
 signed it off without renewing the record: SIGNOFF PASS for `cfr` and `cfr_pool8`, every
 figure equal to run 28's. The grade gave SIGNOFF OPEN with the same two checks open and its figures
-equal to run 28's, and every check of the project's own passed.
+equal to run 28's, and every check of the project's own passed. Run 30
+(runs/r30_measures.rst) rebuilt the layouts at commit 6e22d93 and ran the `--seed 2` and
+`--seed 3` mutant draws, the power by class and the IR drop at each cell's seven bump
+alignments: the draws leave only the survivors that tb/README.rst lists, the power by
+class sums to the recorded totals, and every alignment stays within 3%. On `cfr_pool8`
+the mirror of its signed-off alignment read 0.005 points more, so the derivative is now
+signed off there: run 31 (runs/r31_pool8_alignment.rst), `make CELL=cfr_pool8
+signoff-cell SIGNOFF_FLAGS=--record` on commit 2470cee, gave SIGNOFF PASS with every
+check of the project's own and the recorded figures unchanged.
 
 | target | `cfr` | `cfr_pool8` | `cfr_1228` |
 |---|---|---|---|
 | setup at SS (func), shift; hold at FF | +31.9 ps, +744.1 ps; +9.6 ps | +27.9 ps, +736.9 ps; +9.3 ps | +6.8 ps, +518.2 ps; +9.2 ps |
 | clusterer loop routed at SS and FF | +153.7 ps, +546.9 ps | +101.4 ps, +509.8 ps | +50.1 ps, +391.3 ps |
 | dsp_clk latest sink and skew at SS | 231.7 ps, 26.3 ps | 240.3 ps, 31.6 ps | 230.5 ps, 27.5 ps |
-| workload power, IR drop on VDD (estimates) | 33.97 mW, 1.49% | 35.71 mW, 1.41% | 44.86 mW, 2.08% |
+| workload power, IR drop on VDD (estimates) | 33.97 mW, 1.49% | 35.71 mW, 1.42% | 44.86 mW, 2.08% |
 | cell area, routed utilization | 11,705 um2, 60.5% | 12,405 um2, 59.6% | 12,579 um2, 64.5% |
 | SLVT share, hold repair cells | 16.6%, 1,893 | 15.4%, 1,794 | 33.5%, 1,736 |
 | coverage; mutants caught | 100% of lines, 99.5% of branches; 30 of 30, 20 of 20 | 100%, 99.5%; 30 of 30, 20 of 20 | cannot count (clock-gating testbench) |
 | carrier latency; solver latency; pool and peak interval | 631 cycles; 33 to 36 cycles; 4 and 64 cycles | 631; 33 to 36; 8 and 32 | 631; 36; 4 and 64 |
 
 The table's figures come from run 28's whole sign-offs and the project's own checks on the
-same layouts. Every routed netlist is equivalent to the RTL, and no layout has overflow or a
-router violation.
+same layouts, except `cfr_pool8`'s IR drop, which comes from run 31. Every routed netlist
+is equivalent to the RTL, and no layout has overflow or a router violation.
 
 Closed: the three mends with their tests, the documents that state the mended behaviour
 (*Greenstone-CFR interface*, section Where requests meet), the new layouts of all three
 cells and their whole sign-offs with the recorded figures renewed, the clock tree stage's
-handling of a crossing gate whose inputs share a net (commit 5db6829), and the scan enable
-tree's slew in the routed repair (commit 6a7cbe4).
+handling of a crossing gate whose inputs share a net (commit 5db6829), the scan enable
+tree's slew in the routed repair (commit 6a7cbe4), the extra mutant draws, the power by
+class and the IR drop at every bump alignment on the mended RTL's layouts (run 30), and
+the derivative's sign-off at the alignment that reads the most on its layout (run 31).
 
 Open:
 
@@ -75,9 +85,11 @@ Open:
 - The grade's coverage and mutant draw cannot count while the locked clock-gating testbench
   fails at 813.80 ps (signoff/pending), and hold at FF stays under the flow's 10 ps margin
   in all three cells (+9.2 to +9.6 ps).
-- The extra mutant draws with `--seed 2` and `--seed 3`, the IR drop at other bump
-  alignments and the power by class were not run again on run 28's layouts. Every power,
-  IR and SRAM-path figure rests on the typical-only SRAM views and is an estimate.
+- With `cfr_tb` alone, the extra draws of `cfr` (`--seed 2` and `--seed 3`) catch 24 and
+  25 of 30 mutants over all modules, under the 85% that a release counts; every survivor
+  of both benches has a written reason in tb/README.rst (run 30).
+- Every power, IR and SRAM-path figure rests on the typical-only SRAM views and is an
+  estimate.
 
 ## Release 2.1
 
@@ -237,7 +249,7 @@ fails at its clock, and the grade has no release yet.
 | carrier latency, the same for every beat | at most 640 cycles | 631 cycles (513.5 ns), spread 0 |
 | solver latency, window close to weights | at most 96 cycles (40 by the latency budget) | 36 cycles in the workload |
 | pool size; peak interval; their product | 4 to 8; at most 64; at most 256 | 4; 64 cycles; 256 |
-| static IR drop per rail, macros at 2.5 and 0.625 mW | at most 3% | 2.08% VDD at the configured alignment (estimate); run 27's layout read the most of five there |
+| static IR drop per rail, macros at 2.5 and 0.625 mW | at most 3% | 2.08% VDD at the configured alignment, the most of seven alignments in run 30; 1.64% VSS at the one worst for VSS (estimates) |
 | SLVT share of cells | at most 35% | 33.5% |
 | outline | 1.4:1 at 54% from the grade's first synthesis | 179.712 x 129.600 um, 23,291 um2 (core 21,973 um2), routed utilization 64.5% |
 | routing | M1 to M7 for signals | no overflow, no router violation |
@@ -260,7 +272,9 @@ setup at SS met on the mended RTL, with every other check of the sign-off and of
 project's own passing, the routed equivalence among them (run 28); the grade's twelve cases
 generated by the model at its clocks; the `--seed 2` and `--seed 3` mutant draws of `cfr`
 and `cfr_pool8` on the RTL before the mends, whose survivors got ten new tests in five
-cases of all three cells or a written reason (tb/README.rst); and the port register
+cases of all three cells or a written reason (tb/README.rst), and again on the mended RTL
+with the same survivors (run 30); the IR drop at all seven bump alignments of the grade's
+layout (run 30); and the port register
 arrivals and their spread from a committed script for all three cells.
 
 Open for the grade (signoff/pending lists each sign-off item with its reason):
@@ -272,8 +286,7 @@ Open for the grade (signoff/pending lists each sign-off item with its reason):
 - Setup at SS is met by 6.8 ps and hold at FF by 9.2 ps, under the flow's own hold margin
   of 10 ps; the SLVT share is 33.5% against the cap of 35%.
 - The grade's outline (die 23,290.7 um2) is not yet among its locked limits, and the grade
-  has no release or integration section of its own yet. Its IR drop at the other bump
-  alignments was not run again on run 28's layout.
+  has no release or integration section of its own yet.
 - Every power, IR and SRAM-path figure rests on the typical-only SRAM views and is an
   estimate. The SRAM read paths at SS could be slower than the 10% derate allows (design
   review R39).
