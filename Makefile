@@ -257,7 +257,7 @@ $(addprefix ci-,$(CELLS)): ci-%:
 # The grade's coverage and mutant draw cannot count while the clock-gating bench fails at its clock (signoff/pending),
 # so CI leaves them to make signoff and keeps within its time with three cells side by side.
 # The three cells share the machine's cores, so that no simulation runs on an oversubscribed machine: the longest
-# bench run takes about 5 minutes alone, and the sign-off command gives each run 10.
+# bench run takes about 5 minutes alone, within the time-out that the cells' sign-off configurations set.
 CI_CHECKS = lock,design,bench,coverage,mutants
 CI_CHECKS_cfr_1228 = lock,design,bench
 CI_SIGNOFF_JOBS = $(shell n=$$(nproc); j=$$((n / 3)); [ $$j -ge 1 ] || j=1; echo $$j)

@@ -1,5 +1,8 @@
 include = ["signoff/cfr.limits.toml", "$bumps"]
 design = "designs/cfr.json"
+# Every tool's time-out doubled: the longest bench run, clear_datapath, takes about 5 minutes alone and went past
+# the command's 10 minutes a run in CI, where three cells share the machine
+patience = 2
 
 # Layout under judgement; -D layout=DIR points at a saved copy, and -D bumps=FILE at the feed points of another
 # bump alignment
