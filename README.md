@@ -488,10 +488,14 @@ sign-off; only its SIGNOFF PASS signs the block off.
 | `python3 tests/gen_cases.py` | regenerates the bench cases from the model (`--pool-size 8 --out tests/cases/pool8` for the derivative, `--dsp-period-ns 0.8138 --out tests/cases/g1228` for the grade) |
 
 The build folder `build/` can be a link to a cache folder of your choice. `.ci/run` passed
-in 1,699 s on 15 cores from a fresh clone of commit cc92257 with an empty HOME, with the
-three cells side by side and nothing else on the machine, 499 s over the aim of 20 minutes
-(run 29; the same commit took 941 s on a machine that also ran the flow in 503 s against
-911 s here).
+in 2,100 s on 15 cores from a fresh clone of commit 21486b6 with an empty HOME, with the
+three cells side by side and nothing else on the machine, 900 s over the aim of 20 minutes.
+On that machine commit 3283830 had failed CI twice: each cell's bench run
+`clear_datapath`, which takes about 5 minutes alone, found no verdict within the sign-off
+command's 10 minutes a run while three cells' simulations shared the cores. CI now gives
+each cell's sign-off run a third of the cores (`-j`), and the cells' sign-off
+configurations double every time-out (`patience = 2`), which changes no bar. Commit
+cc92257 had passed in 1,699 s on another machine (run 29).
 For `cfr_1228` it runs lock, design and bench only, and the grade's coverage and mutant
 draw run only in `make signoff`, because they cannot count while the clock-gating bench
 fails at the grade's clock. With all three cells at full CI it took 1,343 s (commit
